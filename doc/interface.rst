@@ -1,0 +1,474 @@
+Ferrite-MVT interface
+=====================
+
+This note specifies what is seen at the ports and registers of ``ferrite_mvt``, fully enough to
+verify the block from. The event digitizer takes threshold crossings from the TDC bank on four hit
+ports, groups them into events, fits each hit channel's pulse, combines the channels of an event
+and sends one 12-byte record per event to the serializer. Internal formats and the fit arithmetic
+are in the specification (``specification.rst``); this note repeats none of them except where a
+port shows them.
+
+Ports
+-----
+
+Every input is sampled, and every output changes, on the rising edge of the clock given. ``q`` is
+the hit port number, 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``acq_clk``
+     - in
+     - 
+     - TDC reference clock, 100 MHz. Stops only after ``acq_stop_ack``.
+   * - ``hitq_valid``
+     - in
+     - acq_clk
+     - A crossing is presented in this cycle
+   * - ``hitq_chan[1:0]``
+     - in
+     - acq_clk
+     - Channel within quad ``q``: channel number is ``4*q + hitq_chan``
+   * - ``hitq_thr[1:0]``
+     - in
+     - acq_clk
+     - Threshold index, 0 (lowest) to 3
+   * - ``hitq_edge``
+     - in
+     - acq_clk
+     - 0 for a rising crossing, 1 for a falling crossing
+   * - ``hitq_fine[4:0]``
+     - in
+     - acq_clk
+     - Fine code in 312.5 ps steps within the sampling cycle
+   * - ``acq_stop_req``
+     - in
+     - acq_clk
+     - Request to stop ``acq_clk``
+   * - ``acq_stop_ack``
+     - out
+     - acq_clk
+     - High while the acquisition domain does not accept hits (stopped, stopping or in reset)
+   * - ``time_sync``
+     - in
+     - acq_clk
+     - Clears the timestamp
+   * - ``core_clk``
+     - in
+     - 
+     - System clock, 80 MHz. May stop at any time.
+   * - ``irq``
+     - out
+     - core_clk
+     - Interrupt, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+   * - ``status[7:0]``
+     - out
+     - core_clk
+     - Status bits, table below
+   * - ``link_clk``
+     - in
+     - 
+     - Serializer clock, 25 MHz. May stop at any time.
+   * - ``link_data[7:0]``
+     - out
+     - link_clk
+     - Record byte
+   * - ``link_valid``
+     - out
+     - link_clk
+     - ``link_data`` holds a byte to transfer
+   * - ``link_ready``
+     - in
+     - link_clk
+     - The serializer takes the byte
+   * - ``apb_clk``
+     - in
+     - 
+     - Configuration clock, 20 MHz, free-running
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - in
+     - apb_clk
+     - APB requester signals
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - apb_clk
+     - APB completer signals
+   * - ``rst_n``
+     - in
+     - async
+     - Chip reset, active low
+   * - ``test_clk``
+     - in
+     - 
+     - Scan clock, 20 MHz, used only when ``test_mode`` is high
+   * - ``test_mode``
+     - in
+     - static
+     - Selects ``test_clk`` for every clock tree and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - test_clk
+     - Scan shift enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - test_clk
+     - Scan chain ends
+
+``status`` bits, each a register on ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bit
+     - Meaning
+   * - 0
+     - Core domain ready: out of reset and accepting records
+   * - 1
+     - Acquisition domain in reset (synchronized copy)
+   * - 2
+     - Link domain in reset (synchronized copy)
+   * - 3
+     - Record FIFO not empty, as seen from the core domain
+   * - 4
+     - An overflow marker has been sent since the last clear of ``IRQ_STATUS`` bit 0
+   * - 5
+     - A cut event or cut range has been sent since the last clear of ``IRQ_STATUS`` bit 1
+   * - 6
+     - Core clock gate enable, from the ungated root clock
+   * - 7
+     - Heartbeat: toggles on every edge of the gated core clock
+
+Time
+----
+
+Hit times are counted in fine codes of 312.5 ps, 32 codes to an ``acq_clk`` period. The fine code
+is the position of the crossing within the sampling cycle, as delivered by the 32-tap DLL (LabPET II
+digital architecture thesis, chapter 3, the fine counter: code 0 follows the transition between
+taps 31 and 0, so that the concatenated coarse and fine count has a uniform 312.5 ps step).
+
+The timestamp of an ``acq_clk`` edge is the number of edges after the last edge at which
+``time_sync`` was sampled high; that edge itself has timestamp 0. After ``rst_n`` or an
+acquisition domain reset, the timestamp counts from 0 at the first edge out of reset. The timestamp
+is 40 bits wide and wraps. While ``acq_clk`` is stopped the timestamp does not advance, so after a
+stop it lags real time by the length of the stop until the next ``time_sync``. Records of events
+opened after a reset or a stop and before the next ``time_sync`` carry the stale flag.
+
+Events
+------
+
+A hit is accepted when ``hitq_valid`` is sampled high and the acquisition domain accepts hits
+(``acq_stop_ack`` low). Let ``E0`` be the edge at which the first hit of an event is sampled and
+``W`` the value of ``WINDOW`` (0 is taken as 1). The event's window covers every hit sampled at edges
+``E0`` to ``E0+W-1``, on every port. A hit sampled at edge ``E`` has the offset
+``32*(E-E0) + fine`` from the event's open time, in codes. Each channel keeps at most one crossing
+for each of its eight slots, slot ``2*thr + edge``; a second crossing of the same slot in one
+window is dropped. A hit sampled when no window is open opens a new one.
+
+Each event takes the next event number, 16 bits, when its window opens. Event numbers follow each
+other without gaps in the order in which windows open. The counter is cleared only by ``rst_n``.
+
+When the window closes, every channel with at least one crossing gives one record. With ``c``
+records and ``F`` free entries in the eight-entry record FIFO, as seen from the acquisition side:
+
+* ``c <= F``: the records are written in channel order at edges ``E0+W+2`` to ``E0+W+1+c``.
+* ``c > 8`` and the FIFO empty: the records are written in channel order as entries free up, the
+  first eight from edge ``E0+W+2``.
+* otherwise the event is lost as an overflow.
+
+A window that opens while records of an earlier event are still being written stores no hits and
+is lost as an overflow when it closes. Lost events are counted into one pending marker (the first
+lost event number and the number of events), which is written as one entry as soon as an entry is
+free and no event's records are being written. The lanes never fit records of an event that cannot
+leave whole.
+
+Delivery rule
+-------------
+
+Every event number leaves the block exactly once, on the link, in increasing order (modulo 2^16):
+either in its own event record, or inside one marker record that covers a range of numbers. A lost
+event is reported when a later event number reaches the combiner, so the last events before a quiet
+period are reported when traffic resumes.
+
+Event record on the link
+------------------------
+
+A record is 12 bytes, sent from byte 0 to byte 11. Multi-byte fields are big-endian.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Byte
+     - Event record
+   * - 0
+     - Flags: bit 7 cut, bit 6 overflow, bit 5 marker, bit 4 no crystal, bit 3 stale timestamp,
+       bits 2 to 0 zero
+   * - 1, 2
+     - Event number (first number covered, for a marker)
+   * - 3
+     - Crystal number, 0 to 143, or 255 with no crystal (marker: 0)
+   * - 4, 5
+     - Corrected energy (marker: number of events covered, at least 1)
+   * - 6 to 11
+     - Event time in units of 1/16 code (19.53 ps), 48 bits, modulo 2^48 (marker: 0)
+
+A marker (bit 5) carries no fit. It has bit 6 set when it covers events lost to overflow, and bit 7
+set when it covers events destroyed by a stop or a domain reset; both can be set. An event record
+with bit 7 set holds the fits of the records that arrived, and is sent when its event lost records to
+an acquisition stop, a domain reset or a truncated write.
+
+The computation of crystal, energy and time is in the specification, section "Event combiner".
+
+Link transfer
+-------------
+
+A byte is transferred at each rising edge of ``link_clk`` at which ``link_valid`` and
+``link_ready`` are both high. ``link_valid`` does not fall and ``link_data`` does not change until
+the byte is taken. Records follow each other with no gap while records are waiting. A record is
+removed from the output FIFO only when its twelfth byte is taken.
+
+When ``link_clk`` stops, the link side freezes and resumes where it stopped, so byte alignment
+survives a stop. After a link domain reset (``DOMAIN_RESET`` bit 2) in the middle of a record, the
+same record is sent again from byte 0 with byte 0 bit 7 set. The serializer restarts its framing
+with its link (integration notes).
+
+Registers
+---------
+
+The APB interface follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. Addresses are byte
+addresses of 32-bit words; ``apb_paddr[1:0]`` is ignored. A write to a read-only field has no
+effect. An access to an address not listed completes with ``apb_pslverr``. Registers at 0x000 to
+0x0FF are held in the APB domain and complete with no wait state. Registers at 0x100 to 0x1FF are
+served by the core domain: the access waits (``apb_pready`` low) until the core domain has done it,
+which takes at most 16 ``apb_clk`` cycles when ``core_clk`` runs. Such an access while the core
+domain is in reset completes with ``apb_pslverr`` and has no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D56_01nn
+     - ``nn`` is the number of fit lanes
+   * - 0x004
+     - ``DOMAIN_RESET``
+     - RW
+     - 0
+     - Bit 0 acquisition, bit 1 core, bit 2 link: the domain is held in reset while its bit is 1
+   * - 0x008
+     - ``WINDOW``
+     - RW
+     - 32
+     - Bits 7:0, event window in ``acq_clk`` cycles
+   * - 0x00C
+     - ``LEVEL_01``
+     - RW
+     - 0x0300_0100
+     - Bits 11:0 threshold 0 level, bits 27:16 threshold 1 level
+   * - 0x010
+     - ``LEVEL_23``
+     - RW
+     - 0x0A00_0600
+     - Bits 11:0 threshold 2 level, bits 27:16 threshold 3 level
+   * - 0x014
+     - ``SHAPE_SELECT``
+     - RW
+     - 0
+     - Bits ``2c+1:2c``, pulse shape of channel ``c``
+   * - 0x018
+     - ``FIT_LEAD``
+     - RW
+     - 4
+     - Bits 7:0, start of the fit before the first crossing, in codes
+   * - 0x01C
+     - ``STATUS``
+     - RO
+     - 
+     - Bit 0 acquisition in reset, bit 1 core in reset, bit 2 link in reset, bit 3 acquisition
+       stopped, bit 4 timestamp stale
+   * - 0x100
+     - ``TABLE_SELECT``
+     - RW
+     - 0
+     - Bits 2:0 table: 0 to 3 the model table of lane 0 to 3, 4 crystal map low half, 5 crystal
+       map high half, 6 crystal gain and offset, 7 walk. Bit 8: a write to ``TABLE_DATA`` with a
+       model table selected goes to every lane's model table.
+   * - 0x104
+     - ``TABLE_ADDR``
+     - RW
+     - 0
+     - Bits 8:0, word address; it advances by one after each ``TABLE_DATA`` access and wraps at the
+       table's size
+   * - 0x108
+     - ``TABLE_DATA``
+     - RW
+     - 
+     - Write stores the word at ``TABLE_ADDR``; read returns it
+   * - 0x10C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - Bit 0 overflow marker sent, bit 1 cut event or range sent, bit 2 event record sent
+   * - 0x110
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - Enables of the ``IRQ_STATUS`` bits
+   * - 0x114
+     - ``EVENTS_WHOLE``
+     - RO
+     - 0
+     - Events sent whole (event records without bit 7)
+   * - 0x118
+     - ``EVENTS_OVERFLOW``
+     - RO
+     - 0
+     - Events covered by markers with bit 6
+   * - 0x11C
+     - ``EVENTS_CUT``
+     - RO
+     - 0
+     - Events sent with bit 7, as event records or inside markers
+
+A ``TABLE_DATA`` access with a lane table selected whose lane does not exist completes with
+``apb_pslverr``. ``WINDOW``, ``LEVEL_*``, ``SHAPE_SELECT`` and ``FIT_LEAD`` are read by other domains
+without synchronization: change them only while no event is open and every lane is idle, otherwise
+the events in flight may use the old or the new value. The counters and ``IRQ_STATUS`` are cleared
+by ``rst_n`` and by a core domain reset.
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Table
+     - Words
+     - Word
+   * - Model table (one per lane)
+     - 512
+     - Address ``{shape[1:0], bin[6:0]}``. Bits 11:0 value, unsigned; bits 27:16 slope, signed.
+       Other bits are stored and ignored.
+   * - Crystal map
+     - 2 x 512
+     - Byte ``a mod 4`` of word ``a div 4`` is the crystal number at map address
+       ``a = 64*y + x``; words 0 to 511 in the low half, 512 to 1023 in the high half
+   * - Gain and offset
+     - 256
+     - Crystal ``n`` at word ``n``: bits 31:16 gain (unsigned, 1.0 = 0x4000), bits 15:0 time offset
+       (signed, 1/16 code)
+   * - Walk
+     - 256
+     - Word ``e`` applies to corrected energies ``256*e`` to ``256*e+255``: bits 15:0 walk (signed,
+       1/16 code)
+
+The tables power up with unknown content and are not cleared by any reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - APB table access against a unit reading the same table
+     - The unit's read goes first. The APB access is done in the first cycle in which that table is
+       not read. A fit or event in progress during an APB write may see the old or the new word for
+       each of its later reads; which one is free.
+   * - APB write and read of the same table word
+     - Done in APB order, since APB accesses do not overlap.
+   * - Domain reset against traffic
+     - See "Resets"; no port accepts a transfer while the logic behind it is in reset.
+   * - ``acq_stop_req`` against a window that is open
+     - The window closes at once and its event is cut (bit 7). Its records are written if they fit,
+       otherwise the event joins the pending marker with bit 7. A write of more than eight records
+       in progress is abandoned; the event is sent with the records that arrived and bit 7 set.
+   * - ``time_sync`` inside an open window
+     - Offsets inside the window are not affected. The event keeps the timestamp of its edge
+       ``E0``; later events count from the new origin.
+   * - ``time_sync`` and a hit at the same edge
+     - The hit's edge has timestamp 0.
+   * - Hit on a slot that is already filled in the window
+     - The later hit is dropped.
+   * - ``core_clk`` or ``link_clk`` stop
+     - The domain freezes and resumes; records wait in the FIFOs, and events that find the record
+       FIFO full are lost as overflow.
+
+Acquisition stop
+----------------
+
+``acq_stop_req`` rises. The block closes an open window (the event is cut), finishes or abandons
+its FIFO writes as above, and raises ``acq_stop_ack`` within 16 ``acq_clk`` cycles. A pending marker
+may stay pending; it is written after the restart. The TDC bank may then stop ``acq_clk``. After
+the clock restarts, ``acq_stop_req`` falls; ``acq_stop_ack`` falls within 8 cycles of the first edge
+at which ``acq_stop_req`` is sampled low, and from then on hits are accepted. The timestamp is stale
+until the next ``time_sync``.
+
+Resets
+------
+
+``rst_n`` resets every domain. Each domain leaves reset within 8 of its own cycles after ``rst_n``
+rises and its clock runs.
+
+A domain can be reset alone through ``DOMAIN_RESET``. The bit is brought into the domain by a
+synchronizer, so the reset takes effect only while the domain's clock runs. The FIFO pointers, the
+event number counter and the combiner's next event number are reset by ``rst_n`` only; a domain reset
+never moves them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Domain
+     - While in reset
+     - Data in flight
+   * - Acquisition
+     - Hits are ignored, ``acq_stop_ack`` is high. The timestamp is cleared.
+     - The open event and unwritten records are destroyed. Their event numbers are reported inside a
+       cut marker. A pending marker is kept.
+   * - Core
+     - No record is read from the record FIFO, no record enters the output FIFO, ``status[0]`` is low,
+       APB accesses to 0x100 to 0x1FF complete with ``apb_pslverr``. The core clock gate stays open.
+     - Records in the lanes and events in the combiner are destroyed and reported inside a cut
+       marker. After the reset, records of an event whose start was not read are dropped and
+       reported the same way. Counters and ``IRQ_STATUS`` are cleared.
+   * - Link
+     - ``link_valid`` is low.
+     - The record being sent is sent again after the reset, with bit 7 set.
+
+The APB domain is reset by ``rst_n`` only. A domain out of reset accepts transfers within 8 of its own
+cycles after its reset bit is cleared: ``acq_stop_ack`` falls, ``status[0]`` rises, or ``link_valid``
+rises when a record is waiting.
+
+Core clock gating
+-----------------
+
+The core clock is gated at its root when the record FIFO is empty, every lane, the combiner and the
+framer are idle, no APB access to 0x100 to 0x1FF is pending, and the core domain has been out of
+reset for 8 cycles. A record written into the record FIFO opens the gate, and the first gated edge
+(``status[7]`` toggles) comes at most 4 ``core_clk`` edges after the edge of ``acq_clk`` that wrote the
+record. An APB access to 0x100 to 0x1FF opens the gate the same way.
+
+Scan
+----
+
+With ``test_mode`` high every clock tree takes ``test_clk`` and the reset synchronizers pass
+``rst_n`` directly; the ``DOMAIN_RESET`` bits have no effect. With ``scan_en`` high the eight chains
+shift from ``scan_in[i]`` to ``scan_out[i]``; each chain stays within one clock tree, with a lockup
+latch where it crosses to another. With ``test_mode`` low, ``scan_out`` has no defined value.

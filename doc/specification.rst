@@ -1,0 +1,276 @@
+Ferrite-MVT specification
+=========================
+
+``ferrite_mvt`` is the digital back end of a 16-channel SiPM readout ASIC for PET. The TDC bank
+reports when each channel's pulse crosses four thresholds on its rising and falling edges. The
+block groups these crossings into events, fits a bi-exponential template to each channel's eight
+crossings, combines the channels of an event into energy, crystal and time, and sends 12-byte event
+records to the serializer. It is built in sky130 (sky130_fd_sc_hd) with a core clock of 80 MHz,
+about 38,000 cells and seven SRAM macros.
+
+Ports, registers, the record format and the outcome of requests that meet are in
+``interface.rst``. This document gives the units, the internal formats, the fit arithmetic, the
+clocks and resets, and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Unit (module)
+     - Clock
+     - Function
+   * - ``hit_capture`` x4
+     - acq
+     - Registers one hit port at the north edge
+   * - ``time_base``
+     - acq
+     - 40-bit timestamp cleared by ``time_sync``; free-running cycle counter for offsets
+   * - ``chan_record`` x16
+     - acq
+     - Eight slot offsets and a slot mask for one channel
+   * - ``event_builder``
+     - acq
+     - Window, event number, record count, FIFO writes, pending marker
+   * - ``acq_stop_ctrl``
+     - acq
+     - Stop handshake and ``acq_stop_ack``
+   * - ``rec_fifo``
+     - acq, core
+     - Record FIFO, 8 entries, Gray pointers
+   * - ``dispatcher``
+     - core
+     - Hands records to free lanes, markers and event headers to the combiner
+   * - ``fit_lane`` x ``N_LANES``
+     - core
+     - Four Gauss-Newton iterations per channel, with its model table
+   * - ``event_combiner``
+     - core
+     - Energy, centroid, crystal, gain, offset and walk; event order and cut ranges
+   * - ``out_framer``
+     - core
+     - Packs event records into the output FIFO, counters and interrupt status
+   * - ``out_fifo``
+     - core, link
+     - Output FIFO, 4 entries of 96 bits
+   * - ``link_tx``
+     - link
+     - Byte interface to the serializer
+   * - ``apb_regs``
+     - apb
+     - Registers, request handshake into the core domain
+   * - ``table_access``
+     - core
+     - Table select, address and data; core-served registers
+   * - ``clk_rst_ctrl``
+     - all
+     - Test clock muxes, core root gate and wake, reset synchronizers, domain reset requests
+
+``N_LANES`` is a parameter of ``ferrite_mvt`` from 2 to 4, set to 3. The throughput target needs at
+least 3 lanes at 136 cycles a fit.
+
+Acquisition
+-----------
+
+Each ``hit_capture`` registers its port at every ``acq_clk`` edge. The event builder opens a window
+on the first accepted hit and takes the event number from a counter that only ``rst_n`` clears.
+Offsets are computed from a free-running cycle counter that ``time_sync`` never clears, so a time
+sync inside a window cannot corrupt offsets. With ``WINDOW`` at most 255 cycles an offset fits in 13
+bits.
+
+The builder has four states: idle, collecting, writing and streaming. While it writes or streams,
+a new window may open; that window stores no hits and its event joins the pending marker at close.
+The free-entry count is taken from the write pointer and the synchronized read pointer, and counts
+writes in flight, so a decision never overfills the FIFO. The pending marker holds the first lost
+event number, a count and the cut flag; it is written when at least one entry is free and no event
+is being written.
+
+On ``acq_stop_req`` the stop controller closes an open window with the cut flag, lets a write of at
+most eight records finish, abandons a stream, and raises ``acq_stop_ack`` when no write is in
+progress. It keeps ``acq_stop_ack`` high through the stop and lowers it after ``acq_stop_req`` falls.
+
+Record FIFO entry
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``marker``
+     - 1
+     - The entry is an overflow marker
+   * - ``cut``
+     - 1
+     - The event was cut by a stop (record), or a covered event was (marker)
+   * - ``event_num``
+     - 16
+     - Event number, or first number covered by a marker
+   * - ``count``
+     - 16
+     - Records of the event (1 to 16), or events covered by a marker
+   * - ``rec_index``
+     - 4
+     - Position of this record within its event, 0 first
+   * - ``chan``
+     - 4
+     - Channel
+   * - ``mask``
+     - 8
+     - Slots that hold a crossing
+   * - ``offset[8]``
+     - 8 x 13
+     - Slot offsets in codes from the event's open time
+   * - ``timestamp``
+     - 40
+     - Timestamp of the event's open edge ``E0``
+   * - ``stale``
+     - 1
+     - No ``time_sync`` since the last reset or stop
+
+An entry is 195 bits. The FIFO stores entries in flip-flops written on ``acq_clk`` and read through a
+multiplexer on the core side, qualified by the synchronized write pointer.
+
+Core
+----
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher reads entries in order. For the first record of an event (``rec_index`` 0) it sends
+an event header (number, count, timestamp, cut, stale) to the combiner, then hands the record to
+the first free lane in lane order. Markers go to the combiner in order with the headers. After a
+core domain reset it drops records until one with ``rec_index`` 0 or a marker. If an event starts
+before all records of the previous event were read, it sends the combiner a close of the previous
+event with the number of records actually handed out, and that event is cut.
+
+The combiner takes at most two events at once. The dispatcher waits before a header while two events
+are open in the combiner, so records of a third event stay in the FIFO.
+
+Fit lane
+~~~~~~~~
+
+A lane fits one channel record in exactly 136 core cycles, four iterations of 34 cycles, and
+accepts the next record into its input buffer while it fits, so it starts the next fit in the cycle
+after it finishes. Each iteration makes one pass over the eight slots, one model-table read a cycle,
+with interpolation inside the bin and five products accumulated in parallel, and then the time step
+with one division. The last iteration also divides for the amplitude.
+
+The arithmetic below is exact: every result is an integer, shifts are arithmetic (floor), and the
+reference model computes the same bits.
+
+Inputs: the record's mask and offsets ``off[s]`` for slot ``s = 2*thr + edge``, the level
+``y[s] = LEVEL[thr]`` (12 bits unsigned), the channel's shape ``sh`` from ``SHAPE_SELECT``, and
+``FIT_LEAD``. Times are in 1/16 code (Q.4).
+
+1. Start: ``t0 = 16 * (min over valid s of off[s] - FIT_LEAD)``, signed 18 bits.
+2. For each iteration ``i`` = 0 to 3, for each valid slot ``s``:
+
+   * ``tau = 16*off[s] - t0``.
+   * If ``tau < 0`` or ``tau >= 8192`` (past 128 bins of 4 codes): ``f = 0``, ``d = 0``.
+   * Else ``bin = tau[12:6]``, ``phi = tau[5:0]``, word ``w = table[{sh, bin}]``,
+     ``v = w[11:0]`` unsigned, ``d = w[27:16]`` signed, and
+     ``f = clamp(0, 4095, (16*v + d*phi) >>> 4)``.
+   * Products: ``f*f``, ``y*f``, ``d*y``, ``d*f``, ``d*d``.
+
+   Invalid slots add nothing. The sums are ``Sff``, ``Syf``, ``Sdy``, ``Sdf``, ``Sdd``.
+3. Normalize: ``M`` is the largest of ``Sff``, ``Syf``, ``|Sdy|``, ``|Sdf|``, ``Sdd``; ``k`` is the
+   smallest ``k >= 0`` with ``M < 2^(15+k)``; each sum ``X`` becomes ``X' = X >>> k``.
+4. ``U = Sdy'*Sff' - Syf'*Sdf'`` and ``V = Sff'*Sdd' - Sdf'*Sdf'``.
+5. Normalize: ``M2`` is the larger of ``|U|`` and ``|V|``; ``j`` the smallest ``j >= 0`` with
+   ``M2 < 2^(15+j)``; ``U' = U >>> j``, ``V' = V >>> j``.
+6. ``N = Sff'*U'`` and ``D = Syf'*V'``. If ``D <= 0`` the step is 0, else
+   ``step = (16*N) / D`` truncated toward zero and clamped to -1024 to 1023.
+7. ``t0 = t0 - step``, saturated to the signed 18-bit range.
+8. In iteration 3 only: ``amp = 0`` if ``Sff = 0``, else ``min(65535, (4096*Syf) / Sff)``
+   truncated, from the same sums as the step (before the last update of ``t0``).
+
+The result is ``t0`` after the fourth update and ``amp`` from step 8.
+
+With ``f = F/4096`` and ``f' = D/4096`` per code, steps 4 to 6 give the Gauss-Newton step with the
+amplitude eliminated, ``dt = Sff (Sf'y Sff - Syf Sf'f) / (Syf (Sff Sf'f' - Sf'f^2))``, since the
+common shifts cancel between ``N`` and ``D``. Holding the amplitude fixed during the time step (the
+earlier form ``(Sf'y Sff - Syf Sf'f) / (Syf Sf'f')``) converges too slowly on records without
+trailing crossings: with a linear rise, crossings at 1 to 4 ns and a start 1 ns late, its error
+after four iterations is still 0.37 ns, against under 1 ps for the form above.
+
+Event combiner
+~~~~~~~~~~~~~~
+
+The combiner holds up to two events. An event is complete when it holds as many fits as its count
+(or as its close from the dispatcher). For a complete event, with ``amp[c]`` and ``t0[c]`` of its
+channels:
+
+* ``E = sum amp[c]`` (20 bits).
+* ``X = sum amp[c]*w[c mod 4]`` and ``Y = sum amp[c]*w[c div 4]`` with ``w = 0, 21, 42, 63``.
+* ``x = X div E`` and ``y = Y div E`` (0 to 63), both 0 when ``E = 0``.
+* Crystal ``n`` = byte ``a mod 4`` of crystal map word ``a div 4``, ``a = 64*y + x``.
+* If ``n >= 144``: no crystal (flag bit 4), crystal byte 255, ``gain = 0x4000``, ``offset = 0``.
+  Else ``gain`` and ``offset`` from word ``n`` of the gain table.
+* ``energy = min(65535, (E*gain) >>> 14)``.
+* ``walk`` from word ``energy >>> 8`` of the walk table.
+* The reference channel has the largest ``amp``, the lowest channel on a tie.
+* ``time = (512*timestamp + t0[ref] + offset + walk) mod 2^48``.
+
+Events leave in event-number order. The combiner keeps ``emit_next``, the next number to send, in a
+register cleared only by ``rst_n``. Before it sends an event or marker with first number ``m``, a
+gap ``m - emit_next`` (modulo 2^16, taken as a gap when below 2^15) is sent first as a marker with
+bit 7 covering ``emit_next`` to ``m-1``. Numbers destroyed by a domain reset are reported so.
+
+Output
+~~~~~~
+
+The framer writes one 96-bit entry per event record into the four-entry output FIFO. The link side
+sends its bytes, and moves the read pointer only after the twelfth byte. It keeps a flag, cleared
+only by ``rst_n``, that marks a record in mid-transfer, so that after a link domain reset it sends
+that record again with bit 7 set.
+
+Clocks
+------
+
+Each functional clock enters through a clock mux (``clk_mux``) selected by ``test_mode``, so that
+``test_clk`` drives every tree in scan shift. ``core_clk`` then feeds two clock gates of the same
+cell (``clk_gate`` on sky130_fd_sc_hd__sdlclkp_4): the root gate, whose enable comes from
+``clk_rst_ctrl``, and an always-enabled gate for the ungated branch. The ungated branch clocks the
+gate controller, the write-pointer synchronizer of the record FIFO that decides "not empty", the APB
+request synchronizer and the core reset synchronizers. Both gates take ``scan_en`` as test enable.
+
+The gate opens on a synchronized "not empty" or APB request with no register between the second
+synchronizer stage and the gate's enable: two ungated edges to synchronize, the gate's latch opens
+while the clock is low, and the next edge passes, so the first gated edge comes within 4
+``core_clk`` edges of the write.
+
+Resets
+------
+
+Each domain has a reset synchronizer (``rst_sync``: asynchronous assertion, two-stage synchronous
+release) at its clock root for its domain reset, and a second one for its chip reset that only
+``rst_n`` drives. The chip reset class holds FIFO pointers and their synchronizers, the event number
+counter, the pending marker, ``emit_next`` and the link's mid-record flag. Control state, valid
+bits and counters take the domain reset; data registers behind a valid bit take none.
+
+A ``DOMAIN_RESET`` bit reaches its domain through a two-stage synchronizer on the domain's clock,
+cleared by the chip reset. The synchronized request first holds the domain's FIFO pointer updates
+and SRAM accesses for one cycle, and then drives the domain's reset synchronizer. An asynchronous
+assertion straight from the APB register could otherwise clear a FIFO's write enable just before an
+edge at which the pointer registers, which no reset clears, sample it, and leave a pointer that is
+neither the old nor the new value. In ``test_mode`` the request is masked and the synchronizers pass
+``rst_n`` unchanged, so scan shift times the same reset trees and a flush pattern cannot reset a
+domain.
+
+Floorplan
+---------
+
+The seven macros take 1.80 mm2 (five 683.1 x 416.5 um and two 479.8 x 397.5 um). With about
+0.45 mm2 of cells and a starting utilization of 48% (cells, taps and macros over the core), the
+core is about 4.7 mm2, near 3070 x 1535 um with the long edge north facing the TDC bank. The
+acquisition band of about 200 um runs along the north edge. Below it, the upper macro row holds
+the model tables with the record FIFO in the central gap; the lower row holds the two crystal map
+halves and the gain and walk tables, with the APB registers and reset synchronizers in its central
+gap. The lanes sit beside their tables and the combiner above the lower row's centre, in the
+corridor between the rows that every macro's data edge faces. Exact coordinates come from the flow
+scripts.
