@@ -148,9 +148,10 @@ Time
 ----
 
 Hit times are counted in fine codes of 312.5 ps, 32 codes to an ``acq_clk`` period. The fine code
-is the position of the crossing within the sampling cycle, as delivered by the 32-tap DLL (LabPET II
-digital architecture thesis, chapter 3, the fine counter: code 0 follows the transition between
-taps 31 and 0, so that the concatenated coarse and fine count has a uniform 312.5 ps step).
+is the position of the crossing within the sampling cycle, as delivered by the 32-tap DLL. Code 0
+follows the transition between taps 31 and 0, where the coarse count advances, so that the
+concatenated coarse and fine count has a uniform 312.5 ps step (Arpin, "Conception et intégration
+d'une architecture numérique pour l'ASIC LabPET II", Université de Sherbrooke, 2012, section 4.4.4).
 
 The timestamp of an ``acq_clk`` edge is the number of edges after the last edge at which
 ``time_sync`` was sampled high; that edge itself has timestamp 0. After ``rst_n`` or an

@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+Each finding below was worked as a concrete case; the plan and the specification carry every fix.
+A second round of cases (R1 to R5) came from a later reading of the plan. The last column names the
+bench run (``test=...`` in ``design.json``) or flow run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Event closes with 6 records and 4 free entries; dropping single records leaves the combiner
+       waiting for fits that never come, or closing complete events one fit short.
+     - serious
+     - An event's records are written only if all fit, else it leaves as an overflow marker; the
+       combiner groups by event number with two events open.
+     - ``test=overflow``
+   * - O2
+     - Random arrivals at the rated 290,000 events/s cut about a third of events with no stop, so
+       the stop test would fail without any stop.
+     - serious
+     - The sustained workload is two six-channel events every 552 core cycles; overflow has its own
+       flag and counter; the loss at random arrivals is an integration note.
+     - ``test=workload``
+   * - O3
+     - ``time_sync`` three cycles into an open window makes a later crossing 210 ns late.
+     - serious
+     - Offsets come from the window's own cycle count, which ``time_sync`` never clears.
+     - ``test=time_sync``
+   * - O4
+     - Without interpolation a t0 step below one bin reads the same words and repeats; t0 error
+       -0.43 ns and amplitude 7.35 against 10 after four iterations.
+     - serious
+     - ``f = value + slope * fraction`` inside the bin before the products; radix-4 divider to keep
+       34 cycles an iteration.
+     - ``test=fit_accuracy``
+   * - O5
+     - ``apb_paddr[11:0]`` maps 1,024 words against 3,072 words of tables.
+     - minor
+     - Indirect access through ``TABLE_SELECT``, ``TABLE_ADDR`` (auto-increment) and ``TABLE_DATA``.
+     - ``test=tables``
+   * - L1
+     - A core reset alone at write pointer 5, read pointer 2 delivers records 0 and 1 twice; an acq
+       reset alone shows 14 stale entries.
+     - serious
+     - FIFO pointers and their synchronizers are cleared by ``rst_n`` only, through a second reset
+       synchronizer in each domain.
+     - ``test=domain_reset``, crossing model
+   * - L2
+     - After reset the gate closes with the APB request synchronizer on the gated clock, so
+       ``apb_pready`` never rises and no table can be loaded.
+     - serious
+     - APB request and core reset synchronizers on the ungated root; the gate stays open in core
+       reset and 8 cycles after; an APB request opens it.
+     - ``test=tables``, ``test=domain_reset``
+   * - L3
+     - In ``test_mode`` the reset bypass carries the APB domain reset bits, so a flush pattern that
+       loads ones into them clears every core flop in mid-shift.
+     - serious
+     - The domain reset requests are masked by ``test_mode``; the bypass carries ``rst_n`` alone.
+     - scan shift simulation
+   * - L4
+     - ``set_false_path -hold`` on ``rst_n`` removes removal checks on the bypassed trees in shift
+       mode.
+     - serious
+     - In ``shift`` ``rst_n`` is a timed input against ``test_clk`` with no exception.
+     - sign-off slack, ``shift`` mode
+   * - L5
+     - After a link reset in mid-record a byte counter stays misaligned and the record is lost
+       unflagged.
+     - serious
+     - Stops freeze both sides; the output read pointer moves after the twelfth byte; after a link
+       reset the record is sent again from byte 0 with the cut flag.
+     - ``test=link``
+   * - B1
+     - Nine full adders after a flop arrive at 12.22 ns against 11.41 ns required.
+     - serious
+     - At most seven full-adder delays a core stage; prefix adders; multipliers cut before the final
+       adder.
+     - placed timing at ss
+   * - B2
+     - A gated sink 1.5 mm from the gate sees about 1.2 ns more insertion than an ungated flop beside
+       it.
+     - serious
+     - The ungated branch passes an always-enabled gate of the same cell and is balanced by the
+       tree.
+     - own skew script at ss
+   * - B3
+     - The combiner 1.5 to 2 mm from a crystal map half costs about 1 ns each way.
+     - minor
+     - Combiner above the lower row's centre, both ends of the table paths registered.
+     - placed timing of the table paths
+   * - R1
+     - An event of nine or more channels never fits an eight-entry FIFO and always leaves as a
+       marker, even with idle lanes.
+     - serious
+     - With the FIFO empty, an event of more than eight records streams, the rest held in the
+       channel records; windows that open meanwhile become markers.
+     - ``test=overflow``
+   * - R2
+     - A core reset with three of six records in the lanes leaves the combiner waiting for ever;
+       an event wholly inside the lanes vanishes unreported; an acq reset restarts event numbers.
+     - serious
+     - Event numbers come from a counter cleared by ``rst_n`` only; the combiner's next number is
+       kept the same way and a gap leaves as a cut marker; the dispatcher drops records up to the
+       next event start and closes a truncated event as cut.
+     - ``test=domain_reset``, crossing model
+   * - R3
+     - An APB domain reset asserted asynchronously can clear a FIFO write enable just before an
+       edge, and pointer flops that no reset clears take a mix of old and new bits.
+     - serious
+     - The request is synchronized into the domain and holds pointer updates and SRAM accesses for
+       a cycle before the domain's reset synchronizer asserts.
+     - ``test=domain_reset``, sign-off recovery and removal
+   * - R4
+     - During a long core stop, markers fill the last entries and later events have nowhere to
+       wait; an acq stop cannot be acknowledged until the core runs.
+     - serious
+     - One pending marker holds the first lost number and a count; ``acq_stop_ack`` may rise while
+       it is pending.
+     - ``test=overflow``, ``test=stop_restart``
+   * - R5
+     - The plan's time step holds the amplitude fixed: from 1 ns late on a linear rise, four steps
+       leave 0.37 ns of error.
+     - serious
+     - The step is Gauss-Newton with the amplitude eliminated; the model is checked against a
+       floating-point fit.
+     - ``test=fit_accuracy``
