@@ -366,8 +366,8 @@ Tables
        Other bits are stored and ignored.
    * - Crystal map
      - 2 x 512
-     - Byte ``a mod 4`` of word ``a div 4`` is the crystal number at map address
-       ``a = 64*y + x``; words 0 to 511 in the low half, 512 to 1023 in the high half
+     - Byte ``a mod 4`` of word ``a div 4`` (byte 0 in bits 7:0) is the crystal number at map
+       address ``a = 64*y + x``; words 0 to 511 in the low half, 512 to 1023 in the high half
    * - Gain and offset
      - 256
      - Crystal ``n`` at word ``n``: bits 31:16 gain (unsigned, 1.0 = 0x4000), bits 15:0 time offset

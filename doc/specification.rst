@@ -184,10 +184,15 @@ Inputs: the record's mask and offsets ``off[s]`` for slot ``s = 2*thr + edge``, 
 5. Normalize: ``M2`` is the larger of ``|U|`` and ``|V|``; ``j`` the smallest ``j >= 0`` with
    ``M2 < 2^(15+j)``; ``U' = U >>> j``, ``V' = V >>> j``.
 6. ``N = Sff'*U'`` and ``D = Syf'*V'``. If ``D <= 0`` the step is 0, else
-   ``step = (16*N) / D`` truncated toward zero and clamped to -1024 to 1023.
+   ``step = (16*N) / D`` truncated toward zero and clamped to -64 to 63 (four codes).
 7. ``t0 = t0 - step``, saturated to the signed 18-bit range.
 8. In iteration 3 only: ``amp = 0`` if ``Sff = 0``, else ``min(65535, (4096*Syf) / Sff)``
-   truncated, from the same sums as the step (before the last update of ``t0``).
+   truncated, from the sums of step 2 before normalization (before the last update of ``t0``).
+
+A record always holds at least one crossing. The step is clamped to four codes because a larger
+first step from a start several codes early can pass every rising crossing; the falling crossings
+alone then give ``D <= 0`` and the fit stays there. With the clamp at 64 sixteenths a start up to
+16 codes early still converges within the four iterations.
 
 The result is ``t0`` after the fourth update and ``amp`` from step 8.
 
