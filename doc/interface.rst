@@ -345,9 +345,13 @@ domain is in reset completes with ``apb_pslverr`` and has no effect.
      - Events sent with bit 7, as event records or inside markers
 
 A ``TABLE_DATA`` access with a lane table selected whose lane does not exist completes with
-``apb_pslverr``. ``WINDOW``, ``LEVEL_*``, ``SHAPE_SELECT`` and ``FIT_LEAD`` are read by other domains
+``apb_pslverr``; a broadcast write goes to every lane that exists, with no error, and a read ignores
+bit 8. A ``TABLE_DATA`` access that completes with ``apb_pslverr`` does not advance ``TABLE_ADDR``.
+An access to 0x100 to 0x1FF right after the write that sets ``DOMAIN_RESET`` bit 1 may complete
+normally or with ``apb_pslverr``, depending on when the reset reaches the core; a broadcast write
+cut short by that reset completes with ``apb_pslverr`` even if some lanes were written. ``WINDOW``, ``LEVEL_*``, ``SHAPE_SELECT`` and ``FIT_LEAD`` are read by other domains
 without synchronization: change them only while no event is open and every lane is idle, otherwise
-the events in flight may use the old or the new value. The counters and ``IRQ_STATUS`` are cleared
+the events in flight may use the old or the new value. The registers at 0x100 to 0x1FF are cleared
 by ``rst_n`` and by a core domain reset.
 
 Tables
