@@ -203,6 +203,49 @@ earlier form ``(Sf'y Sff - Syf Sf'f) / (Syf Sf'f')``) converges too slowly on re
 trailing crossings: with a linear rise, crossings at 1 to 4 ns and a start 1 ns late, its error
 after four iterations is still 0.37 ns, against under 1 ps for the form above.
 
+Schedule of one iteration, by phase 0 to 33:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Phase
+     - Operation
+   * - 0 to 7
+     - Slot ``s`` = phase: ``tau``, range check, table address registered
+   * - 1 to 8
+     - Address at the macro; the only cycles in which the pass uses the table port
+   * - 2 to 9
+     - Table word registered after the falling edge
+   * - 3 to 10
+     - Interpolation ``16*v + d*phi`` as a sum and carry pair
+   * - 4 to 11
+     - Final add, shift, clamp; ``f``, ``d`` and ``y`` registered
+   * - 5 to 12
+     - Five product trees, cut before their final adders
+   * - 6 to 13
+     - Five accumulators, each a prefix adder
+   * - 14, 15
+     - Shift ``k``, sums normalized; in iteration 3 the amplitude division runs in phases 15 to 22
+   * - 16 to 20
+     - Cross products on one shared multiplier: ``U`` ready after phase 18, ``V`` after 20
+   * - 21, 22
+     - Shift ``j``, ``U'`` and ``V'``
+   * - 23 to 25
+     - ``|N|`` and ``D``
+   * - 26 to 29
+     - Divider load and overflow test (quotient of 64 or more), three radix-4 steps for 6 bits
+   * - 30
+     - ``t0`` update, saturated
+   * - 31 to 33
+     - Free; phase 33 of iteration 3 writes the result
+
+One divider serves the amplitude (phases 15 to 22 of iteration 3) and the step (26 to 29). A record
+accepted at edge ``X`` starts phase 0 two cycles later, and its result is valid after edge
+``X+138``. The channel's shape and ``FIT_LEAD`` are taken when the fit starts; a new value of
+``LEVEL`` is used from the next pass. A table access from APB takes the first cycle that the pass
+leaves free, at most 12 cycles after the request.
+
 Event combiner
 ~~~~~~~~~~~~~~
 
