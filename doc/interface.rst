@@ -163,8 +163,8 @@ opened after a reset or a stop and before the next ``time_sync`` carry the stale
 Events
 ------
 
-A hit is accepted when ``hitq_valid`` is sampled high and the acquisition domain accepts hits
-(``acq_stop_ack`` low). Let ``E0`` be the edge at which the first hit of an event is sampled and
+A hit is accepted when ``hitq_valid`` is sampled high at an edge at which ``acq_stop_ack`` is low,
+and ``acq_stop_req`` was low at the edge before. Let ``E0`` be the edge at which the first hit of an event is sampled and
 ``W`` the value of ``WINDOW`` (0 is taken as 1). The event's window covers every hit sampled at edges
 ``E0`` to ``E0+W-1``, on every port. A hit sampled at edge ``E`` has the offset
 ``32*(E-E0) + fine`` from the event's open time, in codes. Each channel keeps at most one crossing
@@ -182,11 +182,16 @@ records and ``F`` free entries in the eight-entry record FIFO, as seen from the 
   first eight from edge ``E0+W+2``.
 * otherwise the event is lost as an overflow.
 
-A window that opens while records of an earlier event are still being written stores no hits and
-is lost as an overflow when it closes. Lost events are counted into one pending marker (the first
-lost event number and the number of events), which is written as one entry as soon as an entry is
-free and no event's records are being written. The lanes never fit records of an event that cannot
-leave whole.
+The channel records hold one event. A window whose first hit comes at edges ``E0+W`` to
+``E0+W+c`` of an earlier event with ``c`` records being written (for a streamed event, up to the edge
+before its last record is written) stores no hits and is lost as an overflow when it closes. So a
+second event must start at edge ``E0+W+c+1`` or later to be kept.
+
+Lost events are counted into one pending marker (the first lost event number, the number of events
+up to 65,535, and the cut flag), which is written as one entry as soon as an entry is free and no
+event's records are being written. When a marker is pending and an event closes with an entry
+free, the marker is written at edge ``E0+W+1`` and the event's records then need ``c+1`` free
+entries. The lanes never fit records of an event that cannot leave whole.
 
 Delivery rule
 -------------
@@ -219,8 +224,9 @@ A record is 12 bytes, sent from byte 0 to byte 11. Multi-byte fields are big-end
    * - 6 to 11
      - Event time in units of 1/16 code (19.53 ps), 48 bits, modulo 2^48 (marker: 0)
 
-A marker (bit 5) carries no fit. It has bit 6 set when it covers events lost to overflow, and bit 7
-set when it covers events destroyed by a stop or a domain reset; both can be set. An event record
+A marker (bit 5) carries no fit. A marker from the acquisition side has bit 6 set: the events it
+covers found no room in the record FIFO. It also has bit 7 set when one of them was cut by a stop.
+A marker for a gap in the event numbers (events destroyed by a domain reset) has bit 7 alone. An event record
 with bit 7 set holds the fits of the records that arrived, and is sent when its event lost records to
 an acquisition stop, a domain reset or a truncated write.
 

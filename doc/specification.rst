@@ -27,7 +27,7 @@ Units
      - Registers one hit port at the north edge
    * - ``time_base``
      - acq
-     - 40-bit timestamp cleared by ``time_sync``; free-running cycle counter for offsets
+     - 40-bit timestamp cleared by ``time_sync``, stale flag
    * - ``chan_record`` x16
      - acq
      - Eight slot offsets and a slot mask for one channel
@@ -76,9 +76,9 @@ Acquisition
 
 Each ``hit_capture`` registers its port at every ``acq_clk`` edge. The event builder opens a window
 on the first accepted hit and takes the event number from a counter that only ``rst_n`` clears.
-Offsets are computed from a free-running cycle counter that ``time_sync`` never clears, so a time
-sync inside a window cannot corrupt offsets. With ``WINDOW`` at most 255 cycles an offset fits in 13
-bits.
+Offsets are computed from the window's age counter in the event builder, which ``time_sync``
+never touches, so a time sync inside a window cannot corrupt offsets. With ``WINDOW`` at most 255
+cycles an offset fits in 13 bits.
 
 The builder has four states: idle, collecting, writing and streaming. While it writes or streams,
 a new window may open; that window stores no hits and its event joins the pending marker at close.
@@ -87,9 +87,15 @@ writes in flight, so a decision never overfills the FIFO. The pending marker hol
 event number, a count and the cut flag; it is written when at least one entry is free and no event
 is being written.
 
-On ``acq_stop_req`` the stop controller closes an open window with the cut flag, lets a write of at
-most eight records finish, abandons a stream, and raises ``acq_stop_ack`` when no write is in
-progress. It keeps ``acq_stop_ack`` high through the stop and lowers it after ``acq_stop_req`` falls.
+On ``acq_stop_req`` the stop controller closes an open window with the cut flag (also a window that
+closes normally at that edge), lets a write of at most eight records finish, abandons a stream, and
+raises ``acq_stop_ack`` when no write is in progress. An event that would stream but meets the stop
+in its decision cycle joins the pending marker with the cut flag.
+
+At the first edge of ``hold`` before an acquisition domain reset, the open window and any unfinished
+write are ended and the FIFO pointers freeze. If a marker is pending, the destroyed event's number
+is added to it with the cut flag, which keeps the marker's numbers consecutive; otherwise the
+combiner reports the number as a gap. It keeps ``acq_stop_ack`` high through the stop and lowers it after ``acq_stop_req`` falls.
 
 Record FIFO entry
 ~~~~~~~~~~~~~~~~~

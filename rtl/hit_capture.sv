@@ -1,0 +1,31 @@
+// Input register of one hit port.
+module hit_capture (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       accept,
+  input  logic       hit_valid,
+  input  logic [1:0] hit_chan,
+  input  logic [1:0] hit_thr,
+  input  logic       hit_edge,
+  input  logic [4:0] hit_fine,
+  output logic       cap_valid,
+  output logic [1:0] cap_chan,
+  output logic [2:0] cap_slot,
+  output logic [4:0] cap_fine
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_valid <= 1'b0;
+    end else begin
+      cap_valid <= hit_valid & accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cap_chan <= hit_chan;
+    cap_slot <= {hit_thr, hit_edge};
+    cap_fine <= hit_fine;
+  end
+
+endmodule
