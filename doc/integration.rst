@@ -42,8 +42,12 @@ Link framing
 
 The serializer sees whole 12-byte records. A stop of ``link_clk`` freezes both sides and keeps byte
 alignment. After a link domain reset the block sends the interrupted record again from byte 0 with
-the cut flag; the serializer must restart its own framing whenever its link restarts, so that it
-takes that byte as the start of a record.
+the cut flag. The serializer must restart its own framing whenever its link restarts and whenever
+software sets the link bit of ``DOMAIN_RESET``, so that it takes that byte as the start of a
+record; software should reset the serializer's framing together with the link domain.
+
+``acq_stop_ack`` is high while the acquisition domain is in reset, also without a request. The TDC
+bank must not take that as leave to stop ``acq_clk`` unless it has raised ``acq_stop_req``.
 
 Loss at random arrivals
 -----------------------

@@ -90,7 +90,9 @@ is being written.
 On ``acq_stop_req`` the stop controller closes an open window with the cut flag (also a window that
 closes normally at that edge), lets a write of at most eight records finish, abandons a stream, and
 raises ``acq_stop_ack`` when no write is in progress. An event that would stream but meets the stop
-in its decision cycle joins the pending marker with the cut flag.
+in its decision cycle joins the pending marker with the cut flag. No marker is written from the
+rise of ``acq_stop_req`` until ``acq_stop_ack`` falls, so an event that the stop closes while a
+marker is pending joins that marker, which keeps the marker ahead of every later number.
 
 At the first edge of ``hold`` before an acquisition domain reset, the open window and any unfinished
 write are ended and the FIFO pointers freeze. If a marker is pending, the destroyed event's number
@@ -150,11 +152,14 @@ Dispatcher
 The dispatcher reads entries in order. For the first record of an event (``rec_index`` 0) it sends
 an event header (number, count, timestamp, cut, stale) to the combiner, then hands the record to
 the first free lane in lane order. Markers go to the combiner in order with the headers. After a
-core domain reset it drops records until one with ``rec_index`` 0 or a marker. If an event starts
-before all records of the previous event were read, it sends the combiner a close of the previous
-event with the number of records actually handed out, and that event is cut.
+core domain reset it drops records until one with ``rec_index`` 0 or a marker. If an event starts,
+or a marker arrives, before all records of the previous event were read, it sends the combiner a
+close of the previous event with the number of records actually handed out, and that event is cut.
+The header of an event goes to the combiner with its first record, so that the combiner knows an
+event whose fits are still in the lanes; otherwise a marker that passes those fits would make the
+combiner report the event as a gap before its fits arrive.
 
-The combiner takes at most two events at once. The dispatcher waits before a header while two events
+The combiner takes at most two events or markers at once. The dispatcher waits before a header while two events
 are open in the combiner, so records of a third event stay in the FIFO.
 
 Fit lane
@@ -274,6 +279,9 @@ Events leave in event-number order. The combiner keeps ``emit_next``, the next n
 register cleared only by ``rst_n``. Before it sends an event or marker with first number ``m``, a
 gap ``m - emit_next`` (modulo 2^16, taken as a gap when below 2^15) is sent first as a marker with
 bit 7 covering ``emit_next`` to ``m-1``. Numbers destroyed by a domain reset are reported so.
+``emit_next`` moves only when a record enters the output FIFO, and the combiner hands the framer a
+record only when the framer is empty, so a core reset cannot destroy a record whose number has
+already been passed.
 
 Output
 ~~~~~~

@@ -17,6 +17,7 @@ module event_builder
 
   // STOP HANDSHAKE
   input  logic                                        stop_close,
+  input  logic                                        stopping,   // from the request until the acknowledge falls
   output logic                                        busy,
 
   // CHANNEL RECORDS
@@ -73,7 +74,8 @@ module event_builder
 
   // WRITE DECISION
   // A pending marker goes into the FIFO in the decision cycle when an entry is free, and the
-  // records must then fit behind it.
+  // records must then fit behind it. No marker is written during a stop, so an event that the
+  // stop closes while a marker is pending joins that marker to keep the numbers in order.
   logic deciding;
   logic writing;
   logic fits;
@@ -83,7 +85,7 @@ module event_builder
 
   assign deciding = (wr_state == WRITER_DECIDE);
   assign writing = (wr_state == WRITER_WRITE) | (wr_state == WRITER_STREAM);
-  assign fits = ({1'b0, rec_count} + 6'(marker_pending)) <= {2'b00, fifo_free};
+  assign fits = ~(stopping & marker_pending) & (({1'b0, rec_count} + 6'(marker_pending)) <= {2'b00, fifo_free});
   assign stream_room = ~marker_pending & (fifo_free == 4'(REC_FIFO_DEPTH)) & (rec_count > 5'(REC_FIFO_DEPTH));
   assign stream = stream_room & ~wr_cut & ~stop_close;
   assign drop = ~fits & ~stream;
@@ -92,7 +94,7 @@ module event_builder
   logic marker_write;
   logic record_write;
 
-  assign marker_write = ~hold & marker_pending & (fifo_free != 4'd0) & ~writing;
+  assign marker_write = ~hold & ~stopping & marker_pending & (fifo_free != 4'd0) & ~writing;
   assign record_write = ~hold & ((wr_state == WRITER_WRITE)
                               | ((wr_state == WRITER_STREAM) & (fifo_free != 4'd0)));
   assign fifo_wr_en = marker_write | record_write;

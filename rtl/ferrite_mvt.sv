@@ -245,6 +245,7 @@ module ferrite_mvt
     .timestamp    (timestamp),
     .stale        (ts_stale),
     .stop_close   (stop_close),
+    .stopping     (~hit_accept),
     .busy         (builder_busy),
     .rec_clear    (rec_clear),
     .rec_wr_en    (rec_wr_en),
