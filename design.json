@@ -9,6 +9,12 @@
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
     "rtl/prefix_adder.sv",
+    "rtl/booth_tree.sv",
+    "rtl/multiply_accumulate.sv",
+    "rtl/normalizer.sv",
+    "rtl/radix4_divider.sv",
+    "rtl/centroid_divider.sv",
+    "rtl/gain_multiplier.sv",
     "rtl/hit_capture.sv",
     "rtl/time_base.sv",
     "rtl/chan_record.sv",
@@ -28,25 +34,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "acq_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "core_clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "link_clk", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "apb_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "acq_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "core_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "ferrite_tb",
-    "files": ["model/ferrite_model.sv", "tb/ferrite_tb.sv"],
+    "files": [
+      "model/ferrite_model.sv",
+      "tb/ferrite_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ferrite_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_fit_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -490,6 +490,7 @@ module ferrite_mvt
     .clk        (link_ck),
     .rst_n      (link_rst_n),
     .chip_rst_n (link_chip_rst_n),
+    .hold       (link_hold),
     .fifo_valid (out_rd_valid),
     .fifo_data  (out_rd_data),
     .fifo_rd_en (out_rd_en),
