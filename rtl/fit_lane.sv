@@ -311,7 +311,9 @@ module fit_lane
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      b_phi <= tau[5:0];
+      // An empty slot's offset is never written, so its fraction is forced to zero rather than
+      // carried as an unknown into the interpolation product.
+      b_phi <= read_slot ? tau[5:0] : 6'd0;
       c_phi <= b_phi;
       d_phi <= c_phi;
       b_thr <= slot[2:1];
