@@ -56,12 +56,8 @@ package ferrite_pkg;
   localparam int FLAG_CUT = 7;
   localparam int FLAG_OVERFLOW = 6;
   localparam int FLAG_MARKER = 5;
-  localparam int FLAG_NO_CRYSTAL = 4;
-  localparam int FLAG_STALE = 3;
 
   // TABLE SELECT CODES
-  localparam logic [2:0] TAB_CMAP0 = 3'd4;
-  localparam logic [2:0] TAB_CMAP1 = 3'd5;
   localparam logic [2:0] TAB_GAIN = 3'd6;
   localparam logic [2:0] TAB_WALK = 3'd7;
 

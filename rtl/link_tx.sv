@@ -26,10 +26,14 @@ module link_tx
   logic       mid_record;
 
   // RECORD BYTES
-  logic [7:0] record_byte [BYTES];
+  logic [7:0] record_byte [16];                // bytes past the record read as zero
 
-  for (genvar k = 0; k < BYTES; k++) begin : g_byte
-    assign record_byte[k] = fifo_data[FRAME_W - 1 - 8 * k -: 8];
+  for (genvar k = 0; k < 16; k++) begin : g_byte
+    if (k < BYTES) begin : g_data
+      assign record_byte[k] = fifo_data[FRAME_W - 1 - 8 * k -: 8];
+    end else begin : g_pad
+      assign record_byte[k] = 8'd0;
+    end
   end
 
   // TRANSFER

@@ -1,0 +1,90 @@
+# DESIGN
+set design_top ferrite_mvt
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set sram_lefs [lmap master $sram_masters { file join $sram_dir lef $master.lef }]
+# Run-time copies without the 0.04 ns limit on address and mask pins, which no cell meets
+set sram_libs [lmap master $sram_masters { file join $build_dir kit ${master}_TT_1p8V_25C.lib }]
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
+set power_net VDD
+set ground_net VSS
+set layout_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+
+# SYNTHESIS
+# Plain flip-flops only, each with a scan twin; latches and scan cells come from the scan stages
+set synth_dont_use [concat $layout_dont_use sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dl*]
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_mux_cell sky130_fd_sc_hd__mux2_4
+
+# FLOORPLAN
+set start_utilization 0.48
+set aspect_ratio 2.0 ;# width over height, long edge north
+set core_margin_x 10.12
+set core_margin_y 10.88
+set acq_band_height 200.0 ;# records of the four quads under the north pins
+set address_channel 60.0 ;# least width of a channel faced by an address edge
+set macro_halo 10.0 ;# routing-only strip for the port-1 tie nets
+set min_row_width 14.0 ;# shorter row pieces get no tap
+# Upper-row macro tops sit 0.8 um above a multiple of 6.9 um, a placement seen to route on sky130
+set macro_top_grid {6.9 0.8}
+set lane_table_pattern {*u_lane*u_table.u_macro}
+set lower_row_patterns {*u_cmap0.u_macro *u_cmap1.u_macro *u_gain.u_macro *u_walk.u_macro}
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+# Edges follow the port table; the north edge has five equal stretches, west to east
+set pins_north {hit0_* hit1_* {acq_clk acq_stop_req acq_stop_ack} hit2_* hit3_*}
+set pins_east {link_clk link_ready link_valid link_data*}
+set pins_south {apb_* irq status* rst_n time_sync core_clk apb_clk test_clk test_mode scan_en scan_in* scan_out*}
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# POWER GRID
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 54.28
+set met4_offset 13.57
+set met5_pitch 27.2 ;# also over the macros, landing on their met4 ring
+set met5_offset 13.6
+
+# SCAN
+set scan_chain_count 8
+# Chains by clock tree, so that none crosses trees; a tree left out joins a chain behind a lockup latch
+set scan_chain_trees {core_clk core_clk core_clk core_clk acq_clk acq_clk apb_clk link_clk}
+set scan_lockup_cell sky130_fd_sc_hd__dlxtn_1
+set scan_map {
+    sky130_fd_sc_hd__dfxtp sky130_fd_sc_hd__sdfxtp
+    sky130_fd_sc_hd__dfrtp sky130_fd_sc_hd__sdfrtp
+    sky130_fd_sc_hd__dfstp sky130_fd_sc_hd__sdfstp
+    sky130_fd_sc_hd__dfrbp sky130_fd_sc_hd__sdfrbp
+    sky130_fd_sc_hd__dfsbp sky130_fd_sc_hd__sdfsbp
+    sky130_fd_sc_hd__dfxbp sky130_fd_sc_hd__sdfxbp
+    sky130_fd_sc_hd__dfbbp sky130_fd_sc_hd__sdfbbp
+    sky130_fd_sc_hd__dfbbn sky130_fd_sc_hd__sdfbbn
+    sky130_fd_sc_hd__dfrtn sky130_fd_sc_hd__sdfrtn
+    sky130_fd_sc_hd__edfxtp sky130_fd_sc_hd__sedfxtp
+    sky130_fd_sc_hd__edfxbp sky130_fd_sc_hd__sedfxbp
+}
+# Register names of the stages of every synchronizer, first stage first
+set sync_stages {meta_q sync_q}
+set scan_strip_height 40.0 ;# serpentine order of each tree's flip-flops
+
+# PLACEMENT
+set place_density 0.55
+set place_seed 1
+
+# REPAIR
+set repair_max_fanout 16
+set setup_margin 0.0
