@@ -7,3 +7,10 @@ PNR_RUN = FLOW_HOOKS=tools/hooks laypnr -exit -no_splash -threads $(THREADS)
 
 # EQUIVALENCE
 EQ_RUN = tools/eqcheck.sh
+
+# TOOL CHECK
+.PHONY: tool-check
+tool-check:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
