@@ -253,8 +253,10 @@ addresses of 32-bit words; ``apb_paddr[1:0]`` is ignored. A write to a read-only
 effect. An access to an address not listed completes with ``apb_pslverr``. Registers at 0x000 to
 0x0FF are held in the APB domain and complete with no wait state. Registers at 0x100 to 0x1FF are
 served by the core domain: the access waits (``apb_pready`` low) until the core domain has done it,
-which takes at most 16 ``apb_clk`` cycles when ``core_clk`` runs. Such an access while the core
-domain is in reset completes with ``apb_pslverr`` and has no effect.
+which takes at most 16 ``apb_clk`` cycles when ``core_clk`` runs. Such an access while
+``DOMAIN_RESET`` bit 1 is set completes at once with ``apb_pslverr`` and has no effect. An access
+while the core domain is still leaving a reset waits until it is out, so the first access after a
+reset completes normally.
 
 .. list-table::
    :header-rows: 1
@@ -353,9 +355,8 @@ domain is in reset completes with ``apb_pslverr`` and has no effect.
 A ``TABLE_DATA`` access with a lane table selected whose lane does not exist completes with
 ``apb_pslverr``; a broadcast write goes to every lane that exists, with no error, and a read ignores
 bit 8. A ``TABLE_DATA`` access that completes with ``apb_pslverr`` does not advance ``TABLE_ADDR``.
-An access to 0x100 to 0x1FF right after the write that sets ``DOMAIN_RESET`` bit 1 may complete
-normally or with ``apb_pslverr``, depending on when the reset reaches the core; a broadcast write
-cut short by that reset completes with ``apb_pslverr`` even if some lanes were written. ``WINDOW``, ``LEVEL_*``, ``SHAPE_SELECT`` and ``FIT_LEAD`` are read by other domains
+
+``WINDOW``, ``LEVEL_*``, ``SHAPE_SELECT`` and ``FIT_LEAD`` are read by other domains
 without synchronization: change them only while no event is open and every lane is idle, otherwise
 the events in flight may use the old or the new value. The registers at 0x100 to 0x1FF are cleared
 by ``rst_n`` and by a core domain reset.

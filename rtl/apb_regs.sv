@@ -149,9 +149,14 @@ module apb_regs #(
   // The response is registered in the setup phase because the port budgets leave no room for a
   // combinational path from paddr to pready within one apb_clk period.
   logic core_wait;
+  logic core_start;                          // waiting for the core to leave reset
   logic core_answered;
+  logic core_issue;
 
+  // An access while software holds the core in reset fails at once. One that meets the end of a
+  // reset waits for the core instead, so the first access after a reset always completes.
   assign core_answered = core_wait & (cack_sync == creq_toggle);
+  assign core_issue = ~core_in_reset & (core_start | (setup_phase & core_region & ~domain_reset[1]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,18 +164,22 @@ module apb_regs #(
       pslverr <= 1'b0;
       prdata <= '0;
       core_wait <= 1'b0;
+      core_start <= 1'b0;
       creq_toggle <= 1'b0;
     end else begin
       pready <= 1'b0;
       pslverr <= 1'b0;
 
-      if (setup_phase && core_region) begin
-        if (core_in_reset) begin
+      if (core_issue) begin
+        creq_toggle <= ~creq_toggle;
+        core_wait <= 1'b1;
+        core_start <= 1'b0;
+      end else if (setup_phase && core_region) begin
+        if (domain_reset[1]) begin
           pready <= 1'b1;
           pslverr <= 1'b1;
         end else begin
-          creq_toggle <= ~creq_toggle;
-          core_wait <= 1'b1;
+          core_start <= 1'b1;
         end
       end else if (setup_phase) begin
         pready <= 1'b1;
@@ -190,7 +199,7 @@ module apb_regs #(
   // REQUEST FIELDS
   // Held from the toggle until the answer, so the core side can take them without synchronizing.
   always_ff @(posedge clk) begin
-    if (setup_phase && core_region && !core_in_reset) begin
+    if (core_issue) begin
       creq_write <= pwrite;
       creq_addr <= paddr[9:2];
       creq_wdata <= pwdata;
