@@ -8,6 +8,9 @@ PNR_RUN = FLOW_HOOKS=tools/hooks laypnr -exit -no_splash -threads $(THREADS)
 # EQUIVALENCE
 EQ_RUN = tools/eqcheck.sh
 
+# FOUR-STATE SIMULATION
+XCHECK_RUN = tools/xcheck.sh
+
 # TOOL CHECK
 .PHONY: tool-check
 tool-check:
