@@ -77,6 +77,12 @@ record FIFO and three lanes (``scripts/loss_estimate.py``, 20,000 events per rat
 Lost events are never silent: each leaves inside an overflow marker, and ``EVENTS_OVERFLOW`` counts
 them.
 
+Scan
+----
+
+In scan shift every clock tree takes ``test_clk``, and the SRAM chip selects and write enables come
+from scan flip-flops, so a scan test writes the tables. Load every table again after a scan test.
+
 Power and drop
 --------------
 
