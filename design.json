@@ -64,13 +64,23 @@
     "top": "ferrite_tb",
     "files": [
       "model/ferrite_model.sv",
+      "tb/ferrite_tb_pkg.sv",
       "tb/ferrite_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stop_restart",
+      "+test=domain_reset",
+      "+test=chip_reset",
+      "+test=overflow",
+      "+test=tables",
+      "+test=time_sync",
+      "+test=link",
+      "+test=fit_accuracy",
+      "+test=crossing"
     ]
   },
   "spec": "doc/specification.rst",

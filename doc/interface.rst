@@ -119,7 +119,8 @@ the hit port number, 0 to 3.
      - test_clk
      - Scan chain ends
 
-``status`` bits, each a register on ``core_clk``:
+``status`` bits, each a register on ``core_clk``. Bits 0 to 5 are clocked by the gated core clock,
+so they hold their value while the gate is closed; bit 6 is clocked by the ungated root.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +173,8 @@ for each of its eight slots, slot ``2*thr + edge``; a second crossing of the sam
 window is dropped. A hit sampled when no window is open opens a new one.
 
 Each event takes the next event number, 16 bits, when its window opens. Event numbers follow each
-other without gaps in the order in which windows open. The counter is cleared only by ``rst_n``.
+other without gaps in the order in which windows open. The counter is cleared only by ``rst_n``, so
+the first event after ``rst_n`` has number 0.
 
 When the window closes, every channel with at least one crossing gives one record. With ``c``
 records and ``F`` free entries in the eight-entry record FIFO, as seen from the acquisition side:
@@ -249,7 +251,12 @@ Registers
 ---------
 
 The APB interface follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. Addresses are byte
-addresses of 32-bit words; ``apb_paddr[1:0]`` is ignored. A write to a read-only field has no
+addresses of 32-bit words; ``apb_paddr[1:0]`` is ignored. Reserved bits read as 0. The APB domain
+leaves reset at the third ``apb_clk`` edge after ``rst_n`` rises, and a transfer must not start
+before then, since a transfer whose setup phase falls in reset is never answered. ``STATUS`` bits
+follow their domains through two-stage synchronizers, so they change within 3 ``apb_clk`` cycles of
+their cause. The counters count records as they enter the output FIFO, so a record sent again
+after a link reset is not counted again. A write to a read-only field has no
 effect. An access to an address not listed completes with ``apb_pslverr``. Registers at 0x000 to
 0x0FF are held in the APB domain and complete with no wait state. Registers at 0x100 to 0x1FF are
 served by the core domain: the access waits (``apb_pready`` low) until the core domain has done it,
@@ -451,7 +458,9 @@ never moves them.
      - While in reset
      - Data in flight
    * - Acquisition
-     - Hits are ignored, ``acq_stop_ack`` is high. The timestamp is cleared.
+     - Hits are ignored, from the edge at which the reset request reaches the domain (one edge
+       before ``acq_stop_ack`` rises). ``acq_stop_ack`` is high. The timestamp is cleared and counts
+       from 0 at the first edge out of reset.
      - The open event and unwritten records are destroyed. Their event numbers are reported inside a
        cut marker. A pending marker is kept.
    * - Core

@@ -357,13 +357,20 @@ package ferrite_model_pkg;
 
       // Gauss-Newton to convergence, halving a step that does not lower the residual
       real_sums(sh, mask, offset, t, sum_ff, sum_yf, sum_dy, sum_df, sum_dd, residual);
-      for (int iteration = 0; iteration < 40; iteration++) begin
+      for (int iteration = 0; iteration < 80; iteration++) begin
         den = sum_yf * (sum_ff * sum_dd - sum_df * sum_df);
         if (den <= 0.0)
           break;
         dt = sum_ff * (sum_dy * sum_ff - sum_yf * sum_df) / den;
         if (dt < 1.0e-9 && dt > -1.0e-9)
           break;
+
+        // Steps of at most four codes, as in the lane, keep the search on the minimum nearest the
+        // start; far above the top level a longer step can land on a second, spurious minimum.
+        if (dt > 4.0)
+          dt = 4.0;
+        if (dt < -4.0)
+          dt = -4.0;
 
         for (int halving = 0; halving < 30; halving++) begin
           real_sums(sh, mask, offset, t - dt, try_ff, try_yf, try_dy, try_df, try_dd, try_residual);
