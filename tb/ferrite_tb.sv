@@ -35,13 +35,23 @@ module ferrite_tb;
   localparam int WAKE_CYCLES       = 4;
   localparam int STOP_ACK_CYCLES   = 16;
   localparam int DETAIL_LIMIT      = 12;
+  localparam int LONG_MARKER_EVENTS = 600;
+  localparam int LEADS [6]          = '{0, 1, 9, 16, 24, 40};
 
   // PORTS
-  logic        acq_clk = 1'b0;
-  logic        core_clk = 1'b0;
-  logic        link_clk = 1'b0;
-  logic        apb_clk = 1'b0;
+  logic        acq_clk_pin = 1'b0;
+  int          branches_left;   // parallel branches still running; join_none keeps the coverage build compiling
+  logic        core_clk_pin = 1'b0;
+  logic        link_clk_pin = 1'b0;
+  logic        apb_clk_pin = 1'b0;
   logic        test_clk = 1'b0;
+  bit          on_test_clk = 1'b0;
+
+  // The bench follows test_clk in test mode, while the functional clock pins stay still.
+  wire         acq_clk = on_test_clk ? test_clk : acq_clk_pin;
+  wire         core_clk = on_test_clk ? test_clk : core_clk_pin;
+  wire         link_clk = on_test_clk ? test_clk : link_clk_pin;
+  wire         apb_clk = on_test_clk ? test_clk : apb_clk_pin;
   logic        rst_n = 1'b0;
 
   logic [3:0]  hit_valid = '0;
@@ -74,7 +84,7 @@ module ferrite_tb;
   wire  [7:0]  scan_out;
 
   ferrite_mvt dut (
-    .acq_clk      (acq_clk),
+    .acq_clk      (acq_clk_pin),
     .hit0_valid   (hit_valid[0]),
     .hit0_chan    (hit_chan[0]),
     .hit0_thr     (hit_thr[0]),
@@ -97,11 +107,11 @@ module ferrite_tb;
     .hit3_fine    (hit_fine[3]),
     .acq_stop_req (acq_stop_req),
     .acq_stop_ack (acq_stop_ack),
-    .link_clk     (link_clk),
+    .link_clk     (link_clk_pin),
     .link_data    (link_data),
     .link_valid   (link_valid),
     .link_ready   (link_ready),
-    .apb_clk      (apb_clk),
+    .apb_clk      (apb_clk_pin),
     .apb_psel     (apb_psel),
     .apb_penable  (apb_penable),
     .apb_pwrite   (apb_pwrite),
@@ -114,7 +124,7 @@ module ferrite_tb;
     .status       (status),
     .rst_n        (rst_n),
     .time_sync    (time_sync),
-    .core_clk     (core_clk),
+    .core_clk     (core_clk_pin),
     .test_clk     (test_clk),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
@@ -158,28 +168,28 @@ module ferrite_tb;
     wait (acq_run);
     #(acq_period / 2.0);
     if (acq_run)
-      acq_clk = ~acq_clk;
+      acq_clk_pin = ~acq_clk_pin;
   end
 
   initial forever begin
     wait (core_run);
     #(core_period / 2.0);
     if (core_run)
-      core_clk = ~core_clk;
+      core_clk_pin = ~core_clk_pin;
   end
 
   initial forever begin
     wait (link_run);
     #(link_period / 2.0);
     if (link_run)
-      link_clk = ~link_clk;
+      link_clk_pin = ~link_clk_pin;
   end
 
   initial forever begin
     wait (apb_run);
     #(apb_period / 2.0);
     if (apb_run)
-      apb_clk = ~apb_clk;
+      apb_clk_pin = ~apb_clk_pin;
   end
 
   initial forever begin
@@ -244,6 +254,8 @@ module ferrite_tb;
   event       drive_finished;
   int         drives_asked = 0;
   bit         stop_want = 1'b0;
+  int         stop_at_row = -1;            // raise acq_stop_req with this row of the event's hits
+  bit         stop_in_hits = 1'b0;
   bit         sync_request = 1'b0;
   bit         ignored_hits = 1'b0;
   int         ignored_count = 0;
@@ -265,9 +277,15 @@ module ferrite_tb;
     valid = '0;
     sync_next = sync_request;
     sync_request = 1'b0;
+    stop_in_hits = 1'b0;
+    if (drive_busy && stop_at_row >= 0 && drive_row == stop_at_row) begin
+      stop_want = 1'b1;
+      stop_in_hits = 1'b1;
+      stop_at_row = -1;
+    end
 
     // Stop handshake
-    if (stop_want && !acq_stop_req && !drive_busy) begin
+    if (stop_want && !acq_stop_req && (!drive_busy || stop_in_hits)) begin
       acq_stop_req <= 1'b1;
       stop_ack_wait = 1'b1;
       stop_ack_edges = 0;
@@ -325,7 +343,14 @@ module ferrite_tb;
         end
         drive_row++;
         driving.rows_driven = drive_row;
-        if (drive_row > driving.last_row && drive_row > driving.sync_row) begin
+
+        // The row presented with the rising stop request is the last one accepted
+        if (stop_in_hits) begin
+          driving.derive(drive_row);
+          drive_busy = 1'b0;
+          drives_done++;
+          -> drive_finished;
+        end else if (drive_row > driving.last_row && drive_row > driving.sync_row) begin
           drive_busy = 1'b0;
           drives_done++;
           -> drive_finished;
@@ -1091,24 +1116,28 @@ module ferrite_tb;
     real phase [5];
     foreach (phase[i])
       phase[i] = rng.uniform(0.0, 1.0);
+    branches_left = 5;
     fork
-      begin #(phase[0] * acq_period);  acq_run = 1'b1;  end
-      begin #(phase[1] * core_period); core_run = 1'b1; end
-      begin #(phase[2] * link_period); link_run = 1'b1; end
-      begin #(phase[3] * apb_period);  apb_run = 1'b1;  end
-      begin #(phase[4] * test_period); test_run = 1'b1; end
-    join
+      begin #(phase[0] * acq_period);  acq_run = 1'b1;  branches_left--; end
+      begin #(phase[1] * core_period); core_run = 1'b1; branches_left--; end
+      begin #(phase[2] * link_period); link_run = 1'b1; branches_left--; end
+      begin #(phase[3] * apb_period);  apb_run = 1'b1;  branches_left--; end
+      begin #(phase[4] * test_period); test_run = 1'b1; branches_left--; end
+    join_none
+    wait (branches_left == 0);
     #(rng.uniform(300.0, 400.0));
     rst_n = 1'b1;
+    branches_left = 3;
     fork
-      acq_ready_cycles("acq after rst_n");
-      core_ready_cycles("core after rst_n");
-      repeat (READY_CYCLES)
-        @(posedge apb_clk);
-    join
+      begin acq_ready_cycles("acq after rst_n"); branches_left--; end
+      begin core_ready_cycles("core after rst_n"); branches_left--; end
+      begin repeat (READY_CYCLES) @(posedge apb_clk); branches_left--; end
+    join_none
+    wait (branches_left == 0);
     monitors_on = 1'b1;
     link_rx_on = 1'b1;
     check_id();
+    check_cleared("after rst_n");
   endtask
 
   task automatic check_id();
@@ -1305,18 +1334,23 @@ module ferrite_tb;
     plan_stops(30, start_ns + 1000.0, end_ns - 2000.0, 100.0, 2000.0, acq_times, acq_lengths);
     plan_stops(30, start_ns + 1000.0, end_ns - 2000.0, 50.0, 1000.0, core_times, core_lengths);
     plan_stops(30, start_ns + 1000.0, end_ns - 2000.0, 100.0, 2000.0, link_times, link_lengths);
+    branches_left = 4;
     fork
-      for (int b = 0; b < bursts; b++) begin
-        if ($realtime < start_ns + b * BURST_CORE_CYCLES * core_period)
-          #(start_ns + b * BURST_CORE_CYCLES * core_period - $realtime);
-        drive(first[b]);
-        wait_acq_edge(first[b].open_edge + window_cycles + 10);
-        drive(second[b]);
+      begin
+        for (int b = 0; b < bursts; b++) begin
+          if ($realtime < start_ns + b * BURST_CORE_CYCLES * core_period)
+            #(start_ns + b * BURST_CORE_CYCLES * core_period - $realtime);
+          drive(first[b]);
+          wait_acq_edge(first[b].open_edge + window_cycles + 10);
+          drive(second[b]);
+        end
+        branches_left--;
       end
-      stop_series(0, acq_times, acq_lengths);
-      stop_series(1, core_times, core_lengths);
-      stop_series(2, link_times, link_lengths);
-    join
+      begin stop_series(0, acq_times, acq_lengths); branches_left--; end
+      begin stop_series(1, core_times, core_lengths); branches_left--; end
+      begin stop_series(2, link_times, link_lengths); branches_left--; end
+    join_none
+    wait (branches_left == 0);
 
     // A last event reports any loss still pending
     #(5000.0);
@@ -1417,10 +1451,12 @@ module ferrite_tb;
     // First access right after the clearing write
     reg_write(ADDR_DOMAIN_RESET, 32'h0);
     core_reset_level = 0;
+    branches_left = 2;
     fork
-      core_ready_cycles("core domain reset release");
-      reg_check(ADDR_EVENTS_WHOLE, 32'h0, '1, "first access after the core reset");
-    join
+      begin core_ready_cycles("core domain reset release"); branches_left--; end
+      begin reg_check(ADDR_EVENTS_WHOLE, 32'h0, '1, "first access after the core reset"); branches_left--; end
+    join_none
+    wait (branches_left == 0);
     irq_enable = '0;
 
     // Cut markers for the destroyed events may already have set IRQ_STATUS bit 1
@@ -1521,6 +1557,91 @@ module ferrite_tb;
   endtask
 
   // RUN: CHIP RESET WITH STOPPED CLOCKS
+  // Event numbers and counters start again after rst_n.
+  function automatic void forget_traffic();
+    events.delete();
+    wake_edge_queue.delete();
+    wake_number_queue.delete();
+    next_index = 0;
+    rx_count = 0;
+    rx_take = 1'b0;
+    resend_expected = 1'b0;
+    count_whole = 0;
+    count_cut_records = 0;
+    count_markers = 0;
+    count_overflow = 0;
+    count_cut = 0;
+    timestamp_known = 1'b0;
+    stale_state = 1'b1;
+  endfunction
+
+  // Registers at 0x100 to 0x1FF and the ports that follow them are clear after a reset.
+  task automatic check_cleared(string what);
+    if (irq !== 1'b0 || status[5:4] !== 2'b00)
+      miss($sformatf("%s: irq %b, status[5:4] %b", what, irq, status[5:4]));
+    reg_check(ADDR_IRQ_STATUS, 32'h0, 32'h7, {what, ": IRQ_STATUS"});
+    reg_check(ADDR_IRQ_ENABLE, 32'h0, 32'h7, {what, ": IRQ_ENABLE"});
+    reg_check(ADDR_EVENTS_WHOLE, 32'h0, '1, {what, ": EVENTS_WHOLE"});
+    reg_check(ADDR_EVENTS_OVERFLOW, 32'h0, '1, {what, ": EVENTS_OVERFLOW"});
+    reg_check(ADDR_EVENTS_CUT, 32'h0, '1, {what, ": EVENTS_CUT"});
+  endtask
+
+  // With test_mode high every clock tree takes test_clk. The functional clock pins are held
+  // still, so that only a working test clock path moves the block.
+  task automatic test_clock_session(bench_event first_event, bench_event second_event);
+    logic [31:0] data;
+
+    drain(20000.0);
+    monitors_on = 1'b0;
+    link_rx_on = 1'b0;
+    #(rng.uniform(50.0, 200.0));
+    acq_run = 1'b0;
+    core_run = 1'b0;
+    link_run = 1'b0;
+    apb_run = 1'b0;
+    #(100.0);
+    rst_n = 1'b0;
+    #(100.0);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    #(100.0);
+    @(negedge test_clk);
+    on_test_clk = 1'b1;
+    forget_traffic();
+    #(5.0);
+    rst_n = 1'b1;
+
+    // Reset synchronizers are bypassed, so every domain is out within a few test_clk cycles
+    branches_left = 2;
+    fork
+      begin acq_ready_cycles("acq in test mode"); branches_left--; end
+      begin core_ready_cycles("core in test mode"); branches_left--; end
+    join_none
+    wait (branches_left == 0);
+    repeat (READY_CYCLES)
+      @(posedge test_clk);
+    monitors_on = 1'b1;
+    link_rx_on = 1'b1;
+    check_id();
+    check_cleared("after rst_n in test mode");
+    reg_check(ADDR_WINDOW, 32'd32, 32'hff, "WINDOW in test mode");
+    configure();
+    reg_check(ADDR_LEVEL_23, level_23, 32'h0fff_0fff, "LEVEL_23 in test mode");
+    reg_write(ADDR_TABLE_SELECT, TABLE_GAIN);
+    reg_write(ADDR_TABLE_ADDR, 32'h5);
+    reg_check(ADDR_TABLE_DATA, model.gain[5], '1, "gain word 5 in test mode");
+    reg_check(ADDR_TABLE_ADDR, 32'h6, 32'h1ff, "TABLE_ADDR in test mode");
+
+    // Events through to the link, all on test_clk
+    pulse_time_sync();
+    link_ready_percent = 100;
+    drive(first_event);
+    drive_paced(second_event, 0);
+    drain(40000.0);
+    check_counters("test mode");
+    summary("test mode");
+  endtask
+
   task automatic run_chip_reset();
     bench_event plan [$];
     int         order [4];
@@ -1528,7 +1649,7 @@ module ferrite_tb;
 
     shape_select = '0;
     configure();
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 10; i++) begin
       plan.push_back(plan_event(rng.channels(rng.range(3, 6)), 0, 1500.0, 9000.0));
       note_event_needs(plan[i]);
     end
@@ -1562,20 +1683,7 @@ module ferrite_tb;
     restart_wait = 1'b0;
     rst_n = 1'b1;
     #(rng.uniform(100.0, 300.0));
-    events.delete();
-    wake_edge_queue.delete();
-    wake_number_queue.delete();
-    next_index = 0;
-    rx_count = 0;
-    rx_take = 1'b0;
-    resend_expected = 1'b0;
-    count_whole = 0;
-    count_cut_records = 0;
-    count_markers = 0;
-    count_overflow = 0;
-    count_cut = 0;
-    timestamp_known = 1'b0;
-    stale_state = 1'b1;
+    forget_traffic();
 
     // Clocks back one by one, link_clk last with a record waiting
     order = '{0, 1, 2, 3};
@@ -1604,7 +1712,7 @@ module ferrite_tb;
     end
     monitors_on = 1'b1;
     reg_check(ADDR_WINDOW, 32'd32, 32'hff, "WINDOW after chip reset");
-    reg_check(ADDR_EVENTS_WHOLE, 32'h0, '1, "EVENTS_WHOLE after chip reset");
+    check_cleared("after chip reset");
     status_settles(5'h14, 5'h1f, "after chip reset, link_clk stopped");
     configure();
     pulse_time_sync();
@@ -1621,6 +1729,7 @@ module ferrite_tb;
       miss("event numbers do not restart from 0 after chip reset");
     check_counters("chip_reset");
     summary("chip_reset");
+    test_clock_session(plan[8], plan[9]);
     $display("FIGURE ready_cycles %0d", ready_max);
   endtask
 
@@ -1639,6 +1748,7 @@ module ferrite_tb;
     int          numbers [$];
     int          counts [$];
     int          gap;
+    bench_event  short_events [$];
 
     shape_select = {rng.next()} & 32'h5555_5555;
     configure();
@@ -1741,6 +1851,40 @@ module ferrite_tb;
     numbers = '{h.number, i_event.number};
     counts = '{1, 2};
     expect_sequence(first_record, kinds, numbers, counts);
+    window_cycles = 32;
+    reg_write(ADDR_WINDOW, window_cycles);
+
+    // One marker for 600 events, past the ninth bit of its count
+    window_cycles = 1;
+    reg_write(ADDR_WINDOW, window_cycles);
+    for (int k = 0; k < 8 + LONG_MARKER_EVENTS; k++) begin
+      bench_event short_event;
+      short_event = new(window_cycles);
+      short_event.place(0, rng.range(0, 15), rng.range(0, 7), rng.range(0, 31));
+      if (k < 8)
+        note_event_needs(short_event);
+      else
+        expect_overflow(short_event);
+      short_events.push_back(short_event);
+    end
+    load_needs();
+    first_record = received.size();
+    core_run = 1'b0;
+    core_stops++;
+    foreach (short_events[k])
+      drive(short_events[k]);
+    #(rng.uniform(100.0, 1000.0));
+    core_run = 1'b1;
+    drain(30000.0);
+    kinds = '{"event", "event", "event", "event", "event", "event", "event", "event", "marker"};
+    numbers.delete();
+    counts.delete();
+    for (int k = 0; k < 9; k++) begin
+      numbers.push_back(short_events[k].number);
+      counts.push_back(k < 8 ? 1 : LONG_MARKER_EVENTS);
+    end
+    expect_sequence(first_record, kinds, numbers, counts);
+    reg_check(ADDR_EVENTS_OVERFLOW, 32'd7 + LONG_MARKER_EVENTS, '1, "EVENTS_OVERFLOW after the long marker");
     window_cycles = 32;
     reg_write(ADDR_WINDOW, window_cycles);
     check_counters("overflow");
@@ -2049,6 +2193,22 @@ module ferrite_tb;
       #(1500.0);
     end
 
+    // Stop request among the hits of a window
+    for (int k = 0; k < 2; k++) begin
+      bench_event cut_event;
+      cut_event = plan[used++];
+      cut_event.allow_whole = 1'b0;
+      cut_event.allow_cut_record = 1'b1;
+      cut_event.cut_whole = 1'b1;
+      cut_event.sync_row = -1;
+      drain(20000.0);
+      stop_at_row = rng.range(0, cut_event.last_row);
+      drive(cut_event);
+      acq_stop_cycle(rng.uniform(200.0, 1000.0));
+      pulse_time_sync();
+      #(1500.0);
+    end
+
     // Repeated slots
     for (int k = 0; k < 6; k++)
       drive_paced(plan[used++], 1);
@@ -2194,6 +2354,52 @@ module ferrite_tb;
     foreach (plan[k])
       drive_paced(plan[k], 2);
     drain(30000.0);
+
+    // Starts far from the pulse, so that many steps reach the clamp
+    foreach (LEADS[group]) begin
+      bench_event lead_plan [$];
+      fit_lead = 8'(LEADS[group]);
+      reg_write(ADDR_FIT_LEAD, fit_lead);
+      set_model();
+      for (int k = 0; k < 6; k++) begin
+        bit [15:0] channels;
+        channels = '0;
+        for (int port = 0; port < 4; port++)
+          channels[port * 4 + rng.range(0, 3)] = 1'b1;
+        lead_plan.push_back(build_event(model, rng, channels, window_cycles, 1500.0, 16000.0, 30.0,
+                                        1'b0, 0));
+        note_event_needs(lead_plan[k]);
+      end
+      load_needs();
+      foreach (lead_plan[k])
+        drive_paced(lead_plan[k], 2);
+      drain(30000.0);
+    end
+    fit_lead = 8'd4;
+    reg_write(ADDR_FIT_LEAD, fit_lead);
+    set_model();
+
+    // Pulses spread over a window of 255 cycles, for offsets of 2048 codes and more
+    window_cycles = 255;
+    reg_write(ADDR_WINDOW, window_cycles);
+    plan.delete();
+    for (int k = 0; k < 6; k++) begin
+      bench_event spread;
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        spread = build_event(model, rng, rng.channels(rng.range(2, 5)), window_cycles, 2800.0,
+                             16000.0, 7500.0, rng.chance(50), 0);
+        if (spread.last_row >= 128)
+          break;
+      end
+      note_event_needs(spread);
+      plan.push_back(spread);
+    end
+    load_needs();
+    foreach (plan[k])
+      drive_paced(plan[k], 1);
+    drain(30000.0);
+    window_cycles = 32;
+    reg_write(ADDR_WINDOW, window_cycles);
     check_counters("fit_accuracy");
     summary("fit_accuracy");
   endtask
