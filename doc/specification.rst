@@ -327,12 +327,26 @@ domain.
 Floorplan
 ---------
 
-The seven macros take 1.80 mm2 (five 683.1 x 416.5 um and two 479.8 x 397.5 um). With about
-0.45 mm2 of cells and a starting utilization of 48% (cells, taps and macros over the core), the
-core is about 4.7 mm2, near 3070 x 1535 um with the long edge north facing the TDC bank. The
-acquisition band of about 200 um runs along the north edge. Below it, the upper macro row holds
-the model tables with the record FIFO in the central gap; the lower row holds the two crystal map
-halves and the gain and walk tables, with the APB registers and reset synchronizers in its central
-gap. The lanes sit beside their tables and the combiner above the lower row's centre, in the
-corridor between the rows that every macro's data edge faces. Exact coordinates come from the flow
-scripts.
+The seven macros take 1.80 mm2 (five 683.1 x 416.5 um and two 479.8 x 397.5 um). Synthesis gives
+about 0.49 mm2 of cells (run 004 in ``runs/``). Taps fill 1.6% of every row (one 0.46 um tap in
+each 28 um), so a starting utilization of 48% (cells, taps and macros over the core) needs
+
+    core = (0.490 + 0.984 x 1.804) / (0.48 - 0.016) = 4.89 mm2,
+
+which at 2:1 is 3126 x 1564 um, with the long edge north facing the TDC bank. The flow rounds the
+width to 3128 um; the die adds 10.12 um at the sides and 10.88 um at top and bottom.
+
+* A 201 um acquisition band runs along the north edge, under the hit ports.
+* The upper row holds the three model tables, data edge south, its top edge 0.8 um above a
+  multiple of 6.9 um so that the router's tracks line up with the macro pins. The record FIFO sits
+  in the 680 um gap beside the third table, between the band and the dispatcher.
+* The lower row holds the two crystal map halves, the gain and the walk table, flush on the south
+  edge, data edge north. Its central window, 679 um wide between the crystal map and gain tables,
+  holds all 113 south pins, the APB registers and the reset synchronizers.
+* The corridor between the rows is 530 um. The lanes sit beside their tables and the combiner
+  above the lower row's centre, within about 1.2 mm of its four tables.
+* Address edges face each other in pairs across 60.26 um channels (131 sites), never the core
+  edge. Every macro keeps a 10 um routing-only strip on its other sides for the port-1 tie nets.
+
+The layout scripts place the macros and pins by query from these rules (``flow/1_floorplan.tcl``),
+and ``scripts/check_floorplan.tcl`` holds the placed design to them.
