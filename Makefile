@@ -8,9 +8,11 @@ include tools/tools.mk
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master)_TT_1p8V_25C.lib)
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master).lef)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan tapcell pdn scan_swap global_place scan_stitch place \
+.PHONY: all synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
+	signoff clock-report clock-report-fails layout-picture \
 	early check-floorplan check-floorplan-fails equiv picture congestion clean-flow FORCE
 
 all: place
@@ -28,8 +30,14 @@ $(BUILD)/kit/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/
 	@mkdir -p $(dir $@)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
+# The SRAM LEFs state no antenna values, so nets into them would pass the router's antenna check
+# and still break the rule in the GDS
+$(BUILD)/kit/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(dir $@)
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
 # SYNTHESIS
-$(BUILD)/synth/inputs.sum: $(RTL_FILES) $(SRAM_LIBS) flow/settings.tcl constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/synth/inputs.sum: $(RTL_FILES) $(SRAM_LIBS) $(SRAM_LEFS) flow/settings.tcl constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(content_sum)
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sum
@@ -52,7 +60,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	@grep -h -E '^(floorplan|scan|[0-9]_[a-z_]+):' $(BUILD)/logs/$(1).log || true
 endef
 
-$(eval $(call stage_rules,1_floorplan,$(BUILD)/synth/$(TOP).v $(SRAM_LIBS)))
+$(eval $(call stage_rules,1_floorplan,$(BUILD)/synth/$(TOP).v $(SRAM_LIBS) $(SRAM_LEFS)))
 $(eval $(call stage_rules,2_tapcell,$(BUILD)/1_floorplan.odb))
 $(eval $(call stage_rules,3_pdn,$(BUILD)/2_tapcell.odb))
 $(eval $(call stage_rules,4_scan_swap,$(BUILD)/3_pdn.odb))
@@ -69,7 +77,80 @@ scan_stitch: $(BUILD)/6_scan_stitch.odb
 place: $(BUILD)/7_place_repair.odb
 
 # LATER STAGES
-# Clock tree, routing, ECO, finish and views follow the same pattern from 7_place_repair.odb
+# From the clock tree on, timing reads both corners
+$(eval $(call stage_rules,8_cts,$(BUILD)/7_place_repair.odb flow/corners.tcl))
+$(eval $(call stage_rules,9_route,$(BUILD)/8_cts.odb flow/corners.tcl))
+$(eval $(call stage_rules,10_eco,$(BUILD)/9_route.odb flow/corners.tcl))
+$(eval $(call stage_rules,11_finish,$(BUILD)/10_eco.odb flow/corners.tcl))
+
+# GDS from the finished DEF and the cells' own layouts
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)
+LAYOUT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+
+$(BUILD)/11_finish.gds: $(BUILD)/11_finish.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/11_finish.def $@ $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		"$(LAYOUT_LEFS)" "$(CELL_GDS)" > $(BUILD)/logs/merge_gds.log 2>&1 || { tail -20 $(BUILD)/logs/merge_gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/merge_gds.log
+
+cts: $(BUILD)/8_cts.odb
+route: $(BUILD)/9_route.odb
+eco: $(BUILD)/10_eco.odb
+finish: $(BUILD)/11_finish.gds
+
+# VIEWS
+# Liberty and SPEF for each corner from its own session, from constraints without driving cells
+VIEWS := build/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
+	$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds
+
+$(VIEWS)/func_view.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/11_finish.odb $(VIEWS)/func_view.sdc flow/views.tcl
+	VIEW=$* VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/11_finish.odb constraints/%.sdc flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW=$* VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP).lef: $(BUILD)/11_finish.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW=abstract VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_abstract.log 2>&1 || { tail -20 $(BUILD)/logs/views_abstract.log; exit 1; }
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/11_finish.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(VIEW_FILES)
+
+# SIGN-OFF
+# From a clean checkout this builds every stage to the GDS first. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+signoff: $(BUILD)/11_finish.gds views
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
+		tail -60 $(BUILD)/logs/signoff.log; \
+		$(MAKE) --no-print-directory clock-report clock-report-fails check-floorplan || status=1; \
+		exit $$status
+
+clock-report: $(BUILD)/11_finish.odb
+	CLOCK_DEF=$(BUILD)/11_finish.def openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl \
+		> $(BUILD)/logs/clock_report.log 2>&1; status=$$?; grep '^clock:' $(BUILD)/logs/clock_report.log; exit $$status
+
+# A skew bound of 10 ps on core_clk must fail the clock check
+clock-report-fails: $(BUILD)/11_finish.odb
+	! CLOCK_DEF=$(BUILD)/11_finish.def CLOCK_CASE=tests/cases/clock_tight_skew.tcl \
+		openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl > $(BUILD)/logs/clock_report_fails.log 2>&1
+	@grep '^clock: core_clk' $(BUILD)/logs/clock_report_fails.log
+
+layout-picture: $(BUILD)/10_eco.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/10_eco.def PICTURE=$(BUILD)/layout.png \
+		openroad -exit -no_splash flow/layout_picture.tcl > $(BUILD)/logs/layout_picture.log 2>&1
 
 # CHECKS
 early: $(BUILD)/7_place_repair.odb
@@ -97,6 +178,8 @@ congestion: $(BUILD)/7_place_repair.odb
 
 # BENCH AND MODEL
 include model/murphi/model.mk
+include scripts/ci.mk
+include scripts/checks.mk
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.sum $(BUILD)/synth $(BUILD)/logs

@@ -21,7 +21,8 @@ add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
 # SRAM GRID
-define_pdn_grid -name sram_grid -macro -cells $sram_masters -voltage_domains CORE -grid_over_boundary
+define_pdn_grid -name sram_grid -macro -cells $sram_masters -voltage_domains CORE -grid_over_boundary \
+    -halo [list 0 $sram_strap_gap]
 add_pdn_connect -grid sram_grid -layers {met4 met5}
 
 pdngen

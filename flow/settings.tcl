@@ -8,9 +8,11 @@ set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
-set sram_lefs [lmap master $sram_masters { file join $sram_dir lef $master.lef }]
+# Run-time copies with an antenna gate area on every input pin, which the kit's views leave out
+set sram_lefs [lmap master $sram_masters { file join $build_dir kit $master.lef }]
 # Run-time copies without the 0.04 ns limit on address and mask pins, which no cell meets
 set sram_libs [lmap master $sram_masters { file join $build_dir kit ${master}_TT_1p8V_25C.lib }]
 set site unithd
@@ -38,8 +40,12 @@ set acq_band_height 200.0 ;# records of the four quads under the north pins
 set address_channel 60.0 ;# least width of a channel faced by an address edge
 set macro_halo 10.0 ;# routing-only strip for the port-1 tie nets
 set min_row_width 14.0 ;# shorter row pieces get no tap
-# Upper-row macro tops sit 0.8 um above a multiple of 6.9 um, a placement seen to route on sky130
-set macro_top_grid {6.9 0.8}
+# Upper-row macro tops sit 1.42 um above a multiple of 6.9 um. A met4 pin at either SRAM edge is
+# reached by a via to met3 that must keep 0.3 um from the SRAM's met3 ring, 0.62 um inside, so a
+# met3 track has to pass between 0.24 um outside and 0.16 um inside the data edge and within
+# 0.16 um of the port-1 edge. This offset puts tracks 0.20 um below the data edge and 0.10 um
+# above the port-1 edge. At 0.8 um, 16 data pins were left with spacing markers.
+set macro_top_grid {6.9 1.42}
 set lane_table_pattern {*u_lane*u_table.u_macro}
 set lower_row_patterns {*u_cmap0.u_macro *u_cmap1.u_macro *u_gain.u_macro *u_walk.u_macro}
 set pin_layer_vertical met2
@@ -58,6 +64,9 @@ set met4_pitch 54.28
 set met4_offset 13.57
 set met5_pitch 27.2 ;# also over the macros, landing on their met4 ring
 set met5_offset 13.6
+# The met4 straps stop this far from the north and south edges of each SRAM, so that the met4 pins
+# there can leave upward or downward before their via to met3
+set sram_strap_gap 2.0
 
 # SCAN
 set scan_chain_count 8
@@ -88,3 +97,42 @@ set place_seed 1
 # REPAIR
 set repair_max_fanout 16
 set setup_margin 0.0
+
+# CLOCK TREES
+set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_max_skew 0.40 ;# of the 0.6 ns limit, the rest left to routing and the fast corner
+set cts_cluster_size 16
+set cts_cluster_diameter 60.0
+set hold_margin 0.05
+# Cells kept one site from their neighbours in every legalization from the tree on: a tie cell or
+# and2_0 beside o21ai_0 and some others breaks the n-implant spacing rule (npc.2)
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+set reset_syncs {u_acq_rst u_acq_chip_rst u_core_rst u_core_chip_rst u_link_rst u_link_chip_rst u_apb_rst}
+
+# ROUTING
+# Capacity held back on each layer in global route, so that detailed route finds room near pins
+set route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30 ;# percent below the allowed ratios, for nets that the ECO reroutes
+set antenna_rounds 3
+# Load and slew kept this far (percent) under the limits on routed wires, since sign-off extracts
+# with the kit's maximum RC, which read 8% over the route stage's own figure on one port buffer
+set routed_cap_margin 15
+set routed_slew_margin 10
+set marker_rounds 2
+set route_threads 8
+
+# FINISH
+set filler_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set fill_rules $platform_dir/fill.json
+set rcx_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+
+# ECO
+set eco_mode shift ;# constraints that the ECO repairs against
+set test_clock_reference u_clk_rst.u_core_mux.u_cell
+set test_clock_muxes {u_clk_rst.u_acq_mux.u_cell u_clk_rst.u_link_mux.u_cell u_clk_rst.u_apb_mux.u_cell}
+set test_clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s25_1
+set test_clock_cell_delay 0.30 ;# ns at ss, driving the mux input beside it
+set test_clock_max_cells 12
+set eco_buffers {} ;# pairs of buffer cell and load pins

@@ -8,6 +8,12 @@ column is the global-route estimate of ``make congestion`` where it was run, and
 figure. Area is standard-cell area, taps included, without the 1.80 mm2 of macros. Every SRAM
 figure rests on its typical view only, so every slack here is an estimate.
 
+From run 007 on, the flow reports slack as the router's repairs aim at sign-off, which reads
+lower than plain OpenSTA, on placement estimates for the tree stage and on extracted wires after
+routing; rows marked sign-off quote the sign-off run itself. Overflow counts global-route edges over
+their real capacity; edges that only exceed the reduced capacity of the layer adjustments are
+noted in the run records. Hold is the worst of ss and ff.
+
 .. list-table::
    :header-rows: 1
 
@@ -83,3 +89,51 @@ figure rests on its typical view only, so every slack here is an estimate.
      - 0
      - not routed
      - 667,306
+   * - 007_clock_trees
+     - clock and reset trees
+     - 0.10 (aimed)
+     - 0
+     - 0.069
+     - n/a
+     - not routed
+     - 696,668
+   * - 008_sram_edges, first route
+     - detailed route
+     - 0.01 (aimed)
+     - 0
+     - 0.076
+     - 0
+     - 16
+     - 705,244
+   * - 008_sram_edges, straps 2.0 um off the SRAMs
+     - detailed route
+     - -0.33 (aimed)
+     - -5.29 (aimed)
+     - 0.059
+     - 0
+     - 0
+     - 698,566
+   * - 009_first_signoff
+     - sign-off
+     - 2.14 (sign-off)
+     - 0
+     - -1.157 (shift, sign-off)
+     - 0
+     - 1 router marker, 4 npc.2
+     - 649,650 (sign-off, no fill or taps)
+   * - 010_second_signoff
+     - sign-off
+     - 1.13 (sign-off)
+     - 0
+     - 0.016 (sign-off)
+     - 0
+     - 0
+     - 645,567 (sign-off, no fill or taps)
+   * - 010, load margins and ECO extraction, slack and electrical only
+     - sign-off, partial
+     - 1.13 (sign-off)
+     - 0
+     - 0.034 (sign-off)
+     - 0
+     - not checked
+     - not checked

@@ -1,0 +1,169 @@
+source flow/settings.tcl
+source flow/open.tcl
+source flow/corners.tcl
+
+# Functional timing is closed by the route stage. What is left is hold in scan shift, where every
+# tree hangs off test_clk: paths between domains, timed in func only for setup, see the core tree
+# capture up to 1.5 ns after the apb tree launches. The ECO therefore times the shift constraints.
+open_corners 9_route
+read_tree_timing $eco_mode
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $padded_masters -left 1 -right 1
+set_thread_count $route_threads
+# The kit's maximum RC rules, as sign-off extracts the slow corner; the platform's own rules read
+# up to a fifth lower load on long nets
+set extract_args [list -ext_model_file $rcx_rules_dir/rules.openrcx.sky130A.max.calibre]
+set route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
+
+extract_parasitics {*}$extract_args
+report_tree_stage 10_eco_before
+
+# Cells as they stand, so that the wires of every cell that the ECO adds, sizes or moves are redone
+set before {}
+foreach inst [[block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+
+# UNGATED CORE BRANCH
+# The tree builder balanced the ungated branch against the gated one on placement estimates, with
+# a chain of buffers ahead of the always-enabled gate. Routed, the long gated trunks come out
+# faster than that chain, so links of the chain are taken out until the two branches' mean sink
+# arrivals lie within one link.
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__(clkbuf|clkinv|sdlclkp)_\d+$} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { set sinks [concat $sinks [clock_sinks [$output getNet]]] }
+            }
+        } else {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
+    return [expr {$total / [llength $pins]}]
+}
+
+set free_gate [[block] findInst u_clk_rst.u_core_free_gate.u_cell]
+set gated_gate [[block] findInst u_clk_rst.u_core_gate.u_cell]
+set free_sinks [clock_sinks [[$free_gate findITerm GCLK] getNet]]
+set gated_sinks [clock_sinks [[$gated_gate findITerm GCLK] getNet]]
+set excess [expr {[mean_arrival $free_sinks] - [mean_arrival $gated_sinks]}]
+
+# The chain, from the free gate back towards the core mux
+set chain {}
+set net [[$free_gate findITerm CLK] getNet]
+while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {__clkbuf_\d+$} [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+}
+set link_delay 0.0
+if {[llength $chain]} {
+    set first [lindex $chain 0]
+    set link_delay [expr {[get_property [get_pins [$first getName]/X] arrival_max_rise] - \
+        [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
+}
+set cut 0
+if {$link_delay > 0} { set cut [expr {min([llength $chain], int(round($excess / $link_delay)))}] }
+puts [format "10_eco: ungated branch %.3f ns behind the gated one, chain of %d links of %.3f ns, %d taken out" \
+    $excess [llength $chain] $link_delay [expr {max(0, $cut)}]]
+set rewired {}
+if {$cut > 0} {
+    set removed [lmap inst [lrange $chain 0 [expr {$cut - 1}]] { $inst getName }]
+    remove_buffers {*}$removed
+    foreach iterm [concat [$free_gate getITerms] [[[$free_gate findITerm CLK] getNet] getITerms]] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set rewired [$net getName] $net }
+    }
+}
+
+# TEST CLOCK BRANCHES
+# In shift each functional tree hangs off test_clk behind its own mux, and the core tree is the
+# slowest. Every other mux gets delay cells ahead of its test input until its tree's mean sink
+# arrival lies within half a cell of the core tree's, so that paths between domains hold in shift.
+proc tree_mean {mux} {
+    return [mean_arrival [clock_sinks [[[[block] findInst $mux] findITerm X] getNet]]]
+}
+
+set core_mean [tree_mean $test_clock_reference]
+unset_dont_touch [get_nets test_clk]
+foreach mux $test_clock_muxes {
+    unset_dont_touch [get_cells $mux]
+    for {set count 0} {$count < $test_clock_max_cells} {incr count} {
+        set lag [expr {$core_mean - [tree_mean $mux]}]
+        if {$count == 0} { set first_lag $lag }
+        if {$lag < $test_clock_cell_delay / 2.0} break
+        set cell [insert_buffer -buffer_cell $test_clock_delay_cell -load_pins [get_pins $mux/A1] \
+            -buffer_name test_delay -net_name test_delay]
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set rewired [$net getName] $net }
+        }
+    }
+    puts [format "10_eco: %s %.3f ns behind the core tree in shift, %d delay cells, %.3f ns left" \
+        $mux $first_lag $count $lag]
+    set_dont_touch [get_cells $mux]
+}
+set_dont_touch [get_nets test_clk]
+
+# EDITS
+set setup [worst_slack -max -corner ss]
+set hold [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "10_eco: after the branch balance in %s, setup %.3f ns, hold %.3f ns, %d slew and load misses" $eco_mode $setup $hold $limits]
+
+# Buffers named in eco_buffers go in first, each ahead of its load pins; then repair of loads and
+# slews with margin, and of timing where the extracted wires still miss
+set count 0
+foreach {cell pins} $eco_buffers {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+        -buffer_name eco_buffer_$count -net_name eco_net_$count
+    incr count
+}
+repair_design -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin
+if {$setup < 0} { repair_timing -setup -setup_margin $setup_margin }
+if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+    # Hold cells can land on long nets beyond their own load limit, and the buffers that mend the
+    # load can take back some of the hold delay
+    repair_design -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin
+    repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+
+# REROUTE
+set touched $rewired
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "10_eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+if {[dict size $touched]} {
+    detailed_route {*}$route_args
+    run_hooks route_finish
+    check_antennas -report_file $build_dir/reports/10_antenna.rpt
+}
+
+save_stage 10_eco
+extract_parasitics {*}$extract_args
+report_tree_stage 10_eco

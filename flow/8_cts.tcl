@@ -1,0 +1,106 @@
+source flow/settings.tcl
+source flow/open.tcl
+source flow/corners.tcl
+
+open_corners 7_place_repair
+read_timing
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $padded_masters -left 1 -right 1
+
+# CLOCK ROOTS
+# Each clock mux sits at its clock port, and the two core gates beside the core mux, so that every
+# tree starts at its own edge of the die
+proc move_to_port {pattern port} {
+    set bterm [[block] findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [[block] getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [dbu 20], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [dbu 20], ([$box yMin] + [$box yMax]) / 2))}]
+    foreach inst [[block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+move_to_port u_clk_rst.u_acq_mux.u_cell acq_clk
+move_to_port u_clk_rst.u_core_mux.u_cell core_clk
+move_to_port u_clk_rst.u_core_gate.u_cell core_clk
+move_to_port u_clk_rst.u_core_free_gate.u_cell core_clk
+move_to_port u_clk_rst.u_link_mux.u_cell link_clk
+move_to_port u_clk_rst.u_apb_mux.u_cell apb_clk
+detailed_placement
+
+# The ungated branch keeps the same gate cell as the gated one, so that the two stay balanced
+set_dont_touch [get_cells {u_clk_rst.u_*_mux.u_cell u_clk_rst.u_core_gate.u_cell u_clk_rst.u_core_free_gate.u_cell}]
+
+# TREES
+estimate_parasitics -placement
+set cts_options {}
+run_hooks clock_tree
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -apply_ndr root_only {*}$cts_options
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# TIMING WITH THE TREES
+read_tree_timing
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_tree_stage 8_cts_tree
+
+# RESET TREES
+# Placement repair buffered each reset net against ideal clocks, up to 16 levels deep. The buffers
+# from each synchronizer's bypass mux down to the flip-flops are taken out and the nets buffered
+# again by fanout, now that the clock arrivals are known.
+proc reset_root {sync} {
+    set flop [lindex [lmap inst [[block] getInsts] {
+        if {[string match u_clk_rst.${sync}.sync_q* [$inst getName]]} { set inst } else continue
+    }] 0]
+    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[string match *__mux2_* [[$load getMaster] getName]]} {
+            return [[$load findITerm X] getNet]
+        }
+    }
+    error "cts: no bypass mux behind u_clk_rst.$sync"
+}
+
+proc tree_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]} {
+            lappend found [$inst getName]
+            set found [concat $found [tree_buffers [[$inst findITerm X] getNet]]]
+        }
+    }
+    return $found
+}
+
+set reset_buffers {}
+foreach sync $reset_syncs {
+    set root [reset_root $sync]
+    set buffers [tree_buffers $root]
+    puts "cts: reset tree of $sync from [$root getName], [llength $buffers] buffers taken out"
+    set reset_buffers [concat $reset_buffers $buffers]
+}
+if {[llength $reset_buffers]} { remove_buffers {*}$reset_buffers }
+repair_design
+estimate_parasitics -placement
+report_tree_stage 8_cts_reset
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_tree_stage 8_cts
+save_stage 8_cts

@@ -1,0 +1,51 @@
+# TWO CORNERS
+# Setup binds at ss and hold at either corner. The SRAMs have a typical view only, which both
+# corners read.
+proc open_corners {name} {
+    global tech_lef cell_lef sram_lefs slow_lib fast_lib sram_libs layout_dont_use build_dir
+    define_corners ss ff
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $sram_lefs { read_lef $lef }
+    read_liberty -corner ss $slow_lib
+    read_liberty -corner ff $fast_lib
+    foreach lib $sram_libs {
+        read_liberty -corner ss $lib
+        read_liberty -corner ff $lib
+    }
+    set_dont_use $layout_dont_use
+    read_db $build_dir/$name.odb
+}
+
+# TIMING AFTER THE TREE
+# Port delays count from the mean arrival that the tree gives
+proc read_tree_timing {{mode func}} {
+    global platform_dir
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+    source $platform_dir/setRC.tcl
+    run_hooks constraints
+}
+
+# REPORTS
+proc report_tree_stage {name} {
+    global build_dir
+    set report $build_dir/reports/$name.txt
+    file mkdir [file dirname $report]
+    report_worst_slack -max > $report
+    report_worst_slack -min >> $report
+    report_tns >> $report
+    report_design_area >> $report
+    report_clock_skew -corner ss >> $report
+    report_clock_min_period >> $report
+    report_checks -path_delay max -scenes ss -group_path_count 10 -format end >> $report
+    report_checks -path_delay min -scenes ff -group_path_count 10 -format end >> $report
+    report_checks -path_delay max -scenes ss -fields {slew cap fanout} >> $report
+    report_checks -path_delay min -scenes ff -fields {slew cap fanout} >> $report
+    report_check_types -recovery -removal >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    puts [format "%s: setup %.3f ns at ss, hold %.3f ns at ss and %.3f ns at ff, setup TNS %.3f ns, cell area %.0f um2" \
+        $name [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff] \
+        [total_negative_slack -max] [cell_area]]
+}
