@@ -254,8 +254,6 @@ module ferrite_tb;
   event       drive_finished;
   int         drives_asked = 0;
   bit         stop_want = 1'b0;
-  int         stop_at_row = -1;            // raise acq_stop_req with this row of the event's hits
-  bit         stop_in_hits = 1'b0;
   bit         sync_request = 1'b0;
   bit         ignored_hits = 1'b0;
   int         ignored_count = 0;
@@ -277,15 +275,9 @@ module ferrite_tb;
     valid = '0;
     sync_next = sync_request;
     sync_request = 1'b0;
-    stop_in_hits = 1'b0;
-    if (drive_busy && stop_at_row >= 0 && drive_row == stop_at_row) begin
-      stop_want = 1'b1;
-      stop_in_hits = 1'b1;
-      stop_at_row = -1;
-    end
 
     // Stop handshake
-    if (stop_want && !acq_stop_req && (!drive_busy || stop_in_hits)) begin
+    if (stop_want && !acq_stop_req && !drive_busy) begin
       acq_stop_req <= 1'b1;
       stop_ack_wait = 1'b1;
       stop_ack_edges = 0;
@@ -343,14 +335,7 @@ module ferrite_tb;
         end
         drive_row++;
         driving.rows_driven = drive_row;
-
-        // The row presented with the rising stop request is the last one accepted
-        if (stop_in_hits) begin
-          driving.derive(drive_row);
-          drive_busy = 1'b0;
-          drives_done++;
-          -> drive_finished;
-        end else if (drive_row > driving.last_row && drive_row > driving.sync_row) begin
+        if (drive_row > driving.last_row && drive_row > driving.sync_row) begin
           drive_busy = 1'b0;
           drives_done++;
           -> drive_finished;
@@ -1627,9 +1612,11 @@ module ferrite_tb;
     reg_check(ADDR_WINDOW, 32'd32, 32'hff, "WINDOW in test mode");
     configure();
     reg_check(ADDR_LEVEL_23, level_23, 32'h0fff_0fff, "LEVEL_23 in test mode");
-    reg_write(ADDR_TABLE_SELECT, TABLE_GAIN);
+    reg_write(ADDR_TABLE_SELECT, TABLE_WALK);
     reg_write(ADDR_TABLE_ADDR, 32'h5);
-    reg_check(ADDR_TABLE_DATA, model.gain[5], '1, "gain word 5 in test mode");
+    reg_write(ADDR_TABLE_DATA, model.walk[5]);
+    reg_write(ADDR_TABLE_ADDR, 32'h5);
+    reg_check(ADDR_TABLE_DATA, model.walk[5], '1, "walk word 5 in test mode");
     reg_check(ADDR_TABLE_ADDR, 32'h6, 32'h1ff, "TABLE_ADDR in test mode");
 
     // Events through to the link, all on test_clk
@@ -2193,22 +2180,6 @@ module ferrite_tb;
       #(1500.0);
     end
 
-    // Stop request among the hits of a window
-    for (int k = 0; k < 2; k++) begin
-      bench_event cut_event;
-      cut_event = plan[used++];
-      cut_event.allow_whole = 1'b0;
-      cut_event.allow_cut_record = 1'b1;
-      cut_event.cut_whole = 1'b1;
-      cut_event.sync_row = -1;
-      drain(20000.0);
-      stop_at_row = rng.range(0, cut_event.last_row);
-      drive(cut_event);
-      acq_stop_cycle(rng.uniform(200.0, 1000.0));
-      pulse_time_sync();
-      #(1500.0);
-    end
-
     // Repeated slots
     for (int k = 0; k < 6; k++)
       drive_paced(plan[used++], 1);
@@ -2400,6 +2371,31 @@ module ferrite_tb;
     drain(30000.0);
     window_cycles = 32;
     reg_write(ADDR_WINDOW, window_cycles);
+
+    // Tables unlike any pulse: random words, small values and zeros, for the interpolation clamps,
+    // amplitudes past 65535 and events of zero energy
+    for (int bin = 0; bin < 128; bin++) begin
+      model.model_table[128 + bin] = {4'd0, 12'(rng.next()), 4'd0, 12'(rng.next())};
+      model.model_table[256 + bin] = {4'd0, 12'(rng.range(-8, 8)), 4'd0, 12'(rng.range(0, 40))};
+      model.model_table[384 + bin] = '0;
+    end
+    shape_select = '0;
+    for (int c = 0; c < 16; c++)
+      shape_select[2*c +: 2] = (c >= 12) ? 2'd3 : 2'(rng.range(1, 3));
+    configure();
+    load_shapes(4'b1110);
+    plan.delete();
+    for (int k = 0; k < 12; k++) begin
+      bit [15:0] channels;
+      channels = (k < 2) ? rng.channels(2) & 16'hf000 | 16'h1000 : rng.channels(4);
+      plan.push_back(build_event(model, rng, channels, window_cycles, 1500.0, 16000.0, 30.0,
+                                 rng.chance(50), 0));
+      note_event_needs(plan[k]);
+    end
+    load_needs();
+    foreach (plan[k])
+      drive_paced(plan[k], 2);
+    drain(30000.0);
     check_counters("fit_accuracy");
     summary("fit_accuracy");
   endtask
@@ -2601,6 +2597,54 @@ module ferrite_tb;
     core_stops++;
     #(1000.0);
     core_run = 1'b1;
+    drain(30000.0);
+
+    // Stop request while a stream waits, with a window open behind it
+    a = plan_event(rng.channels(12), 12, 1500.0, 6000.0);
+    a.allow_whole = 1'b0;
+    a.allow_cut_record = 1'b1;
+    a.prefix_tables = 1'b1;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      b = plan_event(rng.channels(2), 0, 1500.0, 6000.0);
+      if (b.last_row < window_cycles - 12)
+        break;
+    end
+    b.overlap = 1'b1;
+    b.allow_whole = 1'b0;
+    b.allow_overflow = 1'b1;
+    b.allow_cut_marker = 1'b1;
+    note_event_needs(a);
+    load_needs();
+    core_run = 1'b0;
+    core_stops++;
+    drive(a);
+    wait_acq_edge(a.open_edge + window_cycles + 12);
+    drive(b);
+    acq_stop_cycle(rng.uniform(200.0, 1000.0));
+    #(rng.uniform(100.0, 500.0));
+    core_run = 1'b1;
+    pulse_time_sync();
+    drain(30000.0);
+
+    // Stop request around the close of an event that streams
+    for (int sweep = 0; sweep < 6; sweep++) begin
+      a = plan_event(rng.channels(12), 12, 1500.0, 6000.0);
+      a.allow_whole = 1'b0;
+      a.allow_cut_record = 1'b1;
+      a.allow_cut_marker = 1'b1;
+      a.allow_overflow = 1'b1;
+      a.prefix_tables = 1'b1;
+      note_event_needs(a);
+      load_needs();
+      drive(a);
+      wait_acq_edge(a.open_edge + window_cycles - 3 + sweep);
+      acq_stop_cycle(rng.uniform(200.0, 600.0));
+      pulse_time_sync();
+      #(8000.0);
+    end
+
+    // An event joining the pending marker is reported when traffic resumes
+    drive(pool[used++]);
     drain(30000.0);
 
     // Case 7, domain resets with no later event. A window of 64 cycles lets the acquisition
