@@ -30,11 +30,6 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [delete_from_list [all_
 set_load 0.1 [all_outputs]
 set_load 1.0 [get_ports {link_data[*] link_valid}]
 
-# SLEW
-# The cells' own limit, set on the design so that the SRAM pins listed in the sign-off configuration
-# are held to it in place of the 0.04 ns of their views
-set_max_transition 1.5 [current_design]
-
 # OpenSTA takes no slew limit on a pin. Every SRAM is on core_clk, so the core data paths carry the
 # limit that their address and mask pins need; the link outputs into 1 pF can't meet it at ss.
 set_max_transition -data_path 0.75 [get_clocks core_clk]

@@ -23,11 +23,6 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [delete_from_list [all_
 set_load 0.1 [all_outputs]
 set_load 1.0 [get_ports {link_data[*] link_valid}]
 
-# SLEW
-# The cells' own limit, set on the design so that the SRAM pins listed in the sign-off configuration
-# are held to it in place of the 0.04 ns of their views
-set_max_transition 1.5 [current_design]
-
 source /opt/signoff/sdc.tcl
 
 # TEST_CLK: EVERY PORT
