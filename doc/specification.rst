@@ -333,8 +333,9 @@ each 28 um), so a starting utilization of 48% (cells, taps and macros over the c
 
     core = (0.490 + 0.984 x 1.804) / (0.48 - 0.016) = 4.89 mm2,
 
-which at 2:1 is 3126 x 1564 um, with the long edge north facing the TDC bank. The flow rounds the
-width to 3128 um; the die adds 10.12 um at the sides and 10.88 um at top and bottom.
+which at 2:1 is 3126 x 1564 um, with the long edge north facing the TDC bank. The flow sets the
+core to 3125.24 x 1564.00 um on the placement grid; the die adds 10.12 um at the sides and 10.88 um
+at top and bottom, 3145.48 x 1585.76 um or 4.988 mm2.
 
 * A 201 um acquisition band runs along the north edge, under the hit ports.
 * The upper row holds the three model tables, data edge south, its top edge 0.8 um above a

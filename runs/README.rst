@@ -137,3 +137,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - not checked
      - not checked
+   * - 011_design_slew_limit, reverted
+     - sign-off, partial
+     - 1.13 (sign-off)
+     - 0
+     - -0.0095 (shift, ff)
+     - 0
+     - 0
+     - not measured
