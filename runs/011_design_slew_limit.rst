@@ -40,4 +40,8 @@ rebuilt the flow with them. The SRAM slew stays open in ``signoff/pending``.
      - 0.034 ns
      - -0.0095 ns (shift, ff)
 
+After the revert, run 012 (``--only slack,electrical``) on the rebuilt flow gave 48 of 48 slack
+items (setup 1.135 ns, hold 0.034 ns) and no electrical miss besides the SRAM pins, the same as the
+partial check after run 010, since the flow repeats exactly at a fixed thread count.
+
 Not run here: DRC, LVS, power, drop, gate simulation.

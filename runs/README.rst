@@ -139,9 +139,17 @@ noted in the run records. Hold is the worst of ss and ff.
      - not checked
    * - 011_design_slew_limit, reverted
      - sign-off, partial
-     - 1.13 (sign-off)
+     - passed, figure not kept
      - 0
      - -0.0095 (shift, ff)
-     - 0
-     - 0
+     - not checked
+     - 0 router markers
      - not measured
+   * - 012, constraints of run 010 again, slack and electrical only
+     - sign-off, partial
+     - 1.135 (sign-off)
+     - 0
+     - 0.034 (sign-off)
+     - 0
+     - not checked
+     - not checked
