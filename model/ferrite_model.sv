@@ -31,7 +31,7 @@ package ferrite_model_pkg;
       template_known = '{default: 1'b0};
     endfunction
 
-    // HELPERS
+    // ARITHMETIC
 
     static function int round_real(real x);
       if (x >= 0.0)
