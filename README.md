@@ -69,7 +69,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off's function checks (lock, design, bench, mutants), the flow through placement
+It runs the sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement
 repair, the early sign-off of the placed design, the floorplan and scan target check (and its
 failing case), and the equivalence of the placed netlist with the RTL. Other targets:
 
