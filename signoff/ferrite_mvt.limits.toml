@@ -123,3 +123,8 @@ max = 4.0
 [[goal]]
 figure = "bench_max_ready_cycles"  # a domain's own cycles from its clock restart or reset release to accepting data
 max = 8.0
+
+# Outline at RTL freeze: core sized for 48% starting utilization at 2:1, with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 4990000.0
