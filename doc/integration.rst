@@ -1,41 +1,433 @@
 Integration notes
 =================
 
-These notes are for the team that places ``ferrite_mvt`` in the ASIC top. The ports, registers and
-record format are in ``interface.rst``.
+``ferrite_mvt`` is placed in the ASIC top as one hard block of 3145.48 x 1585.76 um with its long
+north edge facing the TDC bank. It has its own power grid on met4 and met5, and is fed at the ends
+of its straps on all four edges. These notes are for the team that places it. The ports,
+registers and record format are in ``interface.rst``.
+
+Outline and pins
+----------------
+
+The block is placed unrotated, with its origin at the lower left corner. The abstract declares no
+symmetry. Every signal pin sits on the die edge, on the layer that the floorplan gives that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 66
+
+   * - Edge
+     - Layer
+     - Pin (um)
+     - Ports, with their place along the edge (um from the west or south corner)
+   * - North
+     - met2
+     - 0.14 x 0.485
+     - ``hit0_*`` 619.4 to 628.6, ``hit1_*`` 1248.7 to 1257.9, ``acq_clk`` 1744.55,
+       ``acq_stop_req`` 1784.11, ``acq_stop_ack`` 1792.39, ``hit2_*`` 1888.1 to 1897.3,
+       ``hit3_*`` 2516.4 to 2525.6
+   * - East
+     - met3
+     - 0.3 x 0.8
+     - ``link_clk`` 568.82, ``link_valid`` 586.50, ``link_ready`` 594.66, ``link_data[7:0]``
+       620.50 to 638.18
+   * - South
+     - met2
+     - 0.14 x 0.485
+     - 113 pins between 1447.4 and 2103.4: ``apb_*``, ``irq``, ``status[7:0]``, ``apb_clk``
+       1741.79, ``core_clk`` 1742.71, ``rst_n`` 1743.63, ``test_clk`` 1745.47, ``test_mode``,
+       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` and ``time_sync`` 1946.95
+   * - West
+     - 
+     - 
+     - none
+
+The LEF obstructs li1 and met1 to met5 over the whole die. met5 is blocked too, because it carries
+the block's horizontal straps and metal fill between them, so the top routes no wire and no strap
+across the block. In the GDS each pin has its shape on the pin datatype, the same shape on the
+drawing datatype, and its label, so that a wire of the top that ends on the pin meets metal.
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, a Liberty timing view for each corner, the
-netlist, the SPEF of each corner and the SDC of each mode (``func`` and ``shift``) under
-``build/views/``. Each Liberty view is written in a session with only its own corner loaded and
-from an SDC without ``set_driving_cell``, because with several corners loaded the fast view takes
-the slow corner's clock-to-output and hides hold misses at the top. Figures that rest on the SRAMs'
-typical-only Liberty are estimates.
+``make views`` builds every view from the routed database into ``build/views/`` (the folder can be
+moved with ``VIEWS=``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``ferrite_mvt.gds``
+     - The merged layout with fill, the one that the block's sign-off judges
+   * - ``ferrite_mvt.lef``
+     - Abstract with the pins, the supply pins on met4 and met5, the obstructions and antenna data,
+       and the clock ports marked as clocks
+   * - ``ferrite_mvt.v``
+     - Netlist without fill and tap cells, for the top's timing and simulation
+   * - ``ferrite_mvt_pg.v``
+     - Netlist with supply connections and every cell, for the top's LVS
+   * - ``ferrite_mvt_func_CORNER.lib``
+     - Timing model of the functional mode at ``ss_100C_1v60``, ``tt_025C_1v80`` and
+       ``ff_n40C_1v95``
+   * - ``ferrite_mvt_shift_CORNER.lib``
+     - Timing model of scan shift at the same three corners
+   * - ``ferrite_mvt_CORNER.spef``
+     - Extracted parasitics with the kit's maximum, nominal and minimum RC rules
+   * - ``ferrite_mvt_func.sdc``, ``ferrite_mvt_shift.sdc``
+     - The block's constraints of each mode, written after the clock tree
+
+Each timing model is written in a session that loads its own corner alone, from the mode's
+constraints without ``set_driving_cell``, and with the extracted parasitics read back. With several
+corners loaded the fast model would take the slow clock-to-output, and a driving cell on a clock
+port would be counted into every arc. The models are written as plain static timing sees the
+block, not with the margins that the layout flow aims at.
+
+The models carry the block's 5% derate (10% on the SRAMs) in their setup and hold arcs, and none in
+their clock-to-output arcs. The top derates the block's cell delays by its own 5% as it does every
+cell, and adds no check derate on the block. The output tables end at 0.67 pF, so the 1 pF on the
+link outputs is reached by extrapolation. The comparison below uses that load.
+
+The SDC files are the block's own constraints with every mean-arrival reference pin resolved. They
+time the block alone from ``ferrite_mvt.v`` and a SPEF. A flat timing of the top needs only their
+exceptions, under the block's instance path. The port delays in them are the block's budgets, which
+the top replaces with its real paths.
+
+Timing models against the block
+-------------------------------
+
+``make handoff-timing`` times every port of the block twice in OpenSTA, once on the routed netlist
+with the corner's SPEF and once on the Liberty model under a top that only wires the ports. Both
+sides get the same clocks, case analysis, drivers (``clkbuf_8`` on clocks, ``buf_4`` on other
+inputs), loads (1 pF on the link outputs, 100 fF on the others) and derates, at zero external
+delay. Each port check (input setup, input hold, late and early clock-to-output) must agree within
+50 ps, the hold uncertainty of the specification. ``make handoff-timing-fails`` plants a setup arc
+0.2 ns short on ``hit0_valid`` in a copy of the slow model, which the comparison must find.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 20 54
+
+   * - Mode
+     - Corner
+     - Largest difference of slack, model minus block
+     - Where
+   * - func
+     - ss_100C_1v60
+     - -46 ps
+     - ``hit0_chan[1]`` setup (the model pessimistic), and +44 ps on its hold
+   * - func
+     - tt_025C_1v80
+     - +26 ps
+     - ``hit0_chan[1]`` hold
+   * - func
+     - ff_n40C_1v95
+     - +18 ps
+     - ``hit0_chan[1]`` hold
+   * - shift
+     - ss_100C_1v60
+     - -487 ps
+     - every port, through ``test_clk``
+   * - shift
+     - tt_025C_1v80
+     - -306 ps
+     - every port, through ``test_clk``
+   * - shift
+     - ff_n40C_1v95
+     - -205 ps
+     - every port, through ``test_clk``
+
+The figures are from ``make handoff-timing`` on the views of the routed database before the release
+(run record "Hand-off views against the block"). The release run gives them again (RUN-TBD).
+
+The differences come from input nets that the model can only give as a lumped pin capacitance.
+``hit0_chan[0]`` and ``hit0_chan[1]`` load their pins with 91 fF, and ``test_clk`` runs unbuffered
+to the four clock muxes and loads its pin with 530 fF. The top's driver into a lumped load is
+slower than into the block's real RC net, so the top sees ``test_clk`` up to 0.49 ns later than
+it arrives. With ideal inputs the shift model agrees with the block within 16 ps at ss, so the
+model itself is sound. Until ``test_clk`` gets a buffer at its pin, the top must time scan shift at
+the block's ports with 0.5 ns of hold margin, or time the block flat from its netlist and SPEF.
+Shift hold at the outputs is the case at risk, since the model places their early clock-to-output
+up to 0.45 ns late at ss.
 
 Clocks
 ------
 
-* ``acq_clk`` may be stopped only between ``acq_stop_ack`` rising and ``acq_stop_req`` falling.
-* ``core_clk`` and ``link_clk`` may stop at any time. The block gates ``core_clk`` at its own root
-  when idle, so the top needs no gate of its own.
-* ``apb_clk`` must run whenever registers are accessed.
-* All four clocks are asynchronous to each other. The top must not time paths between them.
+All four functional clocks are asynchronous to each other, and the top times no path between them
+through the block. Every data port belongs to one clock (``interface.rst``). Only ``rst_n`` is
+asynchronous.
 
-Loads and budgets
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
 
-Every output is timed into a declared load: 1 pF on ``link_data`` and ``link_valid`` and 100 fF on
-every other output. An undeclared load is taken as zero by the tools, which then leave an output
-driver that cannot drive the real pin; this happened on the LabPET II data port, where a 3 pF LVDS
-input could not be driven at 10 ns a bit until the output was constrained to 6 pF (Arpin, "Conception
-et intégration d'une architecture numérique pour l'ASIC LabPET II", Université de Sherbrooke, 2012,
+   * - Clock
+     - Source
+     - Frequency
+     - Stop rule
+   * - ``acq_clk``
+     - TDC bank DLL
+     - 100 MHz
+     - Stops only between ``acq_stop_ack`` rising and ``acq_stop_req`` falling
+   * - ``core_clk``
+     - chip system clock
+     - 80 MHz
+     - May stop at any time, and is gated at the block's own root when idle
+   * - ``link_clk``
+     - serializer
+     - 25 MHz
+     - Stops with the link
+   * - ``apb_clk``
+     - configuration controller
+     - 20 MHz
+     - Free-running
+   * - ``test_clk``
+     - tester
+     - 20 MHz
+     - Used only with ``test_mode`` high
+
+* The stop of ``acq_clk`` is a handshake. The TDC bank raises ``acq_stop_req``, the block closes
+  and flags open records and raises ``acq_stop_ack`` within 16 ``acq_clk`` cycles, and the clock may
+  then stop. After the restart the bank lowers ``acq_stop_req``, and ``acq_stop_ack`` falls within 8
+  cycles. ``acq_stop_ack`` is also high while the acquisition domain is in reset, so the bank must
+  not stop the clock on it unless it has raised ``acq_stop_req``.
+* ``core_clk`` must reach the block ungated. The block gates its own root, and the first gated
+  edge comes within 4 ``core_clk`` edges of a record entering the record FIFO. The gate controller
+  runs on the ungated branch, so a ``core_clk`` stopped at the top also stops the wake-up.
+* ``link_clk`` stops while the link is down. Both sides freeze and byte alignment survives.
+
+Insertion delay at ss, as the slow functional model of the same views gives it with ideal clock
+edges at the pins, is ``acq_clk`` 2.64 to 2.73 ns, ``core_clk`` 3.21 to 3.69 ns, ``link_clk`` 1.80
+to 1.81 ns, ``apb_clk`` 1.76 to 1.81 ns, and ``test_clk`` 3.02 to 4.27 ns in shift. The top balances
+its own registers that talk to the block against these (release figures RUN-TBD).
+
+Chip reset
+----------
+
+``rst_n`` is active low and asynchronous. It reaches only the reset synchronizers (asynchronous
+assertion, release after two edges of the domain's clock), so the block synchronizes its release in
+every domain itself. The acquisition, core and link domains each have one synchronizer for the chip
+reset and one for their domain reset, and the APB domain has one. Each domain is out of reset within
+8 of its own cycles after ``rst_n`` rises with its clock running. The APB domain leaves reset at the
+third ``apb_clk`` edge, and no transfer may start before it.
+
+The block's constraints bound ``rst_n`` to each synchronizer by one period of its clock and do not
+time its removal in the functional mode. The functional models show this as setup arcs of ``rst_n``
+against each clock and no hold arc, which the top meets with a maximum delay on its ``rst_n`` path
+and no hold check, as the block does inside. In scan shift ``rst_n`` bypasses the synchronizers and is a
+timed input against ``test_clk``, with recovery and removal. Every other input must arrive
+synchronous to its own clock within the budgets below.
+
+Port budgets and loads
+----------------------
+
+Budgets count from the mean clock arrival at the block's registers, except on the link, which
+counts from the ``link_clk`` pin because the serializer forwards that clock. The timing models
+include the block's clock tree, so the top times its side against the model's arcs at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 12 16 14 14
+
+   * - Edge
+     - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+     - Load
+   * - North
+     - ``hit*``, ``acq_stop_req``, ``acq_stop_ack``
+     - acq_clk
+     - 0.5 to 3.5
+     - 3.5
+     - 100 fF
+   * - East
+     - ``link_ready``, ``link_data``, ``link_valid``
+     - link_clk
+     - 16
+     - 18
+     - 1 pF
+   * - South
+     - ``apb_*``
+     - apb_clk
+     - 22
+     - 25
+     - 100 fF
+   * - South
+     - ``irq``, ``status``
+     - core_clk
+     - 
+     - 5
+     - 100 fF
+   * - South
+     - ``time_sync``
+     - acq_clk
+     - 5
+     - 
+     - 
+   * - South
+     - ``scan_in``, ``scan_out`` (functional mode)
+     - chain's clock
+     - 30% of the period
+     - 30% of the period
+     - 100 fF
+   * - any
+     - every port in scan shift
+     - test_clk
+     - 20
+     - 20
+     - as above
+
+Inputs are timed behind a ``buf_4`` and clocks behind a ``clkbuf_8``. Every output is timed into a
+declared load. An undeclared load is taken as zero by the tools, which then leave an output driver
+that cannot drive the real pin. This happened on the LabPET II data port, where a 3 pF LVDS input
+could not be driven at 10 ns a bit until the output was constrained to 6 pF (Arpin, "Conception et
+intégration d'une architecture numérique pour l'ASIC LabPET II", Université de Sherbrooke, 2012,
 section 5.3). If the top's real loads are larger, the block must be timed again with them.
 
-Input and output delays are those of the requirements, counted from the mean clock arrival at the
-block's registers, except on the link, which counts from the ``link_clk`` pin because the serializer
-forwards that clock.
+Scan
+----
+
+In scan shift (``test_mode`` and ``scan_en`` high) every clock tree takes ``test_clk`` at 20 MHz
+and the reset synchronizers pass ``rst_n``. ``test_mode`` is static. Each chain stays on one clock
+tree, so no chain has a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Tree in the functional mode
+     - Flip-flops
+   * - 0 to 3
+     - ``core_clk``
+     - 1548, 1548, 1548, 1547
+   * - 4, 5
+     - ``acq_clk``
+     - 1811 each
+   * - 6
+     - ``apb_clk``
+     - 191
+   * - 7
+     - ``link_clk``
+     - 35
+
+The lengths are traced from ``scan_in`` to ``scan_out`` in the final netlist of the same database
+by ``scripts/scan_flush/trace_chains.py`` (10,039 scan flip-flops, all in chains). A full load
+takes 1811 shifts, 90.6 us at 20 MHz. The SRAM chip selects and write enables come from scan
+flip-flops, so a scan test writes the tables, and every table must be loaded again after one.
+
+Power grid and feed points
+--------------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, on met1 rails, vertical met4 straps and
+horizontal met5 straps. Its straps end on the die edges, and the top feeds every end by abutting a
+wire of the same layer and width. A ring around the block with short stubs to each end serves
+(met4 beside the west and east edges reaching the met5 ends through vias, met5 beside the north
+and south edges reaching the met4 ends). ``make handoff-grid`` lists the ends from the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 12 14 44
+
+   * - Net
+     - Edge
+     - Layer
+     - Ends
+     - Pitch (um)
+     - Range (um)
+   * - VDD
+     - north
+     - met4
+     - 57
+     - 54.28
+     - x 50.83 to 3090.51
+   * - VDD
+     - south
+     - met4
+     - 15
+     - 54.28
+     - x 702.19 to 2601.99, only in the channels and the south window
+   * - VDD
+     - west, east
+     - met5
+     - 57 each
+     - 27.2
+     - y 38.08 to 1561.28
+   * - VSS
+     - north
+     - met4
+     - 58
+     - 54.28
+     - x 23.69 to 3117.65
+   * - VSS
+     - south
+     - met4
+     - 14
+     - 54.28
+     - x 729.33 to 2629.13, only in the channels and the south window
+   * - VSS
+     - west, east
+     - met5
+     - 58 each
+     - 27.2
+     - y 24.48 to 1574.88
+
+Every strap is 1.6 um wide. The lower macro row sits on the south edge, so the south ends exist
+only between macros and in the pin window.
+
+The sign-off's static drop analysis feeds the block at the same 374 ends, 1 um inside the die
+(``signoff/power_sources.toml``). ``scripts/power_sources.py`` derives them from the grid stage,
+and ``make power-sources-check`` fails when the committed file no longer matches the grid.
+
+The specification allows 3% static drop per rail, from the pads to the cells, and the drops of the
+two levels add. The block's own drop is 0.27% (4.9 mV) at 91.0 mW with every feed point held at the
+supply and each SRAM counted at 4 mW (partial sign-off, power and ir, on the flow of commit
+56f48b2, release figure RUN-TBD). We count that as the block's share, so the top may drop at most
+2.73% of the supply (49 mV at 1.8 V) on either rail between its pads and the block's strap ends.
+
+Estimates
+---------
+
+The SRAMs have a typical Liberty view only (``TT_1p8V_25C``), which every corner reads with a
+derate of 10%. Figures that rest on it are estimates:
+
+* the block's internal setup and hold slack at ss and ff on paths into and out of the SRAMs,
+* the minimum period that each timing model gives for ``core_clk``,
+* power and static drop, which also count each SRAM at a flat 4 mW.
+
+No port path of the block starts or ends at an SRAM, so the port arcs of the timing models do not
+rest on the SRAM views.
+
+Not checked by the block's sign-off
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Reason, and what covers it
+   * - The timing models against the block
+     - The sign-off times the block and never reads its views. ``make handoff-timing`` compares
+       them.
+   * - The LEF against the layout
+     - Judged only at the top. ``make handoff-pins`` holds every port of the LEF to the routed DEF
+       and the GDS (layer, edge, shape, label, drawn metal) and to the floorplan's sides.
+   * - Timing across the boundary
+     - The block is timed against its port budgets. The top times its side against the models, or
+       the whole chip flat.
+   * - Drop in the top's grid
+     - The block's analysis holds every feed point at the supply.
+   * - Current density and dynamic drop
+     - The sign-off judges static drop only.
+   * - Metal density
+     - The kit's density rules are not yet on in the block's configuration.
+   * - SRAM timing at ss and ff
+     - No such Liberty exists. The SRAM paths are derated by 10%.
+   * - Scan chains, capture and test coverage
+     - The sign-off does not trace chains. ``make scan-flush`` shifts every chain on the final
+       netlist, and capture is not simulated.
 
 Link framing
 ------------
@@ -44,10 +436,7 @@ The serializer sees whole 12-byte records. A stop of ``link_clk`` freezes both s
 alignment. After a link domain reset the block sends the interrupted record again from byte 0 with
 the cut flag. The serializer must restart its own framing whenever its link restarts and whenever
 software sets the link bit of ``DOMAIN_RESET``, so that it takes that byte as the start of a
-record; software should reset the serializer's framing together with the link domain.
-
-``acq_stop_ack`` is high while the acquisition domain is in reset, also without a request. The TDC
-bank must not take that as leave to stop ``acq_clk`` unless it has raised ``acq_stop_req``.
+record. Software should reset the serializer's framing together with the link domain.
 
 Loss at random arrivals
 -----------------------
@@ -76,16 +465,3 @@ record FIFO and three lanes (``scripts/loss_estimate.py``, 20,000 events per rat
 
 Lost events are never silent: each leaves inside an overflow marker, and ``EVENTS_OVERFLOW`` counts
 them.
-
-Scan
-----
-
-In scan shift every clock tree takes ``test_clk``, and the SRAM chip selects and write enables come
-from scan flip-flops, so a scan test writes the tables. Load every table again after a scan test.
-
-Power and drop
---------------
-
-Each SRAM is counted at 4 mW on top of its Liberty power. The block's static drop is held to 3% of
-each rail at its own supply pins; the top's own drop adds to it, so the top's budget must leave room
-for both.
