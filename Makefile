@@ -12,7 +12,7 @@ SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master).lef)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan.tcl constraints/func.sdc
 
 .PHONY: all synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
-	signoff clock-report clock-report-fails layout-picture \
+	signoff clock-report clock-report-fails sram-slew sram-slew-fails layout-picture \
 	early check-floorplan check-floorplan-fails equiv picture congestion clean-flow FORCE
 
 all: place
@@ -100,32 +100,44 @@ eco: $(BUILD)/10_eco.odb
 finish: $(BUILD)/11_finish.gds
 
 # VIEWS
-# Liberty and SPEF for each corner from its own session, from constraints without driving cells
-VIEWS := build/views
+# Each timing view comes from a session with its own corner alone, and from constraints without
+# driving cells. VIEWS can point elsewhere to build the views beside the flow's.
+VIEWS ?= build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
-	$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds
+VIEW_RUN = VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef \
+		$(VIEWS)/$(TOP)_func_$(corner).lib $(VIEWS)/$(TOP)_shift_$(corner).lib) \
+	$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
-$(VIEWS)/func_view.sdc: constraints/func.sdc
+define view_run
+	@mkdir -p $(VIEWS)/logs
+	$(2) $(VIEW_RUN) > $(VIEWS)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS)/logs/$(1).log; exit 1; }
+endef
+
+$(VIEWS)/%_view.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/11_finish.odb $(VIEWS)/func_view.sdc flow/views.tcl
-	VIEW=$* VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+$(VIEWS)/$(TOP)_%.spef $(VIEWS)/$(TOP)_func_%.lib: $(BUILD)/11_finish.odb $(VIEWS)/func_view.sdc flow/views.tcl
+	$(call view_run,func_$*,VIEW=func VIEW_CORNER=$*)
 
-$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/11_finish.odb constraints/%.sdc flow/views.tcl
-	@mkdir -p $(VIEWS)
-	VIEW=$* VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+$(VIEWS)/$(TOP)_shift_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS)/shift_view.sdc
+	$(call view_run,shift_$*,VIEW=shift VIEW_CORNER=$*)
 
-$(VIEWS)/$(TOP).lef: $(BUILD)/11_finish.odb flow/views.tcl
-	@mkdir -p $(VIEWS)
-	VIEW=abstract VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_abstract.log 2>&1 || { tail -20 $(BUILD)/logs/views_abstract.log; exit 1; }
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_ss_100C_1v60.spef constraints/%.sdc
+	$(call view_run,sdc_$*,VIEW=sdc VIEW_MODE=$*)
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v &: $(BUILD)/11_finish.odb flow/views.tcl
+	$(call view_run,abstract,VIEW=abstract)
 
 $(VIEWS)/$(TOP).gds: $(BUILD)/11_finish.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
 views: $(VIEW_FILES)
+
+include scripts/handoff/handoff.mk
 
 # SIGN-OFF
 # From a clean checkout this builds every stage to the GDS first. SIGNOFF_ARGS=--record renews
@@ -135,7 +147,7 @@ SIGNOFF_ARGS ?=
 signoff: $(BUILD)/11_finish.gds views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
 		tail -60 $(BUILD)/logs/signoff.log; \
-		$(MAKE) --no-print-directory clock-report clock-report-fails check-floorplan xcheck || status=1; \
+		$(MAKE) --no-print-directory clock-report clock-report-fails sram-slew sram-slew-fails check-floorplan xcheck || status=1; \
 		$(MAKE) --no-print-directory scan-flush NETLIST=$(BUILD)/11_finish.v || status=1; \
 		exit $$status
 
@@ -152,6 +164,27 @@ clock-report-fails: $(BUILD)/11_finish.odb
 layout-picture: $(BUILD)/10_eco.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/10_eco.def PICTURE=$(BUILD)/layout.png \
 		openroad -exit -no_splash flow/layout_picture.tcl > $(BUILD)/logs/layout_picture.log 2>&1
+
+# SRAM INPUT SLEW
+# Worst slew at every SRAM input, in both modes at each corner, on the extraction of the last
+# sign-off run
+SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
+SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+sram-slew: $(BUILD)/11_finish.odb
+	@status=0; for corner in $(SRAM_CORNERS); do for mode in func shift; do \
+		SRAM_DEF=$(BUILD)/11_finish.def SRAM_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef SRAM_CORNER=$$corner \
+		SRAM_MODE=$$mode openroad -exit -no_splash -threads $(THREADS) scripts/sram_slew.tcl \
+		> $(BUILD)/logs/sram_slew_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep '^sram:' $(BUILD)/logs/sram_slew_$${mode}_$$corner.log || { echo "sram: $$mode $$corner gave no figure"; status=1; }; \
+	done; done; exit $$status
+
+# A limit of 0.05 ns must fail the SRAM slew check
+sram-slew-fails: $(BUILD)/11_finish.odb
+	! SRAM_DEF=$(BUILD)/11_finish.def SRAM_SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef SRAM_CORNER=ss_100C_1v60 \
+		SRAM_MODE=func SRAM_CASE=tests/cases/sram_tight_slew.tcl openroad -exit -no_splash -threads $(THREADS) \
+		scripts/sram_slew.tcl > $(BUILD)/logs/sram_slew_fails.log 2>&1
+	@grep '^sram:' $(BUILD)/logs/sram_slew_fails.log
 
 # CHECKS
 early: $(BUILD)/7_place_repair.odb

@@ -27,7 +27,11 @@ source $platform_dir/setRC.tcl
 if {[info exists ::env(CLOCK_ESTIMATE)]} {
     estimate_parasitics -placement
 } else {
+    # The extraction reaches the timer only through a SPEF read back
     extract_parasitics -ext_model_file $rcx_rules_dir/rules.openrcx.sky130A.max.calibre
+    set spef [file rootname $::env(CLOCK_DEF)]_clock_report.spef
+    write_spef $spef
+    read_spef $spef
 }
 
 # SINKS

@@ -1,0 +1,1 @@
+set sram_slew_limit 0.05
