@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 Each finding below was worked as a concrete case; the plan and the specification carry every fix.
-A second round of cases (R1 to R5) came from a later reading of the plan. The last column names the
+A second round of cases (R1 to R5) came from a later reading of the plan. Cases S1 and S2 were
+found on the RTL, and their fixes changed the interface as well as the RTL. The last column names the
 bench run (``test=...`` in ``design.json``) or flow run that covers the case.
 
 .. list-table::
@@ -133,3 +134,24 @@ bench run (``test=...`` in ``design.json``) or flow run that covers the case.
      - The step is Gauss-Newton with the amplitude eliminated; the model is checked against a
        floating-point fit.
      - ``test=fit_accuracy``
+   * - S1
+     - A stop request at the same edge as an event's first hits gave cut records unlike the model
+       in a bench experiment (5 of 5 seeds). The block keeps only the hits of that edge, while the
+       bench's driver puts every hit presented until ``acq_stop_ack`` rises into the expected
+       records. The interface gave the acceptance rule but not the hits of a cut event. A request that falls before the
+       acknowledge was not covered either, and one at the first edge after a window, with a marker
+       pending, left that event in the marker as an overflow, not as cut.
+     - serious
+     - The interface gives the hits and the outcome for a request at every phase of an event: a
+       cut event holds the hits sampled up to the edge at which the request is taken, and a
+       request once taken is carried through. An event that a stop keeps out of the FIFO at its
+       decision joins the pending marker with the cut flag.
+     - ``test=stop_restart``, with stop requests at random phases of events
+   * - S2
+     - With the core clock gate closed, a reset of the acquisition or link domain alone does not
+       show on ``status[1]`` or ``status[2]``, since they were clocked by the gated core clock. A
+       core domain reset alone set both bits.
+     - minor
+     - Their synchronizer and registers run on the ungated root with the chip reset, like
+       ``status[6]``.
+     - ``test=domain_reset``, with ``status[1]`` and ``status[2]`` checked while the gate is closed

@@ -119,8 +119,9 @@ the hit port number, 0 to 3.
      - test_clk
      - Scan chain ends
 
-``status`` bits, each a register on ``core_clk``. Bits 0 to 5 are clocked by the gated core clock,
-so they hold their value while the gate is closed; bit 6 is clocked by the ungated root.
+``status`` bits, each a register on ``core_clk``. Bits 0, 3, 4, 5 and 7 are clocked by the gated
+core clock, so they hold their value while the gate is closed. Bits 1, 2 and 6 are clocked by the
+ungated root, so they follow their cause whenever ``core_clk`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +132,12 @@ so they hold their value while the gate is closed; bit 6 is clocked by the ungat
    * - 0
      - Core domain ready: out of reset and accepting records
    * - 1
-     - Acquisition domain in reset (synchronized copy)
+     - Acquisition domain in reset. It follows the domain's reset within 4 ``core_clk`` cycles,
+       also while the core clock gate is closed and while the core domain is in reset. The
+       acquisition reset asserts as ``acq_stop_ack`` rises and releases before ``acq_stop_ack``
+       falls.
    * - 2
-     - Link domain in reset (synchronized copy)
+     - Link domain in reset, in the same way as bit 1
    * - 3
      - Record FIFO not empty, as seen from the core domain
    * - 4
@@ -165,7 +169,8 @@ Events
 ------
 
 A hit is accepted when ``hitq_valid`` is sampled high at an edge at which ``acq_stop_ack`` is low,
-and ``acq_stop_req`` was low at the edge before. Let ``E0`` be the edge at which the first hit of an event is sampled and
+and ``acq_stop_req`` was sampled low at every edge from the one at which ``acq_stop_ack`` last fell
+up to the edge before. Let ``E0`` be the edge at which the first hit of an event is sampled and
 ``W`` the value of ``WINDOW`` (0 is taken as 1). The event's window covers every hit sampled at edges
 ``E0`` to ``E0+W-1``, on every port. A hit sampled at edge ``E`` has the offset
 ``32*(E-E0) + fine`` from the event's open time, in codes. Each channel keeps at most one crossing
@@ -415,9 +420,9 @@ Requests that meet
    * - Domain reset against traffic
      - See "Resets"; no port accepts a transfer while the logic behind it is in reset.
    * - ``acq_stop_req`` against a window that is open
-     - The window closes at once and its event is cut (bit 7). Its records are written if they fit,
-       otherwise the event joins the pending marker with bit 7. A write of more than eight records
-       in progress is abandoned; the event is sent with the records that arrived and bit 7 set.
+     - The event holds the hits sampled up to and including the edge at which the request is
+       taken, and it is cut (bit 7). "Acquisition stop" gives the outcome at every phase of an
+       event.
    * - ``time_sync`` inside an open window
      - Offsets inside the window are not affected. The event keeps the timestamp of its edge
        ``E0``; later events count from the new origin.
@@ -432,12 +437,56 @@ Requests that meet
 Acquisition stop
 ----------------
 
-``acq_stop_req`` rises. The block closes an open window (the event is cut), finishes or abandons
-its FIFO writes as above, and raises ``acq_stop_ack`` within 16 ``acq_clk`` cycles. A pending marker
-may stay pending; it is written after the restart. The TDC bank may then stop ``acq_clk``. After
-the clock restarts, ``acq_stop_req`` falls; ``acq_stop_ack`` falls within 8 cycles of the first edge
-at which ``acq_stop_req`` is sampled low, and from then on hits are accepted. The timestamp is stale
-until the next ``time_sync``.
+A stop request is taken at edge ``S``, the first edge at which ``acq_stop_req`` is sampled high,
+counting from the edge at which ``acq_stop_ack`` last fell. The request does not affect the hits
+sampled at ``S``. Hits sampled from ``S+1`` up to and including the edge at which ``acq_stop_ack``
+falls are ignored. The block ends the open window and finishes or abandons its record writes as in
+the table below, and raises ``acq_stop_ack`` within 16 ``acq_clk`` cycles of ``S``, once no window
+is open and no write is in progress. The TDC bank may then stop ``acq_clk``. After the clock
+restarts, ``acq_stop_req`` falls. Let ``L`` be the first edge, at or after the one at which
+``acq_stop_ack`` rose, at which ``acq_stop_req`` is sampled low. ``acq_stop_ack`` falls at edge
+``L+1``, and hits are accepted again from edge ``L+2``. The timestamp is stale until the next
+``time_sync``; events opened at or before ``S`` keep the stale flag they had.
+
+A request that has been taken is always carried through. If ``acq_stop_req`` falls again before
+``acq_stop_ack`` rises and stays low, the events are ended in the same way, ``acq_stop_ack`` is high
+for exactly one cycle, and the timestamp becomes stale.
+
+For an event whose first hits are sampled at ``E0``, with window ``W``, ``c`` records and ``F``
+free record FIFO entries at its write decision, the request meets it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Edge ``S``
+     - Hits of the event
+     - Outcome
+   * - ``E0`` to ``E0+W-1`` (first hits, inside the hits, last edge of the window)
+     - Those sampled at ``E0`` to ``S``
+     - The window closes after the hits of ``S``, and the event is cut (bit 7), also when
+       ``S = E0+W-1`` and no hit was missed. Its records are written at ``S+3`` to ``S+2+c`` when
+       ``c <= F`` and no marker is pending. Otherwise it joins the pending marker with bit 7; a cut
+       event is never streamed.
+   * - ``E0+W``, the first edge after the window
+     - All
+     - The event is not cut. It is written at ``E0+W+2`` to ``E0+W+1+c`` when ``c <= F`` and no
+       marker is pending. Otherwise, also when it would have been streamed, it joins the pending
+       marker with bit 7.
+   * - ``E0+W+1`` or later, while at most eight records are written
+     - All
+     - The write finishes and the event is not cut.
+   * - ``E0+W+1`` or later, while more than eight records are streamed
+     - All
+     - The stream stops after the record written at edge ``S+1``, if any. The event is sent with
+       the records written so far (the first channels in channel order) and bit 7, once a later
+       event or marker has entered the record FIFO behind it.
+
+A window that stores no hits because it opened while an earlier event was written (section
+"Events") and is still open at ``S`` closes in the same way, and its number joins the pending
+marker with bit 7. No marker is written from edge ``S+1`` up to and including the edge at which
+``acq_stop_ack`` falls, so a pending marker may stay pending through the stop. It is written after
+the restart, ahead of every later event.
 
 Resets
 ------

@@ -87,17 +87,31 @@ writes in flight, so a decision never overfills the FIFO. The pending marker hol
 event number, a count and the cut flag; it is written when at least one entry is free and no event
 is being written.
 
-On ``acq_stop_req`` the stop controller closes an open window with the cut flag (also a window that
-closes normally at that edge), lets a write of at most eight records finish, abandons a stream, and
-raises ``acq_stop_ack`` when no write is in progress. An event that would stream but meets the stop
-in its decision cycle joins the pending marker with the cut flag. No marker is written from the
-rise of ``acq_stop_req`` until ``acq_stop_ack`` falls, so an event that the stop closes while a
-marker is pending joins that marker, which keeps the marker ahead of every later number.
+The stop controller registers ``acq_stop_req`` at the port. A request is taken at edge ``S`` when
+it is sampled high there while the controller is neither waiting nor acknowledging. From that
+edge on the hit registers accept nothing, so the hits sampled at ``S`` are the last that reach the
+builder. The controller gives the builder ``stop_close`` for the one cycle after ``S`` and then
+waits, still holding the hit registers off, until the builder is idle. It raises ``acq_stop_ack``
+and lowers it at the edge after the first edge, from the rise on, at which the request is sampled
+low. The waiting state, not the request, holds the hits off, so a request that falls before the
+acknowledge is carried through in the same way.
+
+At edge ``S+1`` the builder closes the open window with the cut flag. This includes a window that
+the hits of ``S`` open (it closes at the edge at which it would open, holding those hits alone) and
+a window that would close normally at ``S+1``. A cut event is decided at ``S+2`` and written only
+when it fits with no marker pending; it never streams. An event whose window closed normally at
+``S`` (its last hits sampled at ``S-1``) is decided in the ``stop_close`` cycle. When it is not
+written (no room, a marker pending, or a stream) it joins the pending marker with the cut flag,
+whatever kept it out, so that the rule at the port needs no count of free entries. A write of at
+most eight records finishes, and a stream stops after the record written at ``S+1``. No marker is
+written from ``S+1`` up to and including the edge at which ``acq_stop_ack`` falls, so an event that
+the stop closes while a marker is pending joins that marker, which keeps the marker ahead of every
+later number.
 
 At the first edge of ``hold`` before an acquisition domain reset, the open window and any unfinished
 write are ended and the FIFO pointers freeze. If a marker is pending, the destroyed event's number
 is added to it with the cut flag, which keeps the marker's numbers consecutive; otherwise the
-combiner reports the number as a gap. It keeps ``acq_stop_ack`` high through the stop and lowers it after ``acq_stop_req`` falls.
+combiner reports the number as a gap.
 
 Record FIFO entry
 ~~~~~~~~~~~~~~~~~
@@ -299,7 +313,9 @@ Each functional clock enters through a clock mux (``clk_mux``) selected by ``tes
 cell (``clk_gate`` on sky130_fd_sc_hd__sdlclkp_4): the root gate, whose enable comes from
 ``clk_rst_ctrl``, and an always-enabled gate for the ungated branch. The ungated branch clocks the
 gate controller, the write-pointer synchronizer of the record FIFO that decides "not empty", the APB
-request synchronizer and the core reset synchronizers. Both gates take ``scan_en`` as test enable.
+request synchronizer, the core reset synchronizers, and the synchronizer and registers behind
+``status[1]`` and ``status[2]``, so that a reset of the acquisition or link domain shows while the
+gate is closed. Both gates take ``scan_en`` as test enable.
 
 The gate opens on a synchronized "not empty" or APB request with no register between the second
 synchronizer stage and the gate's enable: two ungated edges to synchronize, the gate's latch opens
@@ -312,7 +328,8 @@ Resets
 Each domain has a reset synchronizer (``rst_sync``: asynchronous assertion, two-stage synchronous
 release) at its clock root for its domain reset, and a second one for its chip reset that only
 ``rst_n`` drives. The chip reset class holds FIFO pointers and their synchronizers, the event number
-counter, the pending marker, ``emit_next`` and the link's mid-record flag. Control state, valid
+counter, the pending marker, ``emit_next``, the link's mid-record flag, and the core's copies of
+the acquisition and link resets (``status[1]`` and ``status[2]``). Control state, valid
 bits and counters take the domain reset; data registers behind a valid bit take none.
 
 A ``DOMAIN_RESET`` bit reaches its domain through a two-stage synchronizer on the domain's clock,

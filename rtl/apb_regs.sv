@@ -4,6 +4,7 @@ module apb_regs #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // APB
   input  logic             psel,
@@ -155,8 +156,12 @@ module apb_regs #(
 
   // An access while software holds the core in reset fails at once. One that meets the end of a
   // reset waits for the core instead, so the first access after a reset always completes.
+  // DOMAIN_RESET has no effect in test mode, where the core domain is never held.
+  logic core_held;
+
+  assign core_held = domain_reset[1] & ~test_mode;
   assign core_answered = core_wait & (cack_sync == creq_toggle);
-  assign core_issue = ~core_in_reset & (core_start | (setup_phase & core_region & ~domain_reset[1]));
+  assign core_issue = ~core_in_reset & (core_start | (setup_phase & core_region & ~core_held));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -175,7 +180,7 @@ module apb_regs #(
         core_wait <= 1'b1;
         core_start <= 1'b0;
       end else if (setup_phase && core_region) begin
-        if (domain_reset[1]) begin
+        if (core_held) begin
           pready <= 1'b1;
           pslverr <= 1'b1;
         end else begin

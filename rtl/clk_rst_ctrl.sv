@@ -99,7 +99,9 @@ module clk_rst_ctrl (
 
   // ACQUISITION DOMAIN RESET
   // The synchronized request holds the domain for one cycle before its reset asserts, and the hold
-  // lasts until the reset synchronizer has released.
+  // lasts until the reset synchronizer has released. In test mode the request is ignored after its
+  // synchronizer, because the reset is bypassed there and a hold alone would freeze FIFO pointers
+  // under running logic.
   logic       acq_reset_req;
   logic       acq_reset_on;
   logic [1:0] acq_release;
@@ -117,12 +119,12 @@ module clk_rst_ctrl (
       acq_reset_on <= 1'b0;
       acq_release <= 2'b00;
     end else begin
-      acq_reset_on <= acq_reset_req;
+      acq_reset_on <= acq_reset_req & ~test_mode;
       acq_release <= {acq_release[0], acq_reset_on};
     end
   end
 
-  assign acq_hold = acq_reset_req | acq_reset_on | (|acq_release);
+  assign acq_hold = (acq_reset_req & ~test_mode) | acq_reset_on | (|acq_release);
   assign acq_rst_in_n = rst_n & (test_mode | ~acq_reset_on);
 
   rst_sync u_acq_rst (
@@ -150,12 +152,12 @@ module clk_rst_ctrl (
       core_reset_on <= 1'b0;
       core_release <= 2'b00;
     end else begin
-      core_reset_on <= core_reset_req;
+      core_reset_on <= core_reset_req & ~test_mode;
       core_release <= {core_release[0], core_reset_on};
     end
   end
 
-  assign core_hold = core_reset_req | core_reset_on | (|core_release);
+  assign core_hold = (core_reset_req & ~test_mode) | core_reset_on | (|core_release);
   assign core_rst_in_n = rst_n & (test_mode | ~core_reset_on);
 
   rst_sync u_core_rst (
@@ -183,12 +185,12 @@ module clk_rst_ctrl (
       link_reset_on <= 1'b0;
       link_release <= 2'b00;
     end else begin
-      link_reset_on <= link_reset_req;
+      link_reset_on <= link_reset_req & ~test_mode;
       link_release <= {link_release[0], link_reset_on};
     end
   end
 
-  assign link_hold = link_reset_req | link_reset_on | (|link_release);
+  assign link_hold = (link_reset_req & ~test_mode) | link_reset_on | (|link_release);
   assign link_rst_in_n = rst_n & (test_mode | ~link_reset_on);
 
   rst_sync u_link_rst (

@@ -76,6 +76,8 @@ module event_builder
   // A pending marker goes into the FIFO in the decision cycle when an entry is free, and the
   // records must then fit behind it. No marker is written during a stop, so an event that the
   // stop closes while a marker is pending joins that marker to keep the numbers in order.
+  // An event decided in the stop_close cycle that is not written joins the marker flagged cut,
+  // since with a marker pending or a stream to start it is the stop that keeps it out.
   logic deciding;
   logic writing;
   logic fits;
@@ -286,7 +288,7 @@ module event_builder
     end else if (deciding & drop) begin
       lost = 1'b1;
       lost_number = wr_number;
-      lost_cut = wr_cut | (stop_close & stream_room);
+      lost_cut = wr_cut | stop_close;
     end else if (closing & doomed) begin
       lost = 1'b1;
     end

@@ -132,6 +132,7 @@ module ferrite_mvt
   apb_regs #(.N_LANES(N_LANES)) u_apb (
     .clk          (apb_ck),
     .rst_n        (apb_rst_n),
+    .test_mode    (test_mode),
     .psel         (apb_psel),
     .penable      (apb_penable),
     .pwrite       (apb_pwrite),
@@ -435,6 +436,7 @@ module ferrite_mvt
 
   table_access #(.N_LANES(N_LANES)) u_tables (
     .clk            (core_ck),
+    .clk_free       (core_free_ck),
     .rst_n          (core_rst_n),
     .chip_rst_n     (core_chip_rst_n),
     .creq_toggle    (creq_toggle_core),

@@ -5,6 +5,7 @@ module table_access
   parameter int N_LANES = 3
 ) (
   input  logic                     clk,
+  input  logic                     clk_free,        // ungated core root
   input  logic                     rst_n,
   input  logic                     chip_rst_n,
 
@@ -283,26 +284,35 @@ module table_access
   logic       rec_waiting;
   logic       heartbeat;
 
-  synchronizer #(.WIDTH(2), .RESET_VALUE(2'b00)) u_sync_resets (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({link_rst_n, acq_rst_n}),
-    .q     (resets_sync)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
-      acq_in_reset <= 1'b1;
-      link_in_reset <= 1'b1;
       rec_waiting <= 1'b0;
       heartbeat <= 1'b0;
     end else begin
       ready <= 1'b1;
-      acq_in_reset <= ~resets_sync[0];
-      link_in_reset <= ~resets_sync[1];
       rec_waiting <= rec_not_empty;
       heartbeat <= ~heartbeat;
+    end
+  end
+
+  // OTHER DOMAINS IN RESET
+  // On the ungated root and the chip reset, so that a reset of the acquisition or link domain shows
+  // while the core gate is closed, and a core domain reset alone does not set them.
+  synchronizer #(.WIDTH(2), .RESET_VALUE(2'b00)) u_sync_resets (
+    .clk   (clk_free),
+    .rst_n (chip_rst_n),
+    .d     ({link_rst_n, acq_rst_n}),
+    .q     (resets_sync)
+  );
+
+  always_ff @(posedge clk_free or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      acq_in_reset <= 1'b1;
+      link_in_reset <= 1'b1;
+    end else begin
+      acq_in_reset <= ~resets_sync[0];
+      link_in_reset <= ~resets_sync[1];
     end
   end
 

@@ -33,6 +33,7 @@ module ferrite_tb;
   localparam int APB_CORE_WAITS    = 16;
   localparam int READY_CYCLES      = 8;
   localparam int WAKE_CYCLES       = 4;
+  localparam int STATUS_FOLLOW_CYCLES = 4;
   localparam int STOP_ACK_CYCLES   = 16;
   localparam int DETAIL_LIMIT      = 12;
   localparam int LONG_MARKER_EVENTS = 600;
@@ -138,6 +139,7 @@ module ferrite_tb;
   bench_random  rng_link;            // link_ready pattern
   bench_random  rng_acq;             // hits presented while the domain must ignore them
   bench_random  rng_stop;            // clock stop phases
+  bench_random  rng_quick;           // stop requests withdrawn before acq_stop_ack
   string        test_name = "";
   int           seed = 1;
   int           misses = 0;
@@ -265,6 +267,24 @@ module ferrite_tb;
   longint     wake_edge_queue [$];
   int         wake_number_queue [$];
   longint     quiet_edge = 0;              // first edge after the last event's record writes
+  bit         stops_anywhere = 1'b0;       // stop requests and events ignore each other
+  bit         stop_taken = 1'b0;           // a request sampled high since acq_stop_ack last fell
+  bit         stop_acked = 1'b0;
+  longint     stop_edge = -1;              // S
+  longint     stop_low_edge = -1;          // L
+  logic       ack_before = 1'b1;
+  bit         accept_next = 1'b0;          // hits at the next edge are accepted
+  bench_event aim_event = null;            // the stop request goes out with this row of this event
+  int         aim_row = -1;
+  int         refused_events = 0;
+  int         stop_kinds [string];
+  bit         quick_pending = 1'b0;        // withdraw the request once it is taken
+  int         quick_delay = 0;             // falling edges to wait before withdrawing it
+  bit         quick_watch = 1'b0;
+  bit         quick_early = 1'b0;          // withdrawn while acq_stop_ack was still low
+  int         quick_high = 0;
+  int         quick_taken = 0;
+  int         quick_late = 0;
 
   // Inputs change on the falling edge, half a period from the edge that samples them.
   always @(negedge acq_clk) begin
@@ -275,19 +295,49 @@ module ferrite_tb;
     valid = '0;
     sync_next = sync_request;
     sync_request = 1'b0;
+    follow_stop();
+    follow_quick_stop();
+
+    // Next event
+    if (!drive_busy && drive_queue.size() > 0 &&
+        (stops_anywhere || (!stop_want && !acq_stop_req && acq_stop_ack === 1'b0)) &&
+        (acq_edges + 1 >= quiet_edge || drive_queue[0].overlap)) begin
+      driving = drive_queue.pop_front();
+      drive_row = 0;
+      drive_busy = 1'b1;
+    end
+    if (aim_event != null && drive_busy && driving == aim_event && drive_row == aim_row) begin
+      stop_want = 1'b1;
+      aim_event = null;
+    end
+
+    // Withdrawn stop request
+    if (quick_pending && stop_taken) begin
+      if (quick_delay == 0 || acq_stop_ack === 1'b1) begin
+        quick_pending = 1'b0;
+        quick_early = acq_stop_ack !== 1'b1;
+        quick_watch = 1'b1;
+        quick_high = 0;
+        if (quick_early)
+          quick_taken++;
+        else
+          quick_late++;
+        stop_want = 1'b0;
+      end else begin
+        quick_delay--;
+      end
+    end
 
     // Stop handshake
-    if (stop_want && !acq_stop_req && !drive_busy) begin
+    if (stop_want && !acq_stop_req && (stops_anywhere || !drive_busy)) begin
       acq_stop_req <= 1'b1;
       stop_ack_wait = 1'b1;
       stop_ack_edges = 0;
-      stale_state = 1'b1;
-      wake_edge_queue.delete();
-      wake_number_queue.delete();
-      mark_open_window_cut();
+      if (!stops_anywhere)
+        mark_open_window_cut();
     end else if (!stop_want && acq_stop_req) begin
       acq_stop_req <= 1'b0;
-      restart_wait = 1'b1;
+      restart_wait = !quick_watch;
       restart_edges = 0;
     end
     if (stop_ack_wait && acq_stop_ack === 1'b1) begin
@@ -302,26 +352,24 @@ module ferrite_tb;
       note_ready("acq restart", restart_edges);
     end
 
-    // Next event
-    if (!drive_busy && drive_queue.size() > 0 && !stop_want && !acq_stop_req &&
-        acq_stop_ack === 1'b0 && (acq_edges + 1 >= quiet_edge || drive_queue[0].overlap)) begin
-      driving = drive_queue.pop_front();
-      drive_row = 0;
-      drive_busy = 1'b1;
-    end
-
     // Hits of the event being presented
     if (drive_busy) begin
       if (acq_stop_ack !== 1'b0) begin
         driving.rows_driven = drive_row;
-        driving.derive(drive_row);
+        if (!stops_anywhere)
+          driving.derive(drive_row);
+        else if (driving.refused_row >= 0 && driving.refused_row < drive_row)
+          driving.derive(driving.refused_row);
+        if (driving.number < 0)
+          refused_events++;
+        driving.finished = 1'b1;
         drive_busy = 1'b0;
         drives_done++;
         -> drive_finished;
       end else begin
         if (drive_row == driving.sync_row)
           sync_next = 1'b1;
-        if (drive_row == 0)
+        if (drive_row == 0 && (accept_next || !stops_anywhere))
           open_event(driving, sync_next);
         for (int port = 0; port < 4; port++) begin
           code = driving.plan[drive_row * 4 + port];
@@ -336,6 +384,9 @@ module ferrite_tb;
         drive_row++;
         driving.rows_driven = drive_row;
         if (drive_row > driving.last_row && drive_row > driving.sync_row) begin
+          if (driving.number < 0)
+            refused_events++;
+          driving.finished = 1'b1;
           drive_busy = 1'b0;
           drives_done++;
           -> drive_finished;
@@ -363,6 +414,103 @@ module ferrite_tb;
     if (restart_wait)
       restart_edges++;
   end
+
+  // Stop request and acknowledge as sampled at the edge just past. A request is taken at the
+  // first edge that samples it high after acq_stop_ack fell, and acq_stop_ack must fall at the
+  // edge after the first one, from its rise on, that samples the request low.
+  function automatic void follow_stop();
+    logic req_seen;
+    logic ack_seen;
+    bit   fell;
+    req_seen = acq_stop_req;
+    ack_seen = acq_stop_ack;
+    fell = ack_before === 1'b1 && ack_seen === 1'b0;
+    if (fell) begin
+      if (stop_acked && acq_edges != stop_low_edge + 1)
+        miss($sformatf("acq_stop_ack fell at edge %0d, the request was sampled low first at edge %0d",
+                       acq_edges, stop_low_edge));
+      stop_taken = 1'b0;
+      stop_acked = 1'b0;
+    end
+    if (req_seen === 1'b1 && !stop_taken && (ack_before === 1'b0 || fell)) begin
+      stop_taken = 1'b1;
+      stop_edge = acq_edges;
+      stale_state = 1'b1;
+      wake_edge_queue.delete();
+      wake_number_queue.delete();
+      if (stops_anywhere)
+        classify_stop();
+    end
+    if (stop_taken && !stop_acked && ack_seen === 1'b1) begin
+      stop_acked = 1'b1;
+      stop_low_edge = -1;
+    end
+    if (stop_acked && stop_low_edge < 0 && req_seen === 1'b0)
+      stop_low_edge = acq_edges;
+    if (stop_acked && stop_low_edge >= 0 && acq_edges > stop_low_edge && ack_seen === 1'b1) begin
+      miss($sformatf("acq_stop_ack still high at edge %0d, the request was sampled low first at edge %0d",
+                     acq_edges, stop_low_edge));
+      stop_acked = 1'b0;
+    end
+    accept_next = ack_seen === 1'b0 && !stop_taken;
+    ack_before = ack_seen;
+  endfunction
+
+  // A request withdrawn before acq_stop_ack rises is still carried through, and acq_stop_ack is
+  // then high for exactly one cycle.
+  function automatic void follow_quick_stop();
+    if (!quick_watch)
+      return;
+    if (acq_stop_ack === 1'b1) begin
+      quick_high++;
+    end else if (quick_high > 0) begin
+      quick_watch = 1'b0;
+      if (quick_early && quick_high != 1)
+        miss($sformatf("acq_stop_ack high for %0d cycles after a request withdrawn at edge %0d, one expected",
+                       quick_high, stop_edge));
+    end else if (acq_edges > stop_edge + STOP_ACK_CYCLES) begin
+      quick_watch = 1'b0;
+      stop_taken = 1'b0;
+      miss($sformatf("request taken at edge %0d and withdrawn: acq_stop_ack still low %0d edges later",
+                     stop_edge, acq_edges - stop_edge));
+    end
+  endfunction
+
+  // The last event opened holds its hits up to S when S falls in its window, and is then cut. At
+  // the first edge after the window it may join a marker with bit 7 instead of being written.
+  function automatic void classify_stop();
+    bench_event last;
+    longint     age;
+    if (events.size() == 0) begin
+      stop_kinds["no event open"]++;
+      return;
+    end
+    last = events[events.size() - 1];
+    age = stop_edge - last.open_edge;
+    if (age < last.window) begin
+      last.allow_whole = 1'b0;
+      last.allow_cut_record = 1'b1;
+      last.allow_cut_marker = 1'b1;
+      last.cut_whole = 1'b1;
+      last.marker_cut = 1'b1;
+      last.refused_row = int'(age) + 1;
+      last.derive(last.refused_row);
+      if (age == 0)
+        stop_kinds["at the first hits"]++;
+      else if (age <= last.last_row)
+        stop_kinds["inside the hits"]++;
+      else
+        stop_kinds["in the window after the hits"]++;
+    end else if (age == last.window) begin
+      last.allow_cut_marker = 1'b1;
+      last.marker_cut = 1'b1;
+      stop_kinds["at the window close"]++;
+    end else if (age <= last.window + 1 + last.records) begin
+      stop_kinds["during the record writes"]++;
+    end else begin
+      stop_kinds["no event open"]++;
+    end
+  endfunction
 
   // Window opening at the next edge
   function automatic void open_event(bench_event opened, bit sync_next);
@@ -425,6 +573,8 @@ module ferrite_tb;
   int         wake_edges = 0;
   logic       wake_heartbeat = 1'b0;
   int         wake_core_stops = 0;
+  longint     core_edges = 0;
+  longint     core_edges_at_acq_edge = 0;
 
   // A record write edge with the gate closed starts a count of core_clk edges up to the first
   // toggle of the heartbeat.
@@ -446,9 +596,14 @@ module ferrite_tb;
     end
   end
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
+    core_edges++;
     if (wake_active)
       wake_edges++;
+  end
+
+  always @(posedge acq_clk)
+    core_edges_at_acq_edge = core_edges;
 
   always @(negedge core_clk) begin
     status_seen = status;
@@ -664,6 +819,9 @@ module ferrite_tb;
         if (!((flags[6] && ev.allow_overflow) || (flags[7] && ev.allow_cut_marker)))
           report_record($sformatf("event %0d left inside a marker (flags %02h) without cause",
                                   ev.number, flags), ev, got, expected_frame(ev, 1'b0, ev.records));
+        else if (ev.marker_cut && !flags[7])
+          report_record($sformatf("event %0d met a stop request but left inside a marker without bit 7",
+                                  ev.number), ev, got, expected_frame(ev, 1'b0, ev.records));
         ev.delivered = 1'b1;
         ev.first_byte_ns = first_ns;
       end
@@ -1274,13 +1432,100 @@ module ferrite_tb;
     for (int i = 0; i < times.size(); i++) begin
       if ($realtime < times[i])
         #(times[i] - $realtime);
-      case (which)
-        0: acq_stop_cycle(lengths[i]);
-        1: core_stop_cycle(lengths[i]);
-        default: link_stop_cycle(lengths[i]);
-      endcase
+      if (which == 1)
+        core_stop_cycle(lengths[i]);
+      else
+        link_stop_cycle(lengths[i]);
     end
   endtask
+
+  // Stop request in a chosen row of an event: its first hits, a row inside its hits, the last
+  // edge of its window, the first edge after it, or a cycle of its record writes
+  function automatic int stop_row(bench_random source, bench_event target);
+    case (source.range(0, 4))
+      0:       return 0;
+      1:       return source.range(1, target.last_row > 1 ? target.last_row : 1);
+      2:       return target.window - 1;
+      3:       return target.window;
+      default: return target.window + source.range(1, 8);
+    endcase
+  endfunction
+
+  task automatic request_at_row(bench_event target, int row);
+    if (row <= target.last_row) begin
+      aim_event = target;
+      aim_row = row;
+    end
+    while (!stop_want && !target.finished)
+      @(posedge acq_clk);
+    aim_event = null;
+    if (!stop_want && target.number >= 0)
+      wait_acq_edge(target.open_edge + row - 1);
+    stop_want = 1'b1;
+  endtask
+
+  // A request withdrawn a few edges after it is taken. The clock keeps running.
+  task automatic acq_quick_stop(int delay);
+    quick_delay = delay;
+    quick_pending = 1'b1;
+    stop_want = 1'b1;
+    while (quick_pending || quick_watch || stop_taken)
+      @(negedge acq_clk);
+  endtask
+
+  task automatic acq_quick_stop_at_row(bench_event target, int row, int delay);
+    quick_delay = delay;
+    quick_pending = 1'b1;
+    request_at_row(target, row);
+    while (quick_pending || quick_watch || stop_taken)
+      @(negedge acq_clk);
+  endtask
+
+  // Half of the acquisition stop requests go out with a chosen row of a chosen event, the other
+  // half at random times in a burst. Every third stop is preceded, one burst earlier, by a request
+  // that is withdrawn before acq_stop_ack rises.
+  task automatic acq_stop_series(bench_event first [$], bench_event second [$], realtime start_ns,
+                                 real lengths [$]);
+    realtime    burst_ns;
+    int         burst;
+    int         row;
+    bench_event target;
+
+    burst_ns = BURST_CORE_CYCLES * core_period;
+    for (int i = 0; i < lengths.size(); i++) begin
+      burst = (i * first.size()) / lengths.size() + 1;
+      if (i % 3 == 2) begin
+        target = rng_quick.chance(50) ? first[burst - 1] : second[burst - 1];
+        row = stop_row(rng_quick, target);
+        if ($realtime < start_ns + (burst - 1) * burst_ns - 200.0)
+          #(start_ns + (burst - 1) * burst_ns - 200.0 - $realtime);
+        acq_quick_stop_at_row(target, row, rng_quick.range(0, 2));
+      end
+
+      if (i % 2 == 1) begin
+        if ($realtime < start_ns + burst * burst_ns)
+          #(start_ns + burst * burst_ns - $realtime + rng_stop.uniform(0.0, burst_ns - lengths[i] - 1500.0));
+        acq_stop_cycle(lengths[i]);
+        continue;
+      end
+
+      target = rng_stop.chance(50) ? first[burst] : second[burst];
+      row = stop_row(rng_stop, target);
+      if ($realtime < start_ns + burst * burst_ns - 200.0)
+        #(start_ns + burst * burst_ns - 200.0 - $realtime);
+      request_at_row(target, row);
+      acq_stop_cycle(lengths[i]);
+    end
+  endtask
+
+  // Table words for every set of rows that a stop request may leave to an event
+  function automatic void note_row_prefix_needs(bench_event ev);
+    for (int rows = 1; rows <= ev.last_row + 1; rows++) begin
+      ev.derive(rows);
+      note_needs(ev, ev.records);
+    end
+    ev.derive(ev.window);
+  endfunction
 
   task automatic run_stop_restart();
     int         bursts;
@@ -1289,7 +1534,6 @@ module ferrite_tb;
     bench_event last_event;
     realtime    start_ns;
     realtime    end_ns;
-    realtime    acq_times [$];
     realtime    core_times [$];
     realtime    link_times [$];
     real        acq_lengths [$];
@@ -1304,8 +1548,8 @@ module ferrite_tb;
       second.push_back(plan_event(rng.channels(6), 6, 1500.0, 9000.0));
       first[b].allow_overflow = 1'b1;
       second[b].allow_overflow = 1'b1;
-      note_event_needs(first[b]);
-      note_event_needs(second[b]);
+      note_row_prefix_needs(first[b]);
+      note_row_prefix_needs(second[b]);
     end
     last_event = plan_event(rng.channels(3), 3, 1500.0, 9000.0);
     note_event_needs(last_event);
@@ -1316,9 +1560,11 @@ module ferrite_tb;
 
     start_ns = $realtime + 100.0;
     end_ns = start_ns + 40000 * core_period;
-    plan_stops(30, start_ns + 1000.0, end_ns - 2000.0, 100.0, 2000.0, acq_times, acq_lengths);
+    for (int i = 0; i < 30; i++)
+      acq_lengths.push_back(rng.uniform(100.0, 2000.0));
     plan_stops(30, start_ns + 1000.0, end_ns - 2000.0, 50.0, 1000.0, core_times, core_lengths);
     plan_stops(30, start_ns + 1000.0, end_ns - 2000.0, 100.0, 2000.0, link_times, link_lengths);
+    stops_anywhere = 1'b1;
     branches_left = 4;
     fork
       begin
@@ -1331,7 +1577,7 @@ module ferrite_tb;
         end
         branches_left--;
       end
-      begin stop_series(0, acq_times, acq_lengths); branches_left--; end
+      begin acq_stop_series(first, second, start_ns, acq_lengths); branches_left--; end
       begin stop_series(1, core_times, core_lengths); branches_left--; end
       begin stop_series(2, link_times, link_lengths); branches_left--; end
     join_none
@@ -1348,6 +1594,13 @@ module ferrite_tb;
     check_counters("stop_restart");
     summary("stop_restart");
     $display("stops: 30 of each clock over %0d core cycles", longint'((end_ns - start_ns) / core_period));
+    foreach (stop_kinds[kind])
+      $display("acq_clk stop requests taken %s: %0d", kind, stop_kinds[kind]);
+    $display("stop requests withdrawn before acq_stop_ack rose: %0d, after: %0d", quick_taken,
+             quick_late);
+    if (quick_taken < 5)
+      miss($sformatf("only %0d stop requests withdrawn before acq_stop_ack rose", quick_taken));
+    $display("events whose first hits came after a stop request was taken: %0d", refused_events);
     $display("wake measured %0d times, readiness %0d times", wake_samples, ready_samples);
     $display("FIGURE wake_cycles %0d", wake_max);
     $display("FIGURE ready_cycles %0d", ready_max);
@@ -1481,6 +1734,47 @@ module ferrite_tb;
     link_ready_cycles("link domain reset release");
   endtask
 
+  // A status bit that follows another domain, counted in core_clk edges from its cause while the
+  // gate stays closed
+  task automatic status_follows(int index, logic value, longint cause_edge, string what);
+    while (status[index] !== value && core_edges - cause_edge < STATUS_FOLLOW_CYCLES) begin
+      @(negedge core_clk);
+      if (status[6] !== 1'b0)
+        miss({what, ": core clock gate opened with nothing in flight"});
+    end
+    if (status[index] !== value)
+      miss($sformatf("%s: status[%0d] still %b %0d core_clk edges later, gate enable %b", what,
+                     index, status[index], core_edges - cause_edge, status[6]));
+  endtask
+
+  // The acquisition reset asserts as acq_stop_ack rises and releases before it falls. The link
+  // reset shows only in STATUS, which lags it by at least two apb_clk edges.
+  task automatic idle_domain_resets();
+    drain(20000.0);
+    check_gate_closes("before the idle domain resets");
+
+    // Acquisition
+    acq_reset_request();
+    wait_ack(1'b1, "acq reset with the core idle");
+    status_follows(1, 1'b1, core_edges_at_acq_edge, "acq reset with the core idle");
+    status_settles(5'h01, 5'h07, "acq reset with the core idle");
+    reg_write(ADDR_DOMAIN_RESET, 32'h0);
+    acq_ready_cycles("acq reset release with the core idle");
+    status_follows(1, 1'b0, core_edges_at_acq_edge, "acq reset release with the core idle");
+
+    // Link
+    reg_write(ADDR_DOMAIN_RESET, 32'h4);
+    link_reset_active = 1'b1;
+    status_settles(5'h04, 5'h07, "link reset with the core idle");
+    status_follows(2, 1'b1, core_edges, "link reset with the core idle");
+    reg_write(ADDR_DOMAIN_RESET, 32'h0);
+    link_reset_active = 1'b0;
+    status_settles(5'h00, 5'h07, "link reset release with the core idle");
+    status_follows(2, 1'b0, core_edges, "link reset release with the core idle");
+    if (status[6] !== 1'b0)
+      miss("core clock gate open after the idle domain resets");
+  endtask
+
   task automatic run_domain_reset();
     bench_event acq_plan [$];
     bench_event core_plan [$];
@@ -1536,6 +1830,9 @@ module ferrite_tb;
     for (int i = 3; i < 6; i++)
       drive_paced(link_plan[i], 1);
     drain(40000.0);
+
+    // Acquisition and link resets with the core gate closed
+    idle_domain_resets();
     summary("domain_reset");
     $display("%0d hits presented while the acquisition domain was in reset", ignored_count);
     $display("FIGURE ready_cycles %0d", ready_max);
@@ -1558,6 +1855,8 @@ module ferrite_tb;
     count_cut = 0;
     timestamp_known = 1'b0;
     stale_state = 1'b1;
+    stop_taken = 1'b0;
+    stop_acked = 1'b0;
   endfunction
 
   // Registers at 0x100 to 0x1FF and the ports that follow them are clear after a reset.
@@ -1573,7 +1872,8 @@ module ferrite_tb;
 
   // With test_mode high every clock tree takes test_clk. The functional clock pins are held
   // still, so that only a working test clock path moves the block.
-  task automatic test_clock_session(bench_event first_event, bench_event second_event);
+  task automatic test_clock_session(bench_event first_event, bench_event second_event,
+                                    bench_event pairs [$], bench_event singles [$]);
     logic [31:0] data;
 
     drain(20000.0);
@@ -1625,12 +1925,158 @@ module ferrite_tb;
     drive(first_event);
     drive_paced(second_event, 0);
     drain(40000.0);
+    for (int k = 0; k < 3; k++)
+      reset_bit_in_test_mode(k == 0 ? 1 : k - 1, pairs[2*k], pairs[2*k + 1]);
     check_counters("test mode");
     summary("test mode");
+
+    reset_sweep_in_test_mode(singles);
+  endtask
+
+  // In test mode a DOMAIN_RESET bit changes nothing: hits are taken, acq_stop_ack and status[2:1]
+  // stay low, status[0] stays high, the link keeps sending and the core answers as usual.
+  bit test_reset_watch = 1'b0;
+  int test_reset_faults = 0;
+
+  always @(negedge test_clk) begin
+    if (test_reset_watch && monitors_on &&
+        (acq_stop_ack !== 1'b0 || status[0] !== 1'b1 || status[2:1] !== 2'b00)) begin
+      test_reset_faults++;
+      if (test_reset_faults <= 3)
+        miss($sformatf("DOMAIN_RESET %0h in test mode: acq_stop_ack %b, status[2:0] %b",
+                       test_reset_bits, acq_stop_ack, status[2:0]));
+    end
+  end
+
+  logic [31:0] test_reset_bits = '0;
+
+  task automatic set_reset_bits_in_test_mode(logic [31:0] bits);
+    reg_write(ADDR_DOMAIN_RESET, bits);
+    test_reset_bits = bits;
+  endtask
+
+  // Core registers while DOMAIN_RESET bit 1 is set
+  task automatic core_access_in_test_mode(int word);
+    logic [31:0] data;
+    reg_write(ADDR_TABLE_SELECT, TABLE_WALK);
+    reg_write(ADDR_TABLE_ADDR, word);
+    if (apb_waits > APB_CORE_WAITS)
+      miss($sformatf("TABLE_ADDR write took %0d wait states in test mode", apb_waits));
+    reg_check(ADDR_TABLE_DATA, model.walk[word], '1, "walk word with DOMAIN_RESET bit 1 in test mode");
+    if (apb_waits > APB_CORE_WAITS)
+      miss($sformatf("TABLE_DATA read took %0d wait states in test mode", apb_waits));
+    reg_check(ADDR_TABLE_ADDR, word + 1, 32'h1ff, "TABLE_ADDR with DOMAIN_RESET bit 1 in test mode");
+    reg_read(ADDR_EVENTS_WHOLE, data);
+    if (data < count_whole || data > count_whole + 2)
+      miss($sformatf("EVENTS_WHOLE reads %0d with DOMAIN_RESET bit 1 in test mode, %0d records received",
+                     data, count_whole));
+  endtask
+
+  // The bit is set before a pair of events starts and is then set and cleared at random until
+  // both have left on the link, so it meets hits, record writes, fits and link bytes.
+  task automatic reset_bit_in_test_mode(int index, bench_event first_event, bench_event second_event);
+    int whole_before;
+    int cut_before;
+    int markers_before;
+    int toggles;
+
+    whole_before = count_whole;
+    cut_before = count_cut;
+    markers_before = count_markers;
+    test_reset_faults = 0;
+    test_reset_watch = 1'b1;
+    set_reset_bits_in_test_mode(1 << index);
+    reg_check(ADDR_DOMAIN_RESET, 1 << index, 32'h7, "DOMAIN_RESET read back in test mode");
+    status_settles(5'h00, 5'h07, $sformatf("DOMAIN_RESET bit %0d in test mode", index));
+
+    branches_left = 1;
+    fork
+      begin
+        drive(first_event);
+        wait_acq_edge(first_event.open_edge + window_cycles + 10);
+        drive(second_event);
+        branches_left--;
+      end
+    join_none
+    toggles = 0;
+    while (branches_left > 0 || next_index < events.size() || rx_count != 0) begin
+      repeat (rng.range(2, 30))
+        @(posedge test_clk);
+      if (test_reset_bits == 0) begin
+        set_reset_bits_in_test_mode(1 << index);
+        toggles++;
+      end else begin
+        if (index == 1)
+          core_access_in_test_mode(5);
+        set_reset_bits_in_test_mode(0);
+      end
+      if (toggles > 40)
+        break;
+    end
+    set_reset_bits_in_test_mode(0);
+    drain(20000.0);
+    test_reset_watch = 1'b0;
+    if (count_whole != whole_before + 2 || count_cut != cut_before || count_markers != markers_before)
+      miss($sformatf("DOMAIN_RESET bit %0d in test mode: %0d whole records, %0d cut, %0d markers, two whole expected",
+                     index, count_whole - whole_before, count_cut - cut_before,
+                     count_markers - markers_before));
+    $display("test mode: DOMAIN_RESET bit %0d set %0d times during two events", index, toggles + 1);
+  endtask
+
+  // rst_n pulsed between two test_clk edges, so the reset meets the block in mid-cycle
+  task automatic reset_pulse_in_test_mode(string what);
+    monitors_on = 1'b0;
+    link_rx_on = 1'b0;
+    #(test_period / 8.0);
+    rst_n = 1'b0;
+    #(test_period / 8.0);
+    rst_n = 1'b1;
+    forget_traffic();
+    irq_enable = '0;
+    acq_ready_cycles({"acq after ", what});
+    repeat (READY_CYCLES)
+      @(posedge test_clk);
+    monitors_on = 1'b1;
+    link_rx_on = 1'b1;
+    check_cleared(what);
+  endtask
+
+  // The first pass finds the edge after which irq shows a record sent. The later passes pulse
+  // rst_n after each of the edges before it, around the cycle in which the record enters the
+  // output FIFO.
+  task automatic reset_sweep_in_test_mode(bench_event singles [$]);
+    longint irq_edge;
+    irq_edge = -1;
+    window_cycles = 1;
+    reset_pulse_in_test_mode("rst_n in test mode");
+    foreach (singles[k]) begin
+      configure();
+      set_irq_enable(3'h4);
+      repeat (40)
+        @(posedge test_clk);
+      drive(singles[k]);
+      if (k == 0) begin
+        while (irq !== 1'b1 && acq_edges < singles[k].open_edge + 2000)
+          @(negedge test_clk);
+        irq_edge = acq_edges - singles[k].open_edge;
+        drain(20000.0);
+        if (irq !== 1'b1)
+          miss("irq stayed low after an event record was sent in test mode");
+        reset_pulse_in_test_mode("rst_n after a record in test mode");
+      end else begin
+        wait_acq_edge(singles[k].open_edge + irq_edge - k);
+        reset_pulse_in_test_mode($sformatf("rst_n %0d edges before irq in test mode", k));
+      end
+    end
+    window_cycles = 32;
+    $display("test mode: irq rose %0d test_clk edges after the hit, rst_n swept over %0d edges before it",
+             irq_edge, singles.size() - 1);
   endtask
 
   task automatic run_chip_reset();
     bench_event plan [$];
+    bench_event pairs [$];
+    bench_event singles [$];
     int         order [4];
     logic [31:0] data;
 
@@ -1639,6 +2085,25 @@ module ferrite_tb;
     for (int i = 0; i < 10; i++) begin
       plan.push_back(plan_event(rng.channels(rng.range(3, 6)), 0, 1500.0, 9000.0));
       note_event_needs(plan[i]);
+    end
+    begin
+      int chan;
+      int slot;
+      int fine;
+      chan = rng.range(0, 15);
+      slot = rng.range(0, 7);
+      fine = rng.range(0, 31);
+      for (int i = 0; i < 6; i++) begin
+        bench_event single;
+        single = new(1);
+        single.place(0, chan, slot, fine);
+        singles.push_back(single);
+      end
+      note_event_needs(singles[0]);
+    end
+    for (int i = 0; i < 6; i++) begin
+      pairs.push_back(plan_event(rng.channels(rng.range(3, 6)), 0, 1500.0, 9000.0));
+      note_event_needs(pairs[i]);
     end
     load_shapes(4'b0001);
     load_needs();
@@ -1716,7 +2181,7 @@ module ferrite_tb;
       miss("event numbers do not restart from 0 after chip reset");
     check_counters("chip_reset");
     summary("chip_reset");
-    test_clock_session(plan[8], plan[9]);
+    test_clock_session(plan[8], plan[9], pairs, singles);
     $display("FIGURE ready_cycles %0d", ready_max);
   endtask
 
@@ -2164,6 +2629,14 @@ module ferrite_tb;
     status_settles(5'h10, 5'h1f, "after the acquisition restarted");
     pulse_time_sync();
     drive_paced(plan[used++], 1);
+
+    // A request withdrawn before acq_stop_ack rises makes the timestamp stale too
+    wait_acq_edge(quiet_edge);
+    status_settles(5'h00, 5'h1f, "before a withdrawn stop request");
+    acq_quick_stop(0);
+    status_settles(5'h10, 5'h1f, "after a withdrawn stop request");
+    drive_paced(plan[used++], 1);
+    pulse_time_sync();
 
     // Stop request inside a window, after its last hit
     for (int k = 0; k < 2; k++) begin
@@ -2743,6 +3216,7 @@ module ferrite_tb;
     rng_link = new(longint'(seed) * 7919 + 17);
     rng_acq = new(longint'(seed) * 104729 + 5);
     rng_stop = new(longint'(seed) * 15485863 + 3);
+    rng_quick = new(longint'(seed) * 32452843 + 11);
     table_salt = mix(seed, 32'hfe11);
     model = new();
     fill_model_tables();

@@ -102,6 +102,8 @@ package ferrite_tb_pkg;
     int          last_row;
     int          sync_row;           // edge of the window that carries time_sync, or -1
     int          rows_driven;
+    int          refused_row;        // first row that a stop request kept out, or -1
+    bit          finished;           // every row presented, or the rest given up at a stop
 
     bit [15:0]   present;
     bit [7:0]    mask [16];
@@ -121,6 +123,7 @@ package ferrite_tb_pkg;
     bit          allow_cut_marker;
     bit          allow_overflow;
     bit          cut_whole;          // a cut record must hold every record
+    bit          marker_cut;         // inside a marker, the marker must have bit 7
     bit          prefix_tables;      // table words of every record prefix are loaded
     bit          overlap;            // opens while the previous event's records are written
     bit          has_alternate;      // a second outcome is allowed (table written during the fit)
@@ -137,6 +140,8 @@ package ferrite_tb_pkg;
       last_row = -1;
       sync_row = -1;
       rows_driven = 0;
+      refused_row = -1;
+      finished = 1'b0;
       number = -1;
       open_edge = -1;
       timestamp = 0;
@@ -147,6 +152,7 @@ package ferrite_tb_pkg;
       allow_cut_marker = 1'b0;
       allow_overflow = 1'b0;
       cut_whole = 1'b0;
+      marker_cut = 1'b0;
       prefix_tables = 1'b0;
       overlap = 1'b0;
       has_alternate = 1'b0;
