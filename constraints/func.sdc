@@ -30,9 +30,8 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [delete_from_list [all_
 set_load 0.1 [all_outputs]
 set_load 1.0 [get_ports {link_data[*] link_valid}]
 
-# OpenSTA takes no slew limit on a pin. Every SRAM is on core_clk, so the core data paths carry the
-# limit that their address and mask pins need; the link outputs into 1 pF can't meet it at ss.
-set_max_transition -data_path 0.75 [get_clocks core_clk]
+# The cells' own limit on every net, which also holds the SRAM pins whose views ask for 0.04 ns
+set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 
@@ -105,8 +104,10 @@ set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_n] -to $apb_reset_
 set_false_path -hold -from [get_ports rst_n]
 
 # CROSSINGS INTO ACQ_CLK
+# A Gray pointer is bounded by the shorter of its two periods, so that no two of its updates are in
+# flight at once and the synchronizer never samples bits of both
 set acq_sync [get_pins {u_clk_rst.u_sync_acq_reset.meta_q*/D u_rec_fifo.u_sync_rptr.meta_q*/D}]
-# Domain reset request and Gray read pointer into two-stage synchronizers
+# Domain reset request and Gray read pointer (core_clk, 12.5 ns) into two-stage synchronizers
 set_max_delay 10.0 -ignore_clock_latency -to $acq_sync
 # No hold relation between unrelated clocks
 set_false_path -hold -to $acq_sync
@@ -117,12 +118,20 @@ set_false_path -hold -from [get_cells u_apb.cfg_window*] -to [get_clocks acq_clk
 
 # CROSSINGS INTO CORE_CLK
 set core_sync [get_pins {u_clk_rst.u_sync_core_reset.meta_q*/D u_clk_rst.u_sync_creq.meta_q*/D
-    u_rec_fifo.u_sync_wptr.meta_q*/D u_out_fifo.u_sync_rptr.meta_q*/D u_tables.u_sync_resets.meta_q*/D}]
-# Domain reset and APB requests, Gray pointers and the other domains' resets into two-stage synchronizers
+    u_out_fifo.u_sync_rptr.meta_q*/D u_tables.u_sync_resets.meta_q*/D}]
+# Domain reset and APB requests, the output FIFO's Gray read pointer (link_clk, 40 ns) and the other
+# domains' resets into two-stage synchronizers
 set_max_delay 12.5 -ignore_clock_latency -to $core_sync
 # No hold relation between unrelated clocks
 set_false_path -hold -to $core_sync
-# Record FIFO entries, read only behind the synchronized write pointer
+set rec_write_sync [get_pins u_rec_fifo.u_sync_wptr.meta_q*/D]
+# Gray write pointer of the record FIFO, launched on acq_clk (10 ns), into a two-stage synchronizer
+set_max_delay 10.0 -ignore_clock_latency -to $rec_write_sync
+# No hold relation between unrelated clocks
+set_false_path -hold -to $rec_write_sync
+# Record FIFO entries, read only behind the synchronized write pointer. An entry is written with the
+# pointer that covers it and is read at the earliest two core_clk periods (25 ns) after that pointer
+# reaches the synchronizer, so one period leaves half of that latency in hand.
 set_max_delay 12.5 -ignore_clock_latency -from [get_cells u_rec_fifo.entries*] -to [get_clocks core_clk]
 # No hold relation between unrelated clocks
 set_false_path -hold -from [get_cells u_rec_fifo.entries*] -to [get_clocks core_clk]
@@ -138,12 +147,18 @@ set_max_delay 12.5 -ignore_clock_latency -from $fit_config -to [get_clocks core_
 set_false_path -hold -from $fit_config -to [get_clocks core_clk]
 
 # CROSSINGS INTO LINK_CLK
-set link_sync [get_pins {u_clk_rst.u_sync_link_reset.meta_q*/D u_out_fifo.u_sync_wptr.meta_q*/D}]
-# Domain reset request and Gray write pointer into two-stage synchronizers
+set link_sync [get_pins u_clk_rst.u_sync_link_reset.meta_q*/D]
+# Domain reset request into a two-stage synchronizer
 set_max_delay 40.0 -ignore_clock_latency -to $link_sync
 # No hold relation between unrelated clocks
 set_false_path -hold -to $link_sync
-# Output FIFO entries, read only behind the synchronized write pointer
+set out_write_sync [get_pins u_out_fifo.u_sync_wptr.meta_q*/D]
+# Gray write pointer of the output FIFO, launched on core_clk (12.5 ns), into a two-stage synchronizer
+set_max_delay 12.5 -ignore_clock_latency -to $out_write_sync
+# No hold relation between unrelated clocks
+set_false_path -hold -to $out_write_sync
+# Output FIFO entries, read only behind the synchronized write pointer, at the earliest two
+# link_clk periods (80 ns) after that pointer reaches the synchronizer
 set_max_delay 40.0 -ignore_clock_latency -from [get_cells u_out_fifo.entries*] -to [get_clocks link_clk]
 # No hold relation between unrelated clocks
 set_false_path -hold -from [get_cells u_out_fifo.entries*] -to [get_clocks link_clk]

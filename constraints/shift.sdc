@@ -22,6 +22,8 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X $clock_ports
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [delete_from_list [all_inputs] $clock_ports]
 set_load 0.1 [all_outputs]
 set_load 1.0 [get_ports {link_data[*] link_valid}]
+# The cells' own limit on every net, which also holds the SRAM pins whose views ask for 0.04 ns
+set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 

@@ -10,12 +10,9 @@ read_tree_timing $eco_mode
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $padded_masters -left 1 -right 1
 set_thread_count $route_threads
-# The kit's maximum RC rules, as sign-off extracts the slow corner; the platform's own rules read
-# up to a fifth lower load on long nets
-set extract_args [list -ext_model_file $rcx_rules_dir/rules.openrcx.sky130A.max.calibre]
 set route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
 
-extract_parasitics {*}$extract_args
+extract_corners 10_eco_before
 report_tree_stage 10_eco_before
 
 # Cells as they stand, so that the wires of every cell that the ECO adds, sizes or moves are redone
@@ -29,8 +26,8 @@ global_route -start_incremental
 # UNGATED CORE BRANCH
 # The tree builder balanced the ungated branch against the gated one on placement estimates, with
 # a chain of buffers ahead of the always-enabled gate. Routed, the long gated trunks come out
-# faster than that chain, so links of the chain are taken out until the two branches' mean sink
-# arrivals lie within one link.
+# faster than that chain, and its latest sinks set the core insertion delay, so links of the chain
+# are taken out until the ungated branch ends no later than the gated one.
 proc clock_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -53,11 +50,17 @@ proc mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
+proc latest_arrival {pins} {
+    set latest 0.0
+    foreach pin $pins { set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}] }
+    return $latest
+}
+
 set free_gate [[block] findInst u_clk_rst.u_core_free_gate.u_cell]
 set gated_gate [[block] findInst u_clk_rst.u_core_gate.u_cell]
 set free_sinks [clock_sinks [[$free_gate findITerm GCLK] getNet]]
 set gated_sinks [clock_sinks [[$gated_gate findITerm GCLK] getNet]]
-set excess [expr {[mean_arrival $free_sinks] - [mean_arrival $gated_sinks]}]
+set excess [expr {[latest_arrival $free_sinks] - [latest_arrival $gated_sinks]}]
 
 # The chain, from the free gate back towards the core mux
 set chain {}
@@ -75,18 +78,27 @@ if {[llength $chain]} {
         [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
 }
 set cut 0
-if {$link_delay > 0} { set cut [expr {min([llength $chain], int(round($excess / $link_delay)))}] }
-puts [format "10_eco: ungated branch %.3f ns behind the gated one, chain of %d links of %.3f ns, %d taken out" \
+if {$link_delay > 0} { set cut [expr {min([llength $chain], int(ceil($excess / $link_delay)))}] }
+puts [format "10_eco: ungated branch ends %.3f ns after the gated one, chain of %d links of %.3f ns, %d taken out" \
     $excess [llength $chain] $link_delay [expr {max(0, $cut)}]]
+# The resizer keeps clock buffers (RSZ-0097), so each link is taken out in the database: its loads
+# move to its input net, which is routed again
 set rewired {}
-if {$cut > 0} {
-    set removed [lmap inst [lrange $chain 0 [expr {$cut - 1}]] { $inst getName }]
-    remove_buffers {*}$removed
-    foreach iterm [concat [$free_gate getITerms] [[[$free_gate findITerm CLK] getNet] getITerms]] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set rewired [$net getName] $net }
+$free_gate setDoNotTouch 0
+foreach link [lrange $chain 0 [expr {$cut - 1}]] {
+    set input [[$link findITerm A] getNet]
+    set output [[$link findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $link} continue
+        $iterm disconnect
+        $iterm connect $input
     }
+    odb::dbInst_destroy $link
+    dict unset rewired [$output getName]
+    odb::dbNet_destroy $output
+    dict set rewired [$input getName] $input
 }
+$free_gate setDoNotTouch 1
 
 # TEST CLOCK BRANCHES
 # In shift each functional tree hangs off test_clk behind its own mux, and the core tree is the
@@ -165,5 +177,5 @@ if {[dict size $touched]} {
 }
 
 save_stage 10_eco
-extract_parasitics {*}$extract_args
+extract_corners 10_eco
 report_tree_stage 10_eco

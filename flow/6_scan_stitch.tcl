@@ -78,25 +78,6 @@ proc port_net {name} {
     return $net
 }
 
-# Cells left driving nothing once a chain end takes over a tied output port
-proc remove_dangling {net} {
-    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} return
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        odb::dbNet_destroy $net
-        if {$driver eq ""} return
-        set net NULL
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} return
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
-        }
-        odb::dbInst_destroy $driver
-    }
-}
-
 # A chain never ends on a synchronizer's first stage nor on a register that drives a port
 proc fit_to_end {unit} {
     global first_stage

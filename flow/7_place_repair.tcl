@@ -18,7 +18,92 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_tie_fanout [lindex $tie_cell 0]/[lindex $tie_cell 2]
 repair_tie_fanout [lindex $tie_cell 0]/[lindex $tie_cell 1]
+
+# SRAM PORT 1 TIES
+# Port 1 of every SRAM is unused, and its pins face the die edges. Each macro gets its own low and
+# high tie cells, placed towards those pins and kept from later repairs, because the timing-driven
+# global placement had buffered the one shared tie net and left 0.95 ns of slew on an SRAM pin.
+# The new names carry no dots, since the timer matched no extracted net to a dotted one.
+set tie_master [[ord::get_db] findMaster [lindex $tie_cell 0]]
+set ties 0
+set srams [lmap inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    set inst
+}]
+foreach inst $srams {
+    set tied {}
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp {^(clk1|csb1|addr1\[[0-9]+\])$} $pin]} continue
+        dict lappend tied [expr {$pin eq "csb1" ? [lindex $tie_cell 1] : [lindex $tie_cell 2]}] $iterm
+    }
+    dict for {level iterms} $tied {
+        set name sram_port1_tie_$ties
+        set tie [odb::dbInst_create [block] $tie_master $name]
+        set net [odb::dbNet_create [block] $name]
+        [$tie findITerm $level] connect $net
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            set shared [$iterm getNet]
+            $iterm disconnect
+            if {$shared ne "NULL"} { remove_dangling $shared }
+            $iterm connect $net
+            set box [$iterm getBBox]
+            incr x [$box xCenter]
+            incr y [$box yCenter]
+        }
+        $tie setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+        $tie setPlacementStatus PLACED
+        $net setDoNotTouch 1
+        incr ties
+    }
+}
+puts "7_place_repair: port 1 of [llength $srams] SRAMs tied from $ties cells of their own"
+
+# LINK PORT DRIVERS
+# The link outputs drive 1 pF. At ss no buffer meets the cells' 1.5 ns slew limit into it (buf_16
+# gives 1.51 ns) while clkinv_16 gives 1.08 ns, so each port buffer is followed by a pair of
+# inverters, the large one at the pin on the east edge.
+set small_master [[ord::get_db] findMaster $port_inverter_cells(small)]
+set large_master [[ord::get_db] findMaster $port_inverter_cells(large)]
+set drivers 0
+foreach bterm [[block] getBTerms] {
+    if {![regexp {^(link_data\[[0-9]+\]|link_valid)$} [$bterm getName]]} continue
+    set port_net [$bterm getNet]
+    set buffer [[$port_net getFirstOutput] getInst]
+    set name link_driver_$drivers
+    set first_net [odb::dbNet_create [block] ${name}_a]
+    set second_net [odb::dbNet_create [block] ${name}_b]
+    [$buffer findITerm X] disconnect
+    [$buffer findITerm X] connect $first_net
+    set small [odb::dbInst_create [block] $small_master ${name}_small]
+    [$small findITerm A] connect $first_net
+    [$small findITerm Y] connect $second_net
+    set large [odb::dbInst_create [block] $large_master ${name}_large]
+    [$large findITerm A] connect $second_net
+    [$large findITerm Y] connect $port_net
+
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {[[[block] getCoreArea] xMax] - [$large_master getWidth]}]
+    foreach inst [list $large $small $buffer] {
+        $inst setLocation $x [$pin yCenter]
+        $inst setPlacementStatus PLACED
+    }
+    $large setDoNotTouch 1
+    $port_net setDoNotTouch 1
+    incr drivers
+}
+puts "7_place_repair: $drivers link port drivers"
+
 repair_design
+
+# TEST CLOCK
+# test_clk runs from its port to the four clock muxes at the die edges. Left unbuffered it reached
+# the last of them at 1.55 ns of slew, so it is repaired once like a long data net.
+unset_dont_touch [get_nets test_clk]
+repair_design
+set_dont_touch [get_nets test_clk]
 
 # TIMING
 estimate_parasitics -placement

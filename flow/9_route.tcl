@@ -68,5 +68,5 @@ check_antennas -report_file $build_dir/reports/9_antenna.rpt
 
 # Saved ahead of extraction, which drops the router's patches
 save_stage 9_route
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners 9_route
 report_tree_stage 9_route

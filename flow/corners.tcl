@@ -49,3 +49,17 @@ proc report_tree_stage {name} {
         $name [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff] \
         [total_negative_slack -max] [cell_area]]
 }
+
+# EXTRACTION BY CORNER
+# The slow corner takes the kit's maximum RC rules and the fast one the minimum rules, as sign-off
+# does. With the maximum rules at both, shift-mode hold at ff read 0.10 ns where the minimum rules
+# give -0.004 ns on the same routed database.
+proc extract_corners {stage} {
+    global rcx_rules_dir build_dir
+    foreach {corner rules} {ss max ff min} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rcx_rules_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef $build_dir/${stage}_$corner.spef
+    }
+    foreach corner {ss ff} { read_spef -corner $corner $build_dir/${stage}_$corner.spef }
+}

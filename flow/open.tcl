@@ -67,3 +67,22 @@ proc cell_area {} {
     }
     return $area
 }
+
+# Cells left driving nothing once their last load is taken off a net
+proc remove_dangling {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} return
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        odb::dbNet_destroy $net
+        if {$driver eq ""} return
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} return
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+        }
+        odb::dbInst_destroy $driver
+    }
+}

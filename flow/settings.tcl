@@ -96,7 +96,10 @@ set place_seed 1
 
 # REPAIR
 set repair_max_fanout 16
-set setup_margin 0.0
+array set port_inverter_cells {small sky130_fd_sc_hd__inv_4 large sky130_fd_sc_hd__clkinv_16}
+# Setup kept in hand at each repair, since two routed layouts of the same netlist read 0.74 and
+# 0.11 ns at sign-off
+set setup_margin 0.3
 
 # CLOCK TREES
 set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
