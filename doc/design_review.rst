@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan.
-Each finding below was worked as a concrete case; the plan and the specification carry every fix.
-A second round of cases (R1 to R5) came from a later reading of the plan. Cases S1 and S2 were
-found on the RTL, and their fixes changed the interface as well as the RTL. The last column names the
-bench run (``test=...`` in ``design.json``) or flow run that covers the case.
+The first cases below (O, L and B) are faults found in the plan before design work began, each
+worked as a concrete case, and the plan and the specification carry every fix. A second round of
+cases (R1 to R5) came from a later reading of the plan. Cases S1 to S8 were found on the RTL and
+the layout of the first full pass, and S1, S2 and S7 changed the interface as well as the RTL.
+The last column names the bench run (``test=...`` in ``design.json``), flow run or check that
+covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +156,49 @@ bench run (``test=...`` in ``design.json``) or flow run that covers the case.
      - Their synchronizer and registers run on the ungated root with the chip reset, like
        ``status[6]``.
      - ``test=domain_reset``, with ``status[1]`` and ``status[2]`` checked while the gate is closed
+   * - S3
+     - The SRAM address, mask and port-1 pins fall back to their views' 0.04 ns slew limit, since
+       the constraints limit only core data paths. The shared port-1 tie net, buffered by the
+       placer, reaches 0.95 ns, the 1 pF link ports 1.51 ns with the largest buffer, and the
+       unbuffered ``test_clk`` 1.55 ns.
+     - serious
+     - 1.5 ns on every net in both modes, port-1 ties of each SRAM's own kept from repair, an
+       inverter pair ending in ``clkinv_16`` at each link port, ``test_clk`` repaired as a long
+       net. SRAM inputs are held to their views' 0.5 ns default.
+     - Run 014, ``make sram-slew``, sign-off ``electrical``
+   * - S4
+     - The Gray write pointers of both FIFOs are bounded by the destination period (12.5 and 40 ns),
+       longer than the source period (10 and 12.5 ns), so two updates can be in flight at once and
+       the synchronizer can capture bits of both.
+     - serious
+     - Each pointer is bounded by the shorter of its two periods; the entry bounds stay within the
+       two destination periods of read-behind latency.
+     - Run 014, sign-off ``constrained`` and ``slack``
+   * - S5
+     - The ECO repairs hold in shift with wires it never reads back, extracted with the maximum RC
+       rules at both corners. It reads shift hold at ff as 0.10 ns where the minimum rules give
+       -0.004 ns.
+     - serious
+     - The route and ECO stages extract each corner with its own rules and read the SPEF back.
+     - Run 014
+   * - S6
+     - The clock report and the timing views were written without wire delay. Core insertion
+       read 2.79 ns where the wires give 3.75 ns, and the views were up to 2.4 ns off at a port.
+       The ECO's trimming of the ungated core branch never removed a buffer (RSZ-0097).
+     - serious
+     - The clock report and views read their extraction back. The ECO removes links of the ungated
+       branch in the database until it ends no later than the gated branch.
+     - Runs 015 and 016, ``make clock-report``, ``make handoff-checks``
+   * - S7
+     - With ``test_mode`` high, ``DOMAIN_RESET`` bit 1 still held the record FIFO's read pointer
+       while the core ran, so records were read twice, and APB core accesses failed at once.
+     - serious
+     - The synchronized request is ignored in test mode, and the APB side ignores bit 1 there.
+     - ``test=chip_reset``, test-mode part
+   * - S8
+     - The sign-off's 374 feed points were typed coordinates with no generator, so a change of grid
+       pitch or outline would leave them pointing at nothing.
+     - minor
+     - ``scripts/power_sources.py`` writes them from the grid stage's strap ends;
+       ``make power-sources-check`` fails when the committed file is stale.
+     - ``make power-sources-check`` and its failing case, in CI

@@ -79,3 +79,8 @@ reason = "WINDOW, LEVEL, SHAPE_SELECT and FIT_LEAD may be changed only while no 
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "Registers are 32-bit words at byte addresses; the byte offset within a word is ignored"
+
+# LAYOUT DECKS
+# The block is filled, so the kit's density rules are judged here as well as at the top
+[decks]
+density = true
