@@ -285,6 +285,7 @@ module ferrite_tb;
   int         quick_high = 0;
   int         quick_taken = 0;
   int         quick_late = 0;
+  int         quick_kinds [string];
 
   // Inputs change on the falling edge, half a period from the edge that samples them.
   always @(negedge acq_clk) begin
@@ -481,35 +482,36 @@ module ferrite_tb;
   function automatic void classify_stop();
     bench_event last;
     longint     age;
-    if (events.size() == 0) begin
-      stop_kinds["no event open"]++;
-      return;
+    string      kind;
+    kind = "no event open";
+    if (events.size() > 0) begin
+      last = events[events.size() - 1];
+      age = stop_edge - last.open_edge;
+      if (age < last.window) begin
+        last.allow_whole = 1'b0;
+        last.allow_cut_record = 1'b1;
+        last.allow_cut_marker = 1'b1;
+        last.cut_whole = 1'b1;
+        last.marker_cut = 1'b1;
+        last.refused_row = int'(age) + 1;
+        last.derive(last.refused_row);
+        if (age == 0)
+          kind = "at the first hits";
+        else if (age <= last.last_row)
+          kind = "inside the hits";
+        else
+          kind = "in the window after the hits";
+      end else if (age == last.window) begin
+        last.allow_cut_marker = 1'b1;
+        last.marker_cut = 1'b1;
+        kind = "at the window close";
+      end else if (age <= last.window + 1 + last.records) begin
+        kind = "during the record writes";
+      end
     end
-    last = events[events.size() - 1];
-    age = stop_edge - last.open_edge;
-    if (age < last.window) begin
-      last.allow_whole = 1'b0;
-      last.allow_cut_record = 1'b1;
-      last.allow_cut_marker = 1'b1;
-      last.cut_whole = 1'b1;
-      last.marker_cut = 1'b1;
-      last.refused_row = int'(age) + 1;
-      last.derive(last.refused_row);
-      if (age == 0)
-        stop_kinds["at the first hits"]++;
-      else if (age <= last.last_row)
-        stop_kinds["inside the hits"]++;
-      else
-        stop_kinds["in the window after the hits"]++;
-    end else if (age == last.window) begin
-      last.allow_cut_marker = 1'b1;
-      last.marker_cut = 1'b1;
-      stop_kinds["at the window close"]++;
-    end else if (age <= last.window + 1 + last.records) begin
-      stop_kinds["during the record writes"]++;
-    end else begin
-      stop_kinds["no event open"]++;
-    end
+    stop_kinds[kind]++;
+    if (quick_pending)
+      quick_kinds[kind]++;
   endfunction
 
   // Window opening at the next edge
@@ -1598,6 +1600,8 @@ module ferrite_tb;
       $display("acq_clk stop requests taken %s: %0d", kind, stop_kinds[kind]);
     $display("stop requests withdrawn before acq_stop_ack rose: %0d, after: %0d", quick_taken,
              quick_late);
+    foreach (quick_kinds[kind])
+      $display("withdrawn stop requests taken %s: %0d", kind, quick_kinds[kind]);
     if (quick_taken < 5)
       miss($sformatf("only %0d stop requests withdrawn before acq_stop_ack rose", quick_taken));
     $display("events whose first hits came after a stop request was taken: %0d", refused_events);
@@ -1875,6 +1879,7 @@ module ferrite_tb;
   task automatic test_clock_session(bench_event first_event, bench_event second_event,
                                     bench_event pairs [$], bench_event singles [$]);
     logic [31:0] data;
+    int          reset_order [3] = '{1, 0, 2};
 
     drain(20000.0);
     monitors_on = 1'b0;
@@ -1925,8 +1930,8 @@ module ferrite_tb;
     drive(first_event);
     drive_paced(second_event, 0);
     drain(40000.0);
-    for (int k = 0; k < 3; k++)
-      reset_bit_in_test_mode(k == 0 ? 1 : k - 1, pairs[2*k], pairs[2*k + 1]);
+    foreach (reset_order[k])
+      reset_bit_in_test_mode(reset_order[k], pairs[2*k], pairs[2*k + 1]);
     check_counters("test mode");
     summary("test mode");
 
@@ -1935,8 +1940,9 @@ module ferrite_tb;
 
   // In test mode a DOMAIN_RESET bit changes nothing: hits are taken, acq_stop_ack and status[2:1]
   // stay low, status[0] stays high, the link keeps sending and the core answers as usual.
-  bit test_reset_watch = 1'b0;
-  int test_reset_faults = 0;
+  bit          test_reset_watch = 1'b0;
+  int          test_reset_faults = 0;
+  logic [31:0] test_reset_bits = '0;
 
   always @(negedge test_clk) begin
     if (test_reset_watch && monitors_on &&
@@ -1947,8 +1953,6 @@ module ferrite_tb;
                        test_reset_bits, acq_stop_ack, status[2:0]));
     end
   end
-
-  logic [31:0] test_reset_bits = '0;
 
   task automatic set_reset_bits_in_test_mode(logic [31:0] bits);
     reg_write(ADDR_DOMAIN_RESET, bits);
@@ -3192,6 +3196,7 @@ module ferrite_tb;
   endtask
 
   // MAIN
+  bit           bench_ready = 1'b0;   // reset done, the named run may start
   initial begin
     real period;
     for (int port = 0; port < 4; port++) begin
@@ -3225,19 +3230,100 @@ module ferrite_tb;
 
     bench_start();
     case (test_name)
-      "workload":     begin run_limit_ns = 1.0e6; run_workload(); end
-      "stop_restart": begin run_limit_ns = 2.0e6; run_stop_restart(); end
-      "domain_reset": run_domain_reset();
-      "chip_reset":   run_chip_reset();
-      "overflow":     run_overflow();
-      "tables":       begin run_limit_ns = 6.0e6; run_tables(); end
-      "time_sync":    run_time_sync();
-      "link":         run_link();
-      "fit_accuracy": run_fit_accuracy();
-      "crossing":     run_crossing();
-      default:        miss({"no run named ", test_name});
+      "workload", "stop_restart", "domain_reset", "chip_reset", "overflow", "tables", "time_sync",
+      "link", "fit_accuracy", "crossing":
+        bench_ready = 1'b1;
+      default: begin
+        miss({"no run named ", test_name});
+        finish_run();
+      end
     endcase
-    finish_run();
+  end
+
+  // RUNS
+  // Each run has a process of its own. Every task that a process calls is compiled into it, and
+  // one process that held all ten runs became a single function that took most of the build.
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      run_limit_ns = 1.0e6;
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "stop_restart") begin
+      run_limit_ns = 2.0e6;
+      run_stop_restart();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "domain_reset") begin
+      run_domain_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "chip_reset") begin
+      run_chip_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "overflow") begin
+      run_overflow();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "tables") begin
+      run_limit_ns = 6.0e6;
+      run_tables();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "time_sync") begin
+      run_time_sync();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "link") begin
+      run_link();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "fit_accuracy") begin
+      run_fit_accuracy();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "crossing") begin
+      run_crossing();
+      finish_run();
+    end
   end
 
   // WATCHDOG
