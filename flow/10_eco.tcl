@@ -15,11 +15,7 @@ set route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
 extract_corners 10_eco_before
 report_tree_stage 10_eco_before
 
-# Cells as they stand, so that the wires of every cell that the ECO adds, sizes or moves are redone
-set before {}
-foreach inst [[block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set before [cell_snapshot]
 
 global_route -start_incremental
 
@@ -155,26 +151,7 @@ if {$hold < $hold_margin} {
 detailed_placement
 
 # REROUTE
-set touched $rewired
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "10_eco: [dict size $touched] nets to route again"
-global_route -end_incremental
-if {[dict size $touched]} {
-    detailed_route {*}$route_args
-    run_hooks route_finish
-    check_antennas -report_file $build_dir/reports/10_antenna.rpt
-}
+reroute_changed 10_eco $before $rewired $route_args
 
 save_stage 10_eco
 extract_corners 10_eco

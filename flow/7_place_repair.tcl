@@ -20,10 +20,12 @@ repair_tie_fanout [lindex $tie_cell 0]/[lindex $tie_cell 2]
 repair_tie_fanout [lindex $tie_cell 0]/[lindex $tie_cell 1]
 
 # SRAM PORT 1 TIES
-# Port 1 of every SRAM is unused, and its pins face the die edges. Each macro gets its own low and
-# high tie cells, placed towards those pins and kept from later repairs, because the timing-driven
+# Port 1 of every SRAM is unused, and its pins face the die edges. Each of its inputs gets a tie
+# cell of its own, at the nearest row, on a net kept from later repair, because the timing-driven
 # global placement had buffered the one shared tie net and left 0.95 ns of slew on an SRAM pin.
-# The new names carry no dots, since the timer matched no extracted net to a dotted one.
+# One tie for each macro made nets around three of its edges, one of them over the antenna ratio.
+# Net and cell names differ and carry no dots: a net named like its cell stopped the netlist
+# reader, and the timer matched no extraction to such nets.
 set tie_master [[ord::get_db] findMaster [lindex $tie_cell 0]]
 set ties 0
 set srams [lmap inst [[block] getInsts] {
@@ -31,29 +33,19 @@ set srams [lmap inst [[block] getInsts] {
     set inst
 }]
 foreach inst $srams {
-    set tied {}
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {![regexp {^(clk1|csb1|addr1\[[0-9]+\])$} $pin]} continue
-        dict lappend tied [expr {$pin eq "csb1" ? [lindex $tie_cell 1] : [lindex $tie_cell 2]}] $iterm
-    }
-    dict for {level iterms} $tied {
-        set name sram_port1_tie_$ties
-        set tie [odb::dbInst_create [block] $tie_master $name]
-        set net [odb::dbNet_create [block] $name]
-        [$tie findITerm $level] connect $net
-        set x 0
-        set y 0
-        foreach iterm $iterms {
-            set shared [$iterm getNet]
-            $iterm disconnect
-            if {$shared ne "NULL"} { remove_dangling $shared }
-            $iterm connect $net
-            set box [$iterm getBBox]
-            incr x [$box xCenter]
-            incr y [$box yCenter]
-        }
-        $tie setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+        set shared [$iterm getNet]
+        $iterm disconnect
+        if {$shared ne "NULL"} { remove_dangling $shared }
+
+        set tie [odb::dbInst_create [block] $tie_master sram_port1_tie_$ties]
+        set net [odb::dbNet_create [block] sram_port1_level_$ties]
+        [$tie findITerm [expr {$pin eq "csb1" ? [lindex $tie_cell 1] : [lindex $tie_cell 2]}]] connect $net
+        $iterm connect $net
+        set box [$iterm getBBox]
+        $tie setLocation [$box xCenter] [$box yCenter]
         $tie setPlacementStatus PLACED
         $net setDoNotTouch 1
         incr ties
@@ -97,13 +89,6 @@ foreach bterm [[block] getBTerms] {
 puts "7_place_repair: $drivers link port drivers"
 
 repair_design
-
-# TEST CLOCK
-# test_clk runs from its port to the four clock muxes at the die edges. Left unbuffered it reached
-# the last of them at 1.55 ns of slew, so it is repaired once like a long data net.
-unset_dont_touch [get_nets test_clk]
-repair_design
-set_dont_touch [get_nets test_clk]
 
 # TIMING
 estimate_parasitics -placement

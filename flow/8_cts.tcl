@@ -41,7 +41,32 @@ set cts_options {}
 run_hooks clock_tree
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -apply_ndr root_only {*}$cts_options
+    -apply_ndr full {*}$cts_options
+
+# PORT ROOT BUFFERS
+# Each clock mux sits at its pin, so the root buffer that the tree builder puts between pin and mux
+# drives a few um into one input and adds 0.19 ns to every sink. It is taken out in the database,
+# since the resizer keeps clock buffers.
+foreach port {acq_clk core_clk link_clk apb_clk} {
+    set port_net [[[block] findBTerm $port] getNet]
+    set loads [lmap iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    if {![string match *__clkbuf_* [[$root getMaster] getName]]} continue
+    set root_net [[$root findITerm X] getNet]
+    foreach iterm [$root_net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $root} continue
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $port_net
+        $load setDoNotTouch $kept
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    puts "cts: root buffer of $port taken out"
+}
 set_propagated_clock [all_clocks]
 detailed_placement
 

@@ -20,9 +20,13 @@ report_tree_stage 9_global_route
 
 # REPAIR ON GLOBAL ROUTES
 # The tree was balanced on placement estimates; routed trunks come out faster than short branches
+# With the muxes at the die edges, test_clk runs from its pin across the die to all four and
+# reached the farthest at 1.72 ns of slew, so this repair buffers it like a long data net.
 global_route -start_incremental
 run_hooks clock_repair
+unset_dont_touch [get_nets test_clk]
 repair_design -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin
+set_dont_touch [get_nets test_clk]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -70,3 +74,18 @@ check_antennas -report_file $build_dir/reports/9_antenna.rpt
 save_stage 9_route
 extract_corners 9_route
 report_tree_stage 9_route
+
+# SETUP ECO
+# Setup was repaired on global routes, and detailed routing can take some of it back. Paths that
+# miss the margin on the extracted wires are repaired here in func, as the ECO stage repairs hold
+# in shift. Two layouts of one netlist read 0.02 and -1.5 ns here.
+if {[worst_slack -max -corner ss] < $setup_margin} {
+    set before [cell_snapshot]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    detailed_placement
+    reroute_changed 9_route $before {} $route_args
+    save_stage 9_route
+    extract_corners 9_route
+    report_tree_stage 9_route_setup
+}

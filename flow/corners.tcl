@@ -63,3 +63,37 @@ proc extract_corners {stage} {
     }
     foreach corner {ss ff} { read_spef -corner $corner $build_dir/${stage}_$corner.spef }
 }
+
+# ECO ROUNDS
+# Cells as they stand, so that the wires of every cell that an ECO adds, sizes or moves are redone
+proc cell_snapshot {} {
+    set cells {}
+    foreach inst [[block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc reroute_changed {stage before rewired route_args} {
+    global build_dir
+    set touched $rewired
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "$stage: [dict size $touched] nets to route again"
+    global_route -end_incremental
+    if {[dict size $touched]} {
+        detailed_route {*}$route_args
+        run_hooks route_finish
+        check_antennas -report_file $build_dir/reports/${stage}_antenna.rpt
+    }
+}
