@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``ferrite_mvt`` is placed in the ASIC top as one hard block of 3145.48 x 1585.76 um with its long
+``ferrite_mvt`` is placed in the ASIC top as one hard block of 3145.02 x 1583.04 um with its long
 north edge facing the TDC bank. It has its own power grid on met4 and met5, and is fed at the ends
 of its straps on all four edges. These notes are for the team that places it. The ports,
 registers and record format are in ``interface.rst``.
@@ -369,14 +369,14 @@ and south edges reaching the met4 ends). ``make handoff-grid`` lists the ends fr
    * - VSS
      - west, east
      - met5
-     - 58 each
+     - 57 each
      - 27.2
-     - y 24.48 to 1574.88
+     - y 24.48 to 1547.68
 
 Every strap is 1.6 um wide. The lower macro row sits on the south edge, so the south ends exist
 only between macros and in the pin window.
 
-The sign-off's static drop analysis feeds the block at the same 374 ends, 1 um inside the die
+The sign-off's static drop analysis feeds the block at the same 372 ends, 1 um inside the die
 (``signoff/power_sources.toml``). ``scripts/power_sources.py`` derives them from the grid stage,
 and ``make power-sources-check`` fails when the committed file no longer matches the grid.
 

@@ -345,14 +345,16 @@ Floorplan
 ---------
 
 The seven macros take 1.80 mm2 (five 683.1 x 416.5 um and two 479.8 x 397.5 um). Synthesis gives
-about 0.49 mm2 of cells (run 004 in ``runs/``). Taps fill 1.6% of every row (one 0.46 um tap in
-each 28 um), so a starting utilization of 48% (cells, taps and macros over the core) needs
+about 0.49 mm2 of cells (0.489 mm2 for the RTL of commit a4e8b45). Taps fill 1.6% of every row (one
+0.46 um tap in each 28 um), so a starting utilization of 48% (cells, taps and macros over the core)
+needs
 
-    core = (0.490 + 0.984 x 1.804) / (0.48 - 0.016) = 4.89 mm2,
+    core = (0.489 + 0.984 x 1.804) / (0.48 - 0.016) = 4.88 mm2,
 
-which at 2:1 is 3126 x 1564 um, with the long edge north facing the TDC bank. The flow sets the
-core to 3125.24 x 1564.00 um on the placement grid; the die adds 10.12 um at the sides and 10.88 um
-at top and bottom, 3145.48 x 1585.76 um or 4.988 mm2.
+which at 2:1 is 3124 x 1562 um, with the long edge north facing the TDC bank. The flow derives the
+core from the synthesized area and sets it to 3124.78 x 1561.28 um on the placement grid; the die
+adds 10.12 um at the sides and 10.88 um at top and bottom, 3145.02 x 1583.04 um or 4.979 mm2. An
+earlier netlist, 127 cells larger, gave 3145.48 x 1585.76 um.
 
 * A 201 um acquisition band runs along the north edge, under the hit ports.
 * The upper row holds the three model tables, data edge south, its top edge 0.8 um above a

@@ -153,3 +153,43 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - not checked
      - not checked
+   * - 013_gate_simulation, previous netlists
+     - sign-off, gatesim only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 014_slew_causes, r013
+     - sign-off, partial
+     - 0.738 (sign-off)
+     - 0
+     - 0.140 (sign-off)
+     - 0
+     - not checked
+     - not measured
+   * - 014_slew_causes, r014
+     - sign-off, partial
+     - 0.107 (sign-off)
+     - 0
+     - 0.143 (sign-off)
+     - 0
+     - not checked
+     - not measured
+   * - 015_core_insertion, r015 to r017
+     - clock report
+     - not read
+     - not read
+     - not read
+     - 0
+     - not checked
+     - not measured
+   * - 016_handoff_views
+     - views and hand-off checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
