@@ -77,6 +77,12 @@ proc cell_snapshot {} {
 proc reroute_changed {stage before rewired route_args} {
     global build_dir
     set touched $rewired
+
+    # The repair also drops the wires of nets that it tried and left as they were
+    foreach net [[block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { dict set touched [$net getName] $net }
+    }
     foreach inst [[block] getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
