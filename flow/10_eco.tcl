@@ -131,6 +131,12 @@ set hold [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "10_eco: after the branch balance in %s, setup %.3f ns, hold %.3f ns, %d slew and load misses" $eco_mode $setup $hold $limits]
 
+# The ECO times shift alone, so its hold cells must not take the setup of the same paths in func.
+# Delay cells are several times slower at ss than at ff (a dlygate4sd3 gave 1.54 ns at ss to mend
+# 0.1 ns at ff on time_sync, which then missed func setup by 1.26 ns), while plain buffers scale
+# like the paths themselves, so hold is mended with buffers here.
+set_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*}
+
 # Buffers named in eco_buffers go in first, each ahead of its load pins; then repair of loads and
 # slews with margin, and of timing where the extracted wires still miss
 set count 0
