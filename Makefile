@@ -80,7 +80,7 @@ place: $(BUILD)/7_place_repair.odb
 # From the clock tree on, timing reads both corners
 $(eval $(call stage_rules,8_cts,$(BUILD)/7_place_repair.odb flow/corners.tcl))
 $(eval $(call stage_rules,9_route,$(BUILD)/8_cts.odb flow/corners.tcl))
-$(eval $(call stage_rules,10_eco,$(BUILD)/9_route.odb flow/corners.tcl))
+$(eval $(call stage_rules,10_eco,$(BUILD)/9_route.odb flow/corners.tcl constraints/shift.sdc))
 $(eval $(call stage_rules,11_finish,$(BUILD)/10_eco.odb flow/corners.tcl))
 
 # GDS from the finished DEF and the cells' own layouts

@@ -8,6 +8,10 @@ set_clock_uncertainty -hold 0.050 [get_clocks test_clk]
 set_case_analysis 1 [get_ports test_mode]
 # Scan shift: flip-flops load SCD and every clock gate is held open
 set_case_analysis 1 [get_ports scan_en]
+# Scan shift: the TDC bank holds the hit ports, the stop request and time sync low. Timed here,
+# their paths into flip-flops that load SCD took hold cells against the balanced test clock until
+# func setup from time_sync missed by 4.8 ns.
+set_case_analysis 0 [get_ports {hit* acq_stop_req time_sync}]
 
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95
@@ -30,7 +34,7 @@ source /opt/signoff/sdc.tcl
 # TEST_CLK: EVERY PORT
 # rst_n is a timed input here, so recovery and removal of every reset tree are checked in this mode
 set test [at_mean_arrival test_clk]
-set inputs [delete_from_list [all_inputs] [get_ports test_clk]]
+set inputs [delete_from_list [all_inputs] [get_ports {test_clk hit* acq_stop_req time_sync}]]
 set_input_delay {*}$test -max 20.0 $inputs
 set_input_delay {*}$test -min 0.0 $inputs
 set_output_delay {*}$test -max 20.0 [all_outputs]

@@ -273,11 +273,17 @@ include the block's clock tree, so the top times its side against the model's ar
      - 30% of the period
      - 100 fF
    * - any
-     - every port in scan shift
+     - every port in scan shift but those below
      - test_clk
      - 20
      - 20
      - as above
+   * - North, south
+     - ``hit*``, ``acq_stop_req``, ``time_sync`` in scan shift
+     - held low
+     - 
+     - 
+     - 
 
 Inputs are timed behind a ``buf_4`` and clocks behind a ``clkbuf_8``. Every output is timed into a
 declared load. An undeclared load is taken as zero by the tools, which then leave an output driver
@@ -290,7 +296,9 @@ Scan
 ----
 
 In scan shift (``test_mode`` and ``scan_en`` high) every clock tree takes ``test_clk`` at 20 MHz
-and the reset synchronizers pass ``rst_n``. ``test_mode`` is static. Each chain stays on one clock
+and the reset synchronizers pass ``rst_n``. ``test_mode`` is static. The top must hold the hit
+ports, ``acq_stop_req`` and ``time_sync`` low during shift, since the shift constraints take them as
+constants. Each chain stays on one clock
 tree, so no chain has a lockup latch.
 
 .. list-table::
