@@ -32,7 +32,7 @@ if {$mode eq "func"} {
     }
 } else {
     set periods {test_clk 50.0}
-    set case {test_mode 1 scan_en 1}
+    set case {test_mode 1 scan_en 1 hit* 0 acq_stop_req 0 time_sync 0}
     set port_clocks {test_clk {*}}
 }
 dict for {clock period} $periods {
