@@ -115,41 +115,39 @@ delay. Each port check (input setup, input hold, late and early clock-to-output)
      - Where
    * - func
      - ss_100C_1v60
-     - -46 ps
-     - ``hit0_chan[1]`` setup (the model pessimistic), and +44 ps on its hold
+     - +20 ps
+     - ``link_data[3]``, late clock-to-output
    * - func
      - tt_025C_1v80
-     - +26 ps
-     - ``hit0_chan[1]`` hold
+     - +19 ps
+     - ``link_data[4]``, late clock-to-output
    * - func
      - ff_n40C_1v95
-     - +18 ps
-     - ``hit0_chan[1]`` hold
+     - +17 ps
+     - ``link_data[4]``, late clock-to-output
    * - shift
      - ss_100C_1v60
-     - -487 ps
-     - every port, through ``test_clk``
+     - -77 ps
+     - ``scan_out[5]``, late clock-to-output; 224 checks over 50 ps
    * - shift
      - tt_025C_1v80
-     - -306 ps
-     - every port, through ``test_clk``
+     - -48 ps
+     - ``status[5]``, late clock-to-output
    * - shift
      - ff_n40C_1v95
-     - -205 ps
-     - every port, through ``test_clk``
+     - -31 ps
+     - ``status[6]``, late clock-to-output
 
-The figures are from ``make handoff-timing`` on the views of the routed database before the release
-(run record "Hand-off views against the block"). The release run gives them again (RUN-TBD).
+The figures are from ``make handoff-timing`` on the views of run 017. The functional models agree
+with the block within 20 ps at every corner, and the shift models within 50 ps at tt and ff. At ss
+the shift model is off by up to 77 ps, which we have not traced; the top should keep 0.1 ns of
+margin on shift-mode port paths at ss or time the block flat from its netlist and SPEF. The hit
+ports, ``acq_stop_req`` and ``time_sync`` are constants in shift and have no arcs there.
 
-The differences come from input nets that the model can only give as a lumped pin capacitance.
-``hit0_chan[0]`` and ``hit0_chan[1]`` load their pins with 91 fF, and ``test_clk`` runs unbuffered
-to the four clock muxes and loads its pin with 530 fF. The top's driver into a lumped load is
-slower than into the block's real RC net, so the top sees ``test_clk`` up to 0.49 ns later than
-it arrives. With ideal inputs the shift model agrees with the block within 16 ps at ss, so the
-model itself is sound. Until ``test_clk`` gets a buffer at its pin, the top must time scan shift at
-the block's ports with 0.5 ns of hold margin, or time the block flat from its netlist and SPEF.
-Shift hold at the outputs is the case at risk, since the model places their early clock-to-output
-up to 0.45 ns late at ss.
+An earlier set of views (run 016) showed how such differences arise: an input net that the
+model can only give as a lumped pin capacitance makes the top's driver slower than into the real
+RC net. ``test_clk`` then ran unbuffered to the four clock muxes (530 fF on its pin) and the shift
+models were off by up to 0.49 ns. The route stage now buffers ``test_clk``.
 
 Clocks
 ------
@@ -197,10 +195,10 @@ asynchronous.
   runs on the ungated branch, so a ``core_clk`` stopped at the top also stops the wake-up.
 * ``link_clk`` stops while the link is down. Both sides freeze and byte alignment survives.
 
-Insertion delay at ss, as the slow functional model of the same views gives it with ideal clock
-edges at the pins, is ``acq_clk`` 2.64 to 2.73 ns, ``core_clk`` 3.21 to 3.69 ns, ``link_clk`` 1.80
-to 1.81 ns, ``apb_clk`` 1.76 to 1.81 ns, and ``test_clk`` 3.02 to 4.27 ns in shift. The top balances
-its own registers that talk to the block against these (release figures RUN-TBD).
+Insertion delay at ss, as the slow models of the views give it with a sharp edge at the pin, is
+``acq_clk`` 2.29 to 2.40 ns, ``core_clk`` 2.90 to 3.09 ns, ``link_clk`` 1.66 to 1.68 ns,
+``apb_clk`` 1.57 to 1.61 ns, and ``test_clk`` 2.91 to 3.60 ns in shift (views of run 017). The top
+balances its own registers that talk to the block against these.
 
 Chip reset
 ----------
@@ -389,10 +387,10 @@ The sign-off's static drop analysis feeds the block at the same 372 ends, 1 um i
 and ``make power-sources-check`` fails when the committed file no longer matches the grid.
 
 The specification allows 3% static drop per rail, from the pads to the cells, and the drops of the
-two levels add. The block's own drop is 0.27% (4.9 mV) at 91.0 mW with every feed point held at the
-supply and each SRAM counted at 4 mW (partial sign-off, power and ir, on the flow of commit
-56f48b2, release figure RUN-TBD). We count that as the block's share, so the top may drop at most
-2.73% of the supply (49 mV at 1.8 V) on either rail between its pads and the block's strap ends.
+two levels add. The block's own drop is 0.26% on each rail (4.63 mV on VDD, 4.69 mV on VSS) at
+91.5 mW, with every feed point held at the supply and each SRAM counted at 4 mW (run 017). We count
+that as the block's share, so the top may drop at most 2.74% of the supply (49 mV at 1.8 V) on
+either rail between its pads and the block's strap ends.
 
 Estimates
 ---------

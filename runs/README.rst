@@ -193,3 +193,19 @@ noted in the run records. Hold is the worst of ss and ff.
      - n/a
      - n/a
      - n/a
+   * - 017_signoff, commit 31b57b7
+     - sign-off, full, recorded
+     - 0.686 (sign-off)
+     - 0
+     - 0.134 (sign-off)
+     - 0
+     - 0
+     - 630,180 (sign-off, no fill or taps)
+   * - 017, release run, commit f2c1630
+     - sign-off, full, release bars
+     - 0.686 (sign-off)
+     - 0
+     - 0.134 (sign-off)
+     - 0
+     - 0
+     - 630,180 (sign-off, no fill or taps)
