@@ -25,10 +25,14 @@ define content_sum
 endef
 
 # RUN-TIME VIEWS
-# The SRAM views set 0.04 ns on address and mask pins, which no cell meets at the slow corner
+# The SRAM views set 0.04 ns on address and mask pins, which no cell meets at the slow corner,
+# and a default of 0.5 ns that the repairs do not apply to inputs. The run-time copy puts the
+# default on every input pin in place of the 0.04 ns, so that the repairs hold each SRAM input
+# to 0.5 ns at every corner.
 $(BUILD)/kit/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(dir $@)
-	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	sed -e '/max_transition *: *0\.04 *;/d' \
+		-e 's/^\( *\)direction *: *input *; *$$/&\n\1max_transition : 0.5 ;/' $< > $@
 
 # The SRAM LEFs state no antenna values, so nets into them would pass the router's antenna check
 # and still break the rule in the GDS
