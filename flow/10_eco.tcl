@@ -105,7 +105,6 @@ proc tree_mean {mux} {
 }
 
 set core_mean [tree_mean $test_clock_reference]
-unset_dont_touch [get_nets test_clk]
 foreach mux $test_clock_muxes {
     unset_dont_touch [get_cells $mux]
     for {set count 0} {$count < $test_clock_max_cells} {incr count} {
@@ -123,7 +122,6 @@ foreach mux $test_clock_muxes {
         $mux $first_lag $count $lag]
     set_dont_touch [get_cells $mux]
 }
-set_dont_touch [get_nets test_clk]
 
 # EDITS
 set setup [worst_slack -max -corner ss]

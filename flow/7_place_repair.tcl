@@ -8,7 +8,7 @@ open_stage 6_scan_stitch
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# The test clock is a clock only in shift and keeps its port free of a data buffer
+# The test clock is a clock only in shift and gets a clock buffer at its pin below, not a data buffer
 set_dont_touch [get_nets test_clk]
 set_max_fanout $repair_max_fanout [current_design]
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
@@ -87,6 +87,27 @@ foreach bterm [[block] getBTerms] {
     incr drivers
 }
 puts "7_place_repair: $drivers link port drivers"
+
+# TEST CLOCK PORT
+# The test clock crosses the die to the four clock muxes. A clock buffer beside the pin takes
+# that net, so that the top sees one buffer's input at the pin: with 0.2 pF lumped at the pin,
+# the shift timing views were up to 0.23 ns off the block at ss.
+set port_net [[block] findNet test_clk]
+set clock_net [odb::dbNet_create [block] test_clk_buffered]
+$port_net setDoNotTouch 0
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $clock_net
+}
+set port_buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $test_clock_port_cell] test_clk_port_buffer]
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm X] connect $clock_net
+set pin [[lindex [[[block] findBTerm test_clk] getBPins] 0] getBBox]
+$port_buffer setLocation [$pin xCenter] [[[block] getCoreArea] yMin]
+$port_buffer setPlacementStatus PLACED
+$port_buffer setDoNotTouch 1
+$port_net setDoNotTouch 1
+puts "7_place_repair: test clock pin drives [$port_buffer getName] ([[$port_buffer getMaster] getName])"
 
 repair_design
 

@@ -30,6 +30,31 @@ move_to_port u_clk_rst.u_core_gate.u_cell core_clk
 move_to_port u_clk_rst.u_core_free_gate.u_cell core_clk
 move_to_port u_clk_rst.u_link_mux.u_cell link_clk
 move_to_port u_clk_rst.u_apb_mux.u_cell apb_clk
+
+# TEST CLOCK REPEATERS
+# With the muxes at their ports, the test clock runs from its port buffer to the north and east
+# edges. One clkbuf_16 across the die gave 0.77 ns of slew at ss into the delay cells that the ECO
+# puts ahead of the muxes, so each mux input gets its own chain of clock buffers along the straight
+# line from the port buffer.
+set port_box [[[block] findInst test_clk_port_buffer] getBBox]
+set repeaters {}
+foreach mux [concat $test_clock_reference $test_clock_muxes] {
+    set mux_box [[[block] findInst $mux] getBBox]
+    set dx [expr {[$mux_box xCenter] - [$port_box xCenter]}]
+    set dy [expr {[$mux_box yCenter] - [$port_box yCenter]}]
+    set count [expr {int(ceil([microns [expr {abs($dx) + abs($dy)}]] / $test_clock_spacing)) - 1}]
+    set load [get_pins $mux/A1]
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set x [microns [expr {[$port_box xCenter] + $dx * $index / ($count + 1)}]]
+        set y [microns [expr {[$port_box yCenter] + $dy * $index / ($count + 1)}]]
+        set repeater [insert_buffer -buffer_cell $test_clock_repeater_cell -load_pins $load -location [list $x $y] \
+            -buffer_name test_clock_repeater -net_name test_clock_repeater]
+        set load [get_pins [$repeater getName]/A]
+        lappend repeaters $repeater
+    }
+}
+foreach repeater $repeaters { $repeater setDoNotTouch 1 }
+puts "cts: [llength $repeaters] test clock repeaters"
 detailed_placement
 
 # The ungated branch keeps the same gate cell as the gated one, so that the two stay balanced

@@ -20,13 +20,11 @@ report_tree_stage 9_global_route
 
 # REPAIR ON GLOBAL ROUTES
 # The tree was balanced on placement estimates; routed trunks come out faster than short branches
-# With the muxes at the die edges, test_clk runs from its pin across the die to all four and
-# reached the farthest at 1.72 ns of slew, so this repair buffers it like a long data net.
+# With the muxes at the die edges, the test clock runs from its port buffer across the die to all
+# four, so this repair buffers it like a long data net.
 global_route -start_incremental
 run_hooks clock_repair
-unset_dont_touch [get_nets test_clk]
 repair_design -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin
-set_dont_touch [get_nets test_clk]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -42,9 +40,7 @@ set_thread_count $route_threads
 set route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
 detailed_route -output_drc $build_dir/reports/9_route_drc.rpt {*}$route_args -verbose 1
 
-# Long wires found only by the detailed route get diodes or bridges, and are routed again. The
-# test clock net is left to the repair here, since its four mux inputs sit at the die edges.
-unset_dont_touch [get_nets test_clk]
+# Long wires found only by the detailed route get diodes or bridges, and are routed again
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set violations [check_antennas]
     puts "9_route: antenna round $round, $violations nets over the ratio"
@@ -52,7 +48,6 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     repair_antennas $diode_cell -ratio_margin $antenna_margin
     detailed_route -output_drc $build_dir/reports/9_route_drc.rpt {*}$route_args
 }
-set_dont_touch [get_nets test_clk]
 
 # Nets at markers that the search did not clear lose their wires and are routed afresh
 for {set round 1} {$round <= $marker_rounds} {incr round} {
