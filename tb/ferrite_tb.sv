@@ -2873,6 +2873,26 @@ module ferrite_tb;
     foreach (plan[k])
       drive_paced(plan[k], 2);
     drain(30000.0);
+
+    // One-crossing records on a table word of 17
+    // A lone crossing never steps, so at level 256 and bin 1 the amplitude divides Syf/16 = 272 by
+    // Sff = 289, which agree above bit 6 and so reach the low bits of the overflow test. Three such
+    // records in one event make the second lane fit at least one of them.
+    model.model_table[385] = {20'd0, 12'd17};
+    reg_write(ADDR_TABLE_SELECT, TABLE_BROADCAST);
+    reg_write(ADDR_TABLE_ADDR, 385);
+    reg_write(ADDR_TABLE_DATA, model.model_table[385]);
+    table_words_loaded++;
+    begin
+      bench_event low_word;
+      low_word = new(window_cycles);
+      for (int row = 0; row < 3; row++)
+        low_word.place(row, 12 + row, 0, rng.range(0, 31));
+      note_event_needs(low_word);
+      load_needs();
+      drive(low_word);
+    end
+    drain(30000.0);
     check_counters("fit_accuracy");
     summary("fit_accuracy");
   endtask
