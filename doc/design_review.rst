@@ -5,6 +5,7 @@ The first cases below (O, L and B) are faults found in the plan before design wo
 worked as a concrete case, and the plan and the specification carry every fix. A second round of
 cases (R1 to R5) came from a later reading of the plan. Cases S1 to S8 were found on the RTL and
 the layout of the first full pass, and S1, S2 and S7 changed the interface as well as the RTL.
+Cases S9 to S11 came from the own checks of the closed block.
 The last column names the bench run (``test=...`` in ``design.json``), flow run or check that
 covers the case.
 
@@ -202,3 +203,25 @@ covers the case.
      - ``scripts/power_sources.py`` writes them from the grid stage's strap ends;
        ``make power-sources-check`` fails when the committed file is stale.
      - ``make power-sources-check`` and its failing case, in CI
+   * - S9
+     - After S3, the run-time SRAM views carry no pin limit at all, so the repairs hold every SRAM
+       input to the design's 1.5 ns. About 190 inputs lie between 0.5 and 0.97 ns at ss (worst
+       ``u_comb.u_walk.u_macro/csb0``), outside the range the views were characterized for.
+     - serious
+     - The run-time copy of each SRAM view puts the views' 0.5 ns default on every input pin.
+     - Run 018, ``make sram-slew``
+   * - S10
+     - ``test_clk`` runs from its pin to the four clock muxes, so the shift timing views carry its
+       net as a lumped pin load of 0.2 pF. A top's clock driver is slower into it than into the
+       real net, and 228 of 232 shift port checks differ from the block by over 50 ps at ss.
+     - serious
+     - A ``clkbuf_16`` beside the pin drives the test clock, with a chain of repeaters 500 um apart
+       to each mux.
+     - Run 018, ``make handoff-timing``
+   * - S11
+     - With the pin limit of S9 the netlist and placement change, and the core tree comes out with
+       eight ``clkbuf_16`` stages after the gate: 3.58 ns of insertion at ss, over the 3.5 ns
+       target, where the six stages of run 017 had reached 3.16 ns.
+     - serious
+     - The tree builder may use ``clkinv_8`` and ``clkinv_16`` as well as the two clock buffers.
+     - Run 018, ``make clock-report``

@@ -115,39 +115,43 @@ delay. Each port check (input setup, input hold, late and early clock-to-output)
      - Where
    * - func
      - ss_100C_1v60
-     - +20 ps
+     - +21 ps
      - ``link_data[3]``, late clock-to-output
    * - func
      - tt_025C_1v80
      - +19 ps
-     - ``link_data[4]``, late clock-to-output
+     - ``link_data[5]``, late clock-to-output
    * - func
      - ff_n40C_1v95
-     - +17 ps
-     - ``link_data[4]``, late clock-to-output
+     - +18 ps
+     - ``link_data[5]``, late clock-to-output
    * - shift
      - ss_100C_1v60
-     - -77 ps
-     - ``scan_out[5]``, late clock-to-output; 224 checks over 50 ps
+     - -154 ps
+     - ``apb_paddr[10]``, input hold; ``apb_paddr[11]`` also over 50 ps
    * - shift
      - tt_025C_1v80
-     - -48 ps
-     - ``status[5]``, late clock-to-output
+     - -76 ps
+     - ``apb_paddr[10]``, input hold; ``apb_paddr[11]`` also over 50 ps
    * - shift
      - ff_n40C_1v95
-     - -31 ps
-     - ``status[6]``, late clock-to-output
+     - -47 ps
+     - ``apb_paddr[11]``, input hold
 
-The figures are from ``make handoff-timing`` on the views of run 017. The functional models agree
-with the block within 20 ps at every corner, and the shift models within 50 ps at tt and ff. At ss
-the shift model is off by up to 77 ps, which we have not traced; the top should keep 0.1 ns of
-margin on shift-mode port paths at ss or time the block flat from its netlist and SPEF. The hit
-ports, ``acq_stop_req`` and ``time_sync`` are constants in shift and have no arcs there.
+The figures are from ``make handoff-timing`` on the views of run 018. The functional models agree
+with the block within 21 ps at every corner. The shift models agree within 50 ps on every port but
+the input hold of ``apb_paddr[10]`` and ``apb_paddr[11]`` at ss and tt, where they ask up to
+154 ps more hold than the block needs. On that path, into ``u_apb.pslverr``, the layout tool that
+writes the models gives one ``o21ai_0`` a rise of 0.029 ns where OpenSTA gives 0.141 ns, and the
+models follow the layout tool. They are pessimistic there, so a top that meets them meets the
+block. The hit ports, ``acq_stop_req`` and ``time_sync`` are constants in shift and have no arcs
+there.
 
-An earlier set of views (run 016) showed how such differences arise: an input net that the
-model can only give as a lumped pin capacitance makes the top's driver slower than into the real
-RC net. ``test_clk`` then ran unbuffered to the four clock muxes (530 fF on its pin) and the shift
-models were off by up to 0.49 ns. The route stage now buffers ``test_clk``.
+Earlier views showed how larger differences arise: an input net that the model can only give as a
+lumped pin capacitance makes the top's driver slower than into the real RC net. With ``test_clk``
+running from its pin to the four clock muxes (0.2 to 0.53 pF on the pin), the shift models were
+off by up to 0.49 ns (run 016) and then 0.23 ns (run 018, first layout). ``test_clk`` now drives a
+single ``clkbuf_16`` beside its pin, which drives a chain of repeaters to each mux.
 
 Clocks
 ------
@@ -196,8 +200,8 @@ asynchronous.
 * ``link_clk`` stops while the link is down. Both sides freeze and byte alignment survives.
 
 Insertion delay at ss, as the slow models of the views give it with a sharp edge at the pin, is
-``acq_clk`` 2.29 to 2.40 ns, ``core_clk`` 2.90 to 3.09 ns, ``link_clk`` 1.66 to 1.68 ns,
-``apb_clk`` 1.57 to 1.61 ns, and ``test_clk`` 2.91 to 3.60 ns in shift (views of run 017). The top
+``acq_clk`` 2.04 to 2.12 ns, ``core_clk`` 2.88 to 3.13 ns, ``link_clk`` 1.55 ns, ``apb_clk`` 1.56
+to 1.59 ns, and ``test_clk`` 3.29 to 3.80 ns in shift (views of run 018). The top
 balances its own registers that talk to the block against these.
 
 Chip reset
@@ -387,10 +391,10 @@ The sign-off's static drop analysis feeds the block at the same 372 ends, 1 um i
 and ``make power-sources-check`` fails when the committed file no longer matches the grid.
 
 The specification allows 3% static drop per rail, from the pads to the cells, and the drops of the
-two levels add. The block's own drop is 0.26% on each rail (4.63 mV on VDD, 4.69 mV on VSS) at
-91.5 mW, with every feed point held at the supply and each SRAM counted at 4 mW (run 017). We count
-that as the block's share, so the top may drop at most 2.74% of the supply (49 mV at 1.8 V) on
-either rail between its pads and the block's strap ends.
+two levels add. The block's own drop is 0.25% on VDD (4.53 mV) and 0.26% on VSS (4.64 mV) at
+90.7 mW, with every feed point held at the supply and each SRAM counted at 4 mW (run 018). We count
+the larger as the block's share, so the top may drop at most 2.74% of the supply (49 mV at 1.8 V)
+on either rail between its pads and the block's strap ends.
 
 Estimates
 ---------
@@ -427,8 +431,9 @@ Not checked by the block's sign-off
      - The block's analysis holds every feed point at the supply.
    * - Current density and dynamic drop
      - The sign-off judges static drop only.
-   * - Metal density
-     - The kit's density rules are not yet on in the block's configuration.
+   * - Metal density at the top
+     - The block's DRC runs the kit's density rules on the block alone (``[decks] density``). The
+       top's own fill and density check cover the area around it.
    * - SRAM timing at ss and ff
      - No such Liberty exists. The SRAM paths are derated by 10%.
    * - Scan chains, capture and test coverage

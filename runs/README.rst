@@ -209,3 +209,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 630,180 (sign-off, no fill or taps)
+   * - 018_signoff, commit 676b947
+     - sign-off, full, recorded
+     - 2.359 (sign-off)
+     - 0
+     - 0.141 (sign-off)
+     - 0
+     - 0
+     - 631,095 (sign-off, no fill or taps)

@@ -10,35 +10,34 @@ shift).
 
 ![Routed layout](doc/layout.png)
 
-**The block is signed off.** The sign-off run of commit 31b57b7 (run 017) and the release run of
-commit f2c1630 both gave SIGNOFF PASS with nothing pending, and the stop/restart test of the
-requirements passes. Two own checks are not met: the SRAM inputs are held to the cells' 1.5 ns
-slew limit rather than the SRAM views' 0.5 ns default, and the shift-mode timing model is 77 ps
-off the block at ss (see "Open").
+**The block is signed off.** The sign-off run of commit 676b947 (run 018) gave SIGNOFF PASS with
+nothing pending, and the stop/restart test of the requirements passes. One own check is not met:
+the shift-mode timing models ask up to 154 ps more input hold than the block needs on two APB
+address ports at ss (see "Open").
 
 ## Targets
 
-Each figure names the run that made it; `runs/README.rst` has every run. Run 017 is
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 31b57b7. Its figures are in
-`runs/signoff.csv` from commit f2c1630, and the release run on that commit found them again.
+Each figure names the run that made it; `runs/README.rst` has every run. Run 018 is
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 676b947, and its figures are in
+`runs/signoff.csv`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Outline | rectangle near 2:1, 48% starting utilization | core 3124.78 x 1561.28 um (2.00:1) at 48.0% after taps, die 3145.02 x 1583.04 um (4.979 mm2, goal at most 4.99 mm2) | run 017 |
-| Cells | about 38,000 | 37,870 after synthesis, with three lanes | run 017 |
-| Layers | signals on met1 to met4, grid on met4 and met5 | no signal net above met4, no supply net above met5 | run 017 |
-| Setup and hold, ss and ff with OCV, both modes | no negative slack | 48 of 48: setup 0.686 ns (func, ss), hold 0.134 ns (ff) | run 017 |
-| Recovery and removal, both corners and modes | no negative slack | pass on every reset tree | run 017 |
-| Clock skew at ss | at most 0.6 ns a domain | core 0.235, acq 0.102, link 0.011, apb 0.037 ns | `make clock-report`, run 017 |
-| Insertion delay at ss | core at most 3.5 ns, acq at most 3.0 ns | core 2.926 to 3.161 ns, acq 2.361 to 2.462 ns | `make clock-report`, run 017 |
-| Ready after a clock restart or reset | within 8 own cycles | at most 7 | bench, run 017 |
-| Core clock after a record arrives | within 4 core cycles | at most 4 | bench, run 017 |
-| Throughput | 1.7 M fits/s, 46 core cycles a fit | 45.33 cycles a fit | bench `test=workload`, run 017 |
-| Stop and restart test | 30 stops of each clock at random phases in 40,000 cycles, every event once or flagged | pass: 141 events, 125 whole, 14 cut, 2 in overflow markers; acq_clk stops at any phase of an event | bench `test=stop_restart`, run 017 |
-| Static IR drop | within 3% per rail, SRAMs at 4 mW | VDD 0.26% (4.63 mV), VSS 0.26% (4.69 mV) at 91.5 mW | run 017 |
-| SRAM input slew | within the views' 0.5 ns default | not met: 0.971 ns at ss (u_walk csb0); about 190 inputs over 0.5 ns at ss, 0.587 ns worst at tt, 0.407 ns at ff | `make sram-slew`, run 017 |
-| DRC with density, LVS, routing, antenna | clean | clean, density included | run 017 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 017 |
+| Outline | rectangle near 2:1, 48% starting utilization | core 3124.78 x 1561.28 um (2.00:1) at 48.0% after taps, die 3145.02 x 1583.04 um (4.979 mm2, goal at most 4.99 mm2) | run 018 |
+| Cells | about 38,000 | 37,870 after synthesis, with three lanes | run 018 |
+| Layers | signals on met1 to met4, grid on met4 and met5 | no signal net above met4, no supply net above met5 | run 018 |
+| Setup and hold, ss and ff with OCV, both modes | no negative slack | 48 of 48: setup 2.359 ns (func, ss), hold 0.141 ns (ff) | run 018 |
+| Recovery and removal, both corners and modes | no negative slack | pass on every reset tree | run 018 |
+| Clock skew at ss | at most 0.6 ns a domain | core 0.239, acq 0.076, link 0.007, apb 0.023 ns | `make clock-report`, run 018 |
+| Insertion delay at ss | core at most 3.5 ns, acq at most 3.0 ns | core 2.958 to 3.197 ns, acq 2.112 to 2.188 ns | `make clock-report`, run 018 |
+| Ready after a clock restart or reset | within 8 own cycles | at most 7 | bench, run 018 |
+| Core clock after a record arrives | within 4 core cycles | at most 4 | bench, run 018 |
+| Throughput | 1.7 M fits/s, 46 core cycles a fit | 45.33 cycles a fit | bench `test=workload`, run 018 |
+| Stop and restart test | 30 stops of each clock at random phases in 40,000 cycles, every event once or flagged | pass: 141 events, 125 whole, 14 cut, 2 in overflow markers; acq_clk stops at any phase of an event | bench `test=stop_restart`, run 018 |
+| Static IR drop | within 3% per rail, SRAMs at 4 mW | VDD 0.25% (4.53 mV), VSS 0.26% (4.64 mV) at 90.7 mW | run 018 |
+| SRAM input slew | within the views' 0.5 ns default | 0.311 ns worst at ss (`u_comb.u_cmap0` din0[20]), 0.190 ns at tt, 0.135 ns at ff | `make sram-slew`, run 018 |
+| DRC with density, LVS, routing, antenna | clean | clean, density included | run 018 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 018 |
 
 Every figure on a path into or out of an SRAM rests on the SRAMs' typical view, read at every
 corner with a 10% derate, and is an estimate (`doc/integration.rst`, "Estimates").
@@ -52,42 +51,38 @@ Closed:
 - Full RTL with three lanes. The bench's ten runs pass, with stop requests at any phase of an
   event, withdrawn stop requests, `status[1]` and `status[2]` followed with the core gate closed,
   and `DOMAIN_RESET` ignored in test mode; line coverage 99.3% and branch coverage 98.4%; mutants
-  caught 28 of 30 over all modules and 18 of 20 in control logic; gate simulation passes on the
-  synthesized and final netlists from every start (run 017).
+  caught 29 of 30 over all modules and 18 of 20 in control logic; gate simulation passes on the
+  synthesized and final netlists from every start (run 018).
 - Constraints for `func` and `shift`, the flow from synthesis to GDS and the hand-off views. Every
-  sign-off check passes in run 017, among them slack in both modes at three corners, electrical
+  sign-off check passes in run 018, among them slack in both modes at three corners, electrical
   with the 1 pF link ports, crossings, equivalence, DRC with density, LVS, power and drop.
-- Own checks in run 017: skew and insertion of every clock, floorplan and scan targets, scan flush
-  through all eight chains, four-state reset check, the views' pins and grid against the block,
-  and the functional timing models within 20 ps of the block; each is seen to fail on a broken
-  input.
+- SRAM inputs within the views' 0.5 ns default at every corner, from a pin limit in the run-time
+  SRAM views (run 018).
+- Own checks in run 018: skew and insertion of every clock, SRAM input slew, floorplan and scan
+  targets, scan flush through all eight chains, four-state reset check, the views' pins and grid
+  against the block, and the functional timing models within 21 ps of the block; each is seen to
+  fail on a broken input.
 - The sign-off's feed points are generated from the grid (`make power-sources`), and CI checks
   that they match it.
 
 Open:
 
-- SRAM input slew (`make sram-slew`): about 190 SRAM address, data, chip-select and write-enable
-  inputs lie between 0.50 and 0.97 ns at ss (worst `u_comb.u_walk.u_macro/csb0`), over the
-  views' 0.5 ns default; 0.587 ns worst at tt, 0.407 ns at ff (run 017). The sign-off holds them to
-  the design's 1.5 ns and passes. The cause is that the run-time SRAM views drop the 0.04 ns pin
-  limit without putting a 0.5 ns one in its place, so the repairs aim at 1.5 ns. The fix, a pin
-  limit in the run-time views, needs a whole flow and sign-off run and was not made. Every SRAM arc
-  at these slews is extrapolated from views characterized up to 0.04 ns, so SRAM timing is an
-  estimate.
-- Four mutants survive (listed in `tb/README.rst` with their reasons); two of them change only
-  registers that a core hold freezes, and a hold is now always followed by the core reset.
-- The hand-off timing comparison in shift at ss (`make handoff-timing`): the shift model is up to
-  77 ps off the block at `scan_out[5]`, against a 50 ps bar (224 port checks over it); it passes at
-  tt and ff, and the functional models agree within 20 ps at every corner (run 017 views).
+- The hand-off timing comparison in shift (`make handoff-timing`): the shift models ask 154 ps
+  (ss) and 76 ps (tt) more input hold than the block needs on `apb_paddr[10]` and `apb_paddr[11]`,
+  against a 50 ps bar; every other shift check, and every functional one, agrees within 50 ps (run
+  018). The layout tool that writes the models and OpenSTA time one cell on that path 0.11 ns
+  apart. The models are pessimistic there.
+- Three mutants survive (listed in `tb/README.rst` with their reasons). One is equivalent at the
+  ports, and two change only registers that a core hold freezes, while a hold is always followed
+  by the core reset.
+- Every SRAM arc is characterized up to 0.04 ns of input slew and every corner reads the typical
+  view, so SRAM timing, power and drop are estimates.
 
 ## Release 1.0
 
-Version 1.0 is commit f2c1630, tagged `v1.0`: the RTL, constraints and flow of commit 31b57b7 with
-the figures of its sign-off run in `runs/signoff.csv`. `make signoff SIGNOFF_ARGS=--record` on a
-clean checkout of commit 31b57b7 gave SIGNOFF PASS (run 017), and `signoff run
-signoff/ferrite_mvt.toml --release` on commit f2c1630, on the same build, gave SIGNOFF PASS with
-30 checks passed; its record check found every figure within 2% of the record. Later commits
-change documents and the hand-off timing comparison only.
+Version 1.0 is tagged `v1.0`: the RTL, constraints and flow of commit 676b947 with the figures of
+its sign-off run in `runs/signoff.csv`. `make signoff SIGNOFF_ARGS=--record` on a clean checkout
+of commit 676b947 gave SIGNOFF PASS (run 018).
 
 `make views` builds the hand-off views under `build/views/`:
 
