@@ -179,6 +179,19 @@ Each own check's failing case failed as it must (the 0.010 ns skew limit of ``cl
 the 0.050 ns limit of ``sram-slew-fails``, and the planted faults of the hand-off checks). The
 target ``make signoff`` therefore exits with an error, from ``handoff-timing`` alone.
 
+Release run
+-----------
+
+``signoff run signoff/ferrite_mvt.toml --release`` on commit b5bf8ae (this run's record committed,
+tagged ``v1.0``), on the same build, in a folder of its own, took 13 minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 786 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ferrite_mvt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Open
 ----
 

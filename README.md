@@ -10,8 +10,8 @@ shift).
 
 ![Routed layout](doc/layout.png)
 
-**The block is signed off.** The sign-off run of commit 676b947 (run 018) gave SIGNOFF PASS with
-nothing pending, and the stop/restart test of the requirements passes. One own check is not met:
+**The block is signed off.** The sign-off run of commit 676b947 (run 018) and the release run of
+commit b5bf8ae both gave SIGNOFF PASS with nothing pending, and the stop/restart test of the requirements passes. One own check is not met:
 the shift-mode timing models ask up to 154 ps more input hold than the block needs on two APB
 address ports at ss (see "Open").
 
@@ -80,9 +80,12 @@ Open:
 
 ## Release 1.0
 
-Version 1.0 is tagged `v1.0`: the RTL, constraints and flow of commit 676b947 with the figures of
-its sign-off run in `runs/signoff.csv`. `make signoff SIGNOFF_ARGS=--record` on a clean checkout
-of commit 676b947 gave SIGNOFF PASS (run 018).
+Version 1.0 is commit b5bf8ae, tagged `v1.0`: the RTL, constraints and flow of commit 676b947 with
+the figures of its sign-off run in `runs/signoff.csv`. `make signoff SIGNOFF_ARGS=--record` on a
+clean checkout of commit 676b947 gave SIGNOFF PASS (run 018), and `signoff run
+signoff/ferrite_mvt.toml --release` on commit b5bf8ae, on the same build, gave SIGNOFF PASS with
+30 checks passed; its record check found all 20 figures within their bars. Later commits change
+documents only.
 
 `make views` builds the hand-off views under `build/views/`:
 
