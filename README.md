@@ -11,9 +11,9 @@ shift).
 ![Routed layout](doc/layout.png)
 
 **The block is signed off.** The sign-off run of commit 676b947 (run 018) and the release run of
-commit b5bf8ae both gave SIGNOFF PASS with nothing pending, and the stop/restart test of the requirements passes. One own check is not met:
-the shift-mode timing models ask up to 154 ps more input hold than the block needs on two APB
-address ports at ss (see "Open").
+commit b5bf8ae both gave SIGNOFF PASS with nothing pending, and the stop/restart test of the
+requirements passes. One own check is not met: the shift-mode timing models ask up to 154 ps more
+input hold than the block needs on two APB address ports at ss (see "Open").
 
 ## Targets
 
