@@ -141,10 +141,11 @@ delay. Each port check (input setup, input hold, late and early clock-to-output)
 The figures are from ``make handoff-timing`` on the views of run 018. The functional models agree
 with the block within 21 ps at every corner. The shift models agree within 50 ps on every port but
 the input hold of ``apb_paddr[10]`` and ``apb_paddr[11]`` at ss and tt, where they ask up to
-154 ps more hold than the block needs. On that path, into ``u_apb.pslverr``, the layout tool that
-writes the models gives one ``o21ai_0`` a rise of 0.029 ns where OpenSTA gives 0.141 ns, and the
-models follow the layout tool. They are pessimistic there, so a top that meets them meets the
-block. The hit ports, ``acq_stop_req`` and ``time_sync`` are constants in shift and have no arcs
+154 ps more hold than the block needs. On that path, into ``u_apb.pslverr``, two inputs of one
+``o21ai_0`` switch on the same transition of the port. The layout tool that writes the models times such inputs as
+switching together, which takes 0.118 ns off the gate's rise at ss (0.029 ns in all), while
+OpenSTA times them one by one (0.141 ns). The models are thus pessimistic there, and a top that
+meets them meets the block. The hit ports, ``acq_stop_req`` and ``time_sync`` are constants in shift and have no arcs
 there.
 
 Earlier views showed how larger differences arise: an input net that the model can only give as a

@@ -200,7 +200,9 @@ Open
 The path runs from the port through decode logic into ``u_apb.pslverr``. Timed by the layout tool
 that writes the views, the block gives the view's figure exactly; OpenSTA gives 0.141 ns where the
 layout tool gives 0.029 ns for the rise of one ``o21ai_0`` on that path (``_57814_``, B1 to Y), with
-the same load and input slew. The view is pessimistic on these two ports and agrees within 50 ps
+the same table value (0.1485 ns), load and input slew. Its delay calculation reports the
+difference as inputs that switch together (-0.1181 ns), since two inputs of the gate switch on the same
+transition of the port, and OpenSTA times inputs one by one. The view is pessimistic on these two ports and agrees within 50 ps
 everywhere else. A view written by OpenROAD from the same layout (DEF) and SPEF was off by up to
 0.86 ns, so the layout tool's views stay.
 

@@ -70,8 +70,9 @@ Open:
 - The hand-off timing comparison in shift (`make handoff-timing`): the shift models ask 154 ps
   (ss) and 76 ps (tt) more input hold than the block needs on `apb_paddr[10]` and `apb_paddr[11]`,
   against a 50 ps bar; every other shift check, and every functional one, agrees within 50 ps (run
-  018). The layout tool that writes the models and OpenSTA time one cell on that path 0.11 ns
-  apart. The models are pessimistic there.
+  018). The layout tool that writes the models times two inputs of one gate on that path that
+  switch on the same transition as switching together, and OpenSTA one by one, 0.11 ns apart. The models
+  are pessimistic there.
 - Three mutants survive (listed in `tb/README.rst` with their reasons). One is equivalent at the
   ports, and two change only registers that a core hold freezes, while a hold is always followed
   by the core reset.
