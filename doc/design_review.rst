@@ -5,7 +5,7 @@ The first cases below (O, L and B) are faults found in the plan before design wo
 worked as a concrete case, and the plan and the specification carry every fix. A second round of
 cases (R1 to R5) came from a later reading of the plan. Cases S1 to S8 were found on the RTL and
 the layout of the first full pass, and S1, S2 and S7 changed the interface as well as the RTL.
-Cases S9 to S11 came from the own checks of the closed block.
+Cases S9 to S12 came from the own checks of the closed block.
 The last column names the bench run (``test=...`` in ``design.json``), flow run or check that
 covers the case.
 
@@ -225,3 +225,11 @@ covers the case.
      - serious
      - The tree builder may use ``clkinv_8`` and ``clkinv_16`` as well as the two clock buffers.
      - Run 018, ``make clock-report``
+   * - S12
+     - The shift timing views ask up to 154 ps more input hold than the block needs at
+       ``apb_paddr[10]`` and ``apb_paddr[11]``. The layout tool that writes them times two inputs
+       of one gate that switch on the same transition as switching together, and the sign-off's
+       timer takes them one by one.
+     - minor
+     - The views are written with the inputs of each gate timed one by one, as the sign-off does.
+     - Run 019, ``make handoff-timing``

@@ -82,7 +82,8 @@ Each timing model is written in a session that loads its own corner alone, from 
 constraints without ``set_driving_cell``, and with the extracted parasitics read back. With several
 corners loaded the fast model would take the slow clock-to-output, and a driving cell on a clock
 port would be counted into every arc. The models are written as plain static timing sees the
-block, not with the margins that the layout flow aims at.
+block, not with the margins that the layout flow aims at, and with the inputs of each gate timed
+one by one.
 
 The models carry the block's 5% derate (10% on the SRAMs) in their setup and hold arcs, and none in
 their clock-to-output arcs. The top derates the block's cell delays by its own 5% as it does every
@@ -127,32 +128,30 @@ delay. Each port check (input setup, input hold, late and early clock-to-output)
      - ``link_data[5]``, late clock-to-output
    * - shift
      - ss_100C_1v60
-     - -154 ps
-     - ``apb_paddr[10]``, input hold; ``apb_paddr[11]`` also over 50 ps
+     - -17 ps
+     - ``link_valid``, early clock-to-output
    * - shift
      - tt_025C_1v80
-     - -76 ps
-     - ``apb_paddr[10]``, input hold; ``apb_paddr[11]`` also over 50 ps
+     - +19 ps
+     - ``link_data[5]``, late clock-to-output
    * - shift
      - ff_n40C_1v95
-     - -47 ps
-     - ``apb_paddr[11]``, input hold
+     - +16 ps
+     - ``link_data[5]``, late clock-to-output
 
-The figures are from ``make handoff-timing`` on the views of run 018. The functional models agree
-with the block within 21 ps at every corner. The shift models agree within 50 ps on every port but
-the input hold of ``apb_paddr[10]`` and ``apb_paddr[11]`` at ss and tt, where they ask up to
-154 ps more hold than the block needs. On that path, into ``u_apb.pslverr``, two inputs of one
-``o21ai_0`` switch on the same transition of the port. The layout tool that writes the models times such inputs as
-switching together, which takes 0.118 ns off the gate's rise at ss (0.029 ns in all), while
-OpenSTA times them one by one (0.141 ns). The models are thus pessimistic there, and a top that
-meets them meets the block. The hit ports, ``acq_stop_req`` and ``time_sync`` are constants in shift and have no arcs
-there.
+The figures are from ``make handoff-timing`` on the views of run 019. Every model agrees with the
+block within 21 ps at every port and corner. The hit ports, ``acq_stop_req`` and ``time_sync`` are
+constants in shift and have no arcs there.
 
-Earlier views showed how larger differences arise: an input net that the model can only give as a
+Earlier views showed how larger differences arise. An input net that the model can only give as a
 lumped pin capacitance makes the top's driver slower than into the real RC net. With ``test_clk``
 running from its pin to the four clock muxes (0.2 to 0.53 pF on the pin), the shift models were
 off by up to 0.49 ns (run 016) and then 0.23 ns (run 018, first layout). ``test_clk`` now drives a
-single ``clkbuf_16`` beside its pin, which drives a chain of repeaters to each mux.
+single ``clkbuf_16`` beside its pin, which drives a chain of repeaters to each mux. The layout
+tool's timer also takes the inputs of a gate that switch on one transition as switching together,
+which OpenSTA does not, and the shift models written that way asked up to 154 ps more hold than the
+block needs at ``apb_paddr[10]`` and ``apb_paddr[11]`` (run 018). The models are now written with
+the inputs taken one by one.
 
 Clocks
 ------

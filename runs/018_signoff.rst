@@ -183,7 +183,8 @@ Release run
 -----------
 
 ``signoff run signoff/ferrite_mvt.toml --release`` on commit b5bf8ae (this run's record committed,
-tagged ``v1.0``), on the same build, in a folder of its own, took 13 minutes:
+then tagged ``v1.0``), on the same build, in a folder of its own, took 13 minutes. The views changed
+after it (run 019), and the tag moved to the release commit of run 019.
 
 ::
 

@@ -225,3 +225,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 631,095 (sign-off, no fill or taps)
+   * - 019_signoff, commit adc94c7
+     - sign-off, full, recorded
+     - 2.359 (sign-off)
+     - 0
+     - 0.141 (sign-off)
+     - 0
+     - 0
+     - 631,095 (sign-off, no fill or taps)

@@ -10,16 +10,16 @@ shift).
 
 ![Routed layout](doc/layout.png)
 
-**The block is signed off.** The sign-off run of commit 676b947 (run 018) and the release run of
-commit b5bf8ae both gave SIGNOFF PASS with nothing pending, and the stop/restart test of the
-requirements passes. One own check is not met: the shift-mode timing models ask up to 154 ps more
-input hold than the block needs on two APB address ports at ss (see "Open").
+**The block is signed off.** The sign-off run of commit adc94c7 (run 019) and the release run of
+the commit that records it both gave SIGNOFF PASS with nothing pending, every own check passes,
+and the stop/restart test of the requirements passes.
 
 ## Targets
 
-Each figure names the run that made it; `runs/README.rst` has every run. Run 018 is
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 676b947, and its figures are in
-`runs/signoff.csv`.
+Each figure names the run that made it; `runs/README.rst` has every run. Runs 018 and 019 are
+`make signoff SIGNOFF_ARGS=--record` on clean checkouts of commits 676b947 and adc94c7, which
+differ only in how the timing views are written. Both wrote the same figures to `runs/signoff.csv`,
+so the sign-off figures below hold for both.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -36,8 +36,8 @@ Each figure names the run that made it; `runs/README.rst` has every run. Run 018
 | Stop and restart test | 30 stops of each clock at random phases in 40,000 cycles, every event once or flagged | pass: 141 events, 125 whole, 14 cut, 2 in overflow markers; acq_clk stops at any phase of an event | bench `test=stop_restart`, run 018 |
 | Static IR drop | within 3% per rail, SRAMs at 4 mW | VDD 0.25% (4.53 mV), VSS 0.26% (4.64 mV) at 90.7 mW | run 018 |
 | SRAM input slew | within the views' 0.5 ns default | 0.311 ns worst at ss (`u_comb.u_cmap0` din0[20]), 0.190 ns at tt, 0.135 ns at ff | `make sram-slew`, run 018 |
-| DRC with density, LVS, routing, antenna | clean | clean, density included | run 018 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 018 |
+| DRC with density, LVS, routing, antenna | clean | clean, density included | runs 018 and 019 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 018 and 019 |
 
 Every figure on a path into or out of an SRAM rests on the SRAMs' typical view, read at every
 corner with a 10% derate, and is an estimate (`doc/integration.rst`, "Estimates").
@@ -52,27 +52,21 @@ Closed:
   event, withdrawn stop requests, `status[1]` and `status[2]` followed with the core gate closed,
   and `DOMAIN_RESET` ignored in test mode; line coverage 99.3% and branch coverage 98.4%; mutants
   caught 29 of 30 over all modules and 18 of 20 in control logic; gate simulation passes on the
-  synthesized and final netlists from every start (run 018).
+  synthesized and final netlists from every start (runs 018 and 019).
 - Constraints for `func` and `shift`, the flow from synthesis to GDS and the hand-off views. Every
-  sign-off check passes in run 018, among them slack in both modes at three corners, electrical
+  sign-off check passes in runs 018 and 019, among them slack in both modes at three corners, electrical
   with the 1 pF link ports, crossings, equivalence, DRC with density, LVS, power and drop.
 - SRAM inputs within the views' 0.5 ns default at every corner, from a pin limit in the run-time
   SRAM views (run 018).
-- Own checks in run 018: skew and insertion of every clock, SRAM input slew, floorplan and scan
-  targets, scan flush through all eight chains, four-state reset check, the views' pins and grid
-  against the block, and the functional timing models within 21 ps of the block; each is seen to
-  fail on a broken input.
+- Own checks in run 019: skew and insertion of every clock, SRAM input slew, floorplan and scan
+  targets, scan flush through all eight chains, four-state reset check, the timing models within
+  21 ps of the block at every port, mode and corner, and the views' pins and grid against the
+  block; each is seen to fail on a broken input.
 - The sign-off's feed points are generated from the grid (`make power-sources`), and CI checks
   that they match it.
 
 Open:
 
-- The hand-off timing comparison in shift (`make handoff-timing`): the shift models ask 154 ps
-  (ss) and 76 ps (tt) more input hold than the block needs on `apb_paddr[10]` and `apb_paddr[11]`,
-  against a 50 ps bar; every other shift check, and every functional one, agrees within 50 ps (run
-  018). The layout tool that writes the models times two inputs of one gate on that path that
-  switch on the same transition as switching together, and OpenSTA one by one, 0.11 ns apart. The models
-  are pessimistic there.
 - Three mutants survive (listed in `tb/README.rst` with their reasons). One is equivalent at the
   ports, and two change only registers that a core hold freezes, while a hold is always followed
   by the core reset.
@@ -81,12 +75,9 @@ Open:
 
 ## Release 1.0
 
-Version 1.0 is commit b5bf8ae, tagged `v1.0`: the RTL, constraints and flow of commit 676b947 with
-the figures of its sign-off run in `runs/signoff.csv`. `make signoff SIGNOFF_ARGS=--record` on a
-clean checkout of commit 676b947 gave SIGNOFF PASS (run 018), and `signoff run
-signoff/ferrite_mvt.toml --release` on commit b5bf8ae, on the same build, gave SIGNOFF PASS with
-30 checks passed; its record check found all 20 figures within their bars. Later commits change
-documents only.
+Version 1.0 is tagged `v1.0`: the RTL, constraints, flow and views of commit adc94c7, with the
+figures of its sign-off run (run 019) in `runs/signoff.csv`. The release run on the tagged commit
+is in `runs/019_signoff.rst`.
 
 `make views` builds the hand-off views under `build/views/`:
 
