@@ -126,4 +126,16 @@ Own checks
     power sources: signoff/power_sources.toml is stale against the grid, 4 lines differ; make power-sources writes it again
     SCAN FLUSH PASS
 
+Release run
+-----------
+
+``signoff run signoff/ferrite_mvt.toml --release`` on commit 1e008a8 (this run's record committed,
+tagged ``v1.0``), on the same build, in a folder of its own, took 12 minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 698 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ferrite_mvt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not run here: the views in a real top, and the top's LVS with ``ferrite_mvt_pg.v``.

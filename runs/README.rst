@@ -233,3 +233,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 631,095 (sign-off, no fill or taps)
+   * - 019, release run, commit 1e008a8
+     - sign-off, full, release bars
+     - 2.359 (sign-off)
+     - 0
+     - 0.141 (sign-off)
+     - 0
+     - 0
+     - 631,095 (sign-off, no fill or taps)

@@ -11,7 +11,7 @@ shift).
 ![Routed layout](doc/layout.png)
 
 **The block is signed off.** The sign-off run of commit adc94c7 (run 019) and the release run of
-the commit that records it both gave SIGNOFF PASS with nothing pending, every own check passes,
+commit 1e008a8 both gave SIGNOFF PASS with nothing pending, every own check passes,
 and the stop/restart test of the requirements passes.
 
 ## Targets
@@ -75,9 +75,12 @@ Open:
 
 ## Release 1.0
 
-Version 1.0 is tagged `v1.0`: the RTL, constraints, flow and views of commit adc94c7, with the
-figures of its sign-off run (run 019) in `runs/signoff.csv`. The release run on the tagged commit
-is in `runs/019_signoff.rst`.
+Version 1.0 is commit 1e008a8, tagged `v1.0`: the RTL, constraints, flow and views of commit
+adc94c7, with the figures of its sign-off run in `runs/signoff.csv`. `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit adc94c7 gave SIGNOFF PASS with every own check
+passing (run 019), and `signoff run signoff/ferrite_mvt.toml --release` on commit 1e008a8, on the
+same build, gave SIGNOFF PASS with 30 checks passed; its record check found all 20 figures within
+their bars. Later commits change documents only.
 
 `make views` builds the hand-off views under `build/views/`:
 
