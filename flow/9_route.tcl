@@ -20,8 +20,6 @@ report_tree_stage 9_global_route
 
 # REPAIR ON GLOBAL ROUTES
 # The tree was balanced on placement estimates; routed trunks come out faster than short branches
-# With the muxes at the die edges, the test clock runs from its port buffer across the die to all
-# four, so this repair buffers it like a long data net.
 global_route -start_incremental
 run_hooks clock_repair
 repair_design -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin

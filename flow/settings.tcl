@@ -98,8 +98,6 @@ set place_seed 1
 set repair_max_fanout 16
 array set port_inverter_cells {small sky130_fd_sc_hd__inv_4 large sky130_fd_sc_hd__clkinv_16}
 set test_clock_port_cell sky130_fd_sc_hd__clkbuf_16
-set test_clock_repeater_cell sky130_fd_sc_hd__clkbuf_8
-set test_clock_spacing 500.0 ;# um between repeaters of the test clock
 # Setup kept in hand at each repair, since two routed layouts of the same netlist read 0.74 and
 # 0.11 ns at sign-off
 set setup_margin 0.3
@@ -109,6 +107,8 @@ set setup_margin 0.3
 # reached 3.58 ns against the 3.5 ns limit; clock inverters let a level cost half a buffer
 set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set test_clock_repeater_cell sky130_fd_sc_hd__clkbuf_8
+set test_clock_spacing 500.0 ;# um between repeaters of the test clock
 set cts_max_skew 0.40 ;# of the 0.6 ns limit, the rest left to routing and the fast corner
 set cts_cluster_size 16
 set cts_cluster_diameter 60.0
