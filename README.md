@@ -80,7 +80,8 @@ adc94c7, with the figures of its sign-off run in `runs/signoff.csv`. `make signo
 SIGNOFF_ARGS=--record` on a clean checkout of commit adc94c7 gave SIGNOFF PASS with every own check
 passing (run 019), and `signoff run signoff/ferrite_mvt.toml --release` on commit 1e008a8, on the
 same build, gave SIGNOFF PASS with 30 checks passed; its record check found all 20 figures within
-their bars. Later commits change documents only.
+their bars. Later commits change documents, and one comment and the place of two settings in
+the flow, after which the layout and views rebuild byte for byte the same.
 
 `make views` builds the hand-off views under `build/views/`:
 
