@@ -128,3 +128,8 @@ max = 8.0
 [[goal]]
 figure = "die_area_um2"
 max = 4990000.0
+
+# Release 1.1: power on the sustained workload, 20% below release 1.0 (90.7 mW)
+[[goal]]
+figure = "power_mw"
+max = 72.0

@@ -134,12 +134,12 @@ Netgen do the rest. The sky130A PDK is read from `$PDK_ROOT`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model and Murphi models |
-| `tb/` | self-checking testbench |
+| `tb/` | self-checking testbench (locked from release 1.1) and the pending list |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | one script per layout stage, and the views |
 | `tools/` | tool commands, synthesis script, hooks |
 | `scripts/` | own checks, hand-off checks, feed-point generator and CI rules |
-| `signoff/` | sign-off configuration, locked limits, generated feed points, pending list |
+| `signoff/` | sign-off configuration, locked limits, generated feed points |
 | `doc/` | specification, interface, integration notes, design review, checks |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | the inputs of the own checks' failing cases |
