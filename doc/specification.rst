@@ -322,6 +322,170 @@ synchronizer stage and the gate's enable: two ungated edges to synchronize, the 
 while the clock is low, and the next edge passes, so the first gated edge comes within 4
 ``core_clk`` edges of the write.
 
+Register-bank clock gating
+--------------------------
+
+Most registers of the block load far less often than their clock ticks. Release 1.0 built them as
+enable flip-flops (a hold multiplexer in front of every D), each clocked on every edge. From release
+1.1 on, a bank of such registers takes a gated clock instead. A bank is a set of registers with
+exactly one load condition. The gate's enable is that load condition as it stood in 1.0, so every
+register loads on the same edges as before and holds its value in between.
+
+Rules:
+
+* A bank is gated when its load condition is low in most cycles of the sustained workload and it
+  holds at least 8 flip-flops. Banks loaded in most cycles, and smaller ones, stay on the free
+  clock with their enable multiplexer.
+* A gate is a ``clk_gate`` instance (sky130_fd_sc_hd__sdlclkp_4, latch-based). Its ``test_en`` is
+  the block's ``scan_en``, so that in scan shift every gate is open and every register takes
+  ``test_clk`` through its tree. In capture (``test_mode`` high, ``scan_en`` low) the gates follow
+  their functional enables.
+* A register of a gated bank is a plain D flip-flop in the RTL (no enable). Scan insertion makes it
+  a plain scan flip-flop.
+* Bank gates sit behind the gates of the clock root. A core bank is gated by its own gate and by
+  the core root gate in series, and loads only when both are open, exactly as the 1.0 enable
+  flip-flop did behind the root gate.
+* The latch of the gate is transparent while the clock is low, so the enable must settle before
+  the rising edge, like the D of a flip-flop, and may change while the clock is high. Clock gating
+  setup and hold are timed in ``func`` and ``shift`` at ss and ff.
+
+Banks
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bank
+     - Registers (RTL)
+     - Flip-flops
+     - Gate enable
+   * - ``chan_record`` (16)
+     - one crossing slot
+     - ``offset[s]``
+     - 13
+     - ``slot_load[s]``
+   * - ``event_builder``
+     - window number
+     - ``window_number``
+     - 16
+     - ``opening``
+   * - ``event_builder``
+     - event time
+     - ``event_timestamp``, ``event_stale``
+     - 41
+     - ``opening & ~open_doomed``
+   * - ``event_builder``
+     - writer event
+     - ``wr_number``, ``wr_cut``
+     - 17
+     - ``closing & ~doomed``
+   * - ``event_builder``
+     - marker number
+     - ``marker_first``
+     - 16
+     - ``marker_start``
+   * - ``event_builder``
+     - marker count
+     - ``marker_count``, ``marker_cut``
+     - 17
+     - ``marker_start | marker_extend``
+   * - ``rec_fifo``
+     - one entry (8)
+     - ``entries[i]``
+     - 195
+     - ``write`` and write pointer at ``i``
+   * - ``dispatcher``
+     - entry
+     - ``entry``
+     - 195
+     - ``fifo_rd_en``
+   * - ``dispatcher``
+     - header
+     - ``event_num``, ``event_count``
+     - 21
+     - ``send_header``
+   * - ``dispatcher``
+     - message
+     - ``msg``
+     - 76
+     - ``send_close | send_marker | send_header``
+   * - ``fit_lane`` (3)
+     - record buffer
+     - ``buf_event``, ``buf_chan``, ``buf_cut``, ``buf_mask``, ``buf_offset``
+     - 133
+     - ``take``
+   * - ``fit_lane`` (3)
+     - first offset
+     - ``buf_first``
+     - 13
+     - ``~hold & buf_full & ~buf_primed``
+   * - ``fit_lane`` (3)
+     - work record
+     - ``work_event``, ``work_chan``, ``work_cut``, ``work_mask``, ``work_offset``, ``work_shape``
+     - 135
+     - ``~hold & start``
+   * - ``fit_lane`` (3)
+     - per-iteration and result groups
+     - ``t0``, ``u_q``, ``numerator_q``, ``amp``, ``out_fit`` and the phase-loaded registers of the
+       normalizers and dividers
+     - by group
+     - each group's own phase condition
+   * - ``event_combiner``
+     - each stage
+     - ``fit_in``, ``acc_*``, each slot's fields by load condition, ``scale_*``, ``map_*``,
+       ``crystal``, ``time_part``, ``event_time``, ``frame``
+     - by stage
+     - each stage's load condition
+   * - ``out_fifo``
+     - one entry (4)
+     - ``entries[i]``
+     - 96
+     - ``write`` and write pointer at ``i``
+   * - ``link_tx``
+     - byte register
+     - ``data_q``
+     - 8
+     - ``start | advance``
+   * - ``table_access``
+     - request
+     - ``req_write``, ``req_addr``, ``req_wdata``
+     - 41
+     - ``capture``
+
+A register with more than one load condition in the same bank (a slot field that loads on insert
+and again on accumulate) is gated on the OR of its conditions and keeps a multiplexer that selects
+which value it takes. A field is never put behind the OR of another field's conditions, since it
+would then load on an edge where it held in 1.0.
+
+Where the data inputs of a gated bank toggle between its loads, the toggles still cost internal
+power in the flip-flops. The offset bus of each acquisition quad (``quad_offset[q]``, window age and
+fine time) is forced to zero in cycles without a hit in that quad, because it otherwise counts every
+cycle of an open window into the D pins of all 32 slots of the quad's four channels.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Every SRAM is selected only on a cycle that reads or writes it (lane tables on a slot read or a
+table access, combiner tables on an engine read or a table access). The macros' Liberty views put
+their clock-pin power on every edge whether or not the macro is selected, so each macro's ``clk0``
+also passes through its own gate, enabled by the select (``~csb``) of the same cycle. A read-data
+register (``word_q`` of a lane, ``dout_q`` of the combiner) loads only on the edge two cycles
+after a select for a read, from the registered read strobe (``c_read`` or ``tab_read_c``,
+``read_pipe[t][1]``). An assertion in each unit checks that no read-data register loads unless its
+macro was selected for a read at the edge two cycles earlier.
+
+Gate placement and clock trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate drives at most one leaf cluster of the tree (16 sinks within 60 um) and takes the place of
+that cluster's leaf buffer. A bank larger than a cluster gets a clone of its gate for each cluster
+of its flip-flops after placement, all clones on the same enable net, each placed at its cluster's
+center. Gated and free leaves hang from the same upper tree, which is balanced with the gate delay
+counted (sdlclkp_4 takes 0.44 to 0.54 ns at ss where a clkbuf_8 leaf takes 0.29 to 0.33 ns). Core
+insertion must stay at most 3.5 ns, acquisition insertion at most 3.0 ns and skew at most 0.6 ns in
+every domain.
+
 Resets
 ------
 
