@@ -8,28 +8,14 @@ link_design $design_top
 read_timing
 
 # SIZE
-set cell_area 0.0
-set macro_area 0.0
+# The outline was derived at RTL freeze from the synthesized area and stays fixed since
+set core_width [lindex $core_size 0]
+set core_height [lindex $core_size 1]
 set macros {}
 foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-        lappend macros $inst
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
-
-# Taps fill a fixed share of every row that is not under a macro, one tap in each two tap distances
-set tap [[ord::get_db] findMaster $tap_master]
-set tap_share [expr {[microns [$tap getWidth]] / (2.0 * $tap_distance)}]
-set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($start_utilization - $tap_share)}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, taps %.1f%% of rows, core %.2f x %.2f um" \
-    $cell_area $macro_area [expr {100.0 * $tap_share}] $core_width $core_height]
+puts [format "floorplan: core %.2f x %.2f um" $core_width $core_height]
 
 set x0 $core_margin_x
 set y0 $core_margin_y

@@ -33,6 +33,7 @@ set clock_mux_cell sky130_fd_sc_hd__mux2_4
 
 # FLOORPLAN
 set start_utilization 0.48
+set core_size {3124.78 1561.28} ;# from 48% of the RTL-freeze netlist at 2:1
 set aspect_ratio 2.0 ;# width over height, long edge north
 set core_margin_x 10.12
 set core_margin_y 10.88
