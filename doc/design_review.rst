@@ -5,7 +5,9 @@ The first cases below (O, L and B) are faults found in the plan before design wo
 worked as a concrete case, and the plan and the specification carry every fix. A second round of
 cases (R1 to R5) came from a later reading of the plan. Cases S1 to S8 were found on the RTL and
 the layout of the first full pass, and S1, S2 and S7 changed the interface as well as the RTL.
-Cases S9 to S12 came from the own checks of the closed block.
+Cases S9 to S12 came from the own checks of the closed block. Release 1.1 adds register-bank
+clock gating: P1 to P5 are the faults found in its plan, and G1 to G5 came from a reading of the
+gating scheme in the specification against the requirements.
 The last column names the bench run (``test=...`` in ``design.json``), flow run or check that
 covers the case.
 
@@ -233,3 +235,69 @@ covers the case.
      - minor
      - The views are written with the inputs of each gate timed one by one, as the sign-off does.
      - Run 019, ``make handoff-timing``
+   * - P1
+     - A record FIFO entry (195 flip-flops) or output FIFO entry (96) behind one ``sdlclkp_4``
+       loads it with 0.4 to 0.6 pF, so the tree adds a level below the gate, where the core tree
+       (3.197 ns of 3.5 ns) has no stage to spare.
+     - serious
+     - A gate drives at most one leaf cluster (16 sinks, 60 um) and takes the place of its leaf
+       buffer; a larger bank gets a clone of its gate for each cluster, on one enable.
+     - ``make clock-report`` on the 1.1 layout
+   * - P2
+     - The first power estimate counted the SRAMs' Liberty power among the cells, mixed flip-flop
+       groups and took all of a seldom-loaded acquisition flip-flop's power as clock power.
+     - serious
+     - The estimate starts from a per-group table with internal and switching power; goal 72 mW.
+     - Run 020 (table of 1.0), sign-off power of the 1.1 layout
+   * - P3
+     - The eight crossing slots of a channel record load on different cycles; one gate on the OR
+       of their loads would load seven slots with the eighth.
+     - minor
+     - A bank is a set of registers with one load condition, so each slot has its own gate.
+     - Bench, equivalence of the 1.1 RTL with 1.0
+   * - P4
+     - A macro not selected on an edge drives no new data, and equivalence can't match through it.
+     - minor
+     - Read-data registers load only from registered read strobes; assertions in the RTL; select
+       slack marked as an estimate.
+     - Bench with the assertions, gate-level simulation
+   * - P5
+     - Gating checks only in ``func``; the enable pin stays a timing end point in ``shift``.
+     - minor
+     - Clock gating setup and hold in both modes at ss and ff.
+     - Sign-off slack of the 1.1 layout, both modes
+   * - G1
+     - The bank table gave some lane and combiner enables as a bare phase or state condition. With
+       ``hold`` high for two cycles on the update phase, a gate without ``~hold`` passes both edges
+       and ``t0`` takes its correction twice.
+     - serious
+     - Every enable is the 1.0 load condition with all its terms, ``~hold`` and ``run`` included.
+     - Equivalence of the 1.1 RTL with 1.0, ``test=domain_reset``
+   * - G2
+     - The read-data assertion compared a load with registered copies of the same select, so it
+       could not fail. A gate that drops the macro's edge leaves the old word on ``dout`` with no
+       unknown.
+     - minor
+     - The SRAM wrapper asserts that the macro's clock rises exactly at the edges where ``csb`` is
+       sampled low; the units assert that a read-data load follows a sampled read.
+     - Bench with the assertions
+   * - G3
+     - The scheme gated ``clk0`` only and did not say how port 1 is used.
+     - minor
+     - Port 1 is unused, its clock tied low and never selected, which the specification now states.
+     - Bench, sign-off power of the 1.1 layout
+   * - G4
+     - Equivalence of the 1.1 netlist with the 1.1 RTL does not show that each register loads on
+       the edges of 1.0, and the forced offset bus relies on every slot load having a hit in its
+       quad.
+     - minor
+     - The 1.1 RTL is proved against the 1.0 RTL with gates taken as load enables; an assertion in
+       ``event_builder`` checks that a slot load has a hit in its quad.
+     - Equivalence of the 1.1 RTL with 1.0, bench with the assertion
+   * - G5
+     - The table gave 41 flip-flops for the ``table_access`` request, which leaves 8 address bits,
+       too few for a 512-word table.
+     - none
+     - No change: ``req_addr`` is the 8-bit register word address of the APB window, and the table
+       word address comes from a table register. The specification now names it.
+     - Not applicable

@@ -328,8 +328,11 @@ Register-bank clock gating
 Most registers of the block load far less often than their clock ticks. Release 1.0 built them as
 enable flip-flops (a hold multiplexer in front of every D), each clocked on every edge. From release
 1.1 on, a bank of such registers takes a gated clock instead. A bank is a set of registers with
-exactly one load condition. The gate's enable is that load condition as it stood in 1.0, so every
-register loads on the same edges as before and holds its value in between.
+exactly one load condition. The gate's enable is that load condition as it stood in 1.0, with
+every term (``~hold``, ``run`` and the state or phase terms), so every register loads on the same
+edges as before and holds its value in between. A lane or combiner enable written without its
+``~hold`` term would load a register whose input depends on its own value (``t0`` on its update
+phase) again on every held edge.
 
 Rules:
 
@@ -430,13 +433,13 @@ Banks
      - ``t0``, ``u_q``, ``numerator_q``, ``amp``, ``out_fit`` and the phase-loaded registers of the
        normalizers and dividers
      - by group
-     - each group's own phase condition
+     - each group's 1.0 condition in full (``~hold`` or ``run`` with the phase)
    * - ``event_combiner``
      - each stage
      - ``fit_in``, ``acc_*``, each slot's fields by load condition, ``scale_*``, ``map_*``,
        ``crystal``, ``time_part``, ``event_time``, ``frame``
      - by stage
-     - each stage's load condition
+     - each stage's 1.0 condition in full (``run`` with the state)
    * - ``out_fifo``
      - one entry (4)
      - ``entries[i]``
@@ -449,7 +452,7 @@ Banks
      - ``start | advance``
    * - ``table_access``
      - request
-     - ``req_write``, ``req_addr``, ``req_wdata``
+     - ``req_write``, ``req_addr`` (register word address), ``req_wdata``
      - 41
      - ``capture``
 
@@ -461,19 +464,32 @@ would then load on an edge where it held in 1.0.
 Where the data inputs of a gated bank toggle between its loads, the toggles still cost internal
 power in the flip-flops. The offset bus of each acquisition quad (``quad_offset[q]``, window age and
 fine time) is forced to zero in cycles without a hit in that quad, because it otherwise counts every
-cycle of an open window into the D pins of all 32 slots of the quad's four channels.
+cycle of an open window into the D pins of all 32 slots of the quad's four channels. A slot loads
+only with a hit in its quad in the same cycle (``slot_load[s]`` implies ``cap_valid[q]``), and an
+assertion in ``event_builder`` checks it, since the forced bus would otherwise load zeros.
 
 SRAM clocks
 ~~~~~~~~~~~
 
 Every SRAM is selected only on a cycle that reads or writes it (lane tables on a slot read or a
-table access, combiner tables on an engine read or a table access). The macros' Liberty views put
-their clock-pin power on every edge whether or not the macro is selected, so each macro's ``clk0``
-also passes through its own gate, enabled by the select (``~csb``) of the same cycle. A read-data
-register (``word_q`` of a lane, ``dout_q`` of the combiner) loads only on the edge two cycles
-after a select for a read, from the registered read strobe (``c_read`` or ``tab_read_c``,
-``read_pipe[t][1]``). An assertion in each unit checks that no read-data register loads unless its
-macro was selected for a read at the edge two cycles earlier.
+table access, combiner tables on an engine read or a table access). Only port 0 is used; port 1
+has its clock tied low and is never selected. The macros' Liberty views charge their clock-pin
+power on every ``clk0`` edge whether or not the macro is selected, so the SRAM wrapper passes
+``clk0`` through its own gate, enabled by the select that the macro samples at that edge
+(``~csb``). The macro then sees exactly the edges at which it reads or writes, and the falling edge
+that follows each, on which it launches read data or writes.
+
+A read-data register (``word_q`` of a lane, ``dout_q`` of the combiner) loads only from its
+registered read strobe (``c_read`` or ``tab_read_c``, ``read_pipe[t][1]``), at the first edge after
+the macro sampled the read. Two assertions hold this:
+
+* In the SRAM wrapper, the macro's clock rises at every edge at which ``csb`` is sampled low and at
+  no edge at which it is sampled high.
+* In each unit, a read-data register loads at an edge only if its macro sampled ``csb`` low and
+  ``web`` high at the edge before.
+
+A missed macro edge leaves the previous word on ``dout`` with no unknown, so only the first
+assertion shows it in simulation. SRAM timing stays an estimate (typical view only).
 
 Gate placement and clock trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -485,6 +501,16 @@ center. Gated and free leaves hang from the same upper tree, which is balanced w
 counted (sdlclkp_4 takes 0.44 to 0.54 ns at ss where a clkbuf_8 leaf takes 0.29 to 0.33 ns). Core
 insertion must stay at most 3.5 ns, acquisition insertion at most 3.0 ns and skew at most 0.6 ns in
 every domain.
+
+With the 1.0 upper tree unchanged, a gate in place of the slowest 1.0 leaf gives
+
+    core: 3.197 - 0.29 + 0.54 = 3.447 ns (skew 3.447 - 2.958 = 0.489 ns)
+    acq:  2.188 - 0.29 + 0.54 = 2.438 ns (skew 0.326 ns)
+
+so the core tree has 53 ps to spare, and the tree builder must not add a level above the gates.
+A bank enable must settle before the clock edge at its gate, which comes up to 0.25 ns ahead of
+the edge at the flip-flops, so it has a little less time than the 1.0 multiplexer path had. Gating
+setup and hold are reported with the other end points.
 
 Resets
 ------
