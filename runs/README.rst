@@ -241,3 +241,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 631,095 (sign-off, no fill or taps)
+   * - 020_power_baseline, release run of commit 1e008a8
+     - power per cell group and register bank
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
