@@ -180,6 +180,11 @@ acq_clk   10           3306                         1.000                 49.4  
 core_clk  12.5         3232                         0.644                 32.0                   49.7
 ========  ===========  ===========================  ====================  =====================  =====================
 
+The flip-flops take 34.0 mW and their leaf buffers 12.8 mW, so together they hold half of the
+block's power and 75% of what is not SRAM. The 138 cells of the upper clock trees take 4.1 mW,
+mostly in switching of the trunk nets. The 1,706 clock buffers and inverters outside the trees
+(hold and repeater buffers that the router placed on data and reset nets) take 0.09 mW.
+
 Why 49 fJ a cycle on acq_clk and 31 fJ on core_clk
 --------------------------------------------------
 
@@ -232,7 +237,7 @@ The difference is the core root gate. It is closed in 35.6% of the workload's co
 the clock pins behind it toggle at 103.1 M transitions a second against 160.0 M at the core_clk
 port. A core flip-flop sees 0.644 pulses a core cycle, and 0.644 times 49.3 fJ is 31.8 fJ. The lane
 flip-flop ``u_lane[1].u_fit.work_offset[40]`` gives the same split (CLK 31.81 fJ of 31.87 fJ).
-acq_clk never stops in the workload.
+The acquisition clock runs in every cycle of the workload.
 
 Data pins between loads cost little. Every slot's offset input carries the window age, and its
 lowest bit (offset bit 5 of each slot) toggles 0.05 times a cycle, which adds 0.6 fJ a cycle to
