@@ -181,9 +181,9 @@ core_clk  12.5         3232                         0.644                 32.0  
 ========  ===========  ===========================  ====================  =====================  =====================
 
 The flip-flops take 34.0 mW and their leaf buffers 12.8 mW, so together they hold half of the
-block's power and 75% of what is not SRAM. The 138 cells of the upper clock trees take 4.1 mW,
+block's power and 88% of what is not SRAM. The 138 cells of the upper clock trees take 4.1 mW,
 mostly in switching of the trunk nets. The 1,706 clock buffers and inverters outside the trees
-(hold and repeater buffers that the router placed on data and reset nets) take 0.09 mW.
+(hold and repeater buffers that timing repair placed on data and reset nets) take 0.09 mW.
 
 Why 49 fJ a cycle on acq_clk and 31 fJ on core_clk
 --------------------------------------------------
