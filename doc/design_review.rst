@@ -288,12 +288,12 @@ covers the case.
      - Bench, sign-off power of the 1.1 layout
    * - G4
      - Equivalence of the 1.1 netlist with the 1.1 RTL does not show that each register loads on
-       the edges of 1.0, and the forced offset bus relies on every slot load having a hit in its
-       quad.
+       the edges of 1.0, and a forced-zero offset bus would rely on every slot load having a hit
+       in its quad.
      - minor
-     - The 1.1 RTL is proved against the 1.0 RTL with gates taken as load enables; an assertion in
-       ``event_builder`` checks that a slot load has a hit in its quad.
-     - Equivalence of the 1.1 RTL with 1.0, bench with the assertion
+     - The 1.1 RTL is proved against the 1.0 RTL with gates taken as load enables. The offset bus
+       is left as in 1.0, since run 020 puts the slots' data-pin power at 0.02 mW.
+     - Equivalence of the 1.1 RTL with 1.0, run 020
    * - G5
      - The table gave 41 flip-flops for the ``table_access`` request, which leaves 8 address bits,
        too few for a 512-word table.

@@ -450,6 +450,11 @@ Banks
      - ``data_q``
      - 8
      - ``start | advance``
+   * - ``apb_regs``
+     - core request
+     - ``creq_write``, ``creq_addr``, ``creq_wdata``
+     - 41
+     - the request's 1.0 load condition
    * - ``table_access``
      - request
      - ``req_write``, ``req_addr`` (register word address), ``req_wdata``
@@ -461,12 +466,9 @@ and again on accumulate) is gated on the OR of its conditions and keeps a multip
 which value it takes. A field is never put behind the OR of another field's conditions, since it
 would then load on an edge where it held in 1.0.
 
-Where the data inputs of a gated bank toggle between its loads, the toggles still cost internal
-power in the flip-flops. The offset bus of each acquisition quad (``quad_offset[q]``, window age and
-fine time) is forced to zero in cycles without a hit in that quad, because it otherwise counts every
-cycle of an open window into the D pins of all 32 slots of the quad's four channels. A slot loads
-only with a hit in its quad in the same cycle (``slot_load[s]`` implies ``cap_valid[q]``), and an
-assertion in ``event_builder`` checks it, since the forced bus would otherwise load zeros.
+The clock pin takes almost all of a seldom-loaded flip-flop's power (99.8% in run 020). The data
+pins of all 1,664 slot flip-flops, whose offset input counts with the window age, take 0.02 mW
+together, so no bank's data inputs are held steady.
 
 SRAM clocks
 ~~~~~~~~~~~
