@@ -4,12 +4,15 @@ module chan_record
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            clear,
   input  logic                            wr_en,
   input  logic [2:0]                      wr_slot,
   input  logic [OFFSET_W-1:0]             wr_offset,
   output logic [N_SLOT-1:0]               mask,
-  output logic [N_SLOT-1:0][OFFSET_W-1:0] offset
+  /* verilator lint_off MULTIDRIVEN */
+  output logic [N_SLOT-1:0][OFFSET_W-1:0] offset      // each slot on its own gated clock
+  /* verilator lint_on MULTIDRIVEN */
 );
 
   logic [N_SLOT-1:0] kept;
@@ -31,11 +34,18 @@ module chan_record
   end
 
   // A slot keeps its first crossing
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < N_SLOT; s++) begin
-      if (slot_load[s]) begin
-        offset[s] <= wr_offset;
-      end
+  logic [N_SLOT-1:0] offset_clk;
+
+  for (genvar s = 0; s < N_SLOT; s++) begin : g_slot
+    clk_gate u_offset_gate (
+      .clk     (clk),
+      .en      (slot_load[s]),
+      .test_en (scan_en),
+      .gclk    (offset_clk[s])
+    );
+
+    always_ff @(posedge offset_clk[s]) begin
+      offset[s] <= wr_offset;
     end
   end
 

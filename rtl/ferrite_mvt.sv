@@ -218,6 +218,7 @@ module ferrite_mvt
     chan_record u_rec (
       .clk       (acq_ck),
       .rst_n     (acq_rst_n),
+      .scan_en   (scan_en),
       .clear     (rec_clear[c]),
       .wr_en     (rec_wr_en[c]),
       .wr_slot   (cap_slot[c / 4]),
