@@ -5,6 +5,7 @@ module event_builder
   input  logic                                        clk,
   input  logic                                        rst_n,
   input  logic                                        chip_rst_n,
+  input  logic                                        scan_en,
   input  logic                                        hold,
   input  logic [7:0]                                  cfg_window,
 
@@ -202,18 +203,43 @@ module event_builder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (opening) begin
-      window_number <= next_number;
-    end
-    if (opening & ~open_doomed) begin
-      event_timestamp <= timestamp;
-      event_stale <= stale;
-    end
-    if (closing & ~doomed) begin
-      wr_number <= current_number;
-      wr_cut <= stop_close;
-    end
+  logic window_number_clk;
+  logic event_time_clk;
+  logic writer_event_clk;
+
+  clk_gate u_window_number_gate (
+    .clk     (clk),
+    .en      (opening),
+    .test_en (scan_en),
+    .gclk    (window_number_clk)
+  );
+
+  clk_gate u_event_time_gate (
+    .clk     (clk),
+    .en      (opening & ~open_doomed),
+    .test_en (scan_en),
+    .gclk    (event_time_clk)
+  );
+
+  clk_gate u_writer_event_gate (
+    .clk     (clk),
+    .en      (closing & ~doomed),
+    .test_en (scan_en),
+    .gclk    (writer_event_clk)
+  );
+
+  always_ff @(posedge window_number_clk) begin
+    window_number <= next_number;
+  end
+
+  always_ff @(posedge event_time_clk) begin
+    event_timestamp <= timestamp;
+    event_stale <= stale;
+  end
+
+  always_ff @(posedge writer_event_clk) begin
+    wr_number <= current_number;
+    wr_cut <= stop_close;
   end
 
   // WRITER
@@ -312,12 +338,32 @@ module event_builder
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic marker_number_clk;
+  logic marker_count_clk;
+
+  clk_gate u_marker_number_gate (
+    .clk     (clk),
+    .en      (marker_start),
+    .test_en (scan_en),
+    .gclk    (marker_number_clk)
+  );
+
+  clk_gate u_marker_count_gate (
+    .clk     (clk),
+    .en      (marker_start | marker_extend),
+    .test_en (scan_en),
+    .gclk    (marker_count_clk)
+  );
+
+  always_ff @(posedge marker_number_clk) begin
+    marker_first <= lost_number;
+  end
+
+  always_ff @(posedge marker_count_clk) begin
     if (marker_start) begin
-      marker_first <= lost_number;
       marker_count <= 16'd1;
       marker_cut <= lost_cut;
-    end else if (marker_extend) begin
+    end else begin
       marker_count <= marker_count + 16'd1;
       marker_cut <= marker_cut | lost_cut;
     end

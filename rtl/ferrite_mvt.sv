@@ -239,6 +239,7 @@ module ferrite_mvt
     .clk          (acq_ck),
     .rst_n        (acq_rst_n),
     .chip_rst_n   (acq_chip_rst_n),
+    .scan_en      (scan_en),
     .hold         (acq_hold),
     .cfg_window   (cfg_window),
     .cap_valid    (cap_valid),
