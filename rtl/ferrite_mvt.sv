@@ -279,6 +279,7 @@ module ferrite_mvt
   rec_fifo u_rec_fifo (
     .wclk           (acq_ck),
     .wrst_n         (acq_chip_rst_n),
+    .scan_en        (scan_en),
     .wr_hold        (acq_hold),
     .wr_en          (rec_wr_en_fifo),
     .wr_data        (rec_wr_data),

@@ -5,6 +5,7 @@ module rec_fifo
   // ACQUISITION SIDE
   input  logic       wclk,
   input  logic       wrst_n,
+  input  logic       scan_en,
   input  logic       wr_hold,
   input  logic       wr_en,
   input  rec_t       wr_data,
@@ -23,7 +24,9 @@ module rec_fifo
 
   localparam int PTR_W = $clog2(REC_FIFO_DEPTH) + 1;
 
-  rec_t             entries [REC_FIFO_DEPTH];
+  /* verilator lint_off MULTIDRIVEN */
+  rec_t             entries [REC_FIFO_DEPTH];   // each entry on its own gated clock
+  /* verilator lint_on MULTIDRIVEN */
   logic [PTR_W-1:0] rptr_gray;
 
   // WRITE POINTER AND FREE COUNT
@@ -57,9 +60,19 @@ module rec_fifo
     end
   end
 
-  always_ff @(posedge wclk) begin
-    if (write) begin
-      entries[wptr_bin[PTR_W-2:0]] <= wr_data;
+  // One gate per entry
+  logic [REC_FIFO_DEPTH-1:0] entry_clk;
+
+  for (genvar i = 0; i < REC_FIFO_DEPTH; i++) begin : g_entry
+    clk_gate u_entry_gate (
+      .clk     (wclk),
+      .en      (write & (wptr_bin[PTR_W-2:0] == (PTR_W-1)'(i))),
+      .test_en (scan_en),
+      .gclk    (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entries[i] <= wr_data;
     end
   end
 
