@@ -6,6 +6,7 @@ module dispatcher
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // RECORD FIFO
   input  logic               fifo_valid,
@@ -32,10 +33,17 @@ module dispatcher
 
   assign fifo_rd_en = fifo_valid & ~entry_valid;
 
-  always_ff @(posedge clk) begin
-    if (fifo_rd_en) begin
-      entry <= fifo_data;
-    end
+  logic entry_clk;
+
+  clk_gate u_entry_gate (
+    .clk     (clk),
+    .en      (fifo_rd_en),
+    .test_en (scan_en),
+    .gclk    (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry <= fifo_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -126,11 +134,18 @@ module dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send_header) begin
-      event_num <= entry.event_num;
-      event_count <= entry.count[4:0];
-    end
+  logic header_clk;
+
+  clk_gate u_header_gate (
+    .clk     (clk),
+    .en      (send_header),
+    .test_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    event_num <= entry.event_num;
+    event_count <= entry.count[4:0];
   end
 
   // MESSAGE REGISTER
@@ -144,7 +159,16 @@ module dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic message_clk;
+
+  clk_gate u_message_gate (
+    .clk     (clk),
+    .en      (send_close | send_marker | send_header),
+    .test_en (scan_en),
+    .gclk    (message_clk)
+  );
+
+  always_ff @(posedge message_clk) begin
     if (send_close) begin
       msg.kind <= MSG_CLOSE;
       msg.cut <= 1'b1;
@@ -152,7 +176,7 @@ module dispatcher
       msg.event_num <= event_num;
       msg.count <= {11'd0, handed};
       msg.timestamp <= entry.timestamp;
-    end else if (send_marker || send_header) begin
+    end else begin
       msg.kind <= entry_marker ? MSG_MARKER : MSG_HEADER;
       msg.cut <= entry.cut;
       msg.stale <= entry.stale;

@@ -306,6 +306,7 @@ module ferrite_mvt
   dispatcher #(.N_LANES(N_LANES)) u_dispatch (
     .clk           (core_ck),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .fifo_valid    (rec_rd_valid),
     .fifo_data     (rec_rd_data),
     .fifo_rd_en    (rec_rd_en),
