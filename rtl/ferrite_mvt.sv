@@ -480,6 +480,7 @@ module ferrite_mvt
   out_fifo u_out_fifo (
     .wclk     (core_ck),
     .wrst_n   (core_chip_rst_n),
+    .scan_en  (scan_en),
     .wr_hold  (core_hold),
     .wr_en    (out_wr_en),
     .wr_data  (out_wr_data),

@@ -5,6 +5,7 @@ module out_fifo
   // CORE SIDE
   input  logic                wclk,
   input  logic                wrst_n,
+  input  logic                scan_en,
   input  logic                wr_hold,
   input  logic                wr_en,
   input  logic [FRAME_W-1:0]  wr_data,
@@ -21,7 +22,9 @@ module out_fifo
 
   localparam int PTR_W = $clog2(OUT_FIFO_DEPTH) + 1;
 
-  logic [OUT_FIFO_DEPTH-1:0][FRAME_W-1:0] entries;
+  /* verilator lint_off MULTIDRIVEN */
+  logic [OUT_FIFO_DEPTH-1:0][FRAME_W-1:0] entries;    // each entry on its own gated clock
+  /* verilator lint_on MULTIDRIVEN */
   logic [PTR_W-1:0]                       rptr_gray;
 
   // WRITE POINTER
@@ -44,9 +47,19 @@ module out_fifo
     end
   end
 
-  always_ff @(posedge wclk) begin
-    if (write) begin
-      entries[wptr_bin[PTR_W-2:0]] <= wr_data;
+  // One gate per entry
+  logic [OUT_FIFO_DEPTH-1:0] entry_clk;
+
+  for (genvar i = 0; i < OUT_FIFO_DEPTH; i++) begin : g_entry
+    clk_gate u_entry_gate (
+      .clk     (wclk),
+      .en      (write & (wptr_bin[PTR_W-2:0] == (PTR_W-1)'(i))),
+      .test_en (scan_en),
+      .gclk    (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entries[i] <= wr_data;
     end
   end
 
