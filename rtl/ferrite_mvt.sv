@@ -497,6 +497,7 @@ module ferrite_mvt
     .clk        (link_ck),
     .rst_n      (link_rst_n),
     .chip_rst_n (link_chip_rst_n),
+    .scan_en    (scan_en),
     .hold       (link_hold),
     .fifo_valid (out_rd_valid),
     .fifo_data  (out_rd_data),

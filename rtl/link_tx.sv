@@ -5,6 +5,7 @@ module link_tx
   input  logic                clk,
   input  logic                rst_n,
   input  logic                chip_rst_n,
+  input  logic                scan_en,
   input  logic                hold,
 
   // OUTPUT FIFO
@@ -62,12 +63,21 @@ module link_tx
     end
   end
 
+  logic byte_clk;
+
+  clk_gate u_byte_gate (
+    .clk     (clk),
+    .en      (start | advance),
+    .test_en (scan_en),
+    .gclk    (byte_clk)
+  );
+
   // A record that starts from idle while the flag is still set was cut by a link reset, so it
   // goes out again with bit 7 of byte 0 set.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge byte_clk) begin
     if (start) begin
       data_q <= record_byte[0] | {~valid_q & mid_record, 7'd0};
-    end else if (advance) begin
+    end else begin
       data_q <= record_byte[index + 4'd1];
     end
   end
