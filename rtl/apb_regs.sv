@@ -5,6 +5,7 @@ module apb_regs #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  input  logic             scan_en,
 
   // APB
   input  logic             psel,
@@ -203,12 +204,19 @@ module apb_regs #(
 
   // REQUEST FIELDS
   // Held from the toggle until the answer, so the core side can take them without synchronizing.
-  always_ff @(posedge clk) begin
-    if (core_issue) begin
-      creq_write <= pwrite;
-      creq_addr <= paddr[9:2];
-      creq_wdata <= pwdata;
-    end
+  logic core_request_clk;
+
+  clk_gate u_core_request_gate (
+    .clk     (clk),
+    .en      (core_issue),
+    .test_en (scan_en),
+    .gclk    (core_request_clk)
+  );
+
+  always_ff @(posedge core_request_clk) begin
+    creq_write <= pwrite;
+    creq_addr <= paddr[9:2];
+    creq_wdata <= pwdata;
   end
 
 endmodule

@@ -8,6 +8,7 @@ module table_access
   input  logic                     clk_free,        // ungated core root
   input  logic                     rst_n,
   input  logic                     chip_rst_n,
+  input  logic                     scan_en,
 
   // REQUEST FROM APB
   input  logic                     creq_toggle,     // already synchronized
@@ -76,14 +77,21 @@ module table_access
   assign pending = creq_toggle ^ cack_toggle;
   assign capture = (state == ST_IDLE) & pending & ready;
 
+  logic request_clk;
+
+  clk_gate u_request_gate (
+    .clk     (clk),
+    .en      (capture),
+    .test_en (scan_en),
+    .gclk    (request_clk)
+  );
+
   // The fields are stable while the toggles differ; they are taken only after the toggle has
   // passed its synchronizer.
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      req_write <= creq_write;
-      req_addr <= creq_addr;
-      req_wdata <= creq_wdata;
-    end
+  always_ff @(posedge request_clk) begin
+    req_write <= creq_write;
+    req_addr <= creq_addr;
+    req_wdata <= creq_wdata;
   end
 
   // TABLE TARGET
