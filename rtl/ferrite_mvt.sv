@@ -343,6 +343,7 @@ module ferrite_mvt
     fit_lane u_fit (
       .clk        (core_ck),
       .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
       .hold       (core_hold),
       .in_valid   (lane_in_valid[i]),
       .in_ready   (lane_in_ready[i]),
@@ -370,13 +371,14 @@ module ferrite_mvt
 
     // Model table: four pulse shapes by 128 bins, value and slope.
     sram_512x32 u_table (
-      .clk   (core_ck),
-      .csb   (sram_csb),
-      .web   (sram_web),
-      .wmask (sram_wmask),
-      .addr  (sram_addr),
-      .din   (sram_din),
-      .dout  (sram_dout)
+      .clk     (core_ck),
+      .scan_en (scan_en),
+      .csb     (sram_csb),
+      .web     (sram_web),
+      .wmask   (sram_wmask),
+      .addr    (sram_addr),
+      .din     (sram_din),
+      .dout    (sram_dout)
     );
   end
 
@@ -394,6 +396,7 @@ module ferrite_mvt
     .clk        (core_ck),
     .rst_n      (core_rst_n),
     .chip_rst_n (core_chip_rst_n),
+    .scan_en    (scan_en),
     .hold       (core_hold),
     .msg_valid  (msg_valid),
     .msg_ready  (msg_ready),
