@@ -5,6 +5,7 @@ module multiply_accumulate #(
   parameter int WIDTH = 27
 ) (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               multiply,     // register the product of a and b
   input  logic               negate,       // with multiply: register -a*b
   input  logic               accumulate,   // add the registered product
@@ -36,11 +37,18 @@ module multiply_accumulate #(
     .carry  (tree_carry)
   );
 
-  always_ff @(posedge clk) begin
-    if (multiply) begin
-      product_sum_q <= tree_sum;
-      product_carry_q <= tree_carry;
-    end
+  logic product_clk;
+
+  clk_gate u_product_gate (
+    .clk     (clk),
+    .en      (multiply),
+    .test_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_sum_q <= tree_sum;
+    product_carry_q <= tree_carry;
   end
 
   // ACCUMULATOR
@@ -63,10 +71,17 @@ module multiply_accumulate #(
     .carry_out ()
   );
 
-  always_ff @(posedge clk) begin
-    if (accumulate) begin
-      total <= next_total;
-    end
+  logic total_clk;
+
+  clk_gate u_total_gate (
+    .clk     (clk),
+    .en      (accumulate),
+    .test_en (scan_en),
+    .gclk    (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    total <= next_total;
   end
 
   /* verilator lint_on PINCONNECTEMPTY */

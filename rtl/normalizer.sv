@@ -6,6 +6,7 @@ module normalizer #(
   parameter int MAX_SHIFT = 12                 // the inputs' range never needs more
 ) (
   input  logic                              clk,
+  input  logic                              scan_en,
   input  logic                              find,     // register the shift for the present inputs
   input  logic                              apply,    // register the shifted inputs
   input  logic [COUNT-1:0][IN_WIDTH-1:0]    value,
@@ -62,6 +63,15 @@ module normalizer #(
   end
 
   // SHIFT
+  logic scaled_clk;
+
+  clk_gate u_scaled_gate (
+    .clk     (clk),
+    .en      (apply),
+    .test_en (scan_en),
+    .gclk    (scaled_clk)
+  );
+
   for (genvar c = 0; c < COUNT; c++) begin : scale
     logic signed [IN_WIDTH-1:0] signed_value;
     logic [OUT_WIDTH-1:0]       shifted;
@@ -69,10 +79,8 @@ module normalizer #(
     assign signed_value = value[c];
     assign shifted = OUT_WIDTH'(signed_value >>> shift_q);
 
-    always_ff @(posedge clk) begin
-      if (apply) begin
-        scaled[c] <= shifted;
-      end
+    always_ff @(posedge scaled_clk) begin
+      scaled[c] <= shifted;
     end
   end
 

@@ -4,6 +4,7 @@ module radix4_divider #(
   parameter int LOW_WIDTH = 16                 // dividend bits below the first remainder, even
 ) (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 load,
   input  logic                 step,
   input  logic [WIDTH-1:0]     remainder_in,   // dividend >> LOW_WIDTH
@@ -67,15 +68,37 @@ module radix4_divider #(
 
   assign second_remainder = second_bit ? second_difference[WIDTH-1:0] : second_partial[WIDTH-1:0];
 
-  // REGISTERS
-  always_ff @(posedge clk) begin
+  // DIVISOR
+  logic divisor_clk;
+
+  clk_gate u_divisor_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (scan_en),
+    .gclk    (divisor_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    divisor_q <= divisor_in;
+    overflow <= overflow_next;
+  end
+
+  // REMAINDER AND QUOTIENT
+  logic remainder_clk;
+
+  clk_gate u_remainder_gate (
+    .clk     (clk),
+    .en      (load | step),
+    .test_en (scan_en),
+    .gclk    (remainder_clk)
+  );
+
+  always_ff @(posedge remainder_clk) begin
     if (load) begin
       remainder_q <= remainder_in;
       low_q <= low_in;
-      divisor_q <= divisor_in;
       quotient <= '0;
-      overflow <= overflow_next;
-    end else if (step) begin
+    end else begin
       remainder_q <= second_remainder;
       low_q <= low_q << 2;
       quotient <= {quotient[LOW_WIDTH-3:0], first_bit, second_bit};
