@@ -3,6 +3,7 @@ module fit_lane
   import ferrite_pkg::*;
 (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic             hold,
   input  logic             in_valid,
@@ -86,14 +87,21 @@ module fit_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      buf_event <= in_rec.event_num;
-      buf_chan <= in_rec.chan;
-      buf_cut <= in_rec.cut;
-      buf_mask <= in_rec.mask;
-      buf_offset <= in_rec.offset;
-    end
+  logic buffer_clk;
+
+  clk_gate u_buffer_gate (
+    .clk     (clk),
+    .en      (take),
+    .test_en (scan_en),
+    .gclk    (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buf_event <= in_rec.event_num;
+    buf_chan <= in_rec.chan;
+    buf_cut <= in_rec.cut;
+    buf_mask <= in_rec.mask;
+    buf_offset <= in_rec.offset;
   end
 
   // EARLIEST VALID OFFSET
@@ -117,10 +125,17 @@ module fit_lane
     record_first = (quad_first[1] < quad_first[0]) ? quad_first[1] : quad_first[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold && buf_full && !buf_primed) begin
-      buf_first <= record_first;
-    end
+  logic first_clk;
+
+  clk_gate u_first_gate (
+    .clk     (clk),
+    .en      (~hold & buf_full & ~buf_primed),
+    .test_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    buf_first <= record_first;
   end
 
   // FIT SEQUENCE
@@ -190,19 +205,38 @@ module fit_lane
     .carry_out ()
   );
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      if (start) begin
-        work_event <= buf_event;
-        work_chan <= buf_chan;
-        work_cut <= buf_cut;
-        work_mask <= buf_mask;
-        work_offset <= buf_offset;
-        work_shape <= cfg_shape[2*buf_chan+:2];
-        t0 <= {start_offset, 4'b0000};
-      end else if (fitting && phase == PHASE_UPDATE) begin
-        t0 <= t0_next;
-      end
+  logic work_clk;
+
+  clk_gate u_work_gate (
+    .clk     (clk),
+    .en      (~hold & start),
+    .test_en (scan_en),
+    .gclk    (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    work_event <= buf_event;
+    work_chan <= buf_chan;
+    work_cut <= buf_cut;
+    work_mask <= buf_mask;
+    work_offset <= buf_offset;
+    work_shape <= cfg_shape[2*buf_chan+:2];
+  end
+
+  logic t0_clk;
+
+  clk_gate u_t0_gate (
+    .clk     (clk),
+    .en      (~hold & (start | (fitting & (phase == PHASE_UPDATE)))),
+    .test_en (scan_en),
+    .gclk    (t0_clk)
+  );
+
+  always_ff @(posedge t0_clk) begin
+    if (start) begin
+      t0 <= {start_offset, 4'b0000};
+    end else begin
+      t0 <= t0_next;
     end
   end
 
@@ -267,13 +301,20 @@ module fit_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      if (read_slot) begin
-        sram_addr <= {work_shape, tau[12:6]};
-      end else if (tab_issue) begin
-        sram_addr <= tab_addr;
-      end
+  logic sram_addr_clk;
+
+  clk_gate u_sram_addr_gate (
+    .clk     (clk),
+    .en      (~hold & (read_slot | tab_issue)),
+    .test_en (scan_en),
+    .gclk    (sram_addr_clk)
+  );
+
+  always_ff @(posedge sram_addr_clk) begin
+    if (read_slot) begin
+      sram_addr <= {work_shape, tau[12:6]};
+    end else begin
+      sram_addr <= tab_addr;
     end
   end
 
@@ -319,11 +360,43 @@ module fit_lane
       b_thr <= slot[2:1];
       c_thr <= b_thr;
       d_thr <= c_thr;
-      if (c_read || tab_read_c) begin
-        word_q <= sram_dout;
-      end
     end
   end
+
+  logic word_clk;
+
+  clk_gate u_word_gate (
+    .clk     (clk),
+    .en      (~hold & (c_read | tab_read_c)),
+    .test_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_q <= sram_dout;
+  end
+
+  // READ CHECK
+  // These registers feed only the assertion, so synthesis drops them. The check starts at the
+  // first reset, because the state before it is arbitrary.
+  logic read_sampled;              // the table sampled a read at the last edge
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    read_sampled <= ~sram_csb & sram_web;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge word_clk) disable iff ((scan_en !== 1'b0) || (reset_seen !== 1'b1))
+                   read_sampled)
+    else $error("%m: word_q loaded without a table read at the edge before");
 
   assign tab_rdata = word_q;
 
@@ -410,6 +483,7 @@ module fit_lane
 
   multiply_accumulate #(.A_WIDTH(13), .B_WIDTH(14), .WIDTH(27)) u_mac_ff (
     .clk        (clk),
+    .scan_en    (scan_en),
     .multiply   (multiply),
     .negate     (1'b0),
     .accumulate (accumulate),
@@ -421,6 +495,7 @@ module fit_lane
 
   multiply_accumulate #(.A_WIDTH(13), .B_WIDTH(14), .WIDTH(27)) u_mac_yf (
     .clk        (clk),
+    .scan_en    (scan_en),
     .multiply   (multiply),
     .negate     (1'b0),
     .accumulate (accumulate),
@@ -432,6 +507,7 @@ module fit_lane
 
   multiply_accumulate #(.A_WIDTH(13), .B_WIDTH(12), .WIDTH(27)) u_mac_dy (
     .clk        (clk),
+    .scan_en    (scan_en),
     .multiply   (multiply),
     .negate     (1'b0),
     .accumulate (accumulate),
@@ -443,6 +519,7 @@ module fit_lane
 
   multiply_accumulate #(.A_WIDTH(13), .B_WIDTH(12), .WIDTH(27)) u_mac_df (
     .clk        (clk),
+    .scan_en    (scan_en),
     .multiply   (multiply),
     .negate     (1'b0),
     .accumulate (accumulate),
@@ -454,6 +531,7 @@ module fit_lane
 
   multiply_accumulate #(.A_WIDTH(12), .B_WIDTH(12), .WIDTH(27)) u_mac_dd (
     .clk        (clk),
+    .scan_en    (scan_en),
     .multiply   (multiply),
     .negate     (1'b0),
     .accumulate (accumulate),
@@ -473,6 +551,7 @@ module fit_lane
 
   normalizer #(.COUNT(5), .IN_WIDTH(28), .OUT_WIDTH(16), .MAX_SHIFT(12)) u_sums_scale (
     .clk    (clk),
+    .scan_en (scan_en),
     .find   (run & (phase == PHASE_SUMS_FIND)),
     .apply  (run & (phase == PHASE_SUMS_SCALE)),
     .value  ({{1'b0, sum_dd}, {sum_df[26], sum_df}, {sum_dy[26], sum_dy},
@@ -559,6 +638,7 @@ module fit_lane
 
   multiply_accumulate #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(32)) u_cross (
     .clk        (clk),
+    .scan_en    (scan_en),
     .multiply   (run & cross_multiply),
     .negate     (cross_negate),
     .accumulate (run & cross_accumulate),
@@ -569,18 +649,36 @@ module fit_lane
   );
 
   // U is kept while V accumulates, and |N| while D does
-  always_ff @(posedge clk) begin
-    if (run && phase == PHASE_CROSS_FIRST + 6'd3) begin
-      u_q <= cross_total;
-    end
-    if (run && phase == PHASE_CROSS_LAST) begin
-      numerator_q <= cross_total[29:0];
-    end
+  logic cross_u_clk;
+
+  clk_gate u_cross_u_gate (
+    .clk     (clk),
+    .en      (run & (phase == PHASE_CROSS_FIRST + 6'd3)),
+    .test_en (scan_en),
+    .gclk    (cross_u_clk)
+  );
+
+  always_ff @(posedge cross_u_clk) begin
+    u_q <= cross_total;
+  end
+
+  logic numerator_clk;
+
+  clk_gate u_numerator_gate (
+    .clk     (clk),
+    .en      (run & (phase == PHASE_CROSS_LAST)),
+    .test_en (scan_en),
+    .gclk    (numerator_clk)
+  );
+
+  always_ff @(posedge numerator_clk) begin
+    numerator_q <= cross_total[29:0];
   end
 
   // NORMALISE U AND V
   normalizer #(.COUNT(2), .IN_WIDTH(32), .OUT_WIDTH(16), .MAX_SHIFT(16)) u_uv_scale (
     .clk    (clk),
+    .scan_en (scan_en),
     .find   (run & (phase == PHASE_UV_FIND)),
     .apply  (run & (phase == PHASE_UV_SCALE)),
     .value  ({cross_total, u_q}),
@@ -619,6 +717,7 @@ module fit_lane
 
   radix4_divider #(.WIDTH(30), .LOW_WIDTH(16)) u_divider (
     .clk          (clk),
+    .scan_en      (scan_en),
     .load         (amp_load | step_load),
     .step         (amp_step | step_step),
     .remainder_in (divide_remainder),
@@ -631,15 +730,22 @@ module fit_lane
   // AMPLITUDE
   logic [AMP_W-1:0] amp;
 
-  always_ff @(posedge clk) begin
-    if (run && last_iteration && phase == PHASE_AMP_RESULT) begin
-      if (~|sum_ff) begin
-        amp <= '0;
-      end else if (overflow) begin
-        amp <= '1;
-      end else begin
-        amp <= quotient;
-      end
+  logic amp_clk;
+
+  clk_gate u_amp_gate (
+    .clk     (clk),
+    .en      (run & last_iteration & (phase == PHASE_AMP_RESULT)),
+    .test_en (scan_en),
+    .gclk    (amp_clk)
+  );
+
+  always_ff @(posedge amp_clk) begin
+    if (~|sum_ff) begin
+      amp <= '0;
+    end else if (overflow) begin
+      amp <= '1;
+    end else begin
+      amp <= quotient;
     end
   end
 
@@ -692,14 +798,21 @@ module fit_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold && finish) begin
-      out_fit.event_num <= work_event;
-      out_fit.chan <= work_chan;
-      out_fit.cut <= work_cut;
-      out_fit.t0 <= t0;
-      out_fit.amp <= amp;
-    end
+  logic result_clk;
+
+  clk_gate u_result_gate (
+    .clk     (clk),
+    .en      (~hold & finish),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    out_fit.event_num <= work_event;
+    out_fit.chan <= work_chan;
+    out_fit.cut <= work_cut;
+    out_fit.t0 <= t0;
+    out_fit.amp <= amp;
   end
 
   assign out_valid = result_valid & ~hold;
