@@ -1,6 +1,7 @@
 // Shift-and-add product of the energy sum and a crystal gain, scaled by 2^-14 and saturated.
 module gain_multiplier (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        load,
   input  logic        step,
   input  logic [19:0] energy_sum,
@@ -28,13 +29,34 @@ module gain_multiplier (
   );
 
   // STEPS
-  always_ff @(posedge clk) begin
+  logic multiplicand_clk;
+
+  clk_gate u_multiplicand_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (scan_en),
+    .gclk    (multiplicand_clk)
+  );
+
+  always_ff @(posedge multiplicand_clk) begin
+    multiplicand <= energy_sum;
+  end
+
+  logic product_clk;
+
+  clk_gate u_product_gate (
+    .clk     (clk),
+    .en      (load | step),
+    .test_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     if (load) begin
-      multiplicand <= energy_sum;
       gain_bits <= gain;
       high <= 20'd0;
       low <= 2'd0;
-    end else if (step) begin
+    end else begin
       gain_bits <= {1'b0, gain_bits[15:1]};
       high <= {carry, sum[19:1]};
       low <= {sum[0], low[1]};
