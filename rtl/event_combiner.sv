@@ -5,6 +5,7 @@ module event_combiner
   parameter int N_LANES = 3
 ) (
   input  logic                clk,
+  input  logic                scan_en,
   input  logic                rst_n,
   input  logic                chip_rst_n,
   input  logic                hold,
@@ -49,6 +50,9 @@ module event_combiner
   // EVENT SLOTS
   // The two slots form an ordered queue, head first. A marker takes a slot, so it leaves
   // between the events around it.
+  // The elements of these arrays are written per slot on gated clocks of their own, which the
+  // linter reports as several drivers, though no element has more than one.
+  /* verilator lint_off MULTIDRIVEN */
   logic [SLOTS-1:0]                slot_used;
   logic [SLOTS-1:0]                slot_marker;
   logic [SLOTS-1:0][EVNUM_W-1:0]   slot_num;
@@ -64,6 +68,7 @@ module event_combiner
   logic [SLOTS-1:0][AMP_W-1:0]     slot_ref_amp;
   logic [SLOTS-1:0][3:0]           slot_ref_chan;
   logic [SLOTS-1:0][T0_W-1:0]      slot_ref_t0;
+  /* verilator lint_on MULTIDRIVEN */
   logic                            head;
   logic [SLOTS-1:0]                slot_complete;
 
@@ -114,10 +119,17 @@ module event_combiner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run && (|fit_valid)) begin
-      fit_in <= fit_picked;
-    end
+  logic fit_in_clk;
+
+  clk_gate u_fit_in_gate (
+    .clk     (clk),
+    .en      (run & (|fit_valid)),
+    .test_en (scan_en),
+    .gclk    (fit_in_clk)
+  );
+
+  always_ff @(posedge fit_in_clk) begin
+    fit_in <= fit_picked;
   end
 
   // FIT MATCH AND WEIGHTS
@@ -166,16 +178,23 @@ module event_combiner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run && fit_in_valid) begin
-      acc_slot <= fit_in_hit[1];
-      acc_amp <= fit_in.amp;
-      acc_chan <= fit_in.chan;
-      acc_t0 <= fit_in.t0;
-      acc_cut <= fit_in.cut;
-      acc_xpart <= {xpart_carry, xpart};
-      acc_ypart <= {ypart_carry, ypart};
-    end
+  logic acc_clk;
+
+  clk_gate u_acc_gate (
+    .clk     (clk),
+    .en      (run & fit_in_valid),
+    .test_en (scan_en),
+    .gclk    (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    acc_slot <= fit_in_hit[1];
+    acc_amp <= fit_in.amp;
+    acc_chan <= fit_in.chan;
+    acc_t0 <= fit_in.t0;
+    acc_cut <= fit_in.cut;
+    acc_xpart <= {xpart_carry, xpart};
+    acc_ypart <= {ypart_carry, ypart};
   end
 
   // ACCUMULATE
@@ -251,42 +270,103 @@ module event_combiner
     if (run) begin
       for (int s = 0; s < SLOTS; s++) begin
         if (msg_insert && insert_slot == 1'(s)) begin
-          slot_marker[s] <= (msg.kind == MSG_MARKER);
-          slot_num[s] <= msg.event_num;
-          slot_count[s] <= msg.count;
-          slot_fits[s] <= 5'd0;
           slot_cut[s] <= msg.cut;
-          slot_stale[s] <= msg.stale;
-          slot_time[s] <= msg.timestamp[TS_KEEP-1:0];
-          slot_energy[s] <= 20'd0;
-          slot_xsum[s] <= 22'd0;
-          slot_ysum[s] <= 22'd0;
-          slot_has_ref[s] <= 1'b0;
-          slot_ref_amp[s] <= '0;
-          slot_ref_chan[s] <= 4'd0;
-          slot_ref_t0[s] <= '0;
         end else begin
-          if (msg_close && close_hit[s]) begin
-            slot_count[s] <= msg.count;
-          end
-
           if ((msg_close && close_hit[s]) || (acc_valid && acc_slot == 1'(s) && acc_cut)) begin
             slot_cut[s] <= 1'b1;
           end
-
-          if (acc_valid && acc_slot == 1'(s)) begin
-            slot_fits[s] <= slot_fits[s] + 5'd1;
-            slot_energy[s] <= energy_next;
-            slot_xsum[s] <= xsum_next;
-            slot_ysum[s] <= ysum_next;
-            if (ref_take) begin
-              slot_has_ref[s] <= 1'b1;
-              slot_ref_amp[s] <= acc_amp;
-              slot_ref_chan[s] <= acc_chan;
-              slot_ref_t0[s] <= acc_t0;
-            end
-          end
         end
+      end
+    end
+  end
+
+  // Each slot field group has a gate of its own, enabled by the loads of that group alone.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic insert_here;
+    logic close_here;
+    logic acc_here;
+
+    assign insert_here = msg_insert & (insert_slot == 1'(s));
+    assign close_here = msg_close & close_hit[s];
+    assign acc_here = acc_valid & (acc_slot == 1'(s));
+
+    // EVENT FIELDS
+    logic event_clk;
+
+    clk_gate u_event_gate (
+      .clk     (clk),
+      .en      (run & insert_here),
+      .test_en (scan_en),
+      .gclk    (event_clk)
+    );
+
+    always_ff @(posedge event_clk) begin
+      slot_marker[s] <= (msg.kind == MSG_MARKER);
+      slot_num[s] <= msg.event_num;
+      slot_stale[s] <= msg.stale;
+      slot_time[s] <= msg.timestamp[TS_KEEP-1:0];
+    end
+
+    // RECORD COUNT
+    // Insert and close both take the count of the message.
+    logic count_clk;
+
+    clk_gate u_count_gate (
+      .clk     (clk),
+      .en      (run & (insert_here | close_here)),
+      .test_en (scan_en),
+      .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      slot_count[s] <= msg.count;
+    end
+
+    // SUMS
+    logic sums_clk;
+
+    clk_gate u_sums_gate (
+      .clk     (clk),
+      .en      (run & (insert_here | acc_here)),
+      .test_en (scan_en),
+      .gclk    (sums_clk)
+    );
+
+    always_ff @(posedge sums_clk) begin
+      if (insert_here) begin
+        slot_fits[s] <= 5'd0;
+        slot_energy[s] <= 20'd0;
+        slot_xsum[s] <= 22'd0;
+        slot_ysum[s] <= 22'd0;
+      end else begin
+        slot_fits[s] <= slot_fits[s] + 5'd1;
+        slot_energy[s] <= energy_next;
+        slot_xsum[s] <= xsum_next;
+        slot_ysum[s] <= ysum_next;
+      end
+    end
+
+    // REFERENCE CHANNEL
+    logic reference_clk;
+
+    clk_gate u_reference_gate (
+      .clk     (clk),
+      .en      (run & (insert_here | (acc_here & ref_take))),
+      .test_en (scan_en),
+      .gclk    (reference_clk)
+    );
+
+    always_ff @(posedge reference_clk) begin
+      if (insert_here) begin
+        slot_has_ref[s] <= 1'b0;
+        slot_ref_amp[s] <= '0;
+        slot_ref_chan[s] <= 4'd0;
+        slot_ref_t0[s] <= '0;
+      end else begin
+        slot_has_ref[s] <= 1'b1;
+        slot_ref_amp[s] <= acc_amp;
+        slot_ref_chan[s] <= acc_chan;
+        slot_ref_t0[s] <= acc_t0;
       end
     end
   end
@@ -362,11 +442,18 @@ module event_combiner
     .carry_out ()
   );
 
-  always_ff @(posedge clk) begin
-    if (run && engine_state == ENGINE_SCALE) begin
-      scale_x <= sum_x;
-      scale_y <= sum_y;
-    end
+  logic scale_clk;
+
+  clk_gate u_scale_gate (
+    .clk     (clk),
+    .en      (run & (engine_state == ENGINE_SCALE)),
+    .test_en (scan_en),
+    .gclk    (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    scale_x <= sum_x;
+    scale_y <= sum_y;
   end
 
   assign div_load = run & (engine_state == ENGINE_SUM);
@@ -374,6 +461,7 @@ module event_combiner
 
   centroid_divider u_divide_x (
     .clk      (clk),
+    .scan_en  (scan_en),
     .load     (div_load),
     .step     (div_step),
     .dividend (sum_x),
@@ -383,6 +471,7 @@ module event_combiner
 
   centroid_divider u_divide_y (
     .clk      (clk),
+    .scan_en  (scan_en),
     .load     (div_load),
     .step     (div_step),
     .dividend (sum_y),
@@ -416,11 +505,18 @@ module event_combiner
   assign map_crystal = map_word[8*map_byte +: 8];
   assign map_none = map_crystal[7] & (|map_crystal[6:4]);
 
-  always_ff @(posedge clk) begin
-    if (run && engine_state == ENGINE_CRYSTAL) begin
-      crystal <= map_none ? 8'd255 : map_crystal;
-      no_crystal <= map_none;
-    end
+  logic crystal_clk;
+
+  clk_gate u_crystal_gate (
+    .clk     (clk),
+    .en      (run & (engine_state == ENGINE_CRYSTAL)),
+    .test_en (scan_en),
+    .gclk    (crystal_clk)
+  );
+
+  always_ff @(posedge crystal_clk) begin
+    crystal <= map_none ? 8'd255 : map_crystal;
+    no_crystal <= map_none;
   end
 
   // GAIN AND ENERGY
@@ -437,6 +533,7 @@ module event_combiner
 
   gain_multiplier u_multiply (
     .clk        (clk),
+    .scan_en    (scan_en),
     .load       (mul_load),
     .step       (mul_step),
     .energy_sum (slot_energy[head]),
@@ -461,10 +558,17 @@ module event_combiner
     .carry_out ()
   );
 
-  always_ff @(posedge clk) begin
-    if (run && (engine_state == ENGINE_GAIN || engine_state == ENGINE_WALK)) begin
-      time_part <= time_part_sum;
-    end
+  logic time_part_clk;
+
+  clk_gate u_time_part_gate (
+    .clk     (clk),
+    .en      (run & ((engine_state == ENGINE_GAIN) | (engine_state == ENGINE_WALK))),
+    .test_en (scan_en),
+    .gclk    (time_part_clk)
+  );
+
+  always_ff @(posedge time_part_clk) begin
+    time_part <= time_part_sum;
   end
 
   // The low nine bits of 512 * timestamp are zero, so only the bits above take a carry.
@@ -479,10 +583,17 @@ module event_combiner
     .carry_out ()
   );
 
-  always_ff @(posedge clk) begin
-    if (run && engine_state == ENGINE_TIME) begin
-      event_time <= {time_high, time_part[8:0]};
-    end
+  logic event_time_clk;
+
+  clk_gate u_event_time_gate (
+    .clk     (clk),
+    .en      (run & (engine_state == ENGINE_TIME)),
+    .test_en (scan_en),
+    .gclk    (event_time_clk)
+  );
+
+  always_ff @(posedge event_time_clk) begin
+    event_time <= {time_high, time_part[8:0]};
   end
 
   // ENGINE SEQUENCE
@@ -591,21 +702,28 @@ module event_combiner
   assign frame_load = run & ~frame_valid & head_used & (gap_pending | head_marker | result_valid);
   assign event_flags = {head_cut, 2'b00, no_crystal, head_stale, 3'b000};
 
-  always_ff @(posedge clk) begin
-    if (frame_load) begin
-      if (gap_pending) begin
-        frame <= {8'b1010_0000, emit_next, 8'd0, gap, 48'd0};
-        frame_next <= head_num;
-        frame_pop <= 1'b0;
-      end else if (head_marker) begin
-        frame <= {head_cut, 7'b110_0000, head_num, 8'd0, head_count, 48'd0};
-        frame_next <= after_head;
-        frame_pop <= 1'b1;
-      end else begin
-        frame <= {event_flags, head_num, crystal, energy, event_time};
-        frame_next <= after_head;
-        frame_pop <= 1'b1;
-      end
+  logic frame_clk;
+
+  clk_gate u_frame_gate (
+    .clk     (clk),
+    .en      (frame_load),
+    .test_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    if (gap_pending) begin
+      frame <= {8'b1010_0000, emit_next, 8'd0, gap, 48'd0};
+      frame_next <= head_num;
+      frame_pop <= 1'b0;
+    end else if (head_marker) begin
+      frame <= {head_cut, 7'b110_0000, head_num, 8'd0, head_count, 48'd0};
+      frame_next <= after_head;
+      frame_pop <= 1'b1;
+    end else begin
+      frame <= {event_flags, head_num, crystal, energy, event_time};
+      frame_next <= after_head;
+      frame_pop <= 1'b1;
     end
   end
 
@@ -643,12 +761,15 @@ module event_combiner
   logic [TABLES-1:0][8:0]  engine_addr;
   logic                    access_issue;
   logic [TABLES-1:0]       csb_q;
+  // Each table's registers have gated clocks of their own (linter note as for the slots)
+  /* verilator lint_off MULTIDRIVEN */
   logic [TABLES-1:0]       web_q;
   logic [TABLES-1:0][8:0]  addr_q;
   logic [TABLES-1:0][31:0] din_q;
   logic [TABLES-1:0][1:0]  read_pipe;
   logic [TABLES-1:0][31:0] dout;
   logic [TABLES-1:0][31:0] dout_q;
+  /* verilator lint_on MULTIDRIVEN */
 
   assign engine_read[0] = run & (engine_state == ENGINE_MAP) & ~centroid_y[5];
   assign engine_read[1] = run & (engine_state == ENGINE_MAP) & centroid_y[5];
@@ -709,22 +830,72 @@ module event_combiner
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic addr_clk;
+
+    clk_gate u_addr_gate (
+      .clk     (clk),
+      .en      (engine_read[t] | apb_here),
+      .test_en (scan_en),
+      .gclk    (addr_clk)
+    );
+
+    always_ff @(posedge addr_clk) begin
       if (engine_read[t]) begin
         web_q[t] <= 1'b1;
         addr_q[t] <= engine_addr[t];
-      end else if (apb_here) begin
+      end else begin
         web_q[t] <= ~tab_we;
         addr_q[t] <= tab_addr;
-        din_q[t] <= tab_wdata;
       end
     end
 
+    logic din_clk;
+
+    clk_gate u_din_gate (
+      .clk     (clk),
+      .en      (~engine_read[t] & apb_here),
+      .test_en (scan_en),
+      .gclk    (din_clk)
+    );
+
+    always_ff @(posedge din_clk) begin
+      din_q[t] <= tab_wdata;
+    end
+
+    logic dout_clk;
+
+    clk_gate u_dout_gate (
+      .clk     (clk),
+      .en      (read_pipe[t][1]),
+      .test_en (scan_en),
+      .gclk    (dout_clk)
+    );
+
+    always_ff @(posedge dout_clk) begin
+      dout_q[t] <= dout[t];
+    end
+
+    // READ CHECK
+    // These registers feed only the assertion, so synthesis drops them. The check starts at the
+    // first reset, because the state before it is arbitrary.
+    logic read_sampled;            // the macro sampled a read at the last edge
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (read_pipe[t][1]) begin
-        dout_q[t] <= dout[t];
+      read_sampled <= ~(csb_q[t] | hold) & web_q[t];
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
       end
     end
+
+    assert property (@(posedge dout_clk) disable iff ((scan_en !== 1'b0) || (reset_seen !== 1'b1))
+                     read_sampled)
+      else $error("%m: dout_q loaded without a read of its macro at the edge before");
   end
 
   assign cmap0_q = dout_q[0];
@@ -736,6 +907,7 @@ module event_combiner
   // Chip select is forced high while hold is up, so no access meets a domain reset edge.
   sram_512x32 u_cmap0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .csb   (csb_q[0] | hold),
     .web   (web_q[0]),
     .wmask (4'hF),
@@ -746,6 +918,7 @@ module event_combiner
 
   sram_512x32 u_cmap1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .csb   (csb_q[1] | hold),
     .web   (web_q[1]),
     .wmask (4'hF),
@@ -756,6 +929,7 @@ module event_combiner
 
   sram_256x32 u_gain (
     .clk   (clk),
+    .scan_en (scan_en),
     .csb   (csb_q[2] | hold),
     .web   (web_q[2]),
     .wmask (4'hF),
@@ -766,6 +940,7 @@ module event_combiner
 
   sram_256x32 u_walk (
     .clk   (clk),
+    .scan_en (scan_en),
     .csb   (csb_q[3] | hold),
     .web   (web_q[3]),
     .wmask (4'hF),
