@@ -337,6 +337,7 @@ module ferrite_mvt
 
     fit_lane u_fit (
       .clk        (core_ck),
+      .scan_en    (scan_en),
       .rst_n      (core_rst_n),
       .hold       (core_hold),
       .in_valid   (lane_in_valid[i]),
@@ -366,6 +367,7 @@ module ferrite_mvt
     // Model table: four pulse shapes by 128 bins, value and slope.
     sram_512x32 u_table (
       .clk   (core_ck),
+      .scan_en (scan_en),
       .csb   (sram_csb),
       .web   (sram_web),
       .wmask (sram_wmask),
@@ -387,6 +389,7 @@ module ferrite_mvt
 
   event_combiner #(.N_LANES(N_LANES)) u_comb (
     .clk        (core_ck),
+    .scan_en    (scan_en),
     .rst_n      (core_rst_n),
     .chip_rst_n (core_chip_rst_n),
     .hold       (core_hold),
