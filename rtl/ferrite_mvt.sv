@@ -342,6 +342,7 @@ module ferrite_mvt
 
     fit_lane u_fit (
       .clk        (core_ck),
+      .scan_en    (scan_en),
       .rst_n      (core_rst_n),
       .scan_en    (scan_en),
       .hold       (core_hold),
@@ -394,6 +395,7 @@ module ferrite_mvt
 
   event_combiner #(.N_LANES(N_LANES)) u_comb (
     .clk        (core_ck),
+    .scan_en    (scan_en),
     .rst_n      (core_rst_n),
     .chip_rst_n (core_chip_rst_n),
     .scan_en    (scan_en),
