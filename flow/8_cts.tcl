@@ -60,11 +60,126 @@ detailed_placement
 # The ungated branch keeps the same gate cell as the gated one, so that the two stay balanced
 set_dont_touch [get_cells {u_clk_rst.u_*_mux.u_cell u_clk_rst.u_core_gate.u_cell u_clk_rst.u_core_free_gate.u_cell}]
 
+# LEAF LEVEL
+# Every register and macro clock pin hangs from a leaf cell of its own cluster: a copy of its bank's
+# clock gate, or a clock buffer for registers on a free branch. The trees are then built above the
+# leaves only, so that a gate takes the place of a leaf buffer instead of adding a level below one.
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+        lappend sinks [list [microns [$box xCenter]] [microns [$box yCenter]] $iterm]
+    }
+    return $sinks
+}
+
+proc split_sinks {sinks} {
+    global cts_cluster_size cts_cluster_diameter
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [llength $sinks]
+    if {$count <= $cts_cluster_size && hypot($dx, $dy) <= $cts_cluster_diameter} { return [list $sinks] }
+    if {$count == 1} { return [list $sinks] }
+
+    # Halves of whole clusters along the longer side
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $sinks]
+    set clusters [expr {($count + $cts_cluster_size - 1) / $cts_cluster_size}]
+    set left [expr {$clusters > 1 ? $cts_cluster_size * (($clusters + 1) / 2) : $count / 2}]
+    return [concat [split_sinks [lrange $sorted 0 $left-1]] [split_sinks [lrange $sorted $left end]]]
+}
+
+proc cluster_center {cluster} {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 0 }]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 1 }]] / [llength $cluster]}]
+    return [list $x $y]
+}
+
+proc clone_gate {gate} {
+    set clusters [split_sinks [clock_sinks [[$gate findITerm GCLK] getNet]]]
+    set master [$gate getMaster]
+    set index 0
+    foreach cluster $clusters {
+        lassign [cluster_center $cluster] x y
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create [block] $master "[$gate getName]_$index"]
+            foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set net [odb::dbNet_create [block] "[$gate getName]_$index"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach sink $cluster {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        $copy setLocation [dbu $x] [dbu $y]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+    return [expr {$index - 1}]
+}
+
+proc leaf_buffers {net} {
+    global cts_leaf_buffer clock_gate_cell
+    set flops {}
+    foreach sink [clock_sinks $net] {
+        if {[[[[lindex $sink 2] getInst] getMaster] getName] ne $clock_gate_cell} { lappend flops $sink }
+    }
+    set master [[ord::get_db] findMaster $cts_leaf_buffer]
+    set count 0
+    foreach cluster [split_sinks $flops] {
+        incr count
+        set name "clock_leaf_[incr ::leaf_index]"
+        set buffer [odb::dbInst_create [block] $master $name]
+        [$buffer findITerm A] connect $net
+        set leaf [odb::dbNet_create [block] $name]
+        $leaf setSigType CLOCK
+        [$buffer findITerm X] connect $leaf
+        foreach sink $cluster {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        lassign [cluster_center $cluster] x y
+        $buffer setLocation [dbu $x] [dbu $y]
+        $buffer setPlacementStatus PLACED
+    }
+    return $count
+}
+
+set root_nets {}
+foreach root $clock_roots {
+    lassign $root name pin
+    lappend root_nets [[[[block] findInst $name] findITerm $pin] getNet]
+}
+set clones 0
+set gates 0
+foreach net $root_nets {
+    foreach sink [clock_sinks $net] {
+        set inst [[lindex $sink 2] getInst]
+        if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+        incr clones [clone_gate $inst]
+        incr gates
+    }
+}
+set leaves 0
+set leaf_index 0
+foreach net $root_nets { incr leaves [leaf_buffers $net] }
+puts "cts: $gates bank gates with $clones copies, $leaves leaf buffers"
+detailed_placement
+
 # TREES
 estimate_parasitics -placement
 set cts_options {}
 run_hooks clock_tree
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -clk_nets [lmap net $root_nets { $net getName }] \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -apply_ndr full {*}$cts_options
 
@@ -99,6 +214,58 @@ detailed_placement
 read_tree_timing
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# FREE CORE BRANCH
+# The ungated core branch has a tree of its own, some levels shorter than the gated one, and its
+# registers exchange data with the gated ones. Clock buffers after its gate bring the mean arrival
+# of its registers to that of the gated branch.
+proc tree_nets {net} {
+    set nets [list [$net getName]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__clk(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { set nets [concat $nets [tree_nets [$output getNet]]] }
+            }
+        }
+    }
+    return $nets
+}
+
+proc branch_arrivals {} {
+    global free_root
+    set free_nets [tree_nets [[[[block] findInst $free_root] findITerm GCLK] getNet]]
+    set free {}
+    set gated {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e6} continue
+        set net [get_full_name [get_nets -of_objects $pin]]
+        if {[lsearch -exact $free_nets $net] >= 0} { lappend free $arrival } else { lappend gated $arrival }
+    }
+    set mean_free [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+    set mean_gated [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]
+    return [list $mean_free $mean_gated]
+}
+
+set free_root u_clk_rst.u_core_free_gate.u_cell
+set free_box [[[block] findInst $free_root] getBBox]
+set delays 0
+lassign [branch_arrivals] mean_free mean_gated
+while {$mean_gated - $mean_free > $free_branch_step / 2} {
+    set root_net [[[[block] findInst $free_root] findITerm GCLK] getNet]
+    set loads [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"]
+    insert_buffer -buffer_cell $free_branch_buffer -load_pins $loads \
+        -location [list [microns [$free_box xMax]] [microns [$free_box yMin]]] \
+        -buffer_name core_free_delay -net_name core_free_delay
+    incr delays
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [branch_arrivals] mean_free mean_gated
+}
+puts [format "cts: %d buffers after the free core gate, mean arrival %.3f ns free and %.3f ns gated at ss" \
+    $delays $mean_free $mean_gated]
 report_tree_stage 8_cts_tree
 
 # RESET TREES

@@ -113,6 +113,14 @@ set test_clock_spacing 500.0 ;# um between repeaters of the test clock
 set cts_max_skew 0.40 ;# of the 0.6 ns limit, the rest left to routing and the fast corner
 set cts_cluster_size 16
 set cts_cluster_diameter 60.0
+set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set free_branch_buffer sky130_fd_sc_hd__clkbuf_8
+set free_branch_step 0.2 ;# ns, about one clkbuf_8 stage at ss
+# Trees are built from the clock muxes and the core root gates down to the leaf cells
+set clock_roots {
+    {u_clk_rst.u_acq_mux.u_cell X} {u_clk_rst.u_core_gate.u_cell GCLK} {u_clk_rst.u_core_free_gate.u_cell GCLK}
+    {u_clk_rst.u_link_mux.u_cell X} {u_clk_rst.u_apb_mux.u_cell X}
+}
 set hold_margin 0.05
 # Cells kept one site from their neighbours in every legalization from the tree on: a tie cell or
 # and2_0 beside o21ai_0 and some others breaks the n-implant spacing rule (npc.2)
