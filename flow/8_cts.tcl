@@ -105,17 +105,28 @@ report_tree_stage 8_cts_tree
 # Placement repair buffered each reset net against ideal clocks, up to 16 levels deep. The buffers
 # from each synchronizer's bypass mux down to the flip-flops are taken out and the nets buffered
 # again by fanout, now that the clock arrivals are known.
+
+# Placement repair may have put a buffer between the synchronizer and its bypass mux
+proc bypass_output {net} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]
+    foreach load $loads {
+        if {[string match *__mux2_* [[$load getMaster] getName]]} { return [[$load findITerm X] getNet] }
+    }
+    foreach load $loads {
+        if {![regexp {__(buf|clkbuf)_\d+$} [[$load getMaster] getName]]} continue
+        set found [bypass_output [[$load findITerm X] getNet]]
+        if {$found ne ""} { return $found }
+    }
+    return ""
+}
+
 proc reset_root {sync} {
     set flop [lindex [lmap inst [[block] getInsts] {
         if {[string match u_clk_rst.${sync}.sync_q* [$inst getName]]} { set inst } else continue
     }] 0]
-    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
-        set load [$iterm getInst]
-        if {[string match *__mux2_* [[$load getMaster] getName]]} {
-            return [[$load findITerm X] getNet]
-        }
-    }
-    error "cts: no bypass mux behind u_clk_rst.$sync"
+    set root [bypass_output [[$flop findITerm Q] getNet]]
+    if {$root eq ""} { error "cts: no bypass mux behind u_clk_rst.$sync" }
+    return $root
 }
 
 proc tree_buffers {net} {
