@@ -71,11 +71,11 @@ report_tree_stage 9_route
 # SETUP ECO
 # Setup was repaired on global routes, and detailed routing can take some of it back. Paths that
 # miss the margin on the extracted wires are repaired here in func, as the ECO stage repairs hold
-# in shift. Two layouts of one netlist read 0.02 and -1.5 ns here.
-if {[worst_slack -max -corner ss] < $setup_margin} {
+# in shift.
+if {[worst_slack -max -corner ss] < $routed_setup_margin} {
     set before [cell_snapshot]
     global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $routed_setup_margin
     detailed_placement
     reroute_changed 9_route $before {} $route_args
     save_stage 9_route

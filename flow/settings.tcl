@@ -98,8 +98,9 @@ set place_seed 1
 set repair_max_fanout 16
 array set port_inverter_cells {small sky130_fd_sc_hd__inv_4 large sky130_fd_sc_hd__clkinv_16}
 set test_clock_port_cell sky130_fd_sc_hd__clkbuf_16
-# Setup kept in hand at each repair, since two routed layouts of the same netlist read 0.74 and
-# 0.11 ns at sign-off
+# Setup kept in hand at each repair on estimated wires and in the ECO stage. Against sign-off,
+# single endpoints read up to 0.47 ns better on the trees' placement estimates, 0.37 ns on global
+# routes and 0.30 ns on extracted wires in shift (run 021).
 set setup_margin 0.3
 
 # CLOCK TREES
@@ -121,6 +122,9 @@ set reset_syncs {u_acq_rst u_acq_chip_rst u_core_rst u_core_chip_rst u_link_rst 
 # ROUTING
 # Capacity held back on each layer in global route, so that detailed route finds room near pins
 set route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+# Setup kept in hand by the route stage's repair on extracted wires, in func, where the router's
+# extraction read at most 0.15 ns above sign-off at an endpoint of two routed layouts (run 021)
+set routed_setup_margin 0.2
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30 ;# percent below the allowed ratios, for nets that the ECO reroutes
 set antenna_rounds 3
