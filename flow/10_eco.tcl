@@ -97,18 +97,20 @@ foreach link [lrange $chain 0 [expr {$cut - 1}]] {
 $free_gate setDoNotTouch 1
 
 # TEST CLOCK BRANCHES
-# In shift each functional tree hangs off test_clk behind its own mux, and the core tree is the
-# slowest. Every other mux gets delay cells ahead of its test input until its tree's mean sink
-# arrival lies within half a cell of the core tree's, so that paths between domains hold in shift.
+# In shift each functional tree hangs off test_clk behind its own mux. Each mux gets delay cells
+# ahead of its test input until its tree's mean sink arrival lies within half a cell of the latest
+# tree's, so that paths between domains hold in shift. The latest tree is not always the core
+# tree: with a faster core tree, the acq tree ended 0.55 ns after it (run 021).
 proc tree_mean {mux} {
     return [mean_arrival [clock_sinks [[[[block] findInst $mux] findITerm X] getNet]]]
 }
 
-set core_mean [tree_mean $test_clock_reference]
-foreach mux $test_clock_muxes {
+set test_muxes [concat $test_clock_reference $test_clock_muxes]
+set latest_mean [tcl::mathfunc::max {*}[lmap mux $test_muxes { tree_mean $mux }]]
+foreach mux $test_muxes {
     unset_dont_touch [get_cells $mux]
     for {set count 0} {$count < $test_clock_max_cells} {incr count} {
-        set lag [expr {$core_mean - [tree_mean $mux]}]
+        set lag [expr {$latest_mean - [tree_mean $mux]}]
         if {$count == 0} { set first_lag $lag }
         if {$lag < $test_clock_cell_delay / 2.0} break
         set cell [insert_buffer -buffer_cell $test_clock_delay_cell -load_pins [get_pins $mux/A1] \
@@ -118,7 +120,7 @@ foreach mux $test_clock_muxes {
             if {$net ne "NULL" && ![$net isSpecial]} { dict set rewired [$net getName] $net }
         }
     }
-    puts [format "10_eco: %s %.3f ns behind the core tree in shift, %d delay cells, %.3f ns left" \
+    puts [format "10_eco: %s %.3f ns behind the latest tree in shift, %d delay cells, %.3f ns left" \
         $mux $first_lag $count $lag]
     set_dont_touch [get_cells $mux]
 }
