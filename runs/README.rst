@@ -10,7 +10,8 @@ figure rests on its typical view only, so every slack here is an estimate.
 
 From run 007 on, the flow reports slack as the router's repairs aim at sign-off, which reads
 lower than plain OpenSTA, on placement estimates for the tree stage and on extracted wires after
-routing; rows marked sign-off quote the sign-off run itself. Overflow counts global-route edges over
+routing; rows marked sign-off quote the sign-off run itself. From run 021 on, the repairs and
+reports read timing as sign-off does, without that aim. Overflow counts global-route edges over
 their real capacity; edges that only exceed the reduced capacity of the layer adjustments are
 noted in the run records. Hold is the worst of ss and ff.
 
@@ -241,3 +242,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 631,095 (sign-off, no fill or taps)
+   * - 021_repair_aim, router aim off
+     - sign-off, partial, no DRC, LVS or bench
+     - 1.907 (sign-off)
+     - 0
+     - 0.095 (sign-off)
+     - 0
+     - 0 router markers, DRC not run
+     - 600,101 (sign-off, no fill or taps)
