@@ -17,3 +17,6 @@ tool-check:
 	@for tool in gatesyn laypnr eqcheck poppy; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# EQUIVALENCE WITH A RELEASE
+EQ_RELEASE_RUN = tools/eqcheck_release.sh

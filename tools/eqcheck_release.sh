@@ -1,0 +1,43 @@
+#!/bin/bash
+set -euo pipefail
+
+# The RTL of a release against the working tree's synthesized netlist, with clock gates read as
+# load enables
+release=$1
+root=$(pwd)
+work=$(realpath -m "$BUILD/eqcheck_release")
+slow=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+sram_libs=$(ls "$BUILD"/kit/*.lib)
+
+rm -rf "$work"
+mkdir -p "$work/golden/src" "$work/candidate" "$work/libs"
+cp "$slow" $sram_libs "$work/libs/"
+libs=$(cd "$work" && ls libs/*.lib | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')
+lib_args=""
+for lib in "$work"/libs/*.lib; do lib_args="$lib_args --lib $lib"; done
+
+# Golden: the release's RTL from the repository
+git -C "$root" archive "$release" rtl design.json | tar -x -C "$work/golden/src"
+golden_files=$(cd "$work/golden/src" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+(cd "$work/golden/src" && gatesyn ref --top "$TOP" $lib_args --findings "$work/golden/findings.txt" \
+    -o "$work/golden/ref.v" $golden_files) > "$work/golden.log" 2>&1
+
+# Candidate: the synthesized netlist of the working tree, whose own proof against its RTL is the
+# flow's equivalence step
+cp "$BUILD/synth/$TOP.v" "$work/candidate/netlist.v"
+cp -r "$BUILD/synth/stages" "$work/candidate/hints"
+if [ -n "${EQ_CASE:-}" ]; then python3 "$root/$EQ_CASE" "$work/candidate/netlist.v"; fi
+
+sed -e "s|@TOP@|$TOP|g" -e "s|@LIBS@|$libs|" -e "s|@THREADS@|$THREADS|" \
+    "$root/tools/eqcheck_release.job.in" > "$work/job.yaml"
+
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+tail -5 run.log
+case $status in
+    0) echo "equivalence: netlist equal to the RTL of $release" ;;
+    1) echo "equivalence: netlist differs from the RTL of $release (report.json)" ;;
+    *) echo "equivalence: no answer, exit $status (run.log)" ;;
+esac
+exit $status
