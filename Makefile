@@ -13,7 +13,7 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan.tcl constraints/func.sd
 
 .PHONY: all synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
 	signoff clock-report clock-report-fails sram-slew sram-slew-fails layout-picture \
-	early check-floorplan check-floorplan-fails equiv picture congestion clean-flow FORCE
+	early check-floorplan check-floorplan-fails equiv equiv-release equiv-release-fails picture congestion clean-flow FORCE
 
 all: place
 
@@ -205,6 +205,18 @@ check-floorplan-fails: $(BUILD)/7_place_repair.odb
 
 equiv: $(BUILD)/7_place_repair.odb
 	BUILD=$(BUILD) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) $(EQ_RUN) $(BUILD)/7_place_repair.v
+
+# The synthesized netlist against the RTL of release 1.0 (commit 1e008a8), with every clock gate
+# read as the load enable of its registers, and scan_en low
+RELEASE_RTL ?= 1e008a8
+
+equiv-release: $(BUILD)/synth/$(TOP).v
+	BUILD=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) $(EQ_RELEASE_RUN) $(RELEASE_RTL)
+
+# Two bank gates with their enables swapped must fail it
+equiv-release-fails: $(BUILD)/synth/$(TOP).v
+	! BUILD=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) EQ_CASE=tests/cases/swap_gate_enables.py \
+		$(EQ_RELEASE_RUN) $(RELEASE_RTL)
 
 picture: $(BUILD)/7_place_repair.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/7_place_repair.def PICTURE=$(BUILD)/place.png \
