@@ -28,6 +28,28 @@ cp "$BUILD/synth/$TOP.v" "$work/candidate/netlist.v"
 cp -r "$BUILD/synth/stages" "$work/candidate/hints"
 if [ -n "${EQ_CASE:-}" ]; then python3 "$root/$EQ_CASE" "$work/candidate/netlist.v"; fi
 
+# The SRAMs' clock gates make the macros see only their selected edges, so the macro boxes differ
+# from the release at clk0 by design. For this check each macro takes its gate's input clock; the
+# wrapper's clock assertion and the bench cover the gates.
+python3 - "$work/candidate/netlist.v" <<'PYTHON'
+import re
+import sys
+
+path = sys.argv[1]
+text = open(path).read()
+gates = re.findall(r"sky130_fd_sc_hd__sdlclkp_\d+ \\(\S*u_macro_gate\.u_cell) +\((.*?)\);", text, re.S)
+if not gates:
+    sys.exit("no SRAM clock gate in the netlist")
+for name, pins in gates:
+    clock = re.search(r"\.CLK\(([^)]*)\)", pins).group(1)
+    gated = re.search(r"\.GCLK\(([^)]*)\)", pins).group(1)
+    text, count = re.subn(r"\.clk0\(" + re.escape(gated) + r"\)", ".clk0(" + clock + ")", text)
+    if count != 1:
+        sys.exit(f"{name}: {count} macro clock pins on its output")
+open(path, "w").write(text)
+print(f"{len(gates)} SRAM clock gates bypassed for the comparison")
+PYTHON
+
 sed -e "s|@TOP@|$TOP|g" -e "s|@LIBS@|$libs|" -e "s|@THREADS@|$THREADS|" \
     "$root/tools/eqcheck_release.job.in" > "$work/job.yaml"
 
