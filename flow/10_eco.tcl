@@ -20,10 +20,10 @@ set before [cell_snapshot]
 global_route -start_incremental
 
 # UNGATED CORE BRANCH
-# The tree builder balanced the ungated branch against the gated one on placement estimates, with
-# a chain of buffers ahead of the always-enabled gate. Routed, the long gated trunks come out
-# faster than that chain, and its latest sinks set the core insertion delay, so links of the chain
-# are taken out until the ungated branch ends no later than the gated one.
+# The clock tree stage delays the ungated branch to the gated one's mean arrival on placement
+# estimates, with a chain of buffers behind the always-enabled gate. Routed, the gated trunks can
+# come out faster than that chain, and its latest sinks would then set the core insertion delay, so
+# links of the chain are taken out until the ungated branch ends no later than the gated one.
 proc clock_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -58,14 +58,16 @@ set free_sinks [clock_sinks [[$free_gate findITerm GCLK] getNet]]
 set gated_sinks [clock_sinks [[$gated_gate findITerm GCLK] getNet]]
 set excess [expr {[latest_arrival $free_sinks] - [latest_arrival $gated_sinks]}]
 
-# The chain, from the free gate back towards the core mux
+# The chain, from the free gate towards its tree
 set chain {}
-set net [[$free_gate findITerm CLK] getNet]
+set net [[$free_gate findITerm GCLK] getNet]
 while {1} {
-    set driver [[$net getFirstOutput] getInst]
-    if {![regexp {__clkbuf_\d+$} [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} break
-    lappend chain $driver
-    set net [[$driver findITerm A] getNet]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1} break
+    set link [[lindex $loads 0] getInst]
+    if {![string match core_free_delay* [$link getName]]} break
+    lappend chain $link
+    set net [[$link findITerm X] getNet]
 }
 set link_delay 0.0
 if {[llength $chain]} {

@@ -75,21 +75,21 @@ proc clock_sinks {net} {
     return $sinks
 }
 
-proc split_sinks {sinks} {
-    global cts_cluster_size cts_cluster_diameter
+proc split_sinks {sinks size} {
+    global cts_leaf_diameter
     set xs [lmap sink $sinks { lindex $sink 0 }]
     set ys [lmap sink $sinks { lindex $sink 1 }]
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set count [llength $sinks]
-    if {$count <= $cts_cluster_size && hypot($dx, $dy) <= $cts_cluster_diameter} { return [list $sinks] }
+    if {$count <= $size && hypot($dx, $dy) <= $cts_leaf_diameter} { return [list $sinks] }
     if {$count == 1} { return [list $sinks] }
 
     # Halves of whole clusters along the longer side
     set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $sinks]
-    set clusters [expr {($count + $cts_cluster_size - 1) / $cts_cluster_size}]
-    set left [expr {$clusters > 1 ? $cts_cluster_size * (($clusters + 1) / 2) : $count / 2}]
-    return [concat [split_sinks [lrange $sorted 0 $left-1]] [split_sinks [lrange $sorted $left end]]]
+    set clusters [expr {($count + $size - 1) / $size}]
+    set left [expr {$clusters > 1 ? $size * (($clusters + 1) / 2) : $count / 2}]
+    return [concat [split_sinks [lrange $sorted 0 $left-1] $size] [split_sinks [lrange $sorted $left end] $size]]
 }
 
 proc cluster_center {cluster} {
@@ -99,7 +99,8 @@ proc cluster_center {cluster} {
 }
 
 proc clone_gate {gate} {
-    set clusters [split_sinks [clock_sinks [[$gate findITerm GCLK] getNet]]]
+    global cts_gate_cluster_size
+    set clusters [split_sinks [clock_sinks [[$gate findITerm GCLK] getNet]] $cts_gate_cluster_size]
     set master [$gate getMaster]
     set index 0
     foreach cluster $clusters {
@@ -109,7 +110,7 @@ proc clone_gate {gate} {
         } else {
             set copy [odb::dbInst_create [block] $master "[$gate getName]_$index"]
             foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-            set net [odb::dbNet_create [block] "[$gate getName]_$index"]
+            set net [odb::dbNet_create [block] "[$gate getName]_${index}_gclk"]
             $net setSigType CLOCK
             [$copy findITerm GCLK] connect $net
             foreach sink $cluster {
@@ -126,19 +127,19 @@ proc clone_gate {gate} {
 }
 
 proc leaf_buffers {net} {
-    global cts_leaf_buffer clock_gate_cell
+    global cts_leaf_buffer clock_gate_cell cts_cluster_size
     set flops {}
     foreach sink [clock_sinks $net] {
         if {[[[[lindex $sink 2] getInst] getMaster] getName] ne $clock_gate_cell} { lappend flops $sink }
     }
     set master [[ord::get_db] findMaster $cts_leaf_buffer]
     set count 0
-    foreach cluster [split_sinks $flops] {
+    foreach cluster [split_sinks $flops $cts_cluster_size] {
         incr count
         set name "clock_leaf_[incr ::leaf_index]"
         set buffer [odb::dbInst_create [block] $master $name]
         [$buffer findITerm A] connect $net
-        set leaf [odb::dbNet_create [block] $name]
+        set leaf [odb::dbNet_create [block] ${name}_out]
         $leaf setSigType CLOCK
         [$buffer findITerm X] connect $leaf
         foreach sink $cluster {
@@ -180,8 +181,15 @@ set cts_options {}
 run_hooks clock_tree
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -clk_nets [lmap net $root_nets { $net getName }] \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -sink_clustering_size $cts_upper_cluster_size -sink_clustering_max_diameter $cts_upper_cluster_diameter \
     -apply_ndr full {*}$cts_options
+
+# The repairs would size the leaf cells for area and break the clock slew limit at the registers
+foreach inst [[block] getInsts] {
+    if {[regexp {__sdlclkp_\d+$} [[$inst getMaster] getName]] || [string match clock_leaf_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # PORT ROOT BUFFERS
 # Each clock mux sits at its pin, so the root buffer that the tree builder puts between pin and mux

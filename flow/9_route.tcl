@@ -19,9 +19,7 @@ estimate_parasitics -global_routing
 report_tree_stage 9_global_route
 
 # REPAIR ON GLOBAL ROUTES
-# The tree was balanced on placement estimates; routed trunks come out faster than short branches
 global_route -start_incremental
-run_hooks clock_repair
 repair_design -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
