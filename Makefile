@@ -12,7 +12,7 @@ SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master).lef)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan.tcl constraints/func.sdc
 
 .PHONY: all synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
-	signoff clock-report clock-report-fails sram-slew sram-slew-fails layout-picture \
+	signoff clock-report clock-report-fails clock-report-gates-fails sram-slew sram-slew-fails layout-picture \
 	early check-floorplan check-floorplan-fails equiv equiv-release equiv-release-fails picture congestion clean-flow FORCE
 
 all: place
@@ -151,7 +151,7 @@ SIGNOFF_ARGS ?=
 signoff: $(BUILD)/11_finish.gds views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
 		tail -60 $(BUILD)/logs/signoff.log; \
-		$(MAKE) --no-print-directory --keep-going clock-report clock-report-fails sram-slew sram-slew-fails check-floorplan xcheck \
+		$(MAKE) --no-print-directory --keep-going clock-report clock-report-fails clock-report-gates-fails sram-slew sram-slew-fails check-floorplan xcheck \
 			handoff-checks || status=1; \
 		$(MAKE) --no-print-directory scan-flush NETLIST=$(BUILD)/11_finish.v || status=1; \
 		exit $$status
@@ -165,6 +165,12 @@ clock-report-fails: $(BUILD)/11_finish.odb
 	! CLOCK_DEF=$(BUILD)/11_finish.def CLOCK_CASE=tests/cases/clock_tight_skew.tcl \
 		openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl > $(BUILD)/logs/clock_report_fails.log 2>&1
 	@grep '^clock: core_clk' $(BUILD)/logs/clock_report_fails.log
+
+# Bank gates of at most 4 sinks, and gated core leaves within 10 ps of the free ones, must fail it
+clock-report-gates-fails: $(BUILD)/11_finish.odb
+	! CLOCK_DEF=$(BUILD)/11_finish.def CLOCK_CASE=tests/cases/clock_small_leaves.tcl \
+		openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl > $(BUILD)/logs/clock_report_gates_fails.log 2>&1
+	@grep -E '^clock: [0-9]+ bank gates|^clock: core_clk +gated' $(BUILD)/logs/clock_report_gates_fails.log
 
 layout-picture: $(BUILD)/10_eco.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/10_eco.def PICTURE=$(BUILD)/layout.png \

@@ -13,4 +13,5 @@ ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 
 ci-layout: place
-	$(MAKE) early check-floorplan check-floorplan-fails power-sources-check power-sources-check-fails equiv
+	$(MAKE) early check-floorplan check-floorplan-fails power-sources-check power-sources-check-fails equiv \
+		equiv-release equiv-release-fails
