@@ -113,7 +113,7 @@ the hit port number, 0 to 3.
    * - ``scan_en``
      - in
      - test_clk
-     - Scan shift enable
+     - Scan shift enable, and test enable of every clock gate
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - test_clk
@@ -541,4 +541,6 @@ Scan
 With ``test_mode`` high every clock tree takes ``test_clk`` and the reset synchronizers pass
 ``rst_n`` directly; the ``DOMAIN_RESET`` bits have no effect. With ``scan_en`` high the eight chains
 shift from ``scan_in[i]`` to ``scan_out[i]``; each chain stays within one clock tree, with a lockup
-latch where it crosses to another. With ``test_mode`` low, ``scan_out`` has no defined value.
+latch where it crosses to another. ``scan_en`` also opens every clock gate of the block, the root
+gates and the register-bank gates, so that each register takes every ``test_clk`` edge in shift. In
+capture (``scan_en`` low) each bank gate passes an edge only where its register bank loads. With ``test_mode`` low, ``scan_out`` has no defined value.

@@ -496,23 +496,33 @@ assertion shows it in simulation. SRAM timing stays an estimate (typical view on
 Gate placement and clock trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A gate drives at most one leaf cluster of the tree (16 sinks within 60 um) and takes the place of
-that cluster's leaf buffer. A bank larger than a cluster gets a clone of its gate for each cluster
-of its flip-flops after placement, all clones on the same enable net, each placed at its cluster's
-center. Gated and free leaves hang from the same upper tree, which is balanced with the gate delay
-counted (sdlclkp_4 takes 0.44 to 0.54 ns at ss where a clkbuf_8 leaf takes 0.29 to 0.33 ns). Core
-insertion must stay at most 3.5 ns, acquisition insertion at most 3.0 ns and skew at most 0.6 ns in
-every domain.
+A gate drives at most one leaf cluster of the tree and takes the place of that cluster's leaf
+buffer. After placement the flow splits the registers of each bank into clusters of at most 12
+within 54 um (at most 60 um once the cells are legalized), gives each cluster its own copy of the
+bank's gate on the bank's enable net, and places the copy at the cluster's center. A gate drives
+fewer sinks than a ``clkbuf_8`` leaf, since 16 sinks behind ``sdlclkp_4`` gave 157 ps of clock
+slew at tt against the 150 ps limit. Registers on free branches get ``clkbuf_8`` leaves of at most
+16 within the same span. The tree builder then builds the trees from the clock muxes and the two
+core root gates down to these leaf cells, grouping them 64 to a driver within 200 um, and
+balances gated and free leaves with the gate delay counted (sdlclkp_4 takes 0.44 to 0.54 ns at ss
+where a clkbuf_8 leaf takes 0.29 to 0.33 ns). The ungated core branch is a tree of its own, and
+clock buffers behind its gate bring its mean arrival to that of the gated branch.
 
-With the 1.0 upper tree unchanged, a gate in place of the slowest 1.0 leaf gives
+Core insertion must stay at most 3.5 ns, acquisition insertion at most 3.0 ns and skew at most
+0.6 ns in every domain. With the 1.0 upper tree unchanged, a gate in place of the slowest 1.0 leaf
+gives
 
     core: 3.197 - 0.29 + 0.54 = 3.447 ns (skew 3.447 - 2.958 = 0.489 ns)
     acq:  2.188 - 0.29 + 0.54 = 2.438 ns (skew 0.326 ns)
 
-so the core tree has 53 ps to spare, and the tree builder must not add a level above the gates.
+so the core tree has about 50 ps to spare, and no level may be added above the gates. Evening out
+the routed trees by resizing tree cells made the core root buffer smaller and reached 3.58 ns, so
+the trees stay as built. ``make clock-report`` checks every gate against the leaf limits and the
+mean arrival of gated against free registers in each domain (within 0.15 ns).
+
 A bank enable must settle before the clock edge at its gate, which comes up to 0.25 ns ahead of
 the edge at the flip-flops, so it has a little less time than the 1.0 multiplexer path had. Gating
-setup and hold are reported with the other end points.
+setup and hold are timed in ``func`` and ``shift`` at ss and ff with the other end points.
 
 Resets
 ------
@@ -543,8 +553,8 @@ needs
 
     core = (0.489 + 0.984 x 1.804) / (0.48 - 0.016) = 4.88 mm2,
 
-which at 2:1 is 3124 x 1562 um, with the long edge north facing the TDC bank. The flow derives the
-core from the synthesized area and sets it to 3124.78 x 1561.28 um on the placement grid; the die
+which at 2:1 is 3124 x 1562 um, with the long edge north facing the TDC bank. On the placement
+grid the core is 3124.78 x 1561.28 um, fixed at RTL freeze so that later netlists keep it; the die
 adds 10.12 um at the sides and 10.88 um at top and bottom, 3145.02 x 1583.04 um or 4.979 mm2. An
 earlier netlist, 127 cells larger, gave 3145.48 x 1585.76 um.
 
