@@ -1,4 +1,4 @@
-022: Clock trees with register-bank gates
+023: Clock trees with register-bank gates
 =========================================
 
 The 1.1 RTL adds 269 bank gates to the two root gates of 1.0 (specification, "Register-bank clock
