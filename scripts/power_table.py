@@ -16,6 +16,7 @@ PASS_CELLS = {
 }
 FLOP_KINDS = ("sedfxtp", "sdfxtp", "sdfrtp")
 PHYSICAL = re.compile(r"__(fill|tap|decap|diode)")
+FREE_DELAY_PREFIX = "core_free_delay"
 GATE_DUTY_LIMIT = 0.5        # a bank loaded in most cycles stays on the free clock
 GATE_MIN_FLOPS = 8
 
@@ -135,6 +136,10 @@ class Netlist:
 
     def is_macro(self, name):
         return "sram" in self.cells[name][0]
+
+    def output_net(self, name):
+        pins = self.cells[name][1]
+        return pins["GCLK"] if "GCLK" in pins else pins["X" if "X" in pins else "Y"]
 
     def clock_pin(self, name):
         pins = self.cells[name][1]
@@ -378,65 +383,85 @@ def main():
     leaf_share = {}
     for name in sinks:
         driver = netlist.driver.get(netlist.clock_pin(name))
-        if driver and netlist.kind(driver[0]) in PASS_CELLS:
+        if driver and (netlist.kind(driver[0]) in PASS_CELLS or netlist.kind(driver[0]) == "sdlclkp"):
             leaves.add(driver[0])
     for leaf in leaves:
-        net = netlist.cells[leaf][1]["X" if "X" in netlist.cells[leaf][1] else "Y"]
+        net = netlist.output_net(leaf)
         loads = netlist.loads[net]
         share = (power[leaf][1] + power[leaf][2]) / len(loads)
         for load, _ in loads:
             leaf_share[load] = share
 
     # CELL GROUPS
-    groups = collections.OrderedDict((label, [0, 0.0, 0.0, 0.0]) for label in [
-        "SRAM macros, Liberty power",
-        "Clock tree leaf buffers (drive flip-flop and SRAM clock pins)",
-        "Upper clock tree (buffers, inverters, clock muxes)",
-        "Clock gates",
-        "Flip-flops sedfxtp (load enable)",
-        "Flip-flops sdfxtp",
-        "Flip-flops sdfrtp",
-        "Flip-flops, other kinds",
-        "Clock buffers and inverters on data and reset nets",
-        "All other logic",
-        "Fill, tap and antenna cells",
+    leaf_gates = {leaf for leaf in leaves if netlist.kind(leaf) == "sdlclkp"}
+    macro_gates = {gate for gate in leaf_gates if all(netlist.is_macro(load) for load, _ in
+                                                      netlist.loads[netlist.output_net(gate)])}
+    leaf_buffers = leaves - leaf_gates
+    buffers_drive_macros = any(netlist.is_macro(load) for leaf in leaf_buffers
+                               for load, _ in netlist.loads[netlist.output_net(leaf)])
+    groups = collections.OrderedDict((key, [label, 0, 0.0, 0.0, 0.0]) for key, label in [
+        ("macro", "SRAM macros, Liberty power"),
+        ("leaf", "Clock tree leaf buffers (drive flip-flop and SRAM clock pins)" if buffers_drive_macros
+         else "Clock tree leaf buffers (drive flip-flop clock pins)"),
+        ("bank gate", "Bank clock gates and their copies"),
+        ("macro gate", "SRAM clock gates"),
+        ("upper", "Upper clock tree (buffers, inverters, clock muxes)"),
+        ("delay", "Delay buffers of the free core branch"),
+        ("root gate", "Clock gates" if not leaf_gates else "Root clock gates"),
+        ("sedfxtp", "Flip-flops sedfxtp (load enable)"),
+        ("sdfxtp", "Flip-flops sdfxtp"),
+        ("sdfrtp", "Flip-flops sdfrtp"),
+        ("other flop", "Flip-flops, other kinds"),
+        ("data clock cell", "Clock buffers and inverters on data and reset nets"),
+        ("logic", "All other logic"),
+        ("physical", "Fill, tap and antenna cells"),
     ])
-    labels = list(groups)
     for name, (cell, internal, switching, leakage) in power.items():
         kind = base_cell(cell)
         if PHYSICAL.search(cell):
-            label = labels[10]
+            key = "physical"
         elif "sram" in cell:
-            label = labels[0]
+            key = "macro"
+        elif name in macro_gates:
+            key = "macro gate"
+        elif name in leaf_gates:
+            key = "bank gate"
         elif name in leaves:
-            label = labels[1]
+            key = "leaf"
         elif kind == "sdlclkp":
-            label = labels[3]
+            key = "root gate"
+        elif name in network and name.startswith(FREE_DELAY_PREFIX):
+            key = "delay"
         elif name in network:
-            label = labels[2]
+            key = "upper"
         elif re.match(r"s?e?df", kind):
-            label = labels[4 + FLOP_KINDS.index(kind)] if kind in FLOP_KINDS else labels[7]
+            key = kind if kind in FLOP_KINDS else "other flop"
         elif kind in ("clkbuf", "clkinv"):
-            label = labels[8]
+            key = "data clock cell"
         else:
-            label = labels[9]
-        group = groups[label]
-        group[0] += 1
-        group[1] += internal
-        group[2] += switching
-        group[3] += leakage
+            key = "logic"
+        group = groups[key]
+        group[1] += 1
+        group[2] += internal
+        group[3] += switching
+        group[4] += leakage
 
-    liberty_total = sum(sum(group[1:]) for group in groups.values())
-    macros = groups[labels[0]][0]
+    # Groups that only a gated design has are left out when empty.
+    for key in ("bank gate", "macro gate", "delay"):
+        if groups[key][1] == 0:
+            del groups[key]
+
+    liberty_total = sum(sum(group[2:]) for group in groups.values())
+    macros = groups["macro"][1]
     allowance = power_mw * 1e-3 - liberty_total
     rows = []
-    for label, (count, internal, switching, leakage) in groups.items():
+    for key, (label, count, internal, switching, leakage) in groups.items():
         rows.append([label, f"{count:,}", mw(internal), mw(switching), f"{leakage * 1e3:.4f}",
                      mw(internal + switching + leakage)])
-        if label == labels[0]:
+        if key == "macro":
             rows.append([f"SRAM allowance, {allowance * 1e3 / macros:.1f} mW each", "", "", "", "",
                          mw(allowance)])
-    totals = [sum(group[i] for group in groups.values()) for i in range(4)]
+    totals = [sum(group[i] for group in groups.values()) for i in range(1, 5)]
     rows.append(["Total", f"{totals[0]:,}", mw(totals[1]), mw(totals[2]), f"{totals[3] * 1e3:.4f}",
                  f"{power_mw:.3f}"])
     print("Power per cell group")
