@@ -17,6 +17,7 @@ PASS_CELLS = {
 FLOP_KINDS = ("sedfxtp", "sdfxtp", "sdfrtp")
 PHYSICAL = re.compile(r"__(fill|tap|decap|diode)")
 FREE_DELAY_PREFIX = "core_free_delay"
+BANK_GATE = re.compile(r"^(.+\.u_\w+_gate)\.u_cell(_\d+)?$")   # layout copies add _<n>
 GATE_DUTY_LIMIT = 0.5        # a bank loaded in most cycles stays on the free clock
 GATE_MIN_FLOPS = 8
 
@@ -251,9 +252,10 @@ def brace(names):
 
 # BANKS
 class Bank:
-    def __init__(self, unit, source):
+    def __init__(self, unit, source, gate=None):
         self.unit = unit
         self.source = source
+        self.gate = gate
         self.flops = []
 
     def add(self, flop):
@@ -263,6 +265,8 @@ class Bank:
         return {(flop.register, flop.element) for flop in self.flops}
 
     def duty(self):
+        if self.gate:
+            return self.flops[0].gate_duty
         if self.source == "no enable":
             return None
         return sum(flop.duty for flop in self.flops) / len(self.flops)
@@ -273,6 +277,9 @@ class Bank:
 
     def total(self):
         return sum(flop.internal + flop.switching + flop.leaf for flop in self.flops)
+
+    def gate_cells(self):
+        return {flop.gate_cell for flop in self.flops}
 
 
 def build_flops(netlist, power, activity, leaf_share):
@@ -296,6 +303,16 @@ def build_flops(netlist, power, activity, leaf_share):
         flop.duty = activity[name + ".DE"][1] if "DE" in pins else None
         flop.enable_activity = activity[name + ".DE"] if "DE" in pins else None
         flop.clock_density = activity.get(name + ".CLK", (0.0, 0.0))[0]
+
+        # A gated flip-flop belongs to the bank of its RTL gate, whichever copy drives it
+        flop.gate = flop.gate_cell = flop.gate_duty = None
+        driver = netlist.driver.get(netlist.clock_pin(name))
+        if driver and netlist.kind(driver[0]) == "sdlclkp":
+            match = BANK_GATE.match(driver[0])
+            if match:
+                flop.gate = match.group(1)
+                flop.gate_cell = driver[0]
+                flop.gate_duty = activity[driver[0] + ".GATE"][1]
         flops.append(flop)
     return flops
 
@@ -303,7 +320,11 @@ def build_flops(netlist, power, activity, leaf_share):
 def build_banks(flops):
     """One bank per enable source in a unit, merged where two sources are one load condition."""
     banks = {}
+    gated = {}
     for flop in flops:
+        if flop.gate:
+            gated.setdefault(flop.gate, Bank(flop.unit, "gate", flop.gate)).add(flop)
+            continue
         key = (flop.unit, flop.enable if flop.enable else "no enable")
         banks.setdefault(key, Bank(flop.unit, key[1])).add(flop)
 
@@ -320,7 +341,7 @@ def build_banks(flops):
                 break
         else:
             merged.append(bank)
-    return merged
+    return merged + list(gated.values())
 
 
 def bank_label(bank, unit_elements):
@@ -351,6 +372,11 @@ def table(header, rows):
 def mw(watts):
     text = f"{watts * 1e3:.3f}"
     return "0.000" if text == "-0.000" else text
+
+
+def spread(values):
+    low, high = min(values), max(values)
+    return str(low) if low == high else f"{low} to {high}"
 
 
 def percent_range(values):
@@ -477,9 +503,11 @@ def main():
     for flop in flops:
         unit_elements[(flop.unit, flop.register)].add(flop.element)
 
+    free_banks = [bank for bank in banks if not bank.gate]
+    gated_banks = [bank for bank in banks if bank.gate]
     rows = collections.OrderedDict()
     labelled = []
-    for bank in banks:
+    for bank in free_banks:
         unit = bank.unit if args.every_bank else re.sub(r"\[\d+\]", "[*]", bank.unit)
         if bank.source == "no enable":
             label = f"{unit} (no enable pin)"
@@ -510,24 +538,58 @@ def main():
         gate = {frozenset([True]): "yes", frozenset([False]): "no"}.get(frozenset(row["gate"]), "some")
         lines.append([label, clock, row["banks"], sizes, row["flops"], mw(row["internal"]),
                       mw(row["switching"]), mw(row["leaf"]), duty, gate])
-    print("Power per register bank")
-    print("-----------------------")
+    title = "Power per register bank on a free clock" if gated_banks else "Power per register bank"
+    print(title)
+    print("-" * len(title))
     print()
     print(table(["Bank", "Clock", "Banks", "Flops each", "Flops", "Internal (mW)", "Switching (mW)",
                  "Leaf share (mW)", "Enable duty (%)", "Gate"], lines))
     print()
 
+    # GATED BANKS
+    gated_rows = collections.OrderedDict()
+    labelled = []
+    for bank in gated_banks:
+        unit = bank.unit if args.every_bank else re.sub(r"\[\d+\]", "[*]", bank.unit)
+        gate = bank.gate[len(bank.unit) + 1:] if bank.gate.startswith(bank.unit + ".") else bank.gate
+        label = f"{unit}.{bank_label(bank, unit_elements)}"
+        order = [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", label.replace("{", ""))]
+        labelled.append((BLOCK_ORDER.index(block_of(bank.unit)), order, label, gate, bank))
+    for _, _, label, gate, bank in sorted(labelled, key=lambda item: item[:2]):
+        clock = "/".join(sorted({flop.clock for flop in bank.flops}))
+        row = gated_rows.setdefault((label, gate, clock), {
+            "block": block_of(bank.unit), "banks": 0, "gates": set(), "sizes": set(), "flops": 0,
+            "internal": 0.0, "switching": 0.0, "gate power": 0.0, "duties": []})
+        row["banks"] += 1
+        row["gates"].add(len(bank.gate_cells()))
+        row["sizes"].add(len(bank.flops))
+        row["flops"] += len(bank.flops)
+        row["internal"] += sum(flop.internal for flop in bank.flops)
+        row["switching"] += sum(flop.switching for flop in bank.flops)
+        row["gate power"] += sum(sum(power[cell][1:]) for cell in bank.gate_cells())
+        row["duties"].append(bank.duty())
+    if gated_rows:
+        lines = []
+        for (label, gate, clock), row in gated_rows.items():
+            lines.append([label, gate, clock, row["banks"], spread(row["gates"]), spread(row["sizes"]),
+                          row["flops"], mw(row["internal"]), mw(row["switching"]), mw(row["gate power"]),
+                          percent_range(row["duties"])])
+        print("Power per gated register bank")
+        print("-----------------------------")
+        print()
+        print(table(["Bank", "Gate", "Clock", "Banks", "Gates each", "Flops each", "Flops",
+                     "Flop internal (mW)", "Flop switching (mW)", "Gates (mW)", "Enable duty (%)"], lines))
+        print()
+
     # BLOCKS
     summary = collections.OrderedDict((block, [0, 0.0, 0.0, 0.0, 0, 0.0]) for block in BLOCK_ORDER)
-    for row in rows.values():
-        entry = summary[row["block"]]
-        entry[0] += row["flops"]
-        entry[1] += row["internal"]
-        entry[2] += row["switching"]
-        entry[3] += row["leaf"]
     for bank in banks:
-        if bank.candidate():
-            entry = summary[block_of(bank.unit)]
+        entry = summary[block_of(bank.unit)]
+        entry[0] += len(bank.flops)
+        entry[1] += sum(flop.internal for flop in bank.flops)
+        entry[2] += sum(flop.switching for flop in bank.flops)
+        entry[3] += sum(flop.leaf for flop in bank.flops)
+        if bank.gate if gated_banks else bank.candidate():
             entry[4] += len(bank.flops)
             entry[5] += bank.total()
     lines = []
@@ -544,8 +606,10 @@ def main():
     print("Flip-flop power per block")
     print("-------------------------")
     print()
-    print(table(["Block", "Flops", "Internal (mW)", "Switching (mW)", "Leaf share (mW)", "Total (mW)",
-                 "Flops in gate candidates", "Their total (mW)"], lines))
+    chosen = ["Flops in gated banks", "Their total (mW)"] if gated_banks else \
+        ["Flops in gate candidates", "Their total (mW)"]
+    print(table(["Block", "Flops", "Internal (mW)", "Switching (mW)", "Leaf share (mW)", "Total (mW)"] + chosen,
+                lines))
     print()
 
     # SELDOM-LOADED FLIP-FLOPS
