@@ -391,6 +391,7 @@ def main():
     parser.add_argument("signoff", help="folder of one sign-off run")
     parser.add_argument("--netlist", help="final netlist (default: layout/final.v of the run)")
     parser.add_argument("--every-bank", action="store_true", help="one row per bank, lanes and channels apart")
+    parser.add_argument("--macros", action="store_true", help="add the Liberty power and clock pulses of each SRAM")
     args = parser.parse_args()
 
     folder = args.signoff
@@ -629,6 +630,46 @@ def main():
     print()
     print(table(["Clock", "Period (ns)", "Flops, enable duty under 5%", "Clock pulses a cycle",
                  "Internal (fJ a cycle)", "Internal (fJ a pulse)"], lines))
+
+    # GATED FLIP-FLOPS
+    lines = []
+    for clock in sorted(periods):
+        chosen = [flop for flop in flops if flop.clock == clock and flop.gate]
+        if not chosen:
+            continue
+        period = periods[clock] * 1e-9
+        pulses = sum(flop.clock_density for flop in chosen) / len(chosen) / 2 * period
+        energy = sum(flop.internal for flop in chosen) / len(chosen) * period
+        leaf = sum(flop.leaf for flop in chosen) / len(chosen) * period
+        lines.append([clock, f"{periods[clock]:g}", len(chosen), f"{pulses:.4f}", f"{energy * 1e15:.2f}",
+                      f"{leaf * 1e15:.2f}"])
+    if lines:
+        print()
+        print("Gated flip-flops")
+        print("----------------")
+        print()
+        print(table(["Clock", "Period (ns)", "Flops", "Clock pulses a cycle", "Internal (fJ a cycle)",
+                     "Gate share (fJ a cycle)"], lines))
+
+    # SRAM MACROS
+    if args.macros:
+        lines = []
+        for name in sorted(name for name in sinks if netlist.is_macro(name)):
+            clock_net = netlist.clock_pin(name)
+            driver = netlist.driver.get(clock_net, ("", ""))[0]
+            gate_power = sum(power[driver][1:]) if driver in macro_gates else None
+            clock = netlist.clock_root(clock_net)
+            pulses = activity[name + ".clk0"][0] / 2 * periods[clock] * 1e-9
+            cell, internal, switching, leakage = power[name]
+            lines.append([name, cell.replace("sky130_sram_", ""), f"{pulses:.4f}", mw(internal), mw(switching),
+                          f"{leakage * 1e3:.4f}", mw(internal + switching + leakage),
+                          "none" if gate_power is None else mw(gate_power)])
+        print()
+        print("SRAM macros")
+        print("-----------")
+        print()
+        print(table(["Macro", "Cell", "Clock pulses a cycle", "Internal (mW)", "Switching (mW)",
+                     "Leakage (mW)", "Liberty total (mW)", "Own gate (mW)"], lines))
 
 
 if __name__ == "__main__":
