@@ -258,3 +258,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0 router markers, DRC not run
      - 600,101 (sign-off, no fill or taps)
+   * - 022_gated_power, timing and power run of commit 3acf80c
+     - power per cell group and register bank, against 1.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
