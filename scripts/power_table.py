@@ -16,6 +16,8 @@ PASS_CELLS = {
 }
 FLOP_KINDS = ("sedfxtp", "sdfxtp", "sdfrtp")
 PHYSICAL = re.compile(r"__(fill|tap|decap|diode)")
+FREE_DELAY_PREFIX = "core_free_delay"
+BANK_GATE = re.compile(r"^(.+\.u_\w+_gate)\.u_cell(_\d+)?$")   # layout copies add _<n>
 GATE_DUTY_LIMIT = 0.5        # a bank loaded in most cycles stays on the free clock
 GATE_MIN_FLOPS = 8
 
@@ -136,6 +138,10 @@ class Netlist:
     def is_macro(self, name):
         return "sram" in self.cells[name][0]
 
+    def output_net(self, name):
+        pins = self.cells[name][1]
+        return pins["GCLK"] if "GCLK" in pins else pins["X" if "X" in pins else "Y"]
+
     def clock_pin(self, name):
         pins = self.cells[name][1]
         return pins.get("CLK", pins.get("clk0"))
@@ -246,9 +252,10 @@ def brace(names):
 
 # BANKS
 class Bank:
-    def __init__(self, unit, source):
+    def __init__(self, unit, source, gate=None):
         self.unit = unit
         self.source = source
+        self.gate = gate
         self.flops = []
 
     def add(self, flop):
@@ -258,6 +265,8 @@ class Bank:
         return {(flop.register, flop.element) for flop in self.flops}
 
     def duty(self):
+        if self.gate:
+            return self.flops[0].gate_duty
         if self.source == "no enable":
             return None
         return sum(flop.duty for flop in self.flops) / len(self.flops)
@@ -268,6 +277,9 @@ class Bank:
 
     def total(self):
         return sum(flop.internal + flop.switching + flop.leaf for flop in self.flops)
+
+    def gate_cells(self):
+        return {flop.gate_cell for flop in self.flops}
 
 
 def build_flops(netlist, power, activity, leaf_share):
@@ -291,6 +303,16 @@ def build_flops(netlist, power, activity, leaf_share):
         flop.duty = activity[name + ".DE"][1] if "DE" in pins else None
         flop.enable_activity = activity[name + ".DE"] if "DE" in pins else None
         flop.clock_density = activity.get(name + ".CLK", (0.0, 0.0))[0]
+
+        # A gated flip-flop belongs to the bank of its RTL gate, whichever copy drives it
+        flop.gate = flop.gate_cell = flop.gate_duty = None
+        driver = netlist.driver.get(netlist.clock_pin(name))
+        if driver and netlist.kind(driver[0]) == "sdlclkp":
+            match = BANK_GATE.match(driver[0])
+            if match:
+                flop.gate = match.group(1)
+                flop.gate_cell = driver[0]
+                flop.gate_duty = activity[driver[0] + ".GATE"][1]
         flops.append(flop)
     return flops
 
@@ -298,7 +320,11 @@ def build_flops(netlist, power, activity, leaf_share):
 def build_banks(flops):
     """One bank per enable source in a unit, merged where two sources are one load condition."""
     banks = {}
+    gated = {}
     for flop in flops:
+        if flop.gate:
+            gated.setdefault(flop.gate, Bank(flop.unit, "gate", flop.gate)).add(flop)
+            continue
         key = (flop.unit, flop.enable if flop.enable else "no enable")
         banks.setdefault(key, Bank(flop.unit, key[1])).add(flop)
 
@@ -315,7 +341,7 @@ def build_banks(flops):
                 break
         else:
             merged.append(bank)
-    return merged
+    return merged + list(gated.values())
 
 
 def bank_label(bank, unit_elements):
@@ -348,6 +374,11 @@ def mw(watts):
     return "0.000" if text == "-0.000" else text
 
 
+def spread(values):
+    low, high = min(values), max(values)
+    return str(low) if low == high else f"{low} to {high}"
+
+
 def percent_range(values):
     low, high = min(values), max(values)
     if f"{low * 100:.2f}" == f"{high * 100:.2f}":
@@ -360,6 +391,7 @@ def main():
     parser.add_argument("signoff", help="folder of one sign-off run")
     parser.add_argument("--netlist", help="final netlist (default: layout/final.v of the run)")
     parser.add_argument("--every-bank", action="store_true", help="one row per bank, lanes and channels apart")
+    parser.add_argument("--macros", action="store_true", help="add the Liberty power and clock pulses of each SRAM")
     args = parser.parse_args()
 
     folder = args.signoff
@@ -378,65 +410,85 @@ def main():
     leaf_share = {}
     for name in sinks:
         driver = netlist.driver.get(netlist.clock_pin(name))
-        if driver and netlist.kind(driver[0]) in PASS_CELLS:
+        if driver and (netlist.kind(driver[0]) in PASS_CELLS or netlist.kind(driver[0]) == "sdlclkp"):
             leaves.add(driver[0])
     for leaf in leaves:
-        net = netlist.cells[leaf][1]["X" if "X" in netlist.cells[leaf][1] else "Y"]
+        net = netlist.output_net(leaf)
         loads = netlist.loads[net]
         share = (power[leaf][1] + power[leaf][2]) / len(loads)
         for load, _ in loads:
             leaf_share[load] = share
 
     # CELL GROUPS
-    groups = collections.OrderedDict((label, [0, 0.0, 0.0, 0.0]) for label in [
-        "SRAM macros, Liberty power",
-        "Clock tree leaf buffers (drive flip-flop and SRAM clock pins)",
-        "Upper clock tree (buffers, inverters, clock muxes)",
-        "Clock gates",
-        "Flip-flops sedfxtp (load enable)",
-        "Flip-flops sdfxtp",
-        "Flip-flops sdfrtp",
-        "Flip-flops, other kinds",
-        "Clock buffers and inverters on data and reset nets",
-        "All other logic",
-        "Fill, tap and antenna cells",
+    leaf_gates = {leaf for leaf in leaves if netlist.kind(leaf) == "sdlclkp"}
+    macro_gates = {gate for gate in leaf_gates if all(netlist.is_macro(load) for load, _ in
+                                                      netlist.loads[netlist.output_net(gate)])}
+    leaf_buffers = leaves - leaf_gates
+    buffers_drive_macros = any(netlist.is_macro(load) for leaf in leaf_buffers
+                               for load, _ in netlist.loads[netlist.output_net(leaf)])
+    groups = collections.OrderedDict((key, [label, 0, 0.0, 0.0, 0.0]) for key, label in [
+        ("macro", "SRAM macros, Liberty power"),
+        ("leaf", "Clock tree leaf buffers (drive flip-flop and SRAM clock pins)" if buffers_drive_macros
+         else "Clock tree leaf buffers (drive flip-flop clock pins)"),
+        ("bank gate", "Bank clock gates and their copies"),
+        ("macro gate", "SRAM clock gates"),
+        ("upper", "Upper clock tree (buffers, inverters, clock muxes)"),
+        ("delay", "Delay buffers of the free core branch"),
+        ("root gate", "Clock gates" if not leaf_gates else "Root clock gates"),
+        ("sedfxtp", "Flip-flops sedfxtp (load enable)"),
+        ("sdfxtp", "Flip-flops sdfxtp"),
+        ("sdfrtp", "Flip-flops sdfrtp"),
+        ("other flop", "Flip-flops, other kinds"),
+        ("data clock cell", "Clock buffers and inverters on data and reset nets"),
+        ("logic", "All other logic"),
+        ("physical", "Fill, tap and antenna cells"),
     ])
-    labels = list(groups)
     for name, (cell, internal, switching, leakage) in power.items():
         kind = base_cell(cell)
         if PHYSICAL.search(cell):
-            label = labels[10]
+            key = "physical"
         elif "sram" in cell:
-            label = labels[0]
+            key = "macro"
+        elif name in macro_gates:
+            key = "macro gate"
+        elif name in leaf_gates:
+            key = "bank gate"
         elif name in leaves:
-            label = labels[1]
+            key = "leaf"
         elif kind == "sdlclkp":
-            label = labels[3]
+            key = "root gate"
+        elif name in network and name.startswith(FREE_DELAY_PREFIX):
+            key = "delay"
         elif name in network:
-            label = labels[2]
+            key = "upper"
         elif re.match(r"s?e?df", kind):
-            label = labels[4 + FLOP_KINDS.index(kind)] if kind in FLOP_KINDS else labels[7]
+            key = kind if kind in FLOP_KINDS else "other flop"
         elif kind in ("clkbuf", "clkinv"):
-            label = labels[8]
+            key = "data clock cell"
         else:
-            label = labels[9]
-        group = groups[label]
-        group[0] += 1
-        group[1] += internal
-        group[2] += switching
-        group[3] += leakage
+            key = "logic"
+        group = groups[key]
+        group[1] += 1
+        group[2] += internal
+        group[3] += switching
+        group[4] += leakage
 
-    liberty_total = sum(sum(group[1:]) for group in groups.values())
-    macros = groups[labels[0]][0]
+    # Groups that only a gated design has are left out when empty.
+    for key in ("bank gate", "macro gate", "delay"):
+        if groups[key][1] == 0:
+            del groups[key]
+
+    liberty_total = sum(sum(group[2:]) for group in groups.values())
+    macros = groups["macro"][1]
     allowance = power_mw * 1e-3 - liberty_total
     rows = []
-    for label, (count, internal, switching, leakage) in groups.items():
+    for key, (label, count, internal, switching, leakage) in groups.items():
         rows.append([label, f"{count:,}", mw(internal), mw(switching), f"{leakage * 1e3:.4f}",
                      mw(internal + switching + leakage)])
-        if label == labels[0]:
+        if key == "macro":
             rows.append([f"SRAM allowance, {allowance * 1e3 / macros:.1f} mW each", "", "", "", "",
                          mw(allowance)])
-    totals = [sum(group[i] for group in groups.values()) for i in range(4)]
+    totals = [sum(group[i] for group in groups.values()) for i in range(1, 5)]
     rows.append(["Total", f"{totals[0]:,}", mw(totals[1]), mw(totals[2]), f"{totals[3] * 1e3:.4f}",
                  f"{power_mw:.3f}"])
     print("Power per cell group")
@@ -452,9 +504,11 @@ def main():
     for flop in flops:
         unit_elements[(flop.unit, flop.register)].add(flop.element)
 
+    free_banks = [bank for bank in banks if not bank.gate]
+    gated_banks = [bank for bank in banks if bank.gate]
     rows = collections.OrderedDict()
     labelled = []
-    for bank in banks:
+    for bank in free_banks:
         unit = bank.unit if args.every_bank else re.sub(r"\[\d+\]", "[*]", bank.unit)
         if bank.source == "no enable":
             label = f"{unit} (no enable pin)"
@@ -485,24 +539,58 @@ def main():
         gate = {frozenset([True]): "yes", frozenset([False]): "no"}.get(frozenset(row["gate"]), "some")
         lines.append([label, clock, row["banks"], sizes, row["flops"], mw(row["internal"]),
                       mw(row["switching"]), mw(row["leaf"]), duty, gate])
-    print("Power per register bank")
-    print("-----------------------")
+    title = "Power per register bank on a free clock" if gated_banks else "Power per register bank"
+    print(title)
+    print("-" * len(title))
     print()
     print(table(["Bank", "Clock", "Banks", "Flops each", "Flops", "Internal (mW)", "Switching (mW)",
                  "Leaf share (mW)", "Enable duty (%)", "Gate"], lines))
     print()
 
+    # GATED BANKS
+    gated_rows = collections.OrderedDict()
+    labelled = []
+    for bank in gated_banks:
+        unit = bank.unit if args.every_bank else re.sub(r"\[\d+\]", "[*]", bank.unit)
+        gate = bank.gate[len(bank.unit) + 1:] if bank.gate.startswith(bank.unit + ".") else bank.gate
+        label = f"{unit}.{bank_label(bank, unit_elements)}"
+        order = [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", label.replace("{", ""))]
+        labelled.append((BLOCK_ORDER.index(block_of(bank.unit)), order, label, gate, bank))
+    for _, _, label, gate, bank in sorted(labelled, key=lambda item: item[:2]):
+        clock = "/".join(sorted({flop.clock for flop in bank.flops}))
+        row = gated_rows.setdefault((label, gate, clock), {
+            "block": block_of(bank.unit), "banks": 0, "gates": set(), "sizes": set(), "flops": 0,
+            "internal": 0.0, "switching": 0.0, "gate power": 0.0, "duties": []})
+        row["banks"] += 1
+        row["gates"].add(len(bank.gate_cells()))
+        row["sizes"].add(len(bank.flops))
+        row["flops"] += len(bank.flops)
+        row["internal"] += sum(flop.internal for flop in bank.flops)
+        row["switching"] += sum(flop.switching for flop in bank.flops)
+        row["gate power"] += sum(sum(power[cell][1:]) for cell in bank.gate_cells())
+        row["duties"].append(bank.duty())
+    if gated_rows:
+        lines = []
+        for (label, gate, clock), row in gated_rows.items():
+            lines.append([label, gate, clock, row["banks"], spread(row["gates"]), spread(row["sizes"]),
+                          row["flops"], mw(row["internal"]), mw(row["switching"]), mw(row["gate power"]),
+                          percent_range(row["duties"])])
+        print("Power per gated register bank")
+        print("-----------------------------")
+        print()
+        print(table(["Bank", "Gate", "Clock", "Banks", "Gates each", "Flops each", "Flops",
+                     "Flop internal (mW)", "Flop switching (mW)", "Gates (mW)", "Enable duty (%)"], lines))
+        print()
+
     # BLOCKS
     summary = collections.OrderedDict((block, [0, 0.0, 0.0, 0.0, 0, 0.0]) for block in BLOCK_ORDER)
-    for row in rows.values():
-        entry = summary[row["block"]]
-        entry[0] += row["flops"]
-        entry[1] += row["internal"]
-        entry[2] += row["switching"]
-        entry[3] += row["leaf"]
     for bank in banks:
-        if bank.candidate():
-            entry = summary[block_of(bank.unit)]
+        entry = summary[block_of(bank.unit)]
+        entry[0] += len(bank.flops)
+        entry[1] += sum(flop.internal for flop in bank.flops)
+        entry[2] += sum(flop.switching for flop in bank.flops)
+        entry[3] += sum(flop.leaf for flop in bank.flops)
+        if bank.gate if gated_banks else bank.candidate():
             entry[4] += len(bank.flops)
             entry[5] += bank.total()
     lines = []
@@ -519,8 +607,10 @@ def main():
     print("Flip-flop power per block")
     print("-------------------------")
     print()
-    print(table(["Block", "Flops", "Internal (mW)", "Switching (mW)", "Leaf share (mW)", "Total (mW)",
-                 "Flops in gate candidates", "Their total (mW)"], lines))
+    chosen = ["Flops in gated banks", "Their total (mW)"] if gated_banks else \
+        ["Flops in gate candidates", "Their total (mW)"]
+    print(table(["Block", "Flops", "Internal (mW)", "Switching (mW)", "Leaf share (mW)", "Total (mW)"] + chosen,
+                lines))
     print()
 
     # SELDOM-LOADED FLIP-FLOPS
@@ -540,6 +630,46 @@ def main():
     print()
     print(table(["Clock", "Period (ns)", "Flops, enable duty under 5%", "Clock pulses a cycle",
                  "Internal (fJ a cycle)", "Internal (fJ a pulse)"], lines))
+
+    # GATED FLIP-FLOPS
+    lines = []
+    for clock in sorted(periods):
+        chosen = [flop for flop in flops if flop.clock == clock and flop.gate]
+        if not chosen:
+            continue
+        period = periods[clock] * 1e-9
+        pulses = sum(flop.clock_density for flop in chosen) / len(chosen) / 2 * period
+        energy = sum(flop.internal for flop in chosen) / len(chosen) * period
+        leaf = sum(flop.leaf for flop in chosen) / len(chosen) * period
+        lines.append([clock, f"{periods[clock]:g}", len(chosen), f"{pulses:.4f}", f"{energy * 1e15:.2f}",
+                      f"{leaf * 1e15:.2f}"])
+    if lines:
+        print()
+        print("Gated flip-flops")
+        print("----------------")
+        print()
+        print(table(["Clock", "Period (ns)", "Flops", "Clock pulses a cycle", "Internal (fJ a cycle)",
+                     "Gate share (fJ a cycle)"], lines))
+
+    # SRAM MACROS
+    if args.macros:
+        lines = []
+        for name in sorted(name for name in sinks if netlist.is_macro(name)):
+            clock_net = netlist.clock_pin(name)
+            driver = netlist.driver.get(clock_net, ("", ""))[0]
+            gate_power = sum(power[driver][1:]) if driver in macro_gates else None
+            clock = netlist.clock_root(clock_net)
+            pulses = activity[name + ".clk0"][0] / 2 * periods[clock] * 1e-9
+            cell, internal, switching, leakage = power[name]
+            lines.append([name, cell.replace("sky130_sram_", ""), f"{pulses:.4f}", mw(internal), mw(switching),
+                          f"{leakage * 1e3:.4f}", mw(internal + switching + leakage),
+                          "none" if gate_power is None else mw(gate_power)])
+        print()
+        print("SRAM macros")
+        print("-----------")
+        print()
+        print(table(["Macro", "Cell", "Clock pulses a cycle", "Internal (mW)", "Switching (mW)",
+                     "Leakage (mW)", "Liberty total (mW)", "Own gate (mW)"], lines))
 
 
 if __name__ == "__main__":
