@@ -266,3 +266,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - n/a
      - n/a
      - n/a
+   * - 023_gated_trees, commit b96ba9a
+     - finish; timing and power sign-off only
+     - 1.900 (sign-off)
+     - 0
+     - 0.099 (sign-off)
+     - 0
+     - 0 router markers, DRC not run
+     - 602,386 (flow, after the ECO)
