@@ -25,7 +25,7 @@ module rec_fifo
   localparam int PTR_W = $clog2(REC_FIFO_DEPTH) + 1;
 
   /* verilator lint_off MULTIDRIVEN */
-  rec_t             entries [REC_FIFO_DEPTH];   // each entry on its own gated clock
+  rec_t [REC_FIFO_DEPTH-1:0] entries;           // each entry on its own gated clock
   /* verilator lint_on MULTIDRIVEN */
   logic [PTR_W-1:0] rptr_gray;
 
