@@ -152,6 +152,7 @@ signoff: $(BUILD)/11_finish.gds views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
 		tail -60 $(BUILD)/logs/signoff.log; \
 		$(MAKE) --no-print-directory --keep-going clock-report clock-report-fails clock-report-gates-fails sram-slew sram-slew-fails check-floorplan xcheck \
+			assert-bench assert-bench-fails \
 			handoff-checks || status=1; \
 		$(MAKE) --no-print-directory scan-flush NETLIST=$(BUILD)/11_finish.v || status=1; \
 		exit $$status

@@ -82,3 +82,57 @@ xcheck-fails: $(RTL_FILES) scripts/xcheck/xcheck_tb.sv scripts/xcheck/drop_reset
 	! $(XCHECK_ENV) $(XCHECK_RUN) $(CHECKS_BUILD)/xcheck_fails xcheck_tb \
 		$(patsubst rtl/table_access.sv,$(XCHECK_DEFECT),$(XCHECK_FILES)) > $(CHECKS_BUILD)/xcheck_fails.log
 	@grep -E '^xcheck: status|^XCHECK FAIL' $(CHECKS_BUILD)/xcheck_fails.log
+
+# BENCH WITH THE RTL ASSERTIONS
+# The sign-off builds the bench without assertions, so the SRAM clock and read-data assertions of
+# the RTL are checked here, on every test of the bench at seed 1
+ASSERT_DIR := $(CHECKS_BUILD)/assert
+ASSERT_FAIL_DIR := $(CHECKS_BUILD)/assert_fails
+ASSERT_TESTS := workload stop_restart domain_reset chip_reset overflow tables time_sync link fit_accuracy crossing
+BENCH_FILES := model/ferrite_model.sv tb/ferrite_tb_pkg.sv tb/ferrite_tb.sv
+
+.PHONY: assert-bench assert-bench-fails
+
+# The kit's SRAM models print every access unless VERBOSE is 0
+$(CHECKS_BUILD)/sram_models.v: $(SRAM_MODELS)
+	@mkdir -p $(@D)
+	sed -e 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $(SRAM_MODELS) > $@
+
+define assert_build
+$(2)/obj/ferrite_tb: $(3) $(BENCH_FILES) $(CHECKS_BUILD)/sram_models.v
+	@mkdir -p $(2)
+	verilator --binary --timing --assert --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+		-Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+		--top-module ferrite_tb -Imodel -Itb $(addprefix -v ,$(CELL_MODELS)) $(CHECKS_BUILD)/sram_models.v \
+		$(1) $(BENCH_FILES) --Mdir $(2)/obj -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) \
+		-o ferrite_tb > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+endef
+
+$(eval $(call assert_build,$(RTL_FILES),$(ASSERT_DIR),$(RTL_FILES)))
+
+assert-bench: $(ASSERT_DIR)/obj/ferrite_tb
+	@status=0; for test in $(ASSERT_TESTS); do \
+		$(ASSERT_DIR)/obj/ferrite_tb +test=$$test +seed=1 > $(ASSERT_DIR)/$$test.log 2>&1 || status=1; \
+		if grep -q 'Assertion failed' $(ASSERT_DIR)/$$test.log || ! grep -q '^BENCH PASS' $(ASSERT_DIR)/$$test.log; then \
+			status=1; echo "assert: $$test FAIL"; grep -m3 'Assertion failed' $(ASSERT_DIR)/$$test.log; \
+		else echo "assert: $$test pass"; fi; \
+	done; exit $$status
+
+# Each SRAM gate held open, so the macros see every clock edge as in release 1.0: the function is
+# unchanged and only the SRAM clock assertion can see it
+ASSERT_DEFECT := $(ASSERT_FAIL_DIR)/rtl
+ASSERT_DEFECT_FILES := $(patsubst rtl/%,$(ASSERT_DEFECT)/%,$(RTL_FILES))
+
+$(ASSERT_DEFECT)/copied: $(RTL_FILES)
+	@mkdir -p $(ASSERT_DEFECT)
+	cp $(RTL_FILES) $(ASSERT_DEFECT)/
+	sed -i 's/\.en *(~csb)/.en (1'"'"'b1)/' $(ASSERT_DEFECT)/sram_512x32.sv $(ASSERT_DEFECT)/sram_256x32.sv
+	@grep -q "en (1'b1)" $(ASSERT_DEFECT)/sram_512x32.sv
+	@grep -q "en (1'b1)" $(ASSERT_DEFECT)/sram_256x32.sv
+	touch $@
+
+$(eval $(call assert_build,$(ASSERT_DEFECT_FILES),$(ASSERT_FAIL_DIR),$(ASSERT_DEFECT)/copied))
+
+assert-bench-fails: $(ASSERT_FAIL_DIR)/obj/ferrite_tb
+	$(ASSERT_FAIL_DIR)/obj/ferrite_tb +test=workload +seed=1 > $(ASSERT_FAIL_DIR)/workload.log 2>&1; \
+		grep -m1 'Assertion failed' $(ASSERT_FAIL_DIR)/workload.log

@@ -14,4 +14,4 @@ ci-function:
 
 ci-layout: place
 	$(MAKE) early check-floorplan check-floorplan-fails power-sources-check power-sources-check-fails equiv \
-		equiv-release equiv-release-fails
+		equiv-release equiv-release-fails assert-bench assert-bench-fails
