@@ -199,6 +199,13 @@ asynchronous.
   runs on the ungated branch, so a ``core_clk`` stopped at the top also stops the wake-up.
 * ``link_clk`` stops while the link is down. Both sides freeze and byte alignment survives.
 
+From release 1.1 every register bank that loads in few cycles takes its clock through a gate of
+its own (``sdlclkp``), whose enable is the bank's load condition, and each SRAM macro's clock passes
+only the edges at which the macro is selected. The gates sit at the leaves of the block's trees
+(2,398 of them after the layout copies each bank gate per leaf cluster), and they take ``scan_en``
+as their test enable. Nothing of this is visible at the ports. The top sees only the block's lower
+power and its insertion delays below.
+
 Insertion delay at ss, as the slow models of the views give it with a sharp edge at the pin, is
 ``acq_clk`` 2.04 to 2.12 ns, ``core_clk`` 2.88 to 3.13 ns, ``link_clk`` 1.55 ns, ``apb_clk`` 1.56
 to 1.59 ns, and ``test_clk`` 3.29 to 3.80 ns in shift (views of run 018). The top
@@ -297,8 +304,11 @@ section 5.3). If the top's real loads are larger, the block must be timed again 
 Scan
 ----
 
-In scan shift (``test_mode`` and ``scan_en`` high) every clock tree takes ``test_clk`` at 20 MHz
-and the reset synchronizers pass ``rst_n``. ``test_mode`` is static. The top must hold the hit
+In scan shift (``test_mode`` and ``scan_en`` high) every clock tree takes ``test_clk`` at 20 MHz,
+every clock gate of the block is held open by ``scan_en``, and the reset synchronizers pass
+``rst_n``. In capture (``scan_en`` low) each bank gate passes an edge only where its bank loads, so
+the top's test patterns must come from a tool that models the gates as the block's netlist has
+them. ``test_mode`` is static. The top must hold the hit
 ports, ``acq_stop_req`` and ``time_sync`` low during shift, since the shift constraints take them as
 constants. Each chain stays on one clock
 tree, so no chain has a lockup latch.

@@ -503,7 +503,7 @@ bank's gate on the bank's enable net, and places the copy at the cluster's cente
 fewer sinks than a ``clkbuf_8`` leaf, since 16 sinks behind ``sdlclkp_4`` gave 157 ps of clock
 slew at tt against the 150 ps limit. Registers on free branches get ``clkbuf_8`` leaves of at most
 16 within the same span. The tree builder then builds the trees from the clock muxes and the two
-core root gates down to these leaf cells, grouping them 64 to a driver within 200 um, and
+core root gates down to these leaf cells, grouping them 32 to a driver within 120 um, and
 balances gated and free leaves with the gate delay counted (sdlclkp_4 takes 0.44 to 0.54 ns at ss
 where a clkbuf_8 leaf takes 0.29 to 0.33 ns). The ungated core branch is a tree of its own, and
 clock buffers behind its gate bring its mean arrival to that of the gated branch.

@@ -118,9 +118,10 @@ set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_leaf_diameter 54.0 ;# um, so that legalization leaves each leaf cluster within 60 um
 set cts_gate_cluster_size 12 ;# a gate drives less than a clkbuf_8 leaf: 16 sinks gave 157 ps of clock slew at tt
 # The tree builder groups the leaf cells in turn. Groups of 16 within 60 um gave the core tree nine
-# levels and 2.85 ns to the leaves; 64 within 200 um gave seven and 2.70 ns.
-set cts_upper_cluster_size 64
-set cts_upper_cluster_diameter 200.0
+# levels and 2.85 ns to the leaves; 64 within 200 um gave seven, but drivers of 27 leaves and
+# 0.33 ns slew into the gates, and 3.49 ns of core insertion; 32 within 120 um gave 3.35 ns.
+set cts_upper_cluster_size 32
+set cts_upper_cluster_diameter 120.0
 set free_branch_buffer sky130_fd_sc_hd__clkbuf_8
 set free_branch_step 0.2 ;# ns, about one clkbuf_8 stage at ss
 # Trees are built from the clock muxes and the core root gates down to the leaf cells
