@@ -41,7 +41,10 @@ core root gates down to these leaf cells. Five further faults came out of the fi
   (157.4 ps). Gate clusters now hold at most 12 registers within 54 um; free leaves keep 16.
 * With the builder grouping the leaf cells 16 to a driver within 60 um, the core tree had nine
   levels and 2.52 to 2.85 ns of latency by the builder's estimate. Groups of 64 within 200 um gave
-  seven levels and 2.44 to 2.70 ns.
+  seven levels and 2.44 to 2.70 ns. On a later netlist (the record FIFO's entries declared as a
+  packed array, so that the sign-off's RTL reader maps them) the same setting reached 3.489 ns of
+  core insertion: its drivers took up to 27 leaf cells and gave 0.33 ns of slew into the gates,
+  which then took 0.54 ns. Groups of 32 within 120 um gave 3.048 to 3.353 ns.
 * The evening-out of the routed trees that 1.0 ran on the global routes took core skew from 388
   to 312 ps by making the core root buffer a ``clkbuf_8``, and core insertion reached 3.580 ns.
   It is no longer run.
