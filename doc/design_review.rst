@@ -242,37 +242,37 @@ covers the case.
      - serious
      - A gate drives at most one leaf cluster (16 sinks, 60 um) and takes the place of its leaf
        buffer; a larger bank gets a clone of its gate for each cluster, on one enable.
-     - ``make clock-report`` on the 1.1 layout
+     - Runs 023 and 024, ``make clock-report`` with its failing case
    * - P2
      - The first power estimate counted the SRAMs' Liberty power among the cells, mixed flip-flop
        groups and took all of a seldom-loaded acquisition flip-flop's power as clock power.
      - serious
      - The estimate starts from a per-group table with internal and switching power; goal 72 mW.
-     - Run 020 (table of 1.0), sign-off power of the 1.1 layout
+     - Runs 020 and 022 (tables of 1.0 and 1.1), sign-off power of run 024
    * - P3
      - The eight crossing slots of a channel record load on different cycles; one gate on the OR
        of their loads would load seven slots with the eighth.
      - minor
      - A bank is a set of registers with one load condition, so each slot has its own gate.
-     - Bench, equivalence of the 1.1 RTL with 1.0
+     - Bench, ``make equiv-release``
    * - P4
      - A macro not selected on an edge drives no new data, and equivalence can't match through it.
      - minor
      - Read-data registers load only from registered read strobes; assertions in the RTL; select
        slack marked as an estimate.
-     - Bench with the assertions, gate-level simulation
+     - ``make assert-bench`` with its failing case, gate-level simulation in run 024
    * - P5
      - Gating checks only in ``func``; the enable pin stays a timing end point in ``shift``.
      - minor
      - Clock gating setup and hold in both modes at ss and ff.
-     - Sign-off slack of the 1.1 layout, both modes
+     - Sign-off slack of run 024, both modes at ss and ff
    * - G1
      - The bank table gave some lane and combiner enables as a bare phase or state condition. With
        ``hold`` high for two cycles on the update phase, a gate without ``~hold`` passes both edges
        and ``t0`` takes its correction twice.
      - serious
      - Every enable is the 1.0 load condition with all its terms, ``~hold`` and ``run`` included.
-     - Equivalence of the 1.1 RTL with 1.0, ``test=domain_reset``
+     - ``make equiv-release``, ``test=domain_reset``
    * - G2
      - The read-data assertion compared a load with registered copies of the same select, so it
        could not fail. A gate that drops the macro's edge leaves the old word on ``dout`` with no
@@ -280,12 +280,12 @@ covers the case.
      - minor
      - The SRAM wrapper asserts that the macro's clock rises exactly at the edges where ``csb`` is
        sampled low; the units assert that a read-data load follows a sampled read.
-     - Bench with the assertions
+     - ``make assert-bench`` and its failing case
    * - G3
      - The scheme gated ``clk0`` only and did not say how port 1 is used.
      - minor
      - Port 1 is unused, its clock tied low and never selected, which the specification now states.
-     - Bench, sign-off power of the 1.1 layout
+     - Bench, run 022 (SRAM Liberty power from 9.2 to 0.8 mW)
    * - G4
      - Equivalence of the 1.1 netlist with the 1.1 RTL does not show that each register loads on
        the edges of 1.0, and a forced-zero offset bus would rely on every slot load having a hit
@@ -293,7 +293,7 @@ covers the case.
      - minor
      - The 1.1 RTL is proved against the 1.0 RTL with gates taken as load enables. The offset bus
        is left as in 1.0, since run 020 puts the slots' data-pin power at 0.02 mW.
-     - Equivalence of the 1.1 RTL with 1.0, run 020
+     - ``make equiv-release`` and its failing case, run 020
    * - G5
      - The table gave 41 flip-flops for the ``table_access`` request, which leaves 8 address bits,
        too few for a 512-word table.
