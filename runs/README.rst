@@ -274,3 +274,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0 router markers, DRC not run
      - 602,386 (flow, after the ECO)
+   * - 024_signoff, commit cd275ff, clean checkout, ``--record``
+     - sign-off, full
+     - 2.259 (sign-off)
+     - 0
+     - 0.118 (sign-off)
+     - 0
+     - 0
+     - 559,574 (sign-off, no fill or taps)
