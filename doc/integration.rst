@@ -116,31 +116,31 @@ delay. Each port check (input setup, input hold, late and early clock-to-output)
      - Where
    * - func
      - ss_100C_1v60
-     - +21 ps
-     - ``link_data[3]``, late clock-to-output
+     - +19.8 ps
+     - ``link_data[5]``, late clock-to-output
    * - func
      - tt_025C_1v80
-     - +19 ps
-     - ``link_data[5]``, late clock-to-output
+     - +20.6 ps
+     - ``link_data[4]``, late clock-to-output
    * - func
      - ff_n40C_1v95
-     - +18 ps
-     - ``link_data[5]``, late clock-to-output
+     - +19.3 ps
+     - ``link_data[4]``, late clock-to-output
    * - shift
      - ss_100C_1v60
-     - -17 ps
-     - ``link_valid``, early clock-to-output
+     - -17.1 ps
+     - ``link_data[7]``, early clock-to-output
    * - shift
      - tt_025C_1v80
-     - +19 ps
-     - ``link_data[5]``, late clock-to-output
+     - +19.8 ps
+     - ``link_data[4]``, late clock-to-output
    * - shift
      - ff_n40C_1v95
-     - +16 ps
-     - ``link_data[5]``, late clock-to-output
+     - +17.4 ps
+     - ``link_data[4]``, late clock-to-output
 
-The figures are from ``make handoff-timing`` on the views of run 019. Every model agrees with the
-block within 21 ps at every port and corner. The hit ports, ``acq_stop_req`` and ``time_sync`` are
+The figures are from ``make handoff-timing`` on the views of run 024 (release 1.1). Every model
+agrees with the block within 21 ps at every port and corner. The hit ports, ``acq_stop_req`` and ``time_sync`` are
 constants in shift and have no arcs there.
 
 Earlier views showed how larger differences arise. An input net that the model can only give as a
@@ -202,14 +202,15 @@ asynchronous.
 From release 1.1 every register bank that loads in few cycles takes its clock through a gate of
 its own (``sdlclkp``), whose enable is the bank's load condition, and each SRAM macro's clock passes
 only the edges at which the macro is selected. The gates sit at the leaves of the block's trees
-(2,398 of them after the layout copies each bank gate per leaf cluster), and they take ``scan_en``
+(2,398 of them, SRAM gates included, after the layout copies each bank gate per leaf cluster), and they take ``scan_en``
 as their test enable. Nothing of this is visible at the ports. The top sees only the block's lower
 power and its insertion delays below.
 
 Insertion delay at ss, as the slow models of the views give it with a sharp edge at the pin, is
-``acq_clk`` 2.04 to 2.12 ns, ``core_clk`` 2.88 to 3.13 ns, ``link_clk`` 1.55 ns, ``apb_clk`` 1.56
-to 1.59 ns, and ``test_clk`` 3.29 to 3.80 ns in shift (views of run 018). The top
-balances its own registers that talk to the block against these.
+``acq_clk`` 2.33 to 2.58 ns, ``core_clk`` 3.00 to 3.30 ns, ``link_clk`` 1.98 to 2.06 ns,
+``apb_clk`` 1.58 to 1.74 ns, and ``test_clk`` 3.89 to 4.25 ns in shift (views of run 024, release
+1.1; release 1.0 had 0.1 to 0.45 ns less). The top balances its own registers that talk to the
+block against these.
 
 Chip reset
 ----------
@@ -400,11 +401,12 @@ The sign-off's static drop analysis feeds the block at the same 372 ends, 1 um i
 (``signoff/power_sources.toml``). ``scripts/power_sources.py`` derives them from the grid stage,
 and ``make power-sources-check`` fails when the committed file no longer matches the grid.
 
-The specification allows 3% static drop per rail, from the pads to the cells, and the drops of the
-two levels add. The block's own drop is 0.25% on VDD (4.53 mV) and 0.26% on VSS (4.64 mV) at
-90.7 mW, with every feed point held at the supply and each SRAM counted at 4 mW (run 018). We count
-the larger as the block's share, so the top may drop at most 2.74% of the supply (49 mV at 1.8 V)
-on either rail between its pads and the block's strap ends.
+The block takes 51.3 mW on the sustained workload at tt, each SRAM counted at 4 mW on top of its
+Liberty power (run 024; release 1.0 took 90.7 mW). The specification allows 3% static drop per
+rail, from the pads to the cells, and the drops of the two levels add. The block's own drop is
+0.147% on VDD (2.65 mV) and 0.152% on VSS (2.74 mV), with every feed point held at the supply
+(run 024). We count the larger as the block's share, so the top may drop at most 2.84% of the
+supply (51 mV at 1.8 V) on either rail between its pads and the block's strap ends.
 
 Estimates
 ---------
@@ -414,7 +416,8 @@ derate of 10%. Figures that rest on it are estimates:
 
 * the block's internal setup and hold slack at ss and ff on paths into and out of the SRAMs,
 * the minimum period that each timing model gives for ``core_clk``,
-* power and static drop, which also count each SRAM at a flat 4 mW.
+* power and static drop, which also count each SRAM at a flat 4 mW,
+* the slack of the SRAM clock gates' enables, which come from the SRAM select registers.
 
 No port path of the block starts or ends at an SRAM, so the port arcs of the timing models do not
 rest on the SRAM views.
@@ -449,6 +452,10 @@ Not checked by the block's sign-off
    * - Scan chains, capture and test coverage
      - The sign-off does not trace chains. ``make scan-flush`` shifts every chain on the final
        netlist, and capture is not simulated.
+   * - The SRAM clock gates' function
+     - The sign-off runs the bench without assertions, and an SRAM gate that passes every edge
+       changes only power. ``make assert-bench`` runs the bench with the RTL's SRAM clock and
+       read-data assertions on.
 
 Link framing
 ------------
