@@ -10,78 +10,87 @@ shift).
 
 ![Routed layout](doc/layout.png)
 
-**The block is signed off.** The sign-off run of commit adc94c7 (run 019) and the release run of
-commit 1e008a8 both gave SIGNOFF PASS with nothing pending, every own check passes,
-and the stop/restart test of the requirements passes.
+**The block is signed off at release 1.1.** The sign-off run of commit cd275ff (run 024, a clean
+checkout) gave SIGNOFF PASS with 29 checks passed and every own check passing, at 51.3 mW on the
+sustained workload against 90.7 mW in release 1.0. Commits after cd275ff change documents and the
+pending list only, and rebuild the same layout.
 
 ## Targets
 
-Each figure names the run that made it; `runs/README.rst` has every run. Runs 018 and 019 are
-`make signoff SIGNOFF_ARGS=--record` on clean checkouts of commits 676b947 and adc94c7, which
-differ only in how the timing views are written. Both wrote the same figures to `runs/signoff.csv`,
-so the sign-off figures below hold for both.
+Each figure names the run that made it; `runs/README.rst` has every run. Run 024 is `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit cd275ff, and wrote its figures to
+`runs/signoff.csv`. Release 1.0 figures are from runs 018 and 019.
 
-| Target | Required | Measured | Run |
+| Target | Required | Measured (release 1.1) | Run |
 |---|---|---|---|
-| Outline | rectangle near 2:1, 48% starting utilization | core 3124.78 x 1561.28 um (2.00:1) at 48.0% after taps, die 3145.02 x 1583.04 um (4.979 mm2, goal at most 4.99 mm2) | run 018 |
-| Cells | about 38,000 | 37,870 after synthesis, with three lanes | run 018 |
-| Layers | signals on met1 to met4, grid on met4 and met5 | no signal net above met4, no supply net above met5 | run 018 |
-| Setup and hold, ss and ff with OCV, both modes | no negative slack | 48 of 48: setup 2.359 ns (func, ss), hold 0.141 ns (ff) | run 018 |
-| Recovery and removal, both corners and modes | no negative slack | pass on every reset tree | run 018 |
-| Clock skew at ss | at most 0.6 ns a domain | core 0.239, acq 0.076, link 0.007, apb 0.023 ns | `make clock-report`, run 018 |
-| Insertion delay at ss | core at most 3.5 ns, acq at most 3.0 ns | core 2.958 to 3.197 ns, acq 2.112 to 2.188 ns | `make clock-report`, run 018 |
-| Ready after a clock restart or reset | within 8 own cycles | at most 7 | bench, run 018 |
-| Core clock after a record arrives | within 4 core cycles | at most 4 | bench, run 018 |
-| Throughput | 1.7 M fits/s, 46 core cycles a fit | 45.33 cycles a fit | bench `test=workload`, run 018 |
-| Stop and restart test | 30 stops of each clock at random phases in 40,000 cycles, every event once or flagged | pass: 141 events, 125 whole, 14 cut, 2 in overflow markers; acq_clk stops at any phase of an event | bench `test=stop_restart`, run 018 |
-| Static IR drop | within 3% per rail, SRAMs at 4 mW | VDD 0.25% (4.53 mV), VSS 0.26% (4.64 mV) at 90.7 mW | run 018 |
-| SRAM input slew | within the views' 0.5 ns default | 0.311 ns worst at ss (`u_comb.u_cmap0` din0[20]), 0.190 ns at tt, 0.135 ns at ff | `make sram-slew`, run 018 |
-| DRC with density, LVS, routing, antenna | clean | clean, density included | runs 018 and 019 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 018 and 019 |
+| Power on the sustained workload | at most 72 mW from release 1.1 (20% below 1.0) | 51.3 mW (release 1.0: 90.7 mW) | run 024 (1.0: run 019) |
+| Outline | rectangle near 2:1, 48% starting utilization, unchanged since RTL freeze | core 3124.78 x 1561.28 um (2.00:1), die 3145.02 x 1583.04 um (4.979 mm2, goal at most 4.99 mm2); 48.1% after placement | run 024 |
+| Cells | about 38,000 | 37,741 after synthesis, with three lanes | run 024 |
+| Layers | signals on met1 to met4, grid on met4 and met5 | no signal net above met4, no supply net above met5 | run 024 |
+| Setup and hold, ss and ff with OCV, both modes | no negative slack | 48 of 48: setup 2.259 ns (func, ss), hold 0.118 ns (ff) | run 024 |
+| Clock gating setup and hold, both modes, ss and ff | no negative slack | setup 2.605 ns (func, ss), hold 0.403 ns (ff), over 2,409 gates | run 024 |
+| Recovery and removal, both corners and modes | no negative slack | pass on every reset tree | run 024 |
+| Clock skew at ss | at most 0.6 ns a domain | core 0.305, acq 0.227, link 0.071, apb 0.145 ns | `make clock-report`, run 024 |
+| Insertion delay at ss | core at most 3.5 ns, acq at most 3.0 ns | core 3.048 to 3.353 ns, acq 2.372 to 2.599 ns | `make clock-report`, run 024 |
+| Bank gates as leaves | at most one leaf cluster each | 2,398 gates, at most 12 sinks within 55.3 um; gated and free means within 0.064 ns | `make clock-report`, run 024 |
+| Ready after a clock restart or reset | within 8 own cycles | at most 7 | bench, run 024 |
+| Core clock after a record arrives | within 4 core cycles | at most 4 | bench, run 024 |
+| Throughput | 1.7 M fits/s, 46 core cycles a fit | 45.33 cycles a fit | bench `test=workload`, run 024 |
+| Stop and restart test | 30 stops of each clock at random phases in 40,000 cycles, every event once or flagged | pass (the locked bench of 1.0) | bench `test=stop_restart`, run 024 |
+| Static IR drop | within 3% per rail, SRAMs at 4 mW | VDD 0.147% (2.65 mV), VSS 0.152% (2.74 mV) at 51.3 mW | run 024 |
+| SRAM input slew | within the views' 0.5 ns default | 0.315 ns worst at ss, 0.194 ns at tt, 0.140 ns at ff | `make sram-slew`, run 024 |
+| DRC with density, LVS, routing, antenna | clean | clean, density included | run 024 |
+| Function unchanged from 1.0 | the locked bench, gate simulation, equivalence | bench and gatesim pass; netlist proved equal to the 1.0 RTL with gates as load enables | run 024, `make equiv-release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 024 and the release run |
 
 Every figure on a path into or out of an SRAM rests on the SRAMs' typical view, read at every
-corner with a 10% derate, and is an estimate (`doc/integration.rst`, "Estimates").
+corner with a 10% derate, and is an estimate (`doc/integration.rst`, "Estimates"), as are power
+and drop, which count each SRAM at a flat 4 mW.
 
 ## Closed and open
 
 Closed:
 
-- Specification (`doc/`), review table with cases O, L, B, R and S, reference model, and Murphi
-  models of the crossing protocol (`make model`, about 6 minutes, outside CI).
-- Full RTL with three lanes. The bench's ten runs pass, with stop requests at any phase of an
-  event, withdrawn stop requests, `status[1]` and `status[2]` followed with the core gate closed,
-  and `DOMAIN_RESET` ignored in test mode; line coverage 99.3% and branch coverage 98.4%; mutants
-  caught 29 of 30 over all modules and 18 of 20 in control logic; gate simulation passes on the
-  synthesized and final netlists from every start (runs 018 and 019).
+- Specification (`doc/`), review table with cases O, L, B, R, S, and for release 1.1 the plan's
+  cases P1 to P5 and the gating scheme's cases G1 to G5, reference model, and Murphi models of the
+  crossing protocol (`make model`, about 6 minutes, outside CI).
+- Full RTL with three lanes, and from release 1.1 register-bank clock gating: 262 banks on their
+  own gates with `scan_en` as test enable, and each SRAM clocked only on the edges at which it is
+  selected. The locked bench's ten runs pass; line coverage 99.3% and branch coverage 98.2%;
+  mutants caught 29 of 30 over all modules and 19 of 20 in control logic; gate simulation passes
+  on the synthesized and final netlists from every start (run 024).
+- The 1.1 netlist proved equal to the 1.0 RTL register by register, each gate read as its bank's
+  load enable (`make equiv-release`, with a failing case); the SRAM clocks, which differ by
+  design, are covered by the RTL's assertions (`make assert-bench`, with a failing case).
 - Constraints for `func` and `shift`, the flow from synthesis to GDS and the hand-off views. Every
-  sign-off check passes in runs 018 and 019, among them slack in both modes at three corners, electrical
-  with the 1 pF link ports, crossings, equivalence, DRC with density, LVS, power and drop.
-- SRAM inputs within the views' 0.5 ns default at every corner, from a pin limit in the run-time
-  SRAM views (run 018).
-- Own checks in run 019: skew and insertion of every clock, SRAM input slew, floorplan and scan
-  targets, scan flush through all eight chains, four-state reset check, the timing models within
-  21 ps of the block at every port, mode and corner, and the views' pins and grid against the
-  block; each is seen to fail on a broken input.
+  sign-off check passes in run 024. The flow's repairs aim at what the sign-off reads, which took
+  1.0's cell area from 631,095 to 600,101 um2 at the same function (run 021).
+- Power per cell group and per bank before and after gating (runs 020, 022 and 024).
+- Own checks in run 024: skew, insertion, gate leaves and gated against free balance of every
+  clock, SRAM input slew, floorplan and scan targets, scan flush through all eight chains,
+  four-state reset check, the bench with the RTL's assertions, the timing models within 21 ps of
+  the block at every port, mode and corner, and the views' pins and grid against the block; each
+  is seen to fail on a broken input.
 - The sign-off's feed points are generated from the grid (`make power-sources`), and CI checks
   that they match it.
 
 Open:
 
-- Three mutants survive (listed in `tb/README.rst` with their reasons). One is equivalent at the
-  ports, and two change only registers that a core hold freezes, while a hold is always followed
-  by the core reset.
+- Two mutants survive, listed in `tb/pending` and `tb/README.rst` with their reasons: an SRAM
+  gate's test enable stuck at 1, which changes only power and which `make assert-bench` catches,
+  and a hold-cycle update of lane 2 that the core reset always follows.
 - Every SRAM arc is characterized up to 0.04 ns of input slew and every corner reads the typical
   view, so SRAM timing, power and drop are estimates.
+- Core insertion keeps 0.15 ns below its 3.5 ns limit, where the gates took the place of leaf
+  buffers as planned; a later netlist change can move it by about 0.1 ns (run 023).
+- The bank gates and their copies take 5.5 mW of their own, 2.8 registers a gate on the
+  acquisition clock, since placement spreads a bank's registers (run 022).
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0 is commit 1e008a8, tagged `v1.0`: the RTL, constraints, flow and views of commit
-adc94c7, with the figures of its sign-off run in `runs/signoff.csv`. `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of commit adc94c7 gave SIGNOFF PASS with every own check
-passing (run 019), and `signoff run signoff/ferrite_mvt.toml --release` on commit 1e008a8, on the
-same build, gave SIGNOFF PASS with 30 checks passed; its record check found all 20 figures within
-their bars. Later commits change documents, and one comment and the place of two settings in
-the flow, after which the layout and views rebuild byte for byte the same.
+Version 1.1 is the commit tagged `v1.1`: the RTL, constraints and flow of commit cd275ff with the
+figures of its sign-off run (run 024) in `runs/signoff.csv`. The power goal of 72 mW is met at
+51.3 mW, with the outline, the function and every 1.0 target kept.
 
 `make views` builds the hand-off views under `build/views/`:
 
@@ -98,6 +107,18 @@ the flow, after which the layout and views rebuild byte for byte the same.
 against the DEF and GDS, the grid as the top sees it); `doc/integration.rst` tells the top how to
 place, clock, reset, scan and feed the block.
 
+## Release 1.0
+
+Version 1.0 is commit 1e008a8, tagged `v1.0` (90.7 mW, runs 018 and 019). It stays buildable from
+its tag. In a separate checkout, with its own empty `build/` link:
+
+    git worktree add ../ferrite-1.0 v1.0
+    cd ../ferrite-1.0 && ln -s /var/cache/ferrite-1.0 build
+    make signoff
+
+`make finish` there on this machine rebuilt the released 1.0 layout byte for byte (the DEF of the
+1.0 release run).
+
 ## Use
 
 The test command, which CI runs through `.ci/run`:
@@ -106,15 +127,18 @@ The test command, which CI runs through `.ci/run`:
 
 It runs, side by side, the sign-off's function checks (lock, design, bench, coverage, mutants) and
 the flow through placement repair with the early sign-off of the placed design, the floorplan and
-scan target check, the feed points against the grid (each of these with its failing case) and the
-equivalence of the placed netlist with the RTL. Other targets:
+scan target check, the feed points against the grid, the equivalence of the synthesized netlist
+with the 1.0 RTL and the bench with the RTL's assertions (each of these with its failing case),
+and the equivalence of the placed netlist with the RTL. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place` | synthesis to placement repair, each stage redone only when its inputs change |
 | `make route`, `make finish`, `make views` | clock trees, routing, ECO, fill and GDS; hand-off views under `build/views/` |
 | `make signoff` | the whole flow from a clean checkout, the sign-off and the own checks |
-| `make clock-report`, `make sram-slew`, `make scan-flush`, `make xcheck` | own checks of skew and insertion, SRAM input slew, scan chains, reset states |
+| `make clock-report`, `make sram-slew`, `make scan-flush`, `make xcheck` | own checks of skew, insertion and gate leaves, SRAM input slew, scan chains, reset states |
+| `make assert-bench` | the locked bench with the RTL's assertions on |
+| `make equiv-release` | the synthesized netlist against the RTL of release 1.0, gates read as load enables |
 | `make handoff-checks` | the views against the block |
 | `make power-sources` | the sign-off's feed points, written again from the grid |
 | `make model` | the Murphi models of the crossing protocol (needs the `rumur` package) |
