@@ -359,107 +359,235 @@ Banks
    :header-rows: 1
 
    * - Unit
-     - Bank
+     - Gate
      - Registers (RTL)
      - Flip-flops
-     - Gate enable
+     - Enable
    * - ``chan_record`` (16)
-     - one crossing slot
-     - ``offset[s]``
+     - ``g_slot[s].u_offset_gate``
+     - ``offset[s]``, one gate a slot
      - 13
      - ``slot_load[s]``
    * - ``event_builder``
-     - window number
+     - ``u_window_number_gate``
      - ``window_number``
      - 16
      - ``opening``
    * - ``event_builder``
-     - event time
+     - ``u_event_time_gate``
      - ``event_timestamp``, ``event_stale``
      - 41
      - ``opening & ~open_doomed``
    * - ``event_builder``
-     - writer event
+     - ``u_writer_event_gate``
      - ``wr_number``, ``wr_cut``
      - 17
      - ``closing & ~doomed``
    * - ``event_builder``
-     - marker number
+     - ``u_marker_number_gate``
      - ``marker_first``
      - 16
      - ``marker_start``
    * - ``event_builder``
-     - marker count
+     - ``u_marker_count_gate``
      - ``marker_count``, ``marker_cut``
      - 17
      - ``marker_start | marker_extend``
    * - ``rec_fifo``
-     - one entry (8)
-     - ``entries[i]``
+     - ``g_entry[i].u_entry_gate``
+     - ``entries[i]``, one gate an entry
      - 195
      - ``write`` and write pointer at ``i``
    * - ``dispatcher``
-     - entry
+     - ``u_entry_gate``
      - ``entry``
      - 195
      - ``fifo_rd_en``
    * - ``dispatcher``
-     - header
+     - ``u_header_gate``
      - ``event_num``, ``event_count``
      - 21
      - ``send_header``
    * - ``dispatcher``
-     - message
+     - ``u_message_gate``
      - ``msg``
      - 76
      - ``send_close | send_marker | send_header``
    * - ``fit_lane`` (3)
-     - record buffer
+     - ``u_buffer_gate``
      - ``buf_event``, ``buf_chan``, ``buf_cut``, ``buf_mask``, ``buf_offset``
      - 133
      - ``take``
    * - ``fit_lane`` (3)
-     - first offset
+     - ``u_first_gate``
      - ``buf_first``
      - 13
      - ``~hold & buf_full & ~buf_primed``
    * - ``fit_lane`` (3)
-     - work record
+     - ``u_work_gate``
      - ``work_event``, ``work_chan``, ``work_cut``, ``work_mask``, ``work_offset``, ``work_shape``
      - 135
      - ``~hold & start``
    * - ``fit_lane`` (3)
-     - per-iteration and result groups
-     - ``t0``, ``u_q``, ``numerator_q``, ``amp``, ``out_fit`` and the phase-loaded registers of the
-       normalizers and dividers
-     - by group
-     - each group's 1.0 condition in full (``~hold`` or ``run`` with the phase)
+     - ``u_t0_gate``
+     - ``t0``
+     - 18
+     - ``~hold & (start | fitting & phase == PHASE_UPDATE)``
+   * - ``fit_lane`` (3)
+     - ``u_sram_addr_gate``
+     - ``sram_addr``
+     - 9
+     - ``~hold & (read_slot | tab_issue)``
+   * - ``fit_lane`` (3)
+     - ``u_word_gate``
+     - ``word_q``
+     - 32
+     - ``~hold & (c_read | tab_read_c)``
+   * - ``fit_lane`` (3)
+     - ``u_cross_u_gate``
+     - ``u_q``
+     - 32
+     - ``run & phase == PHASE_CROSS_FIRST + 3``
+   * - ``fit_lane`` (3)
+     - ``u_numerator_gate``
+     - ``numerator_q``
+     - 30
+     - ``run & phase == PHASE_CROSS_LAST``
+   * - ``fit_lane`` (3)
+     - ``u_amp_gate``
+     - ``amp``
+     - 16
+     - ``run & last_iteration & phase == PHASE_AMP_RESULT``
+   * - ``fit_lane`` (3)
+     - ``u_result_gate``
+     - ``out_fit``
+     - 55
+     - ``~hold & finish``
+   * - ``multiply_accumulate`` (6 a lane)
+     - ``u_product_gate``, ``u_total_gate``
+     - ``product_sum_q``, ``product_carry_q``; ``total``
+     - 54 and 27 (cross: 64 and 32)
+     - ``multiply``; ``accumulate``
+   * - ``normalizer`` (2 a lane)
+     - ``u_scaled_gate``
+     - ``scaled``
+     - 80 or 32
+     - ``apply``
+   * - ``radix4_divider`` (a lane)
+     - ``u_divisor_gate``, ``u_remainder_gate``
+     - ``divisor_q``, ``overflow``; ``remainder_q``, ``low_q``, ``quotient``
+     - 31; 62
+     - ``load``; ``load | step``
    * - ``event_combiner``
-     - each stage
-     - ``fit_in``, ``acc_*``, each slot's fields by load condition, ``scale_*``, ``map_*``,
-       ``crystal``, ``time_part``, ``event_time``, ``frame``
-     - by stage
-     - each stage's 1.0 condition in full (``run`` with the state)
+     - ``u_fit_in_gate``
+     - ``fit_in``
+     - 55
+     - ``run & |fit_valid``
+   * - ``event_combiner``
+     - ``u_acc_gate``
+     - ``acc_*``
+     - 76
+     - ``run & fit_in_valid``
+   * - ``event_combiner`` (2 slots)
+     - ``g_slot[s].u_event_gate``
+     - ``slot_marker``, ``slot_num``, ``slot_stale``, ``slot_time``
+     - 57
+     - ``run & insert_here``
+   * - ``event_combiner`` (2 slots)
+     - ``g_slot[s].u_count_gate``
+     - ``slot_count``
+     - 16
+     - ``run & (insert_here | close_here)``
+   * - ``event_combiner`` (2 slots)
+     - ``g_slot[s].u_sums_gate``
+     - ``slot_fits``, ``slot_energy``, ``slot_xsum``, ``slot_ysum``
+     - 69
+     - ``run & (insert_here | acc_here)``
+   * - ``event_combiner`` (2 slots)
+     - ``g_slot[s].u_reference_gate``
+     - ``slot_has_ref``, ``slot_ref_amp``, ``slot_ref_chan``, ``slot_ref_t0``
+     - 39
+     - ``run & (insert_here | acc_here & ref_take)``
+   * - ``event_combiner``
+     - ``u_scale_gate``
+     - ``scale_x``, ``scale_y``
+     - 52
+     - ``run`` in ``ENGINE_SCALE``
+   * - ``event_combiner``
+     - ``u_crystal_gate``
+     - ``crystal``, ``no_crystal``
+     - 9
+     - ``run`` in ``ENGINE_CRYSTAL``
+   * - ``event_combiner``
+     - ``u_time_part_gate``
+     - ``time_part``
+     - 19
+     - ``run`` in ``ENGINE_GAIN`` or ``ENGINE_WALK``
+   * - ``event_combiner``
+     - ``u_event_time_gate``
+     - ``event_time``
+     - 48
+     - ``run`` in ``ENGINE_TIME``
+   * - ``event_combiner``
+     - ``u_frame_gate``
+     - ``frame``, ``frame_next``, ``frame_pop``
+     - 113
+     - ``frame_load``
+   * - ``event_combiner`` (4 tables)
+     - ``g_table[t].u_addr_gate``
+     - ``web_q[t]``, ``addr_q[t]``
+     - 9 or 10
+     - ``engine_read[t] | apb_here``
+   * - ``event_combiner`` (4 tables)
+     - ``g_table[t].u_din_gate``
+     - ``din_q[t]``
+     - 32
+     - ``~engine_read[t] & apb_here``
+   * - ``event_combiner`` (4 tables)
+     - ``g_table[t].u_dout_gate``
+     - ``dout_q[t]``
+     - 32
+     - ``read_pipe[t][1]``
+   * - ``centroid_divider`` (2)
+     - ``u_aligned_gate``, ``u_remainder_gate``
+     - ``aligned``, ``bits``; ``remainder``
+     - 31; 26
+     - ``load | step``; ``load | step & fits``
+   * - ``gain_multiplier``
+     - ``u_multiplicand_gate``, ``u_product_gate``
+     - ``multiplicand``; ``gain_bits``, ``high``, ``low``
+     - 20; 38
+     - ``load``; ``load | step``
    * - ``out_fifo``
-     - one entry (4)
-     - ``entries[i]``
+     - ``g_entry[i].u_entry_gate``
+     - ``entries[i]``, one gate an entry
      - 96
      - ``write`` and write pointer at ``i``
    * - ``link_tx``
-     - byte register
+     - ``u_byte_gate``
      - ``data_q``
      - 8
      - ``start | advance``
    * - ``apb_regs``
-     - core request
+     - ``u_core_request_gate``
      - ``creq_write``, ``creq_addr``, ``creq_wdata``
      - 41
-     - the request's 1.0 load condition
+     - the request's load (``core_issue``)
    * - ``table_access``
-     - request
+     - ``u_request_gate``
      - ``req_write``, ``req_addr`` (register word address), ``req_wdata``
      - 41
      - ``capture``
+   * - ``sram_512x32``, ``sram_256x32`` (7)
+     - ``u_macro_gate``
+     - the macro's ``clk0``
+     - macro
+     - ``~csb``
+
+In the combiner, ``insert_here``, ``close_here`` and ``acc_here`` are a message inserted into,
+closing, or an accumulation into slot ``s``. Every lane enable with a ``run`` term is the lane's
+running phase, which ``~hold`` is part of. The 2,129 copies that the layout makes of these gates
+(run 024) share their gate's enable.
 
 A register with more than one load condition in the same bank (a slot field that loads on insert
 and again on accumulate) is gated on the OR of its conditions and keeps a multiplexer that selects
