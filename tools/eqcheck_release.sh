@@ -5,7 +5,8 @@ set -euo pipefail
 # load enables
 release=$1
 root=$(pwd)
-work=$(realpath -m "$BUILD/eqcheck_release")
+# A failing case gets a folder of its own, so that both can run side by side
+work=$(realpath -m "$BUILD/eqcheck_release${EQ_CASE:+_case}")
 slow=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 sram_libs=$(ls "$BUILD"/kit/*.lib)
 
