@@ -171,3 +171,18 @@ power from 9.2 to 0.8 mW. The bank gates take 5.5 mW of their own, and the upper
 
 Not checked here: the SRAM figures rest on the typical view and a flat 4 mW a macro, so power,
 drop and SRAM timing are estimates; activity comes from a run without cell delays.
+
+Release run
+-----------
+
+``signoff run signoff/ferrite_mvt.toml --release`` on commit 8b2e383, on the build of this run
+(later commits changed documents, the pending list and the folder of one failing case only):
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ferrite_mvt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Commit 8b2e383 is tagged ``v1.1``. ``.ci/run`` on a clean clone of it, with an empty HOME, passed
+in 11 min 21 s.
+

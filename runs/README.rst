@@ -282,3 +282,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 559,574 (sign-off, no fill or taps)
+   * - 024, release run, commit 8b2e383 (``v1.1``)
+     - sign-off, full, release bars
+     - 2.259 (sign-off)
+     - 0
+     - 0.118 (sign-off)
+     - 0
+     - 0
+     - 559,574 (sign-off, no fill or taps)
