@@ -1,10 +1,11 @@
-Scan flush and four-state reset check
-=====================================
+Scan flush, reset, assertion and release checks
+===============================================
 
-Two of the project's own checks sit outside the sign-off command. The scan flush shifts patterns
+Four of the project's own checks sit outside the sign-off command. The scan flush shifts patterns
 through every chain of the stitched netlist. The four-state reset check simulates the RTL from an
-unknown state and looks for unknown control outputs after each reset. Both are driven from
-``scripts/checks.mk``, and each has a target that must fail on a broken input.
+unknown state and looks for unknown control outputs after each reset. The assertion bench runs the
+bench with the RTL's assertions on, and the release check proves the netlist against the RTL of
+release 1.0. Each has a target that must fail on a broken input.
 
 Scan flush
 ----------
@@ -13,7 +14,8 @@ We simulate the netlist in Verilator with the kit's functional cell models at ze
 SRAM macros are replaced by port-only stand-ins, since no chain passes through them. The bench
 holds ``test_mode``, ``scan_en`` and ``rst_n`` high, runs ``test_clk`` at 50 ns and keeps the four
 functional clocks low. A chain therefore shifts only if ``test_clk`` reaches its tree through the
-clock mux and, on ``core_clk``, through both clock gates.
+clock mux and, on ``core_clk``, through both root gates, and only if ``scan_en`` holds every
+register-bank gate open.
 
 The chains are not taken from the stitch script. ``trace_chains.py`` follows each ``scan_in[i]``
 through buffers and inverters to the SCD pin of a scan flip-flop, then from its Q to the next one,
@@ -187,3 +189,24 @@ the gate's name changes with every synthesis.
 ``link_data`` was unknown at every ``link_clk`` edge of the run, because its register takes no reset
 and no record was sent. ``apb_prdata`` was never unknown. In ``xcheck-fails``, ``status`` read
 ``00xx0110`` at the first ``core_clk`` edge after the release and stayed unknown in all four phases.
+
+Assertion bench
+---------------
+
+The sign-off builds the bench without assertions, and an SRAM clock gate that passes every edge
+changes only power, so no port shows it. ``make assert-bench`` builds the locked bench with
+Verilator's ``--assert`` and runs its ten runs at seed 1. The SRAM wrappers assert that each
+macro's clock rises exactly at the edges where its select is sampled low, and the lanes and the
+combiner assert that a read-data register loads only after its macro sampled a read. A run fails
+on any failed assertion or a missing ``BENCH PASS``. ``make assert-bench-fails`` holds every SRAM
+gate open in a copy of the RTL and must fail ``test=workload``.
+
+Equivalence with release 1.0
+----------------------------
+
+``make equiv-release`` proves the synthesized netlist equal to the RTL of release 1.0 (commit
+1e008a8, taken from the repository), register by register, with each clock gate read as the load
+enable of its registers and ``scan_en`` low. The macros' clock pins differ by design, so each macro
+takes its gate's input clock for this check, and the assertion bench covers the gates.
+``make equiv-release-fails`` swaps the enables of two bank gates in the netlist copy and must fail.
+
