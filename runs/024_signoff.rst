@@ -6,6 +6,22 @@ This run is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
 (specification, "Register-bank clock gating"); the layout builds its leaf level as run 023 tells.
 Later commits change documents and the pending list only.
 
+A whole sign-off of the working tree one RTL change earlier (the layout of run 023) had failed
+two checks, which the sign-off's RTL reader could not read:
+
+::
+
+    ERROR mutants      Yosys cannot read the RTL: ERROR: Design elaboration failed
+    ERROR rtl          rtl/fit_lane.sv:392:5: error: simple if-else pattern expected in modeling
+                       an asynchronous load on a flip-flop
+                       read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+
+The check-only reset flags of the read-data assertions lacked an else branch, and the record FIFO's
+entries, an unpacked array written on eight gated clocks, read as one memory with eight write
+clocks. Commit 723d145 gives the flags a plain if-else and declares the entries as a packed array.
+The other 27 checks of that run passed, power at 49.8 mW; the record check failed as expected
+against the 1.0 figures.
+
 Sign-off
 --------
 
