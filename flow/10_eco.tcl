@@ -24,34 +24,6 @@ global_route -start_incremental
 # estimates, with a chain of buffers behind the always-enabled gate. Routed, the gated trunks can
 # come out faster than that chain, and its latest sinks would then set the core insertion delay, so
 # links of the chain are taken out until the ungated branch ends no later than the gated one.
-proc clock_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {__(clkbuf|clkinv|sdlclkp)_\d+$} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} { set sinks [concat $sinks [clock_sinks [$output getNet]]] }
-            }
-        } else {
-            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    return $sinks
-}
-
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
-    return [expr {$total / [llength $pins]}]
-}
-
-proc latest_arrival {pins} {
-    set latest 0.0
-    foreach pin $pins { set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}] }
-    return $latest
-}
-
 set free_gate [[block] findInst u_clk_rst.u_core_free_gate.u_cell]
 set gated_gate [[block] findInst u_clk_rst.u_core_gate.u_cell]
 set free_sinks [clock_sinks [[$free_gate findITerm GCLK] getNet]]

@@ -64,7 +64,7 @@ set_dont_touch [get_cells {u_clk_rst.u_*_mux.u_cell u_clk_rst.u_core_gate.u_cell
 # Every register and macro clock pin hangs from a leaf cell of its own cluster: a copy of its bank's
 # clock gate, or a clock buffer for registers on a free branch. The trees are then built above the
 # leaves only, so that a gate takes the place of a leaf buffer instead of adding a level below one.
-proc clock_sinks {net} {
+proc placed_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -92,35 +92,39 @@ proc split_sinks {sinks size} {
     return [concat [split_sinks [lrange $sorted 0 $left-1] $size] [split_sinks [lrange $sorted $left end] $size]]
 }
 
-proc cluster_center {cluster} {
+proc place_leaf {cell cluster} {
     set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 0 }]] / [llength $cluster]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 1 }]] / [llength $cluster]}]
-    return [list $x $y]
+    $cell setLocation [dbu $x] [dbu $y]
+    $cell setPlacementStatus PLACED
+}
+
+# The cluster's sinks move to a new clock net from the cell's output, and the cell to their center
+proc hang_cluster {cell pin name cluster} {
+    set net [odb::dbNet_create [block] $name]
+    $net setSigType CLOCK
+    [$cell findITerm $pin] connect $net
+    foreach sink $cluster {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    place_leaf $cell $cluster
 }
 
 proc clone_gate {gate} {
     global cts_gate_cluster_size
-    set clusters [split_sinks [clock_sinks [[$gate findITerm GCLK] getNet]] $cts_gate_cluster_size]
+    set clusters [split_sinks [placed_sinks [[$gate findITerm GCLK] getNet]] $cts_gate_cluster_size]
     set master [$gate getMaster]
     set index 0
     foreach cluster $clusters {
-        lassign [cluster_center $cluster] x y
         if {$index == 0} {
-            set copy $gate
+            place_leaf $gate $cluster
         } else {
             set copy [odb::dbInst_create [block] $master "[$gate getName]_$index"]
             foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-            set net [odb::dbNet_create [block] "[$gate getName]_${index}_gclk"]
-            $net setSigType CLOCK
-            [$copy findITerm GCLK] connect $net
-            foreach sink $cluster {
-                set iterm [lindex $sink 2]
-                $iterm disconnect
-                $iterm connect $net
-            }
+            hang_cluster $copy GCLK "[$gate getName]_${index}_gclk" $cluster
         }
-        $copy setLocation [dbu $x] [dbu $y]
-        $copy setPlacementStatus PLACED
         incr index
     }
     return [expr {$index - 1}]
@@ -129,7 +133,7 @@ proc clone_gate {gate} {
 proc leaf_buffers {net} {
     global cts_leaf_buffer clock_gate_cell cts_cluster_size
     set flops {}
-    foreach sink [clock_sinks $net] {
+    foreach sink [placed_sinks $net] {
         if {[[[[lindex $sink 2] getInst] getMaster] getName] ne $clock_gate_cell} { lappend flops $sink }
     }
     set master [[ord::get_db] findMaster $cts_leaf_buffer]
@@ -139,17 +143,7 @@ proc leaf_buffers {net} {
         set name "clock_leaf_[incr ::leaf_index]"
         set buffer [odb::dbInst_create [block] $master $name]
         [$buffer findITerm A] connect $net
-        set leaf [odb::dbNet_create [block] ${name}_out]
-        $leaf setSigType CLOCK
-        [$buffer findITerm X] connect $leaf
-        foreach sink $cluster {
-            set iterm [lindex $sink 2]
-            $iterm disconnect
-            $iterm connect $leaf
-        }
-        lassign [cluster_center $cluster] x y
-        $buffer setLocation [dbu $x] [dbu $y]
-        $buffer setPlacementStatus PLACED
+        hang_cluster $buffer X ${name}_out $cluster
     }
     return $count
 }
@@ -162,7 +156,7 @@ foreach root $clock_roots {
 set clones 0
 set gates 0
 foreach net $root_nets {
-    foreach sink [clock_sinks $net] {
+    foreach sink [placed_sinks $net] {
         set inst [[lindex $sink 2] getInst]
         if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
         incr clones [clone_gate $inst]
@@ -227,40 +221,17 @@ estimate_parasitics -placement
 # The ungated core branch has a tree of its own, some levels shorter than the gated one, and its
 # registers exchange data with the gated ones. Clock buffers after its gate bring the mean arrival
 # of its registers to that of the gated branch.
-proc tree_nets {net} {
-    set nets [list [$net getName]]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {__clk(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} { set nets [concat $nets [tree_nets [$output getNet]]] }
-            }
-        }
-    }
-    return $nets
-}
-
-proc branch_arrivals {} {
+proc branch_means {} {
     global free_root
-    set free_nets [tree_nets [[[[block] findInst $free_root] findITerm GCLK] getNet]]
-    set free {}
-    set gated {}
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || abs($arrival) > 1e6} continue
-        set net [get_full_name [get_nets -of_objects $pin]]
-        if {[lsearch -exact $free_nets $net] >= 0} { lappend free $arrival } else { lappend gated $arrival }
-    }
-    set mean_free [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
-    set mean_gated [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]
-    return [list $mean_free $mean_gated]
+    set free [clock_sinks [[[[block] findInst $free_root] findITerm GCLK] getNet]]
+    set gated [clock_sinks [[[[block] findInst u_clk_rst.u_core_gate.u_cell] findITerm GCLK] getNet]]
+    return [list [mean_arrival $free] [mean_arrival $gated]]
 }
 
 set free_root u_clk_rst.u_core_free_gate.u_cell
 set free_box [[[block] findInst $free_root] getBBox]
 set delays 0
-lassign [branch_arrivals] mean_free mean_gated
+lassign [branch_means] mean_free mean_gated
 while {$mean_gated - $mean_free > $free_branch_step / 2} {
     set root_net [[[[block] findInst $free_root] findITerm GCLK] getNet]
     set loads [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"]
@@ -270,7 +241,7 @@ while {$mean_gated - $mean_free > $free_branch_step / 2} {
     incr delays
     detailed_placement
     estimate_parasitics -placement
-    lassign [branch_arrivals] mean_free mean_gated
+    lassign [branch_means] mean_free mean_gated
 }
 puts [format "cts: %d buffers after the free core gate, mean arrival %.3f ns free and %.3f ns gated at ss" \
     $delays $mean_free $mean_gated]

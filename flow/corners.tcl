@@ -103,3 +103,33 @@ proc reroute_changed {stage before rewired route_args} {
         check_antennas -report_file $build_dir/reports/${stage}_antenna.rpt
     }
 }
+
+# CLOCK SINKS
+# Register and macro clock pins behind a clock net, through the tree's buffers, inverters and gates
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__(clkbuf|clkinv|sdlclkp)_\d+$} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { set sinks [concat $sinks [clock_sinks [$output getNet]]] }
+            }
+        } else {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc latest_arrival {pins} {
+    set latest 0.0
+    foreach pin $pins { set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}] }
+    return $latest
+}
