@@ -4,17 +4,13 @@ set -euo pipefail
 netlist=$1
 root=$(pwd)
 work=$(realpath -m "$BUILD/eqcheck")
-slow=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-sram_libs=$(ls "$BUILD"/kit/*.lib)
+source "$root/tools/eqcheck_common.sh"
 
 rm -rf "$work"
-mkdir -p "$work/ref" "$work/net" "$work/hints" "$work/libs"
-cp "$slow" $sram_libs "$work/libs/"
-libs=$(cd "$work" && ls libs/*.lib | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')
+mkdir -p "$work/ref" "$work/net" "$work/hints"
+eq_libraries "$work"
 
 # Reference: the RTL without the scan outputs, which only the netlist drives
-lib_args=""
-for lib in "$work"/libs/*.lib; do lib_args="$lib_args --lib $lib"; done
 gatesyn ref --top "$TOP" $lib_args --remove-port scan_out \
     --findings "$work/ref/findings.txt" -o "$work/ref/ref.v" $RTL_FILES > "$work/ref.log" 2>&1
 
@@ -31,11 +27,5 @@ sed -e "s|@TOP@|$TOP|g" -e "s|@LIBS@|$libs|" -e "s|@THREADS@|$THREADS|" -e "s|@G
 
 cd "$work"
 status=0
-eqcheck --config job.yaml > run.log 2>&1 || status=$?
-tail -5 run.log
-case $status in
-    0) echo "equivalence: netlist equal to the RTL" ;;
-    1) echo "equivalence: netlist differs from the RTL (report.json)" ;;
-    *) echo "equivalence: no answer, exit $status (run.log)" ;;
-esac
+eq_run "the RTL" || status=$?
 exit $status

@@ -7,15 +7,11 @@ release=$1
 root=$(pwd)
 # A failing case gets a folder of its own, so that both can run side by side
 work=$(realpath -m "$BUILD/eqcheck_release${EQ_CASE:+_case}")
-slow=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-sram_libs=$(ls "$BUILD"/kit/*.lib)
+source "$root/tools/eqcheck_common.sh"
 
 rm -rf "$work"
-mkdir -p "$work/golden/src" "$work/candidate" "$work/libs"
-cp "$slow" $sram_libs "$work/libs/"
-libs=$(cd "$work" && ls libs/*.lib | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')
-lib_args=""
-for lib in "$work"/libs/*.lib; do lib_args="$lib_args --lib $lib"; done
+mkdir -p "$work/golden/src" "$work/candidate"
+eq_libraries "$work"
 
 # Golden: the release's RTL from the repository
 git -C "$root" archive "$release" rtl design.json | tar -x -C "$work/golden/src"
@@ -56,11 +52,5 @@ sed -e "s|@TOP@|$TOP|g" -e "s|@LIBS@|$libs|" -e "s|@THREADS@|$THREADS|" \
 
 cd "$work"
 status=0
-eqcheck --config job.yaml > run.log 2>&1 || status=$?
-tail -5 run.log
-case $status in
-    0) echo "equivalence: netlist equal to the RTL of $release" ;;
-    1) echo "equivalence: netlist differs from the RTL of $release (report.json)" ;;
-    *) echo "equivalence: no answer, exit $status (run.log)" ;;
-esac
+eq_run "the RTL of $release" || status=$?
 exit $status
