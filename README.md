@@ -14,8 +14,10 @@ shift).
 checkout) gave SIGNOFF PASS with 29 checks passed and every own check passing, at 51.3 mW on the
 sustained workload against 90.7 mW in release 1.0. The release run of commit 8b2e383, tagged
 `v1.1`, gave SIGNOFF PASS with 30 checks passed and its record check within bars on all 20 figures.
-Commits after cd275ff change documents, the pending list and the folder of one failing case only,
-and rebuild the same layout.
+Commits after cd275ff change documents, the pending list, the folder of one failing case, and
+(after the release) the tree stage's and equivalence scripts' code, not what they do: the rebuilt
+clock-tree to finish DEFs are byte-identical to run 024's, and `make equiv`, `make equiv-release`
+and its failing case give the same verdicts.
 
 ## Targets
 
@@ -95,7 +97,7 @@ the figures of its sign-off run (run 024) in `runs/signoff.csv`. `signoff run
 signoff/ferrite_mvt.toml --release` on it, on the build of run 024, gave SIGNOFF PASS with 30 checks
 passed, record 20 of 20. CI (`.ci/run` on a clean clone of it, with an empty HOME) passed in 11
 minutes. The power goal of 72 mW is met at 51.3 mW, with the outline, the function and every 1.0
-target kept. Later commits change documents only.
+target kept.
 
 `make views` builds the hand-off views under `build/views/`:
 
