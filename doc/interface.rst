@@ -169,8 +169,10 @@ Events
 ------
 
 A hit is accepted when ``hitq_valid`` is sampled high at an edge at which ``acq_stop_ack`` is low,
-and ``acq_stop_req`` was sampled low at every edge from the one at which ``acq_stop_ack`` last fell
-up to the edge before. Let ``E0`` be the edge at which the first hit of an event is sampled and
+``acq_stop_req`` was sampled low at every edge from the one at which ``acq_stop_ack`` last fell
+up to the edge before, and its channel ``4*q + hitq_chan`` is not masked in ``CHANNEL_MASK``
+(section "Channel mask"). A hit that is not accepted has no effect: it opens no window, fills no
+slot and is counted nowhere. Let ``E0`` be the edge at which the first hit of an event is sampled and
 ``W`` the value of ``WINDOW`` (0 is taken as 1). The event's window covers every hit sampled at edges
 ``E0`` to ``E0+W-1``, on every port. A hit sampled at edge ``E`` has the offset
 ``32*(E-E0) + fine`` from the event's open time, in codes. Each channel keeps at most one crossing
@@ -320,6 +322,11 @@ reset completes normally.
      - 
      - Bit 0 acquisition in reset, bit 1 core in reset, bit 2 link in reset, bit 3 acquisition
        stopped, bit 4 timestamp stale
+   * - 0x040
+     - ``CHANNEL_MASK``
+     - RW
+     - 0
+     - Bit ``c`` masks channel ``c`` (``c = 4*q + hitq_chan``): its hits are not accepted
    * - 0x100
      - ``TABLE_SELECT``
      - RW
@@ -368,6 +375,11 @@ A ``TABLE_DATA`` access with a lane table selected whose lane does not exist com
 ``apb_pslverr``; a broadcast write goes to every lane that exists, with no error, and a read ignores
 bit 8. A ``TABLE_DATA`` access that completes with ``apb_pslverr`` does not advance ``TABLE_ADDR``.
 
+``CHANNEL_MASK`` is new in release 1.2, and ``ID`` is the same as in release 1.1. An access to
+0x040 in release 1.1 completes with ``apb_pslverr``, so software finds the mask by that answer.
+``CHANNEL_MASK`` is cleared by ``rst_n`` only and may be written at any time (section "Channel
+mask").
+
 ``WINDOW``, ``LEVEL_*``, ``SHAPE_SELECT`` and ``FIT_LEAD`` are read by other domains
 without synchronization: change them only while no event is open and every lane is idle, otherwise
 the events in flight may use the old or the new value. The registers at 0x100 to 0x1FF are cleared
@@ -402,6 +414,27 @@ Tables
 
 The tables power up with unknown content and are not cleared by any reset.
 
+Channel mask
+------------
+
+A SiPM channel with a high dark count rate opens windows with its own crossings and takes record
+FIFO entries and fit time from the other channels. Software masks such a channel while the block
+runs by setting its bit in ``CHANNEL_MASK``.
+
+Each bit reaches the acquisition domain through a two-stage synchronizer of its own, which only
+``rst_n`` clears. Let ``T`` be the ``apb_clk`` edge at which a write to ``CHANNEL_MASK`` completes
+(``apb_pready`` sampled high). A hit sampled at one of the first three ``acq_clk`` edges after
+``T`` sees the old or the new value of its channel's bit; which one is free. A hit sampled at the
+fourth edge after ``T`` or later sees the new value. The edges are counted while ``acq_clk`` runs, so
+a write while the clock is stopped takes effect in the same way after the restart. Bits that the
+write does not change are not affected at any edge.
+
+A masked channel's hits are not accepted, so they take no event number, open no window and cause
+no overflow. With every channel masked no window opens. Masking a channel does not remove the
+crossings that it already has in an open window: its record is sent with them, and its later hits
+are ignored. An acquisition domain reset keeps the mask in force, because neither the register nor
+its synchronizers take the domain reset.
+
 Requests that meet
 ------------------
 
@@ -433,6 +466,24 @@ Requests that meet
    * - ``core_clk`` or ``link_clk`` stop
      - The domain freezes and resumes; records wait in the FIFOs, and events that find the record
        FIFO full are lost as overflow.
+   * - ``CHANNEL_MASK`` write against a hit of a channel whose bit changes
+     - At the first three ``acq_clk`` edges after the write completes the hit sees the old or the
+       new bit; which one is free. From the fourth edge on it sees the new bit.
+   * - ``CHANNEL_MASK`` bit set while its channel has crossings in an open window
+     - The crossings taken stay in the event, and the channel's record is sent with them. Its hits
+       from the edge at which the new bit is seen are ignored.
+   * - ``CHANNEL_MASK`` bit cleared while a window is open
+     - The channel's hits from the edge at which the new bit is seen are accepted: inside the
+       window they join the event, otherwise they open a new one.
+   * - ``CHANNEL_MASK`` write against an acquisition domain reset
+     - The write takes effect as above; the reset neither clears the mask nor delays it. After the
+       reset a masked channel stays masked from the first edge at which hits are accepted.
+   * - ``CHANNEL_MASK`` write against an acquisition stop
+     - The write takes effect at the third or fourth ``acq_clk`` edge after it, counting only edges
+       of the running clock. A write while ``acq_clk`` is stopped therefore applies from the fourth
+       edge after the restart.
+   * - ``CHANNEL_MASK`` access in the first ``apb_clk`` cycle after reset
+     - Completes with no wait state, as for every register at 0x000 to 0x0FF.
 
 Acquisition stop
 ----------------
@@ -492,7 +543,7 @@ Resets
 ------
 
 ``rst_n`` resets every domain. Each domain leaves reset within 8 of its own cycles after ``rst_n``
-rises and its clock runs.
+rises and its clock runs. ``rst_n`` also clears ``CHANNEL_MASK``.
 
 A domain can be reset alone through ``DOMAIN_RESET``. The bit is brought into the domain by a
 synchronizer, so the reset takes effect only while the domain's clock runs. The FIFO pointers, the
@@ -509,7 +560,7 @@ never moves them.
    * - Acquisition
      - Hits are ignored, from the edge at which the reset request reaches the domain (one edge
        before ``acq_stop_ack`` rises). ``acq_stop_ack`` is high. The timestamp is cleared and counts
-       from 0 at the first edge out of reset.
+       from 0 at the first edge out of reset. ``CHANNEL_MASK`` stays in force.
      - The open event and unwritten records are destroyed. Their event numbers are reported inside a
        cut marker. A pending marker is kept.
    * - Core

@@ -24,7 +24,7 @@ Units
      - Function
    * - ``hit_capture`` x4
      - acq
-     - Registers one hit port at the north edge
+     - Registers one hit port at the north edge, dropping hits of masked channels
    * - ``time_base``
      - acq
      - 40-bit timestamp cleared by ``time_sync``, stale flag
@@ -61,6 +61,9 @@ Units
    * - ``apb_regs``
      - apb
      - Registers, request handshake into the core domain
+   * - ``synchronizer`` (``u_mask_sync``)
+     - acq
+     - ``CHANNEL_MASK`` into the acquisition domain, one two-stage synchronizer a bit
    * - ``table_access``
      - core
      - Table select, address and data; core-served registers
@@ -74,7 +77,17 @@ least 3 lanes at 136 cycles a fit.
 Acquisition
 -----------
 
-Each ``hit_capture`` registers its port at every ``acq_clk`` edge. The event builder opens a window
+Each ``hit_capture`` registers its port at every ``acq_clk`` edge. Its valid register takes
+``hitq_valid`` only while the stop controller accepts hits and the channel's bit of the
+synchronized mask is clear. The port selects that bit from its four by ``hitq_chan`` and gates the
+valid with it in the same cycle, so a masked hit never reaches the builder. The input path gains a
+4:1 select and a gate, about 1.5 ns of the 5.4 ns left at ss after the input delay. The mask
+register (``CHANNEL_MASK``) is in ``apb_regs``; its 16 two-stage synchronizers on ``acq_clk``
+(``u_mask_sync``) are in the chip reset class, so an acquisition domain reset keeps the mask. Each bit
+may change alone, so no bit needs to agree with another, and a hit of a channel whose bit changes
+sees the old bit or the new one for up to three edges.
+
+The event builder opens a window
 on the first accepted hit and takes the event number from a counter that only ``rst_n`` clears.
 Offsets are computed from the window's age counter in the event builder, which ``time_sync``
 never touches, so a time sync inside a window cannot corrupt offsets. With ``WINDOW`` at most 255
@@ -659,7 +672,8 @@ Each domain has a reset synchronizer (``rst_sync``: asynchronous assertion, two-
 release) at its clock root for its domain reset, and a second one for its chip reset that only
 ``rst_n`` drives. The chip reset class holds FIFO pointers and their synchronizers, the event number
 counter, the pending marker, ``emit_next``, the link's mid-record flag, and the core's copies of
-the acquisition and link resets (``status[1]`` and ``status[2]``). Control state, valid
+the acquisition and link resets (``status[1]`` and ``status[2]``), and the channel mask
+synchronizers. Control state, valid
 bits and counters take the domain reset; data registers behind a valid bit take none.
 
 A ``DOMAIN_RESET`` bit reaches its domain through a two-stage synchronizer on the domain's clock,
@@ -700,3 +714,32 @@ earlier netlist, 127 cells larger, gave 3145.48 x 1585.76 um.
 
 The layout scripts place the macros and pins by query from these rules (``flow/1_floorplan.tcl``),
 and ``scripts/check_floorplan.tcl`` holds the placed design to them.
+
+ECO 1: channel mask
+-------------------
+
+Release 1.2 adds ``CHANNEL_MASK`` as an ECO on the routed layout of release 1.1. The RTL, bench,
+model, constraints and layout scripts of 1.1 stay as they are, so ``make`` rebuilds the 1.1
+database byte for byte. The change lives in a patch (``eco/channel_mask.patch``) to the RTL, the
+model and the bench, which ``make`` applies to a copy and synthesizes with the 1.1 settings.
+
+The ECO stage (``flow/12_eco_mask.tcl``) works on the finished 1.1 database:
+
+* The registers whose next state differs between the two netlists are found by name: the 48 new
+  ones (16 ``CHANNEL_MASK`` bits, 32 synchronizer stages), ``prdata``, ``pslverr`` and the four
+  ``cap_valid`` registers. Their fan-in cones are copied from the patched netlist into the
+  database down to register outputs and ports, which both netlists share by name. The gates that
+  then drive nothing are removed.
+* New cells go into free sites next to the pins they connect to. Every 1.1 cell is locked while
+  they are legalized, so none moves.
+* New registers are scan flip-flops. They are clocked from free-running leaf buffers of their own
+  tree, never from a bank gate, which opens only when its bank loads; a synchronizer on a bank
+  gate would take a mask change only when that bank loads. Each group goes into the scan chain of
+  its clock ahead of the chain's scan-out, so no port changes, and no chain ends on a first
+  synchronizer stage.
+* Only the nets whose pins changed are routed again, followed by antenna repair, fill and the GDS.
+  The hand-off views are written from this database; its LEF and pins equal those of 1.1.
+
+The ECO has its own sign-off configuration (``signoff/ferrite_mvt_eco1.toml``) with the block's
+limits. Its ``[frozen]`` table compares the final layout with the 1.1 layout and names every cell
+added, removed or resized.
