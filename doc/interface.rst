@@ -171,8 +171,8 @@ Events
 A hit is accepted when ``hitq_valid`` is sampled high at an edge at which ``acq_stop_ack`` is low,
 ``acq_stop_req`` was sampled low at every edge from the one at which ``acq_stop_ack`` last fell
 up to the edge before, and its channel ``4*q + hitq_chan`` is not masked in ``CHANNEL_MASK``
-(section "Channel mask"). A hit that is not accepted has no effect: it opens no window, fills no
-slot and is counted nowhere. Let ``E0`` be the edge at which the first hit of an event is sampled and
+(section "Channel mask"). A hit that is not accepted opens no window, fills no slot and is counted
+nowhere. Let ``E0`` be the edge at which the first hit of an event is sampled and
 ``W`` the value of ``WINDOW`` (0 is taken as 1). The event's window covers every hit sampled at edges
 ``E0`` to ``E0+W-1``, on every port. A hit sampled at edge ``E`` has the offset
 ``32*(E-E0) + fine`` from the event's open time, in codes. Each channel keeps at most one crossing
@@ -259,8 +259,10 @@ Registers
 
 The APB interface follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. Addresses are byte
 addresses of 32-bit words; ``apb_paddr[1:0]`` is ignored. Reserved bits read as 0. The APB domain
-leaves reset at the third ``apb_clk`` edge after ``rst_n`` rises, and a transfer must not start
-before then, since a transfer whose setup phase falls in reset is never answered. ``STATUS`` bits
+leaves reset at the third ``apb_clk`` edge after ``rst_n`` rises, or at the fourth when ``rst_n``
+rises within the recovery time of the first edge. The first transfer that is always answered has
+its setup phase sampled at the fourth edge. A transfer whose setup phase falls in reset is never
+answered. ``STATUS`` bits
 follow their domains through two-stage synchronizers, so they change within 3 ``apb_clk`` cycles of
 their cause. The counters count records as they enter the output FIFO, so a record sent again
 after a link reset is not counted again. A write to a read-only field has no
@@ -375,10 +377,10 @@ A ``TABLE_DATA`` access with a lane table selected whose lane does not exist com
 ``apb_pslverr``; a broadcast write goes to every lane that exists, with no error, and a read ignores
 bit 8. A ``TABLE_DATA`` access that completes with ``apb_pslverr`` does not advance ``TABLE_ADDR``.
 
-``CHANNEL_MASK`` is new in release 1.2, and ``ID`` is the same as in release 1.1. An access to
-0x040 in release 1.1 completes with ``apb_pslverr``, so software finds the mask by that answer.
-``CHANNEL_MASK`` is cleared by ``rst_n`` only and may be written at any time (section "Channel
-mask").
+``CHANNEL_MASK`` is new in release 1.2, and ``ID`` is the same as in release 1.1. Release 1.1
+answers an access to 0x040 with ``apb_pslverr``, which is how software finds out whether the mask
+exists. ``CHANNEL_MASK`` is cleared by ``rst_n`` only and may be written at any time (section
+"Channel mask").
 
 ``WINDOW``, ``LEVEL_*``, ``SHAPE_SELECT`` and ``FIT_LEAD`` are read by other domains
 without synchronization: change them only while no event is open and every lane is idle, otherwise
@@ -423,17 +425,26 @@ runs by setting its bit in ``CHANNEL_MASK``.
 
 Each bit reaches the acquisition domain through a two-stage synchronizer of its own, which only
 ``rst_n`` clears. Let ``T`` be the ``apb_clk`` edge at which a write to ``CHANNEL_MASK`` completes
-(``apb_pready`` sampled high). A hit sampled at one of the first three ``acq_clk`` edges after
-``T`` sees the old or the new value of its channel's bit; which one is free. A hit sampled at the
-fourth edge after ``T`` or later sees the new value. The edges are counted while ``acq_clk`` runs, so
-a write while the clock is stopped takes effect in the same way after the restart. Bits that the
-write does not change are not affected at any edge.
+(``apb_pready`` sampled high). The bound below is the only rule on when a write takes effect, and
+every case in "Requests that meet" follows from it.
+
+* A hit sampled at the first, second or third running ``acq_clk`` edge after ``T`` sees the old or
+  the new value of its channel's bit. Which one is free.
+* A hit sampled at the fourth running edge after ``T`` or later sees the new value.
+* Edges count only while ``acq_clk`` runs, and an edge at the same instant as ``T`` does not count.
+* Bits that the write does not change keep their value at every edge.
+* After several writes that fall within four running edges of each other (while ``acq_clk`` is
+  stopped, for example), a hit sees some value that the bit has held since the first of them, and
+  from the fourth running edge after the last one it sees the last value written.
 
 A masked channel's hits are not accepted, so they take no event number, open no window and cause
 no overflow. With every channel masked no window opens. Masking a channel does not remove the
-crossings that it already has in an open window: its record is sent with them, and its later hits
+crossings that it already has in an open window. Its record is sent with them, and its later hits
 are ignored. An acquisition domain reset keeps the mask in force, because neither the register nor
-its synchronizers take the domain reset.
+its synchronizers take the domain reset. After ``rst_n``, and after an acquisition domain reset, the
+first hits are accepted at the third ``acq_clk`` edge out of reset (``acq_stop_ack`` falls at the
+second), and the synchronizers hold the register's value from the second edge on. A mask written
+before the domain leaves reset is therefore in force for every accepted hit.
 
 Requests that meet
 ------------------
@@ -467,21 +478,20 @@ Requests that meet
      - The domain freezes and resumes; records wait in the FIFOs, and events that find the record
        FIFO full are lost as overflow.
    * - ``CHANNEL_MASK`` write against a hit of a channel whose bit changes
-     - At the first three ``acq_clk`` edges after the write completes the hit sees the old or the
-       new bit; which one is free. From the fourth edge on it sees the new bit.
+     - The hit sees the old or the new bit by the bound in "Channel mask".
    * - ``CHANNEL_MASK`` bit set while its channel has crossings in an open window
      - The crossings taken stay in the event, and the channel's record is sent with them. Its hits
        from the edge at which the new bit is seen are ignored.
    * - ``CHANNEL_MASK`` bit cleared while a window is open
-     - The channel's hits from the edge at which the new bit is seen are accepted: inside the
+     - The channel's hits from the edge at which the new bit is seen are accepted. Inside the
        window they join the event, otherwise they open a new one.
    * - ``CHANNEL_MASK`` write against an acquisition domain reset
-     - The write takes effect as above; the reset neither clears the mask nor delays it. After the
-       reset a masked channel stays masked from the first edge at which hits are accepted.
+     - The reset neither clears the mask nor delays it. A masked channel stays masked from the first
+       edge at which hits are accepted after the reset.
    * - ``CHANNEL_MASK`` write against an acquisition stop
-     - The write takes effect at the third or fourth ``acq_clk`` edge after it, counting only edges
-       of the running clock. A write while ``acq_clk`` is stopped therefore applies from the fourth
-       edge after the restart.
+     - Only running edges count in the bound. After a restart hits can be accepted from the third
+       running edge (``acq_stop_req`` low at the first), so a write made while ``acq_clk`` is
+       stopped may not yet apply to hits at the third edge.
    * - ``CHANNEL_MASK`` access in the first ``apb_clk`` cycle after reset
      - Completes with no wait state, as for every register at 0x000 to 0x0FF.
 

@@ -80,12 +80,17 @@ Acquisition
 Each ``hit_capture`` registers its port at every ``acq_clk`` edge. Its valid register takes
 ``hitq_valid`` only while the stop controller accepts hits and the channel's bit of the
 synchronized mask is clear. The port selects that bit from its four by ``hitq_chan`` and gates the
-valid with it in the same cycle, so a masked hit never reaches the builder. The input path gains a
-4:1 select and a gate, about 1.5 ns of the 5.4 ns left at ss after the input delay. The mask
-register (``CHANNEL_MASK``) is in ``apb_regs``; its 16 two-stage synchronizers on ``acq_clk``
-(``u_mask_sync``) are in the chip reset class, so an acquisition domain reset keeps the mask. Each bit
-may change alone, so no bit needs to agree with another, and a hit of a channel whose bit changes
-sees the old bit or the new one for up to three edges.
+valid with it in the same cycle, so a masked hit never reaches the builder. The mask register
+(``CHANNEL_MASK``) is a load-enable register on the free-running ``apb_clk``, like the other local
+registers, with no clock gate. Its 16 two-stage synchronizers on ``acq_clk`` (``u_mask_sync``) take
+the chip reset, so an acquisition domain reset keeps the mask. Each hit reads one bit, so no bit
+has to agree with another and the bits are synchronized one by one.
+
+The select and gate lengthen the hit port's input path to ``cap_valid``. In release 1.1 that path
+had the most setup slack of the acquisition inputs, and the ECO's timing figures are in its run
+record. The crossing from ``CHANNEL_MASK`` to the first synchronizer stage is held to 5 ns in the
+ECO's constraints (half an ``acq_clk`` period), which keeps the bound of the interface with room
+for the difference between the ``apb_clk`` and ``acq_clk`` insertion delays.
 
 The event builder opens a window
 on the first accepted hit and takes the event number from a counter that only ``rst_n`` clears.
@@ -672,8 +677,8 @@ Each domain has a reset synchronizer (``rst_sync``: asynchronous assertion, two-
 release) at its clock root for its domain reset, and a second one for its chip reset that only
 ``rst_n`` drives. The chip reset class holds FIFO pointers and their synchronizers, the event number
 counter, the pending marker, ``emit_next``, the link's mid-record flag, and the core's copies of
-the acquisition and link resets (``status[1]`` and ``status[2]``), and the channel mask
-synchronizers. Control state, valid
+the acquisition and link resets (``status[1]`` and ``status[2]``). The channel mask
+synchronizers belong to it too. Control state, valid
 bits and counters take the domain reset; data registers behind a valid bit take none.
 
 A ``DOMAIN_RESET`` bit reaches its domain through a two-stage synchronizer on the domain's clock,
