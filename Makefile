@@ -11,7 +11,7 @@ SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master)_TT_1p8V_25C
 SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master).lef)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
+.PHONY: all eco-synth eco-mask signoff-1.1 clock-report-free-fails synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
 	signoff clock-report clock-report-fails clock-report-gates-fails sram-slew sram-slew-fails layout-picture \
 	early check-floorplan check-floorplan-fails equiv equiv-release equiv-release-fails picture congestion clean-flow FORCE
 
@@ -105,10 +105,13 @@ finish: $(BUILD)/11_finish.gds
 
 # VIEWS
 # Each timing view comes from a session with its own corner alone, and from constraints without
-# driving cells. VIEWS can point elsewhere to build the views beside the flow's.
+# driving cells. VIEWS can point elsewhere to build the views beside the flow's. FINAL names the
+# finished database that the views and the own checks read.
+FINAL ?= $(BUILD)/11_finish
+FINAL_LOGS = $(dir $(FINAL))logs
 VIEWS ?= build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_RUN = VIEWS_DIR=$(VIEWS) $(PNR_RUN) flow/views.tcl
+VIEW_RUN = VIEWS_DIR=$(VIEWS) VIEW_DB=$(FINAL).odb VIEW_SDC_EXTRA="$(VIEW_SDC_EXTRA)" $(PNR_RUN) flow/views.tcl
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef \
 		$(VIEWS)/$(TOP)_func_$(corner).lib $(VIEWS)/$(TOP)_shift_$(corner).lib) \
@@ -119,11 +122,14 @@ define view_run
 	$(2) $(VIEW_RUN) > $(VIEWS)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS)/logs/$(1).log; exit 1; }
 endef
 
-$(VIEWS)/%_view.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $< > $@
+# VIEW_SDC_EXTRA adds a mode's further constraints, named constraints/MODE_*.sdc, as an ECO has them
+VIEW_SDC_EXTRA ?=
 
-$(VIEWS)/$(TOP)_%.spef $(VIEWS)/$(TOP)_func_%.lib: $(BUILD)/11_finish.odb $(VIEWS)/func_view.sdc flow/views.tcl
+$(VIEWS)/%_view.sdc: constraints/%.sdc $(VIEW_SDC_EXTRA)
+	@mkdir -p $(VIEWS)
+	cat $< $(filter constraints/$*_%.sdc,$(VIEW_SDC_EXTRA)) | grep -v '^set_driving_cell' > $@
+
+$(VIEWS)/$(TOP)_%.spef $(VIEWS)/$(TOP)_func_%.lib: $(FINAL).odb $(VIEWS)/func_view.sdc flow/views.tcl
 	$(call view_run,func_$*,VIEW=func VIEW_CORNER=$*)
 
 $(VIEWS)/$(TOP)_shift_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS)/shift_view.sdc
@@ -132,10 +138,10 @@ $(VIEWS)/$(TOP)_shift_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS)/shift_view.sdc
 $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_ss_100C_1v60.spef constraints/%.sdc
 	$(call view_run,sdc_$*,VIEW=sdc VIEW_MODE=$*)
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v &: $(BUILD)/11_finish.odb flow/views.tcl
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v &: $(FINAL).odb flow/views.tcl
 	$(call view_run,abstract,VIEW=abstract)
 
-$(VIEWS)/$(TOP).gds: $(BUILD)/11_finish.gds
+$(VIEWS)/$(TOP).gds: $(FINAL).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -144,34 +150,59 @@ views: $(VIEW_FILES)
 include scripts/handoff/handoff.mk
 
 # SIGN-OFF
-# From a clean checkout this builds every stage to the GDS first. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# From a clean checkout this builds 1.1 to its GDS, applies ECO 1, and signs off the ECO's layout
+# with the own checks on it. signoff-1.1 signs off the 1.1 database alone. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
+OWN_CHECKS := clock-report clock-report-fails clock-report-gates-fails sram-slew sram-slew-fails check-floorplan xcheck \
+	assert-bench assert-bench-fails handoff-checks
 
-signoff: $(BUILD)/11_finish.gds views
+signoff-1.1: $(BUILD)/11_finish.gds views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
 		tail -60 $(BUILD)/logs/signoff.log; \
-		$(MAKE) --no-print-directory --keep-going clock-report clock-report-fails clock-report-gates-fails sram-slew sram-slew-fails check-floorplan xcheck \
-			assert-bench assert-bench-fails \
-			handoff-checks || status=1; \
-		$(MAKE) --no-print-directory scan-flush NETLIST=$(BUILD)/11_finish.v || status=1; \
+		$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) || status=1; \
+		$(MAKE) --no-print-directory scan-flush NETLIST=$(FINAL).v || status=1; \
 		exit $$status
 
-clock-report: $(BUILD)/11_finish.odb
-	CLOCK_DEF=$(BUILD)/11_finish.def openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl \
-		> $(BUILD)/logs/clock_report.log 2>&1; status=$$?; grep '^clock:' $(BUILD)/logs/clock_report.log; exit $$status
+# The own checks read the ECO's layout, views, patched sources and extraction
+ECO_CHECKS := FINAL=$(ECO_FINAL) VIEWS=$(ECO_BUILD)/views HANDOFF_BUILD=$(ECO_BUILD)/handoff \
+	CHECKS_BUILD=$(ECO_BUILD)/checks SIGNOFF_PARASITICS=build/signoff/$(TOP)_eco1/parasitics \
+	RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" ASSERT_TESTS="$(ASSERT_TESTS) channel_mask" \
+	FLOOR_SOURCE=$(ECO_FINAL) CLOCK_FREE_SINKS="$(ECO_REGISTERS)" VIEW_SDC_EXTRA=constraints/func_eco1.sdc
+ECO_REGISTERS := u_apb.cfg_chan_mask* u_mask_sync.*
+
+signoff: $(ECO_FINAL).gds $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory views $(ECO_CHECKS)
+	@mkdir -p $(ECO_BUILD)/logs
+	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1; status=$$?; \
+		tail -60 $(ECO_BUILD)/logs/signoff.log; \
+		$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) clock-report-free-fails $(ECO_CHECKS) || status=1; \
+		$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_FINAL).v CHECKS_BUILD=$(ECO_BUILD)/checks || status=1; \
+		exit $$status
+
+CLOCK_FREE_SINKS ?=
+
+clock-report: $(FINAL).odb
+	CLOCK_DEF=$(FINAL).def CLOCK_FREE_SINKS="$(CLOCK_FREE_SINKS)" openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl \
+		> $(FINAL_LOGS)/clock_report.log 2>&1; status=$$?; grep '^clock:' $(FINAL_LOGS)/clock_report.log; exit $$status
 
 # A skew bound of 10 ps on core_clk must fail the clock check
-clock-report-fails: $(BUILD)/11_finish.odb
-	! CLOCK_DEF=$(BUILD)/11_finish.def CLOCK_CASE=tests/cases/clock_tight_skew.tcl \
-		openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl > $(BUILD)/logs/clock_report_fails.log 2>&1
-	@grep '^clock: core_clk' $(BUILD)/logs/clock_report_fails.log
+clock-report-fails: $(FINAL).odb
+	! CLOCK_DEF=$(FINAL).def CLOCK_CASE=tests/cases/clock_tight_skew.tcl \
+		openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl > $(FINAL_LOGS)/clock_report_fails.log 2>&1
+	@grep '^clock: core_clk' $(FINAL_LOGS)/clock_report_fails.log
 
 # Bank gates of at most 4 sinks, and gated core leaves within 10 ps of the free ones, must fail it
-clock-report-gates-fails: $(BUILD)/11_finish.odb
-	! CLOCK_DEF=$(BUILD)/11_finish.def CLOCK_CASE=tests/cases/clock_small_leaves.tcl \
-		openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl > $(BUILD)/logs/clock_report_gates_fails.log 2>&1
-	@grep -E '^clock: [0-9]+ bank gates|^clock: core_clk +gated' $(BUILD)/logs/clock_report_gates_fails.log
+clock-report-gates-fails: $(FINAL).odb
+	! CLOCK_DEF=$(FINAL).def CLOCK_CASE=tests/cases/clock_small_leaves.tcl \
+		openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl > $(FINAL_LOGS)/clock_report_gates_fails.log 2>&1
+	@grep -E '^clock: [0-9]+ bank gates|^clock: core_clk +gated' $(FINAL_LOGS)/clock_report_gates_fails.log
+
+# Record FIFO entries named as free-leaf registers must fail the check, since they hang on bank gates
+clock-report-free-fails: $(FINAL).odb
+	! CLOCK_DEF=$(FINAL).def CLOCK_FREE_SINKS="$(CLOCK_FREE_SINKS)" CLOCK_CASE=tests/cases/clock_free_gated.tcl \
+		openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl > $(FINAL_LOGS)/clock_report_free_fails.log 2>&1
+	@grep -E '^clock: [0-9]+ registers named' $(FINAL_LOGS)/clock_report_free_fails.log
 
 layout-picture: $(BUILD)/10_eco.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/10_eco.def PICTURE=$(BUILD)/layout.png \
@@ -183,27 +214,29 @@ layout-picture: $(BUILD)/10_eco.odb
 SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
 SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-sram-slew: $(BUILD)/11_finish.odb
+sram-slew: $(FINAL).odb
 	@status=0; for corner in $(SRAM_CORNERS); do for mode in func shift; do \
-		SRAM_DEF=$(BUILD)/11_finish.def SRAM_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef SRAM_CORNER=$$corner \
+		SRAM_DEF=$(FINAL).def SRAM_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef SRAM_CORNER=$$corner \
 		SRAM_MODE=$$mode openroad -exit -no_splash -threads $(THREADS) scripts/sram_slew.tcl \
-		> $(BUILD)/logs/sram_slew_$${mode}_$$corner.log 2>&1 || status=1; \
-		grep '^sram:' $(BUILD)/logs/sram_slew_$${mode}_$$corner.log || { echo "sram: $$mode $$corner gave no figure"; status=1; }; \
+		> $(FINAL_LOGS)/sram_slew_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep '^sram:' $(FINAL_LOGS)/sram_slew_$${mode}_$$corner.log || { echo "sram: $$mode $$corner gave no figure"; status=1; }; \
 	done; done; exit $$status
 
 # A limit of 0.05 ns must fail the SRAM slew check
-sram-slew-fails: $(BUILD)/11_finish.odb
-	! SRAM_DEF=$(BUILD)/11_finish.def SRAM_SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef SRAM_CORNER=ss_100C_1v60 \
+sram-slew-fails: $(FINAL).odb
+	! SRAM_DEF=$(FINAL).def SRAM_SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef SRAM_CORNER=ss_100C_1v60 \
 		SRAM_MODE=func SRAM_CASE=tests/cases/sram_tight_slew.tcl openroad -exit -no_splash -threads $(THREADS) \
-		scripts/sram_slew.tcl > $(BUILD)/logs/sram_slew_fails.log 2>&1
-	@grep '^sram:' $(BUILD)/logs/sram_slew_fails.log
+		scripts/sram_slew.tcl > $(FINAL_LOGS)/sram_slew_fails.log 2>&1
+	@grep '^sram:' $(FINAL_LOGS)/sram_slew_fails.log
 
 # CHECKS
 early: $(BUILD)/7_place_repair.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/7_place_repair.def
 
-check-floorplan: $(BUILD)/7_place_repair.odb
-	FLOOR_DEF=$(BUILD)/7_place_repair.def openroad -exit -no_splash scripts/check_floorplan.tcl
+FLOOR_SOURCE ?= $(BUILD)/7_place_repair
+
+check-floorplan: $(FLOOR_SOURCE).odb
+	FLOOR_DEF=$(FLOOR_SOURCE).def openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # A macro turned to face the die edge must fail the floorplan check
 check-floorplan-fails: $(BUILD)/7_place_repair.odb
@@ -233,6 +266,73 @@ congestion: $(BUILD)/7_place_repair.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/7_place_repair.def PICTURE=$(BUILD)/congestion.png \
 		openroad -exit -no_splash -threads $(THREADS) flow/congestion.tcl > $(BUILD)/logs/congestion.log 2>&1
 	@grep -A10 'Final congestion report' $(BUILD)/logs/congestion.log
+
+# ECO 1: CHANNEL MASK
+# The patch goes onto a copy of the 1.1 sources, which synthesis reads with the 1.1 settings, and
+# the ECO stage builds the changed registers' cones into the finished 1.1 database
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCH := eco/channel_mask.patch
+ECO_FINAL := $(ECO_BUILD)/12_eco_mask
+ECO_SOURCES := $(RTL_FILES) model/ferrite_model.sv model/README.rst tb/ferrite_tb.sv tb/ferrite_tb_pkg.sv design.json
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,model/ferrite_model.sv tb/ferrite_tb_pkg.sv tb/ferrite_tb.sv)
+
+$(ECO_BUILD)/src.sum: $(ECO_PATCH) $(ECO_SOURCES) FORCE
+	$(content_sum)
+
+$(ECO_SRC)/applied: $(ECO_BUILD)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+$(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(ECO_SRC)/design.json: $(ECO_SRC)/applied ;
+
+# The sign-off reads the patched design through a description whose paths lead into the copy
+$(ECO_BUILD)/design.json: $(ECO_SRC)/design.json scripts/eco_design.py
+	python3 -B scripts/eco_design.py $< $(ECO_SRC) $@
+
+$(ECO_BUILD)/synth/inputs.sum: $(ECO_RTL_FILES) $(SRAM_LIBS) $(SRAM_LEFS) flow/settings.tcl constraints/func.sdc \
+		tools/synth.tcl tools/tools.mk FORCE
+	$(content_sum)
+
+# The synthesis run record goes beside the patched netlist
+$(ECO_BUILD)/synth/$(TOP).v: BUILD = $(ECO_BUILD)
+$(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth/inputs.sum
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/synth
+	SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL_FILES)" THREADS=$(THREADS) \
+		$(SYNTH_RUN) > $(ECO_BUILD)/logs/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/synth.log; exit 1; }
+	@tail -3 $(ECO_BUILD)/synth/results.txt
+
+# Cones of the new and changed registers, from the two syntheses and the finished 1.1 netlist
+ECO_LIBERTY = $(CELL_LIBERTY) $(SRAM_LIBS)
+
+$(ECO_BUILD)/cones.tcl: $(BUILD)/synth/$(TOP).v $(ECO_BUILD)/synth/$(TOP).v $(BUILD)/11_finish.odb \
+		scripts/eco_cones.py scripts/scan_flush/netlist.py
+	python3 -B scripts/eco_cones.py $(addprefix --liberty ,$(ECO_LIBERTY)) $(BUILD)/synth/$(TOP).v \
+		$(ECO_BUILD)/synth/$(TOP).v $(BUILD)/11_finish.v $@ > $(ECO_BUILD)/logs/cones.log 2>&1 \
+		|| { tail -5 $(ECO_BUILD)/logs/cones.log; exit 1; }
+	@cat $(ECO_BUILD)/logs/cones.log
+
+$(ECO_FINAL).sum: $(BUILD)/11_finish.odb $(ECO_BUILD)/cones.tcl flow/12_eco_mask.tcl $(FLOW_COMMON) \
+		flow/corners.tcl constraints/func_eco1.sdc tools/tools.mk $(wildcard tools/hooks/*.tcl) FORCE
+	$(content_sum)
+
+$(ECO_FINAL).odb: $(ECO_FINAL).sum
+	@mkdir -p $(ECO_BUILD)/logs
+	ECO_BUILD=$(ECO_BUILD) $(PNR_RUN) flow/12_eco_mask.tcl > $(ECO_BUILD)/logs/12_eco_mask.log 2>&1 \
+		|| { tail -30 $(ECO_BUILD)/logs/12_eco_mask.log; exit 1; }
+	@grep -h -E '^12_eco_mask:' $(ECO_BUILD)/logs/12_eco_mask.log || true
+
+$(ECO_FINAL).gds: $(ECO_FINAL).odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(ECO_FINAL).def $@ $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		"$(LAYOUT_LEFS)" "$(CELL_GDS)" > $(ECO_BUILD)/logs/merge_gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/merge_gds.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/logs/merge_gds.log
+
+eco-synth: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/design.json
+eco-mask: $(ECO_FINAL).gds
 
 # BENCH AND MODEL
 include model/murphi/model.mk

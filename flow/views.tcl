@@ -13,7 +13,7 @@ read_lef $cell_lef
 foreach lef $sram_lefs { read_lef $lef }
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
 foreach lib $sram_libs { read_liberty $lib }
-read_db $build_dir/11_finish.odb
+read_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/11_finish.odb"}]
 
 # PARASITICS
 # Timing sees the extracted wires only once the SPEF is read back
@@ -45,6 +45,9 @@ if {$view eq "sdc"} {
     set ::clock_tree_built 1
     set mode $::env(VIEW_MODE)
     read_sdc constraints/$mode.sdc
+    foreach extra [expr {[info exists ::env(VIEW_SDC_EXTRA)] ? $::env(VIEW_SDC_EXTRA) : {}}] {
+        if {[string match constraints/${mode}_* $extra]} { read_sdc $extra }
+    }
     set_propagated_clock [all_clocks]
     write_sdc $views_dir/${design_top}_$mode.sdc
 }

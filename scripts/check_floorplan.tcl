@@ -24,6 +24,8 @@ set macros {}
 set area 0.0
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
+    # Filler cells of a finished layout hold no logic
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} { lappend macros $inst }
 }

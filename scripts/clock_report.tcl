@@ -99,6 +99,26 @@ puts [format "clock: %d bank gates, at most %d sinks within %.1f um each (limits
 foreach gate [lrange $bad_gates 0 9] { puts "clock: gate outside the leaf limits $gate" }
 if {[llength $bad_gates]} { incr failed }
 
+# FREE LEAVES
+# Registers named in CLOCK_FREE_SINKS must hang on a free-running leaf, never on a bank gate
+set free_patterns [expr {[info exists ::env(CLOCK_FREE_SINKS)] ? $::env(CLOCK_FREE_SINKS) : {}}]
+if {[info exists clock_free_extra]} { lappend free_patterns {*}$clock_free_extra }
+if {[llength $free_patterns]} {
+    set matched 0
+    set on_gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![llength [lmap pattern $free_patterns { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
+        incr matched
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {__(clkbuf|clkinv)_\d+$} [[[$driver getInst] getMaster] getName]]} { lappend on_gates $name }
+    }
+    set verdict [expr {$matched && ![llength $on_gates] ? "pass" : "fail"}]
+    if {$verdict eq "fail"} { incr failed }
+    puts "clock: $matched registers named to hang on free leaves, [llength $on_gates] on other cells: $verdict"
+    foreach name [lrange $on_gates 0 9] { puts "clock: not on a free leaf $name" }
+}
+
 # CHECK
 foreach clock [dict keys $clock_limits] {
     set limits [dict get $clock_limits $clock]

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Design description of the patched copy, with its sources named from the project's root."""
 import json
 import sys
 

@@ -62,15 +62,15 @@ handoff-timing-fails: $(TIMING_DIR)/block_func_ss_100C_1v60.tsv $(TIMING_FAULT)/
 
 # PINS
 # The LEF against the routed DEF and the GDS: every port, its layer, edge, size and label
-handoff-pins: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(BUILD)/11_finish.odb
-	python3 -B scripts/handoff/check_pins.py --lef $(VIEWS)/$(TOP).lef --def $(BUILD)/11_finish.def --gds $(VIEWS)/$(TOP).gds
+handoff-pins: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(FINAL).odb
+	python3 -B scripts/handoff/check_pins.py --lef $(VIEWS)/$(TOP).lef --def $(FINAL).def --gds $(VIEWS)/$(TOP).gds
 
 # link_valid moved 5 um along the east edge in a copy of the LEF
-handoff-pins-fails: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(BUILD)/11_finish.odb scripts/handoff/break_view.py
+handoff-pins-fails: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(FINAL).odb scripts/handoff/break_view.py
 	@mkdir -p $(HANDOFF_BUILD)/pins_fault
 	python3 -B scripts/handoff/break_view.py lef-pin $(VIEWS)/$(TOP).lef $(HANDOFF_BUILD)/pins_fault/$(TOP).lef \
 		--pin link_valid --dy 5.0
-	! python3 -B scripts/handoff/check_pins.py --lef $(HANDOFF_BUILD)/pins_fault/$(TOP).lef --def $(BUILD)/11_finish.def \
+	! python3 -B scripts/handoff/check_pins.py --lef $(HANDOFF_BUILD)/pins_fault/$(TOP).lef --def $(FINAL).def \
 		--gds $(VIEWS)/$(TOP).gds > $(HANDOFF_BUILD)/pins_fault/check.log
 	@grep -E 'link_valid|^PINS CHECK' $(HANDOFF_BUILD)/pins_fault/check.log
 
