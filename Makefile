@@ -5,13 +5,23 @@ export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(DESIGN_RTL)
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# ECO 1 builds in a folder of its own from a patched copy of the sources
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCH := eco/channel_mask.patch
+ECO_FINAL := $(ECO_BUILD)/13_eco_finish
+ECO_SOURCES := $(DESIGN_RTL) model/ferrite_model.sv model/README.rst tb/ferrite_tb.sv tb/ferrite_tb_pkg.sv design.json
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(DESIGN_RTL))
+ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,model/ferrite_model.sv tb/ferrite_tb_pkg.sv tb/ferrite_tb.sv)
 SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master).lef)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan.tcl constraints/func.sdc
 
-.PHONY: all eco-synth eco-mask signoff-1.1 clock-report-free-fails synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
+.PHONY: all eco-synth eco-mask equiv-eco-synth signoff-1.1 clock-report-free-fails synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
 	signoff clock-report clock-report-fails clock-report-gates-fails sram-slew sram-slew-fails layout-picture \
 	early check-floorplan check-floorplan-fails equiv equiv-release equiv-release-fails picture congestion clean-flow FORCE
 
@@ -270,13 +280,6 @@ congestion: $(BUILD)/7_place_repair.odb
 # ECO 1: CHANNEL MASK
 # The patch goes onto a copy of the 1.1 sources, which synthesis reads with the 1.1 settings, and
 # the ECO stage builds the changed registers' cones into the finished 1.1 database
-ECO_BUILD := build/eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCH := eco/channel_mask.patch
-ECO_FINAL := $(ECO_BUILD)/12_eco_mask
-ECO_SOURCES := $(RTL_FILES) model/ferrite_model.sv model/README.rst tb/ferrite_tb.sv tb/ferrite_tb_pkg.sv design.json
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,model/ferrite_model.sv tb/ferrite_tb_pkg.sv tb/ferrite_tb.sv)
 
 $(ECO_BUILD)/src.sum: $(ECO_PATCH) $(ECO_SOURCES) FORCE
 	$(content_sum)
@@ -316,20 +319,35 @@ $(ECO_BUILD)/cones.tcl: $(BUILD)/synth/$(TOP).v $(ECO_BUILD)/synth/$(TOP).v $(BU
 		|| { tail -5 $(ECO_BUILD)/logs/cones.log; exit 1; }
 	@cat $(ECO_BUILD)/logs/cones.log
 
-$(ECO_FINAL).sum: $(BUILD)/11_finish.odb $(ECO_BUILD)/cones.tcl flow/12_eco_mask.tcl $(FLOW_COMMON) \
-		flow/corners.tcl constraints/func_eco1.sdc tools/tools.mk $(wildcard tools/hooks/*.tcl) FORCE
-	$(content_sum)
+# Two stages: the cones, repair in func and the route, then hold in scan shift and the fill
+define eco_stage
+$(ECO_BUILD)/$(1).sum: $(2) flow/$(1).tcl flow/eco.tcl $(FLOW_COMMON) flow/corners.tcl constraints/func_eco1.sdc \
+		constraints/shift.sdc tools/tools.mk $(wildcard tools/hooks/*.tcl) FORCE
+	$$(content_sum)
 
-$(ECO_FINAL).odb: $(ECO_FINAL).sum
+$(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).sum
 	@mkdir -p $(ECO_BUILD)/logs
-	ECO_BUILD=$(ECO_BUILD) $(PNR_RUN) flow/12_eco_mask.tcl > $(ECO_BUILD)/logs/12_eco_mask.log 2>&1 \
-		|| { tail -30 $(ECO_BUILD)/logs/12_eco_mask.log; exit 1; }
-	@grep -h -E '^12_eco_mask:' $(ECO_BUILD)/logs/12_eco_mask.log || true
+	ECO_BUILD=$(ECO_BUILD) $$(PNR_RUN) flow/$(1).tcl > $(ECO_BUILD)/logs/$(1).log 2>&1 \
+		|| { tail -30 $(ECO_BUILD)/logs/$(1).log; exit 1; }
+	@grep -h -E '^1[23]_eco_[a-z_]+:' $(ECO_BUILD)/logs/$(1).log || true
+endef
+
+$(eval $(call eco_stage,12_eco_mask,$(BUILD)/11_finish.odb $(ECO_BUILD)/cones.tcl))
+$(eval $(call eco_stage,13_eco_finish,$(ECO_BUILD)/12_eco_mask.odb))
 
 $(ECO_FINAL).gds: $(ECO_FINAL).odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(ECO_FINAL).def $@ $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 		"$(LAYOUT_LEFS)" "$(CELL_GDS)" > $(ECO_BUILD)/logs/merge_gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/merge_gds.log; exit 1; }
 	@tail -1 $(ECO_BUILD)/logs/merge_gds.log
+
+# The patched synthesis against the patched RTL, as equiv proves the 1.1 placement; the equivalence
+# scripts take their libraries from the build folder's kit
+$(ECO_BUILD)/kit: $(SRAM_LIBS)
+	@mkdir -p $(ECO_BUILD)
+	ln -sfn $(abspath $(BUILD)/kit) $@
+
+equiv-eco-synth: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/kit
+	BUILD=$(ECO_BUILD) TOP=$(TOP) RTL_FILES="$(ECO_RTL_FILES)" THREADS=$(THREADS) $(EQ_RUN) $(ECO_BUILD)/synth/$(TOP).v
 
 eco-synth: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/design.json
 eco-mask: $(ECO_FINAL).gds

@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/open.tcl
 source flow/corners.tcl
 source flow/scan.tcl
+source flow/eco.tcl
 
 set eco_dir $::env(ECO_BUILD)
 set stage 12_eco_mask
@@ -9,6 +10,7 @@ source $eco_dir/cones.tcl
 
 open_corners 11_finish
 read_tree_timing
+read_sdc constraints/func_eco1.sdc
 set build_dir $eco_dir
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $padded_masters -left 1 -right 1
@@ -17,12 +19,11 @@ set route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
 set scan_master_of [dict create {*}$scan_map]
 
 # FREE SITES
-# Filler cells and metal fill come back once the new cells are placed and routed
+# Filler cells and metal fill come back at the end of the ECO
+set before [cell_snapshot]
+global_route -start_incremental
 remove_fillers
 foreach fill [[block] getFills] { odb::dbFill_destroy $fill }
-set before [cell_snapshot]
-set old_status {}
-foreach inst [[block] getInsts] { dict set old_status [$inst getName] [$inst getPlacementStatus] }
 set first_stage [lindex $sync_stages 0]
 
 # Scan flip-flops of 1.1 with their places, for the scan enable of the new ones
@@ -55,11 +56,14 @@ foreach entry $eco_cells {
     dict set new_insts $name $inst
     incr created
 }
+# Bus bits in a register's name are escaped in the database, as the netlist reader stored the 1.1 ones
+proc escaped {name} { string map {[ \\[ ] \\]} $name }
+
 foreach entry $eco_added_registers {
     lassign $entry name master
-    set inst [odb::dbInst_create [block] [scan_master $master] $name]
+    set inst [odb::dbInst_create [block] [scan_master $master] [escaped $name]]
     dict set new_insts $name $inst
-    set output [odb::dbNet_create [block] [regsub {\$.*$} $name ""]]
+    set output [odb::dbNet_create [block] [escaped [regsub {\$.*$} $name ""]]]
     [$inst findITerm Q] connect $output
 }
 
@@ -206,6 +210,9 @@ proc driver_point {net} {
 }
 
 proc nearest_net {inst nets} {
+    # A port's own net only where no buffered copy of it exists
+    set inner [lmap net $nets { if {[llength [$net getBTerms]]} continue else { set net } }]
+    if {[llength $inner]} { set nets $inner }
     lassign [center $inst] x y
     set best ""
     foreach net $nets {
@@ -256,18 +263,13 @@ proc sweep {nets} {
 
 set swept_inputs {}
 set swept [sweep $old_data_nets]
-puts "$stage: [dict size $new_insts] cells added ([llength $eco_added_registers] registers), [llength $eco_changed_pins] register inputs changed, $swept cells swept"
+puts "$stage: [dict size $new_insts] cells built ([llength $eco_added_registers] registers), [llength $eco_changed_pins] register inputs changed, $swept cells swept"
 
 # LEGAL PLACES
-# Every 1.1 cell stays locked to the end of the stage, so that only the new cells move into free
-# sites, in every legalization and in the antenna repair's
-set locked {}
-foreach inst [[block] getInsts] {
-    if {[dict exists $old_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+# Only the new cells move into free sites
+set new_names {}
+dict for {name inst} $new_insts { dict set new_names [$inst getName] 1 }
+set held [hold_start_cells $new_names]
 proc legalize {} { detailed_placement }
 legalize
 
@@ -411,17 +413,19 @@ dict for {tree tree_units} $units {
         [$inst findITerm SCE] connect [[$nearest findITerm SCE] getNet]
         set previous [[$inst findITerm Q] getNet]
     }
+    # The output buffer is a held 1.1 cell whose input moves to the new end of the chain
+    set buffer [expr {[string match *dbITerm* $sink] ? [$sink getInst] : ""}]
+    if {$buffer ne ""} { $buffer setDoNotTouch 0 }
     $sink disconnect
     $sink connect $previous
+    if {$buffer ne ""} { $buffer setDoNotTouch 1 }
     puts "$stage: [llength $ordered] registers of $tree ahead of scan_out\[$chain\], after [$last getName]"
 }
 
 # TIMING
-# Only the new cells and nets are repaired: every 1.1 cell is held as it stands
-read_sdc constraints/func_eco1.sdc
-foreach inst [[block] getInsts] {
-    if {[dict exists $old_status [$inst getName]]} { $inst setDoNotTouch 1 }
-}
+# Only the new cells and nets are repaired, on placement estimates, since the new nets have no
+# wires yet. Hold in scan shift is repaired by the next stage.
+estimate_parasitics -placement
 report_tree_stage ${stage}_edits
 repair_design -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin
 repair_timing -setup -setup_margin $setup_margin
@@ -429,34 +433,16 @@ repair_timing -hold -hold_margin $hold_margin
 legalize
 
 # ROUTE
-# Nets whose pins changed or moved lose their wires and are routed again, the others keep theirs
 # Nets that lost a reader to the sweep lose the wire to it as well
 set rewired {}
 foreach name [lsort -unique $swept_inputs] {
     set net [[block] findNet $name]
     if {$net ne "NULL"} { dict set rewired $name $net }
 }
-reroute_changed $stage $before $rewired $route_args
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    set violations [check_antennas]
-    puts "$stage: antenna round $round, $violations nets over the ratio"
-    if {!$violations} break
-    repair_antennas $diode_cell -ratio_margin $antenna_margin
-    legalize
-    detailed_route {*}$route_args
-}
-foreach inst [[block] getInsts] {
-    if {[dict exists $old_status [$inst getName]]} { $inst setDoNotTouch 0 }
-}
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# FILL
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-density_fill -rules $fill_rules
+route_touched $stage $before $rewired $route_args
+release_start_cells $held
 
 save_stage $stage
-write_verilog $eco_dir/$stage.v
+write_cell_list $eco_dir/${stage}_cells.txt $before
 extract_corners $stage
 report_tree_stage $stage

@@ -5,8 +5,8 @@ design = "build/eco/design.json"
 
 [files]
 synth = "build/eco/synth/ferrite_mvt.v"
-def = "build/eco/12_eco_mask.def"
-gds = "build/eco/12_eco_mask.gds"
+def = "build/eco/13_eco_finish.def"
+gds = "build/eco/13_eco_finish.gds"
 
 [[mode]]
 name = "func"
