@@ -7,7 +7,9 @@ cases (R1 to R5) came from a later reading of the plan. Cases S1 to S8 were foun
 the layout of the first full pass, and S1, S2 and S7 changed the interface as well as the RTL.
 Cases S9 to S12 came from the own checks of the closed block. Release 1.1 adds register-bank
 clock gating: P1 to P5 are the faults found in its plan, and G1 to G5 came from a reading of the
-gating scheme in the specification against the requirements.
+gating scheme in the specification against the requirements. Release 1.2 adds ``CHANNEL_MASK`` as
+an ECO: E1 to E5 are the faults found in its plan, and M1 to M10 came from a reading of the mask's
+text in the interface and the specification against the requirements.
 The last column names the bench run (``test=...`` in ``design.json``), flow run or check that
 covers the case.
 
@@ -300,4 +302,110 @@ covers the case.
      - none
      - No change: ``req_addr`` is the 8-bit register word address of the APB window, and the table
        word address comes from a table register. The specification now names it.
+     - Not applicable
+   * - E1
+     - Read as the netlist for LVS, extraction and the frozen check, the patched synthesis would be
+       checked in place of the layout.
+     - rejected
+     - No design change. The configuration names the files: LVS, extraction, timing and the frozen
+       check read the ECO's final DEF, and only the equivalence and gate simulation read the
+       patched synthesis.
+     - ECO sign-off: ``equiv``, ``rtl``, ``lvs``, ``parasitics``, ``frozen`` (run 025)
+   * - E2
+     - A hit between the second and the third ``acq_clk`` edge after a mask write opens an event in
+       the RTL that a model applying the mask at one instant drops, and every later event number
+       differs.
+     - serious
+     - The bench keeps the changed channel quiet up to the third edge after the write and checks
+       the bound with a hit at the fourth.
+     - ``test=channel_mask`` on the RTL and the ECO netlist
+   * - E3
+     - With the mask at 0x020 and a revision field in ``ID``, the locked 1.1 bench fails, and the
+       patched RTL cannot be proved equal to 1.1 with the mask held at zero.
+     - serious
+     - ``CHANNEL_MASK`` at 0x040, ``ID`` unchanged. The proof holds the 48 new registers at zero
+       with no access to 0x040.
+     - The ten locked runs on the patched RTL and the ECO netlist, ``make equiv-eco`` and its
+       failing case
+   * - E4
+     - A synchronizer hung on an existing acquisition leaf may land on a bank gate, which opens only
+       when its bank loads, so an unmask would never arrive.
+     - serious
+     - New registers hang only on free-running leaf buffers or on copies of them from the same
+       ungated parent.
+     - ``make clock-report`` on the ECO layout (free leaves) and ``clock-report-free-fails``,
+       ``test=channel_mask`` on the ECO netlist
+   * - E5
+     - With the synchronizers in the acquisition domain reset, a domain reset clears them while the
+       register keeps its bits, and hits are accepted before the mask is back.
+     - minor
+     - The synchronizers take the chip reset, with the FIFO pointers. With the 1.1 stop
+       controller hits are first accepted at the third edge out of reset, one edge after the
+       synchronizers reload, so the case cannot show at the ports.
+     - ``test=channel_mask`` (acquisition domain reset with a channel masked)
+   * - M1
+     - The ECO copies the ``cap_valid`` cones without the 1.1 hold buffers and adds loads to clock
+       leaves and reset nets, with no step that repairs or checks timing.
+     - serious
+     - The ECO stage repairs slew, load, setup and hold on the new cells and nets only, with every
+       1.1 cell held, and reports timing before and after.
+     - ECO sign-off: ``slack``, ``clocks``, ``electrical`` (run 025)
+   * - M2
+     - A mask written before ``acq_clk`` starts reaches the hits one edge later than the three-edge
+       bound says, and the text gave no first accepting edge after ``rst_n``.
+     - serious
+     - No design change. The interface now says that hits are first accepted at the third edge
+       out of reset and that the synchronizers hold the register's value from the second.
+     - ``test=channel_mask`` (mask written before the acquisition domain leaves reset)
+   * - M3
+     - ``rst_n`` rising within the recovery time of the first ``apb_clk`` edge moves the APB
+       release to the fourth edge, so a transfer timed from the text is never answered.
+     - serious
+     - The interface gives the third or fourth edge and the first transfer that is always
+       answered.
+     - ``test=chip_reset``, ``test=channel_mask`` (first access after reset)
+   * - M4
+     - The write-to-hit bound was stated four times, and the acquisition stop row contradicted the
+       others at the second edge.
+     - minor
+     - One rule in the section "Channel mask"; the rows refer to it.
+     - ``test=channel_mask`` (fourth-edge probe)
+   * - M5
+     - Two writes within four running edges (during a stop) gave contradictory outcomes under the
+       single-write rule.
+     - minor
+     - A rule for several writes: any value held since the first, and the last from the fourth
+       edge after the last.
+     - ``test=channel_mask`` (writes while ``acq_clk`` is stopped)
+   * - M6
+     - The bound rests on the delay from ``CHANNEL_MASK`` to the first synchronizer stage, which no
+       constraint held and placement could stretch.
+     - minor
+     - A 5 ns maximum delay on the crossing in the ECO's constraints, and both stages placed at the
+       register that they sample.
+     - ECO sign-off: ``slack``, ``exceptions``, ``crossings`` (run 025)
+   * - M7
+     - The 5.4 ns left on the hit inputs could not be rederived from the requirements.
+     - minor
+     - The specification gives the measured slack of the hit inputs before and after the ECO
+       instead of the estimate.
+     - Run 025
+   * - M8
+     - How ``CHANNEL_MASK`` loads was not stated. Behind a bank gate, a copy of its D cone on a free
+       leaf would follow ``apb_pwdata`` at every edge.
+     - minor
+     - The specification states a load-enable register on the free-running ``apb_clk``, with no
+       clock gate, as the patch writes it.
+     - ``make equiv-eco``, ECO sign-off ``equiv``
+   * - M9
+     - The ECO placed cells into "free sites" without removing the 1.1 filler, and named neither
+       its treatment of filler and diodes in the frozen table nor its own targets.
+     - minor
+     - The ECO stage removes filler cells and metal fill first and puts them back at the end. The
+       configuration has its frozen table and its goals for cells added and nets rerouted.
+     - ECO sign-off: ``frozen``, ``goals`` (run 025)
+   * - M10
+     - Facts strung along with semicolons and colons, and an appended reset list.
+     - minor
+     - Rewritten.
      - Not applicable
