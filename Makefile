@@ -4,6 +4,7 @@ TOP := ferrite_mvt
 export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
+include tools/eco.mk
 
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES ?= $(DESIGN_RTL)
@@ -21,9 +22,9 @@ SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master)_TT_1p8V_25C
 SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master).lef)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan.tcl constraints/func.sdc
 
-.PHONY: all eco-synth eco-mask equiv-eco-synth signoff-1.1 clock-report-free-fails synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
+.PHONY: all eco-synth eco-mask eco-picture equiv-eco-synth signoff-1.1 clock-report-free-fails synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
 	signoff clock-report clock-report-fails clock-report-gates-fails sram-slew sram-slew-fails layout-picture \
-	early check-floorplan check-floorplan-fails equiv equiv-release equiv-release-fails picture congestion clean-flow FORCE
+	early check-floorplan check-floorplan-fails equiv equiv-release equiv-release-fails equiv-eco equiv-eco-fails picture congestion clean-flow FORCE
 
 all: place
 
@@ -187,6 +188,7 @@ signoff: $(ECO_FINAL).gds $(ECO_BUILD)/design.json
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1; status=$$?; \
 		tail -60 $(ECO_BUILD)/logs/signoff.log; \
 		$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) clock-report-free-fails $(ECO_CHECKS) || status=1; \
+		$(MAKE) --no-print-directory equiv-eco equiv-eco-fails || status=1; \
 		$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_FINAL).v CHECKS_BUILD=$(ECO_BUILD)/checks || status=1; \
 		exit $$status
 
@@ -268,6 +270,18 @@ equiv-release-fails: $(BUILD)/synth/$(TOP).v
 	! BUILD=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) EQ_CASE=tests/cases/swap_gate_enables.py \
 		$(EQ_RELEASE_RUN) $(RELEASE_RTL)
 
+# The patched synthesis against the RTL of release 1.1, from a chip reset with scan_en low and no
+# transfer to CHANNEL_MASK, under which the 48 new registers keep their reset value
+ECO_RELEASE_RTL ?= v1.1
+
+equiv-eco: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/kit
+	BUILD=$(ECO_BUILD) TOP=$(TOP) THREADS=$(THREADS) $(EQ_ECO_RUN) $(ECO_RELEASE_RTL)
+
+# Port 1's cap_valid gate tied low must make it report a difference (exit 1), not only fail to run
+equiv-eco-fails: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/kit
+	BUILD=$(ECO_BUILD) TOP=$(TOP) THREADS=$(THREADS) EQ_CASE=tests/cases/cap_valid_tied_low.py \
+		$(EQ_ECO_RUN) $(ECO_RELEASE_RTL); test $$? -eq 1
+
 picture: $(BUILD)/7_place_repair.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/7_place_repair.def PICTURE=$(BUILD)/place.png \
 		openroad -exit -no_splash flow/picture.tcl
@@ -321,8 +335,8 @@ $(ECO_BUILD)/cones.tcl: $(BUILD)/synth/$(TOP).v $(ECO_BUILD)/synth/$(TOP).v $(BU
 
 # Two stages: the cones, repair in func and the route, then hold in scan shift and the fill
 define eco_stage
-$(ECO_BUILD)/$(1).sum: $(2) flow/$(1).tcl flow/eco.tcl $(FLOW_COMMON) flow/corners.tcl constraints/func_eco1.sdc \
-		constraints/shift.sdc tools/tools.mk $(wildcard tools/hooks/*.tcl) FORCE
+$(ECO_BUILD)/$(1).sum: $(2) flow/$(1).tcl flow/eco.tcl flow/eco_route.tcl scripts/eco_splice.py $(FLOW_COMMON) flow/corners.tcl \
+		constraints/func_eco1.sdc constraints/shift.sdc tools/tools.mk $(wildcard tools/hooks/*.tcl) FORCE
 	$$(content_sum)
 
 $(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).sum
@@ -348,6 +362,13 @@ $(ECO_BUILD)/kit: $(SRAM_LIBS)
 
 equiv-eco-synth: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/kit
 	BUILD=$(ECO_BUILD) TOP=$(TOP) RTL_FILES="$(ECO_RTL_FILES)" THREADS=$(THREADS) $(EQ_RUN) $(ECO_BUILD)/synth/$(TOP).v
+
+# The finished ECO layout with every cell that it added marked
+eco-picture: $(ECO_FINAL).odb flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL).def PICTURE=$(ECO_BUILD)/layout.png \
+		PICTURE_CELLS="$(ECO_BUILD)/12_eco_mask_cells.txt $(ECO_BUILD)/13_eco_finish_cells.txt" \
+		openroad -exit -no_splash flow/eco_picture.tcl > $(ECO_BUILD)/logs/eco_picture.log 2>&1
+	@grep '^picture:' $(ECO_BUILD)/logs/eco_picture.log
 
 eco-synth: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/design.json
 eco-mask: $(ECO_FINAL).gds

@@ -439,7 +439,7 @@ foreach name [lsort -unique $swept_inputs] {
     set net [[block] findNet $name]
     if {$net ne "NULL"} { dict set rewired $name $net }
 }
-route_touched $stage $before $rewired $route_args
+route_held $stage $before $rewired func
 release_start_cells $held
 
 save_stage $stage

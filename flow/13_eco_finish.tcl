@@ -19,7 +19,27 @@ set route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
 extract_corners ${stage}_before
 report_tree_stage ${stage}_before
 set before [cell_snapshot]
-set held [hold_start_cells [read_added $eco_dir/12_eco_mask_cells.txt]]
+# The cells of 1.1 and of the stage before are all held, so that only the hold buffers are placed.
+# Nets that reach no cell of the stage before are held too: the repair pads paths that meet hold
+# narrowly, and those of 1.1 stay as they were signed off.
+set held [hold_start_cells {}]
+set added [read_added $eco_dir/12_eco_mask_cells.txt]
+set held_nets 0
+foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    set reaches 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $added [[$iterm getInst] getName]]} {
+            set reaches 1
+            break
+        }
+    }
+    if {!$reaches} {
+        $net setDoNotTouch 1
+        incr held_nets
+    }
+}
+puts "$stage: $held_nets nets of 1.1 held"
 
 # HOLD IN SHIFT
 # Buffers, as in the 1.1 ECO stage, since delay cells would take the same paths' setup in func
@@ -28,7 +48,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 repair_design -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin
 detailed_placement
-route_touched $stage $before {} $route_args
+route_held $stage $before {} $eco_mode
 release_start_cells $held
 
 # FILL
@@ -38,6 +58,7 @@ check_placement -verbose
 density_fill -rules $fill_rules
 
 save_stage $stage
+write_cell_list $eco_dir/${stage}_cells.txt $before
 write_verilog $eco_dir/$stage.v
 extract_corners $stage
 report_tree_stage $stage

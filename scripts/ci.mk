@@ -19,4 +19,4 @@ ci-eco-function: $(ECO_BUILD)/design.json
 
 ci-layout: place
 	$(MAKE) early check-floorplan check-floorplan-fails power-sources-check power-sources-check-fails equiv \
-		equiv-release equiv-release-fails assert-bench assert-bench-fails equiv-eco-synth
+		equiv-release equiv-release-fails assert-bench assert-bench-fails equiv-eco-synth equiv-eco equiv-eco-fails
