@@ -364,11 +364,9 @@ equiv-eco-synth: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/kit
 	BUILD=$(ECO_BUILD) TOP=$(TOP) RTL_FILES="$(ECO_RTL_FILES)" THREADS=$(THREADS) $(EQ_RUN) $(ECO_BUILD)/synth/$(TOP).v
 
 # The finished ECO layout with every cell that it added marked
-eco-picture: $(ECO_FINAL).odb flow/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL).def PICTURE=$(ECO_BUILD)/layout.png \
-		PICTURE_CELLS="$(ECO_BUILD)/12_eco_mask_cells.txt $(ECO_BUILD)/13_eco_finish_cells.txt" \
-		openroad -exit -no_splash flow/eco_picture.tcl > $(ECO_BUILD)/logs/eco_picture.log 2>&1
-	@grep '^picture:' $(ECO_BUILD)/logs/eco_picture.log
+eco-picture: $(ECO_FINAL).odb flow/eco_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/eco_picture.py $(ECO_FINAL).def $(ECO_BUILD)/layout.png \
+		"$(LAYOUT_LEFS)" $(ECO_BUILD)/12_eco_mask_cells.txt $(ECO_BUILD)/13_eco_finish_cells.txt
 
 eco-synth: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/design.json
 eco-mask: $(ECO_FINAL).gds

@@ -427,6 +427,11 @@ dict for {tree tree_units} $units {
 # wires yet. Hold in scan shift is repaired by the next stage.
 estimate_parasitics -placement
 report_tree_stage ${stage}_edits
+set new_names {}
+foreach inst [[block] getInsts] {
+    if {![dict exists $before [$inst getName]]} { dict set new_names [$inst getName] 1 }
+}
+puts "$stage: [hold_start_nets $new_names] nets of 1.1 held"
 repair_design -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

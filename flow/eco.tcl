@@ -14,6 +14,27 @@ proc hold_start_cells {added} {
     return $held
 }
 
+# Nets that reach no new cell are held as well: the repair also pads paths that meet hold narrowly,
+# and those of 1.1 stay as they were signed off
+proc hold_start_nets {added} {
+    set count 0
+    foreach net [[block] getNets] {
+        if {[$net isSpecial]} continue
+        set reaches 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $added [[$iterm getInst] getName]]} {
+                set reaches 1
+                break
+            }
+        }
+        if {!$reaches} {
+            $net setDoNotTouch 1
+            incr count
+        }
+    }
+    return $count
+}
+
 # The route's fresh database reads the held cells back as fixed and without dont_touch
 proc release_start_cells {held} {
     foreach name $held { [[block] findInst $name] setPlacementStatus PLACED }

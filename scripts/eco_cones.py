@@ -236,10 +236,8 @@ def main():
         by_signature.setdefault(tuple(signature), []).append(net)
     reusable = {}
     for net, signature in new_signatures.items():
-        if net in by_signature.get(tuple(signature), ()):
-            reusable[net] = [net]
-        elif tuple(signature) in by_signature:
-            reusable[net] = sorted(by_signature[tuple(signature)])
+        if tuple(signature) in by_signature:
+            reusable[net] = sorted(by_signature[tuple(signature)], key=lambda name: (name != net, name))
 
     # Cones in the patched netlist, down to registers, macros, named cells, ports, constants and
     # nets that the layout already has
@@ -257,7 +255,7 @@ def main():
         if net is None:
             return "const 0"
         if net in reusable:
-            return "nets " + " ".join(tcl_word(name) for name in reusable[net][:8])
+            return "nets " + " ".join(tcl_word(name) for name in reusable[net][:16])
         if net in table:
             instance, pin = table[net]
             if instance in cell_names:

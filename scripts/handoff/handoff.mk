@@ -7,7 +7,7 @@ VIEW_MODES := func shift
 TIMING_DIR := $(HANDOFF_BUILD)/timing
 HANDOFF_SOURCES := signoff/power_sources.toml
 
-.PHONY: handoff-checks handoff-timing handoff-timing-fails handoff-pins handoff-pins-fails handoff-grid \
+.PHONY: view-differences handoff-checks handoff-timing handoff-timing-fails handoff-pins handoff-pins-fails handoff-grid \
 	handoff-grid-fails power-sources power-sources-check power-sources-check-fails
 
 handoff-checks: handoff-timing handoff-timing-fails handoff-pins handoff-pins-fails handoff-grid handoff-grid-fails \
@@ -103,3 +103,17 @@ power-sources-check-fails: $(BUILD)/3_pdn.odb scripts/power_sources.py scripts/h
 	python3 -B scripts/handoff/break_view.py grid $(BUILD)/3_pdn.def $(HANDOFF_BUILD)/sources_fault/3_pdn.def \
 		--layer met5 --index 0 --dy 5.44
 	! python3 -B scripts/power_sources.py $(HANDOFF_BUILD)/sources_fault/3_pdn.def $(HANDOFF_SOURCES) --check
+
+# VIEWS AGAINST ANOTHER RELEASE
+# Each port's setup and hold in the views against those of the views in BASE_TIMING, at every mode
+# and corner. Differences are listed, not judged, but a comparison that gives no verdict fails.
+BASE_TIMING ?= build/handoff/timing
+
+view-differences: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TIMING_DIR)/view_$(mode)_$(corner).tsv))
+	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		python3 -B scripts/handoff/compare_timing.py compare $(BASE_TIMING)/view_$${mode}_$${corner}.tsv \
+			$(TIMING_DIR)/view_$${mode}_$${corner}.tsv --label "$$mode $$corner against $(BASE_TIMING)" \
+			--tolerance-ps 5 > $(TIMING_DIR)/differences_$${mode}_$${corner}.txt 2>&1; \
+		cat $(TIMING_DIR)/differences_$${mode}_$${corner}.txt; \
+		grep -q '^TIMING CHECK' $(TIMING_DIR)/differences_$${mode}_$${corner}.txt || status=1; \
+	done; done; exit $$status
