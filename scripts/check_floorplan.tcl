@@ -138,19 +138,27 @@ foreach {side patterns} [list top [concat {*}$pins_north] right $pins_east botto
 }
 
 # LAYERS
+set top_level [[[[ord::get_db] getTech] findLayer met4] getRoutingLevel]
 set high {}
 foreach bterm [[block] getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getRoutingLevel] > 4} { lappend high [$bterm getName] }
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} { lappend high [$bterm getName] }
         }
     }
 }
+# The wire decoder gives each path's layer; opcode 12 ends a wire
+set decoder [odb::new_dbWireDecoder]
 foreach net [[block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 4} { lappend high [$net getName] ; break }
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != 12} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            lappend high [$net getName]
+            break
+        }
     }
 }
 result layers [expr {$signal_layers eq "met1-met4" && ![llength $high]}] "signals on $signal_layers, [llength $high] pins or wires above met4"
