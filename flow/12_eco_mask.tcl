@@ -274,16 +274,22 @@ proc legalize {} { detailed_placement }
 legalize
 
 # CLOCKS
-# A new register hangs on the nearest free-running leaf of its clock with room for it, or on a copy of
-# that leaf next to it. A bank gate never takes one: it opens only when its own bank loads.
+# A new register hangs on the nearest free-running leaf of its clock that has room for it, and
+# moves next to that leaf, with its second synchronizer stage beside the first. A bank gate never
+# takes one: it opens only when its own bank loads. Copies of leaves near the registers' first
+# places, hung on parents up to 120 um away, slowed 1.1 acquisition leaves by 0.26 ns, so a copy
+# is made only where the clock has no leaf with room.
+# A leaf is a clock buffer whose every load is a register, never a tree buffer above the gates
 proc free_leaves {members} {
-    global cts_leaf_buffer
     set leaves {}
     foreach name $members {
         set net [[[[block] findInst $name] findITerm CLK] getNet]
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        if {[regexp {__(clkbuf|clkinv)_\d+$} [[[$driver getInst] getMaster] getName]]} { dict set leaves [$net getName] $net }
+        if {$driver eq "NULL" || ![regexp {__(clkbuf|clkinv)_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+        set tree_loads [lmap iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![is_scan_flop [$iterm getInst]]} { set iterm } else continue
+        }]
+        if {![llength $tree_loads]} { dict set leaves [$net getName] $net }
     }
     return [dict values $leaves]
 }
@@ -293,19 +299,30 @@ proc sink_count {net} {
 }
 
 set leaf_copies 0
+set leaf_moves 0
 set leaf_pool {}
 set groups [dict create {*}$eco_sibling_groups]
 foreach entry $eco_added_registers {
     lassign $entry name master data clock_group reset_pin reset_group
     set inst [dict get $new_insts $name]
+    set first [string map $to_first $name]
+    if {$first ne $name && [dict exists $new_insts $first]} {
+        lassign [center [dict get $new_insts $first]] x y
+        $inst setLocation $x $y
+    }
     if {![dict exists $leaf_pool $clock_group]} { dict set leaf_pool $clock_group [free_leaves [dict get $groups $clock_group]] }
     set leaves [dict get $leaf_pool $clock_group]
     if {![llength $leaves]} { error "$stage: no free leaf for $name" }
     set open [lmap leaf $leaves { if {[sink_count $leaf] < $cts_cluster_size} { set leaf } else continue }]
-    set leaf [nearest_net $inst [expr {[llength $open] ? $open : $leaves}]]
     lassign [center $inst] x y
-    lassign [driver_point $leaf] lx ly
-    if {![llength $open] || abs($lx - $x) + abs($ly - $y) > [dbu $cts_leaf_diameter]} {
+    if {[llength $open]} {
+        set leaf [nearest_net $inst $open]
+        lassign [driver_point $leaf] lx ly
+        if {abs($lx - $x) + abs($ly - $y) > [dbu [expr {$cts_leaf_diameter / 2.0}]]} {
+            $inst setLocation $lx $ly
+            incr leaf_moves
+        }
+    } else {
         # A copy of the nearest leaf cell, on the same parent net
         set leaf [nearest_net $inst $leaves]
         set original [[$leaf getFirstOutput] getInst]
@@ -334,8 +351,8 @@ foreach entry $eco_added_registers {
         [$inst findITerm $reset_pin] connect [nearest_net $inst [dict values $nets]]
     }
 }
-puts "$stage: $leaf_copies leaf cells copied for the new registers"
-if {$leaf_copies} legalize
+puts "$stage: $leaf_moves registers moved to a free leaf with room, $leaf_copies leaf cells copied"
+if {$leaf_copies || $leaf_moves} legalize
 
 # SCAN
 # The new registers of each clock join the chain of that clock just ahead of its scan-out, in

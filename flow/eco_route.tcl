@@ -166,21 +166,30 @@ proc clear_pins {} {
                 if {$free} { lappend candidates [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $orient] }
             }
         }
+        # The nearest clear place; else the nearest one where no clock net crosses the pins, whose
+        # blockers are routed again, since a rerouted clock wire moves the 1.1 tree's arrivals
         set found 0
+        set fallback ""
         foreach candidate [lsort -integer -index 0 $candidates] {
             lassign $candidate distance x y orient
             $inst setOrient $orient
             $inst setLocation $x $y
-            if {![llength [pin_blockers $inst]]} {
+            set blockers [pin_blockers $inst]
+            if {![llength $blockers]} {
                 set found 1
                 break
             }
+            if {$fallback eq "" && ![llength [lmap net $blockers { if {[[[block] findNet $net] getSigType] eq "CLOCK"} { set net } else continue }]]} {
+                set fallback $candidate
+            }
         }
         if {!$found} {
-            $inst setOrient $orient0
-            $inst setLocation $x0 $y0
+            if {$fallback eq ""} { set fallback [list 0 $x0 $y0 $orient0] }
+            lassign $fallback distance x y orient
+            $inst setOrient $orient
+            $inst setLocation $x $y
             foreach net [pin_blockers $inst] { release_net $net }
-            continue
+            if {$x == $x0 && $y == $y0} continue
         }
         dict unset spans $y0 $name
         dict set spans $y $name [list $x [expr {$x + $width}]]

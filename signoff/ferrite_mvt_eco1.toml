@@ -26,7 +26,7 @@ reason = "CHANNEL_MASK, one two-stage synchronizer a bit on acq_clk; each hit re
 # The final layout against the finished 1.1 layout: ports, pins, outline, placement and clock tree
 # are kept. Excepted are the new registers and the copies of free leaf buffers that clock them
 # (clock tree), and the gates of the old cones that the sweep removed (placement), as the ECO
-# stage lists them in build/eco/12_eco_mask_cells.txt.
+# stage lists them in build/eco/12_eco_mask_cells.txt (written here by scripts/eco_frozen_list.py).
 [frozen]
 start = "build/flow/11_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -42,7 +42,6 @@ except = [
     "_54322_", "_54323_", "_54324_", "_54326_", "_54328_", "_54329_", "_54330_", "_54331_",
     "_54332_", "_54333_", "_54334_", "_54335_", "_54336_", "_54337_", "_54338_", "_54339_",
     "_56953_", "_56958_", "_56959_", "_56960_", "_57277_", "_57278_", "_57279_", "_57280_",
-    "input3484", "input3495", "input3506", "rebuffer635",
 ]
 
 # OWN TARGETS
