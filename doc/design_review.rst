@@ -381,8 +381,8 @@ covers the case.
      - The bound rests on the delay from ``CHANNEL_MASK`` to the first synchronizer stage, which no
        constraint held and placement could stretch.
      - minor
-     - A 5 ns maximum delay on the crossing in the ECO's constraints, and both stages placed at the
-       register that they sample.
+     - A 5 ns maximum delay on the crossing in the ECO's constraints, and both stages of each bit
+       placed together at the free acquisition leaf nearest to the register that they sample.
      - ECO sign-off: ``slack``, ``exceptions``, ``crossings`` (run 025)
    * - M7
      - The 5.4 ns left on the hit inputs could not be rederived from the requirements.

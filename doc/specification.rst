@@ -86,9 +86,8 @@ registers, with no clock gate. Its 16 two-stage synchronizers on ``acq_clk`` (``
 the chip reset, so an acquisition domain reset keeps the mask. Each hit reads one bit, so no bit
 has to agree with another and the bits are synchronized one by one.
 
-The select and gate lengthen the hit port's input path to ``cap_valid``. In release 1.1 that path
-had the most setup slack of the acquisition inputs, and the ECO's timing figures are in its run
-record. The crossing from ``CHANNEL_MASK`` to the first synchronizer stage is held to 5 ns in the
+The select and gate lengthen the hit port's input path to ``cap_valid``, whose timing before and
+after the ECO is in the integration notes ("Release 1.2"). The crossing from ``CHANNEL_MASK`` to the first synchronizer stage is held to 5 ns in the
 ECO's constraints (half an ``acq_clk`` period), which keeps the bound of the interface with room
 for the difference between the ``apb_clk`` and ``acq_clk`` insertion delays.
 
@@ -726,25 +725,37 @@ ECO 1: channel mask
 Release 1.2 adds ``CHANNEL_MASK`` as an ECO on the routed layout of release 1.1. The RTL, bench,
 model, constraints and layout scripts of 1.1 stay as they are, so ``make`` rebuilds the 1.1
 database byte for byte. The change lives in a patch (``eco/channel_mask.patch``) to the RTL, the
-model and the bench, which ``make`` applies to a copy and synthesizes with the 1.1 settings.
+model and the bench, which ``make`` applies to a copy and synthesizes with the 1.1 settings. The
+new crossing has constraints of its own (``constraints/func_eco1.sdc``), which the ECO and its
+sign-off read after the 1.1 constraints.
 
-The ECO stage (``flow/12_eco_mask.tcl``) works on the finished 1.1 database:
+The ECO runs in two stages on the finished 1.1 database.
 
-* The registers whose next state differs between the two netlists are found by name: the 48 new
-  ones (16 ``CHANNEL_MASK`` bits, 32 synchronizer stages), ``prdata``, ``pslverr`` and the four
-  ``cap_valid`` registers. Their fan-in cones are copied from the patched netlist into the
-  database down to register outputs and ports, which both netlists share by name. The gates that
-  then drive nothing are removed.
-* New cells go into free sites next to the pins they connect to. Every 1.1 cell is locked while
-  they are legalized, so none moves.
-* New registers are scan flip-flops. They are clocked from free-running leaf buffers of their own
-  tree, never from a bank gate, which opens only when its bank loads; a synchronizer on a bank
-  gate would take a mask change only when that bank loads. Each group goes into the scan chain of
-  its clock ahead of the chain's scan-out, so no port changes, and no chain ends on a first
-  synchronizer stage.
-* Only the nets whose pins changed are routed again, followed by antenna repair, fill and the GDS.
-  The hand-off views are written from this database; its LEF and pins equal those of 1.1.
+* ``scripts/eco_cones.py`` finds the registers whose next state differs between the two
+  syntheses by simulating both with the same random values on every register and port: the 48 new
+  ones (16 ``CHANNEL_MASK`` bits, 32 synchronizer stages), ``prdata[15:0]``, ``pslverr`` and the
+  four ``cap_valid`` registers. Their fan-in cones are taken from the patched netlist down to
+  registers, macros and ports, which the netlists share by name, and down to any net that carries
+  the same function in the 1.1 layout, which is reused. The sign-off's equivalence of the final
+  netlist with the patched synthesis proves the result.
+* ``flow/12_eco_mask.tcl`` builds the cones into the database and removes the gates of the old
+  cones that then drive nothing. New cells start at the mean place of the cells that they connect
+  to, and are legalized with every 1.1 cell locked. New registers are scan flip-flops. Each hangs
+  on the nearest leaf buffer of its clock whose loads are all registers and which has room for it
+  (16 loads), and moves next to it, so the trees above the leaves see only a few more loads. A bank
+  gate never takes one, since it opens only when its own bank loads. The registers of each clock go
+  into that clock's chain just ahead of its scan-out, and no chain ends on a first synchronizer
+  stage. Slew, load, setup and hold are then repaired on new cells and nets alone: 1.1 cells, and
+  nets that reach no new cell, are held.
+* The nets whose pins changed are routed in a session of their own (``flow/eco_route.tcl``), in
+  which every other net is held as special wires, so the router cannot move it, and only their
+  wiring is spliced back (``scripts/eco_splice.py``). A new cell whose pins lie under a held met1
+  wire moves to the nearest clear site first. A clock net is never rerouted to clear one.
+* ``flow/13_eco_finish.tcl`` repairs hold in scan shift on the new paths, where every tree hangs
+  off ``test_clk``, checks slew and load on the routed wires, and puts filler cells and metal fill
+  back.
 
-The ECO has its own sign-off configuration (``signoff/ferrite_mvt_eco1.toml``) with the block's
-limits. Its ``[frozen]`` table compares the final layout with the 1.1 layout and names every cell
-added, removed or resized.
+The hand-off views are written from the final database. Its LEF and pins equal those of 1.1. The
+ECO has its own sign-off configuration (``signoff/ferrite_mvt_eco1.toml``) with the block's limits,
+a ``[frozen]`` table that compares the final layout with the 1.1 layout, and goals on the cells
+added and the nets rerouted.
