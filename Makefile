@@ -6,6 +6,7 @@ export FLOW_BUILD := $(BUILD)
 include tools/tools.mk
 include tools/eco.mk
 
+# The layout is built from the design's RTL alone; RTL_FILES points the own RTL checks elsewhere
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES ?= $(DESIGN_RTL)
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -52,12 +53,12 @@ $(BUILD)/kit/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 # SYNTHESIS
-$(BUILD)/synth/inputs.sum: $(RTL_FILES) $(SRAM_LIBS) $(SRAM_LEFS) flow/settings.tcl constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/synth/inputs.sum: $(DESIGN_RTL) $(SRAM_LIBS) $(SRAM_LEFS) flow/settings.tcl constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(content_sum)
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sum
 	@mkdir -p $(BUILD)/logs $(BUILD)/synth
-	SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
+	SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(DESIGN_RTL)" THREADS=$(THREADS) \
 		$(SYNTH_RUN) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	@tail -3 $(BUILD)/synth/results.txt
 
@@ -256,7 +257,7 @@ check-floorplan-fails: $(BUILD)/7_place_repair.odb
 		openroad -exit -no_splash scripts/check_floorplan.tcl
 
 equiv: $(BUILD)/7_place_repair.odb
-	BUILD=$(BUILD) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) $(EQ_RUN) $(BUILD)/7_place_repair.v
+	BUILD=$(BUILD) TOP=$(TOP) RTL_FILES="$(DESIGN_RTL)" THREADS=$(THREADS) $(EQ_RUN) $(BUILD)/7_place_repair.v
 
 # The synthesized netlist against the RTL of release 1.0 (commit 1e008a8), with every clock gate
 # read as the load enable of its registers, and scan_en low

@@ -121,7 +121,7 @@ assert-bench: $(ASSERT_DIR)/obj/ferrite_tb
 # Each SRAM gate held open, so the macros see every clock edge as in release 1.0: the function is
 # unchanged and only the SRAM clock assertion can see it
 ASSERT_DEFECT := $(ASSERT_FAIL_DIR)/rtl
-ASSERT_DEFECT_FILES := $(patsubst rtl/%,$(ASSERT_DEFECT)/%,$(RTL_FILES))
+ASSERT_DEFECT_FILES := $(addprefix $(ASSERT_DEFECT)/,$(notdir $(RTL_FILES)))
 
 $(ASSERT_DEFECT)/copied: $(RTL_FILES)
 	@mkdir -p $(ASSERT_DEFECT)
