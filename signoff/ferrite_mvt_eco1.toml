@@ -24,15 +24,15 @@ reason = "CHANNEL_MASK, one two-stage synchronizer a bit on acq_clk; each hit re
 
 # FROZEN LAYOUT
 # The final layout against the finished 1.1 layout: ports, pins, outline, placement and clock tree
-# are kept. Excepted are the new registers and the copies of free leaf buffers that clock them
-# (clock tree), and the gates of the old cones that the sweep removed (placement), as the ECO
-# stage lists them in build/eco/12_eco_mask_cells.txt (written here by scripts/eco_frozen_list.py).
+# are kept. Excepted are the new registers, which are new sinks of the clock trees, and the gates
+# of the old cones that the sweep removed (placement), as the ECO stage lists them in
+# build/eco/12_eco_mask_cells.txt (written here by scripts/eco_frozen_list.py).
 [frozen]
 start = "build/flow/11_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "ECO 1 adds CHANNEL_MASK to the signed-off 1.1 layout: new registers on free leaves or leaf copies, and the swept gates of the changed registers' old cones"
 except = [
-    "u_apb.cfg_chan_mask*", "u_mask_sync.*", "eco1_clock_leaf_*",
+    "u_apb.cfg_chan_mask*", "u_mask_sync.*",
     "_38470_", "_53263_", "_53264_", "_53269_", "_54245_", "_54251_", "_54252_", "_54255_",
     "_54256_", "_54267_", "_54269_", "_54270_", "_54271_", "_54273_", "_54274_", "_54275_",
     "_54276_", "_54277_", "_54278_", "_54279_", "_54280_", "_54281_", "_54282_", "_54283_",
