@@ -177,7 +177,7 @@ signoff-1.1: $(BUILD)/11_finish.gds views
 		exit $$status
 
 # The own checks read the ECO's layout, views, patched sources and extraction
-ECO_CHECKS := FINAL=$(ECO_FINAL) VIEWS=$(ECO_BUILD)/views HANDOFF_BUILD=$(ECO_BUILD)/handoff \
+ECO_CHECKS = FINAL=$(ECO_FINAL) VIEWS=$(ECO_BUILD)/views HANDOFF_BUILD=$(ECO_BUILD)/handoff \
 	CHECKS_BUILD=$(ECO_BUILD)/checks SIGNOFF_PARASITICS=build/signoff/$(TOP)_eco1/parasitics \
 	RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" ASSERT_TESTS="$(ASSERT_TESTS) channel_mask" \
 	FLOOR_SOURCE=$(ECO_FINAL) CLOCK_FREE_SINKS="$(ECO_REGISTERS)" VIEW_SDC_EXTRA=constraints/func_eco1.sdc
