@@ -210,3 +210,28 @@ enable of its registers and ``scan_en`` low. The macros' clock pins differ by de
 takes its gate's input clock for this check, and the assertion bench covers the gates.
 ``make equiv-release-fails`` swaps the enables of two bank gates in the netlist copy and must fail.
 
+
+Checks of ECO 1
+---------------
+
+``make signoff`` runs every own check above on the ECO's layout, views and patched sources:
+``FINAL``, ``VIEWS``, ``HANDOFF_BUILD``, ``RTL_FILES`` and ``BENCH_FILES`` point them there, and the
+assertion bench runs all eleven runs of the patched bench. Three checks are new with the ECO.
+
+* ``make clock-report`` with ``CLOCK_FREE_SINKS`` names the ECO's registers
+  (``u_apb.cfg_chan_mask*``, ``u_mask_sync.*``), and each must hang on a clock buffer, never on a
+  clock gate. ``make clock-report-free-fails`` adds the record FIFO's entries, which sit on their
+  bank gates, and must fail.
+* ``make equiv-eco`` proves the patched synthesis equal to the RTL of release 1.1 from a chip
+  reset, with ``scan_en`` low and no transfer to ``CHANNEL_MASK`` (``tools/README.rst`` tells how
+  the checker is given that assumption). ``make equiv-eco-fails`` ties the gate in front of hit
+  port 1's ``cap_valid`` low in a copy of the netlist, which must end in a difference.
+  ``make equiv-eco-synth`` proves the patched synthesis equal to the patched RTL, as ``make equiv``
+  does for the placed 1.1 netlist.
+* ``make view-differences`` lists each port check of the views against those of another
+  release's views (``BASE_TIMING``). It judges no difference, since an ECO moves port timing, but
+  fails when a comparison gives no verdict. ``doc/integration.rst`` has its result for 1.2.
+
+The floorplan check reads the wires of a routed layout through OpenDB's wire decoder, so that it
+runs on the ECO's finished DEF as well as on the placed 1.1 design, and holds every signal wire to
+met4.

@@ -422,6 +422,61 @@ derate of 10%. Figures that rest on it are estimates:
 No port path of the block starts or ends at an SRAM, so the port arcs of the timing models do not
 rest on the SRAM views.
 
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2 adds ``CHANNEL_MASK`` at APB address 0x040 (``interface.rst``, "Channel mask"). A
+transfer to 0x040 completes without ``apb_pslverr`` and with no wait state, where release 1.1
+answered it with ``apb_pslverr``; every other address and ``ID`` answer as before, so software
+tells the releases apart by that answer. The reset value of the mask is 0, which keeps the block's
+function that of 1.1 until software writes it. No port, clock, mode, reset or constraint of the
+block changes.
+
+The abstract of 1.2 (``build/eco/views/ferrite_mvt.lef``) has the same size, the same 173 pins with
+the same shapes, layers and antenna figures, and the same obstructions as that of 1.1. Only the
+order in which the file lists the pins differs, because the ECO's database is read back from a
+DEF. The top's floorplan therefore holds. The grid and its feed points are those of 1.1, and
+``make handoff-checks`` passes on the ECO's views.
+
+The timing views change where the ECO's logic lies. The table compares each port check of the 1.2
+views with that of the 1.1 views at ss in func, from ``make view-differences`` on the views of run
+025 with ``BASE_TIMING`` at the 1.1 tables. A negative figure leaves the top less time. The other
+corners and shift move the same ports, by less at ff.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Ports and check
+     - Largest change at ss (func)
+     - Cause
+   * - ``hitq_chan[1:0]``, input setup
+     - -2.16 ns (``hit0_chan[0]``)
+     - The channel bits now select the mask bit in front of ``cap_valid``
+   * - ``hitq_valid``, input setup and hold
+     - -0.36 ns, +0.34 ns
+     - The valid goes through the mask gate and its hold cells
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[15:0]``, input
+       setup and hold
+     - -3.75 ns (``apb_paddr[3]``), +0.56 ns
+     - The decode of 0x040, the mask register's load enable and the new read path
+   * - ``apb_prdata``, ``apb_pslverr``, ``apb_pready``, clock to output
+     - -0.77 ns late, +0.57 ns early
+     - The read data path and the APB registers' clock arrival
+   * - ``scan_out[4]``, ``scan_out[6]``, clock to output
+     - -2.57 ns late, +1.77 ns early (``scan_out[6]``)
+     - Each chain now ends on the ECO's registers, further from its pin
+   * - Every other port check
+     - within 0.15 ns (``scan_out[0]``)
+     - The trees' arrivals moved (below)
+
+All of these stay inside the block's budgets: the ECO's sign-off passes every port budget. The new
+registers load acquisition and APB leaves. No core clock net was rerouted, yet each stage of the
+core tree towards ``u_tables`` reads 5 to 30 ps slower on the ECO's extraction, which we take to be
+the new wires beside its trunk near the APB block; we did not trace it further. The latest core sink now arrives 3.421 ns after ``core_clk`` (1.1:
+3.353 ns), the latest acquisition sink at 2.627 ns (2.599 ns) and the latest APB sink at 1.816 ns
+(1.769 ns), all at ss (``make clock-report`` on each layout, run 025 and run 024).
+
 Not checked by the block's sign-off
 -----------------------------------
 

@@ -290,3 +290,19 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 559,574 (sign-off, no fill or taps)
+   * - 025_eco_mask, ECO 1 working tree, first whole sign-off
+     - sign-off, full
+     - 2.259 (sign-off)
+     - 0
+     - -0.137 (shift, ff; sign-off)
+     - 0
+     - 0
+     - 562,100 (sign-off, no fill or taps)
+   * - 025_eco_mask, ECO 1, commit 86a633e, clean checkout, ``--record``
+     - sign-off, full
+     - 1.418 (sign-off, the mask crossing's bound; 2.241 on register paths)
+     - 0
+     - 0.117 (sign-off)
+     - 0
+     - 0
+     - 561,930 (sign-off, no fill or taps)
