@@ -17,3 +17,21 @@ ferrite_mvt,setup_slack_ns,2.25905
 ferrite_mvt,synth_cells,37741
 ferrite_mvt,timed_endpoints,47360
 ferrite_mvt,wire_length_um,2.53272e+06
+ferrite_mvt_eco1,bench_fit_cycles,45.33
+ferrite_mvt_eco1,bench_ready_cycles,4
+ferrite_mvt_eco1,bench_wake_cycles,3
+ferrite_mvt_eco1,bench_workload_from_ns,138242
+ferrite_mvt_eco1,bench_workload_to_ns,306378
+ferrite_mvt_eco1,cell_area_um2,561934
+ferrite_mvt_eco1,core_area_um2,4.87866e+06
+ferrite_mvt_eco1,die_area_um2,4.97869e+06
+ferrite_mvt_eco1,excepted_endpoints,910
+ferrite_mvt_eco1,exceptions,36
+ferrite_mvt_eco1,hold_slack_ns,0.117092
+ferrite_mvt_eco1,max_delays_ns,117.5
+ferrite_mvt_eco1,period_ns,10
+ferrite_mvt_eco1,power_mw,51.5901
+ferrite_mvt_eco1,setup_slack_ns,1.41756
+ferrite_mvt_eco1,synth_cells,37924
+ferrite_mvt_eco1,timed_endpoints,47648
+ferrite_mvt_eco1,wire_length_um,2.59923e+06
