@@ -15,7 +15,7 @@ gatesyn ref --top "$TOP" $lib_args --remove-port scan_out \
     --findings "$work/ref/findings.txt" -o "$work/ref/ref.v" $RTL_FILES > "$work/ref.log" 2>&1
 
 # Candidate: a copy of the netlist with scan_out as an inner wire
-sed -e '/^module '"$TOP"' *(/,/);/s/\bscan_out\b,\?//' \
+sed -e '/^module '"$TOP"' *(/,/);/s/\bscan_out\b,\?//' -e '/^module '"$TOP"' *(/,/);/s/, *)/)/' \
     -e 's/^\( *\)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' "$netlist" > "$work/net/netlist.v"
 cp -r "$BUILD/synth/stages/." "$work/hints/"
 
