@@ -158,6 +158,17 @@ The ECO took three whole sign-offs and several partial ones of the working tree 
   RTL through a sub-make. The 1.1 synthesis now reads the design's RTL alone, and the rebuilt 1.1
   DEF is again byte-identical to the tag's.
 
+Release run
+-----------
+
+``signoff run signoff/ferrite_mvt_eco1.toml --release`` on commit 6a2b2de, on the build of this run,
+gave SIGNOFF PASS with 31 checks passed and the record check within bars on all 20 figures. A first
+release run on commit 297b4d8 passed as well, but CI then stopped on ``make equiv-eco-synth``: the
+equivalence script removes ``scan_out`` from a netlist's port list, and in the synthesized netlist,
+where it is the last port, that left a trailing comma (``candidate-unparsable``). Commit 6a2b2de
+mends the script, and CI (``.ci/run`` on a clean clone, empty HOME) passed on it in 9 minutes.
+Commit 6a2b2de is tagged ``v1.2``.
+
 Not checked
 -----------
 

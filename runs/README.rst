@@ -306,3 +306,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 561,930 (sign-off, no fill or taps)
+   * - 025, release run, commit 6a2b2de (``v1.2``)
+     - sign-off, full, release bars
+     - 1.418 (sign-off, the mask crossing's bound; 2.241 on register paths)
+     - 0
+     - 0.117 (sign-off)
+     - 0
+     - 0
+     - 561,930 (sign-off, no fill or taps)
