@@ -12,21 +12,9 @@ source "$root/tools/eqcheck_common.sh"
 # A fault before the verdict ends in 5, so that 1 always means that a difference was found
 trap 'exit 5' ERR
 
-rm -rf "$work"
-mkdir -p "$work/golden/src" "$work/candidate"
-eq_libraries "$work"
-
-# Golden: the release's RTL from the repository
-git -C "$root" archive "$release" rtl design.json | tar -x -C "$work/golden/src"
-golden_files=$(cd "$work/golden/src" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-(cd "$work/golden/src" && gatesyn ref --top "$TOP" $lib_args --findings "$work/golden/findings.txt" \
-    -o "$work/golden/ref.v" $golden_files) > "$work/golden.log" 2>&1
-
-# Candidate: the patched synthesized netlist, whose own proof against the patched RTL is
-# equiv-eco-synth
-cp "$BUILD/synth/$TOP.v" "$work/candidate/netlist.v"
-cp -r "$BUILD/synth/stages" "$work/candidate/hints"
-if [ -n "${EQ_CASE:-}" ]; then python3 "$root/$EQ_CASE" "$work/candidate/netlist.v"; fi
+# Golden: the release's RTL from the repository. Candidate: the patched synthesized netlist, whose
+# own proof against the patched RTL is equiv-eco-synth.
+eq_release_pair "$work" "$release" "$root"
 
 # The checker holds inputs only at constants, so the assumption of no transfer to CHANNEL_MASK
 # (word address 0x010) goes into both designs alike, as a gate that drops apb_psel there. The 48

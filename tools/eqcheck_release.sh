@@ -9,21 +9,9 @@ root=$(pwd)
 work=$(realpath -m "$BUILD/eqcheck_release${EQ_CASE:+_case}")
 source "$root/tools/eqcheck_common.sh"
 
-rm -rf "$work"
-mkdir -p "$work/golden/src" "$work/candidate"
-eq_libraries "$work"
-
-# Golden: the release's RTL from the repository
-git -C "$root" archive "$release" rtl design.json | tar -x -C "$work/golden/src"
-golden_files=$(cd "$work/golden/src" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-(cd "$work/golden/src" && gatesyn ref --top "$TOP" $lib_args --findings "$work/golden/findings.txt" \
-    -o "$work/golden/ref.v" $golden_files) > "$work/golden.log" 2>&1
-
-# Candidate: the synthesized netlist of the working tree, whose own proof against its RTL is the
-# flow's equivalence step
-cp "$BUILD/synth/$TOP.v" "$work/candidate/netlist.v"
-cp -r "$BUILD/synth/stages" "$work/candidate/hints"
-if [ -n "${EQ_CASE:-}" ]; then python3 "$root/$EQ_CASE" "$work/candidate/netlist.v"; fi
+# Golden: the release's RTL from the repository. Candidate: the synthesized netlist of the working
+# tree, whose own proof against its RTL is the flow's equivalence step.
+eq_release_pair "$work" "$release" "$root"
 
 # The SRAMs' clock gates make the macros see only their selected edges, so the macro boxes differ
 # from the release at clk0 by design. For this check each macro takes its gate's input clock; the
