@@ -49,12 +49,9 @@ proc scan_master {name} {
 
 set new_insts {}
 set new_nets {}
-set created 0
 foreach entry $eco_cells {
     lassign $entry name master connections
-    set inst [odb::dbInst_create [block] [eco_master $master] $name]
-    dict set new_insts $name $inst
-    incr created
+    dict set new_insts $name [odb::dbInst_create [block] [eco_master $master] $name]
 }
 # Bus bits in a register's name are escaped in the database, as the netlist reader stored the 1.1 ones
 proc escaped {name} { string map {[ \\[ ] \\]} $name }
@@ -270,8 +267,7 @@ puts "$stage: [dict size $new_insts] cells built ([llength $eco_added_registers]
 set new_names {}
 dict for {name inst} $new_insts { dict set new_names [$inst getName] 1 }
 set held [hold_start_cells $new_names]
-proc legalize {} { detailed_placement }
-legalize
+detailed_placement
 
 # CLOCKS
 # A new register hangs on the nearest free-running leaf of its clock that has room for it, and
@@ -345,14 +341,14 @@ foreach entry $eco_added_registers {
     if {$reset_pin ne ""} {
         set nets {}
         foreach member [dict get $groups $reset_group] {
-            dict set nets [[[[[block] findInst $member] findITerm $reset_pin] getNet] getName] \
-                [[[[block] findInst $member] findITerm $reset_pin] getNet]
+            set net [[[[block] findInst $member] findITerm $reset_pin] getNet]
+            dict set nets [$net getName] $net
         }
         [$inst findITerm $reset_pin] connect [nearest_net $inst [dict values $nets]]
     }
 }
 puts "$stage: $leaf_moves registers moved to a free leaf with room, $leaf_copies leaf cells copied"
-if {$leaf_copies || $leaf_moves} legalize
+if {$leaf_copies || $leaf_moves} detailed_placement
 
 # SCAN
 # The new registers of each clock join the chain of that clock just ahead of its scan-out, in
@@ -380,9 +376,8 @@ proc distance {a b} {
 
 set units {}
 dict for {name inst} $new_insts {
-    if {[$inst findITerm SCE] eq "NULL"} continue
+    if {[$inst findITerm SCE] eq "NULL" || [string map $to_second $name] ne $name} continue
     set tree [flop_tree $inst]
-    if {[string map $to_second $name] ne $name} continue
     set unit [list $inst]
     set first [string map $to_first $name]
     if {$first ne $name && [dict exists $new_insts $first]} { set unit [list [dict get $new_insts $first] $inst] }
@@ -452,7 +447,7 @@ puts "$stage: [hold_start_nets $new_names] nets of 1.1 held"
 repair_design -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-legalize
+detailed_placement
 
 # ROUTE
 # Nets that lost a reader to the sweep lose the wire to it as well

@@ -137,5 +137,5 @@ proc route_held {stage before rewired mode} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set violations [check_antennas -report_file $eco_dir/reports/${stage}_antenna.rpt]
     puts "$stage: $violations nets over the antenna ratio after the splice"
-    detailed_route -check_only -output_drc $eco_dir/reports/${stage}_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+    detailed_route -check_only -output_drc $eco_dir/reports/${stage}_drc.rpt {*}$::route_args
 }
