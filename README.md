@@ -19,7 +19,9 @@ signed-off 1.1 layout as an ECO. `make signoff SIGNOFF_ARGS=--record` on a clean
 ECO's configuration (`signoff/ferrite_mvt_eco1.toml`) with 30 checks passed and every own check
 passing. The release run of commit 6a2b2de, tagged `v1.2`, gave SIGNOFF PASS with 31 checks passed
 and its record check within bars on all 20 figures. Commits after 86a633e add the sign-off record,
-fix the equivalence script's reading of a synthesized netlist's port list, and change documents.
+fix the equivalence script's reading of a synthesized netlist's port list, and change documents;
+after the release, two refactors of the equivalence scripts and the ECO stage's code leave the
+verdicts and the ECO's DEF as they were.
 
 ## Targets
 
