@@ -273,7 +273,7 @@ equiv-release-fails: $(BUILD)/synth/$(TOP).v
 
 # The patched synthesis against the RTL of release 1.1, from a chip reset with scan_en low and no
 # transfer to CHANNEL_MASK, under which the 48 new registers keep their reset value
-ECO_RELEASE_RTL ?= v1.1
+ECO_RELEASE_RTL ?= 8b2e383
 
 equiv-eco: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/kit
 	BUILD=$(ECO_BUILD) TOP=$(TOP) THREADS=$(THREADS) $(EQ_ECO_RUN) $(ECO_RELEASE_RTL)
