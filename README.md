@@ -21,7 +21,8 @@ passing. The release run of commit 6a2b2de, tagged `v1.2`, gave SIGNOFF PASS wit
 and its record check within bars on all 20 figures. Commits after 86a633e add the sign-off record,
 fix the equivalence script's reading of a synthesized netlist's port list, and change documents;
 after the release, two refactors of the equivalence scripts and the ECO stage's code leave the
-verdicts and the ECO's DEF as they were.
+verdicts and the ECO's DEF as they were, and `make equiv-eco` names release 1.1 by its commit
+instead of its tag, which a clone made without tags lacks.
 
 ## Targets
 
