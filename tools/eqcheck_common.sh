@@ -28,6 +28,10 @@ eq_run() {
 # candidate, with EQ_CASE's fault planted in the copy; sets golden_files
 eq_release_pair() {
     local work=$1 release=$2 root=$3
+    if ! git -C "$root" rev-parse --quiet --verify "$release^{commit}" > /dev/null; then
+        echo "equivalence: no commit $release in this repository"
+        return 2
+    fi
     rm -rf "$work"
     mkdir -p "$work/golden/src" "$work/candidate"
     eq_libraries "$work"

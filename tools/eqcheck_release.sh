@@ -1,5 +1,5 @@
 #!/bin/bash
-set -euo pipefail
+set -Eeuo pipefail
 
 # The RTL of a release against the working tree's synthesized netlist, with clock gates read as
 # load enables
@@ -8,6 +8,9 @@ root=$(pwd)
 # A failing case gets a folder of its own, so that both can run side by side
 work=$(realpath -m "$BUILD/eqcheck_release${EQ_CASE:+_case}")
 source "$root/tools/eqcheck_common.sh"
+
+# A fault before the verdict ends in 5, so that 1 always means that a difference was found
+trap 'exit 5' ERR
 
 # Golden: the release's RTL from the repository. Candidate: the synthesized netlist of the working
 # tree, whose own proof against its RTL is the flow's equivalence step.
