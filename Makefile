@@ -266,10 +266,11 @@ RELEASE_RTL ?= 1e008a8
 equiv-release: $(BUILD)/synth/$(TOP).v
 	BUILD=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) $(EQ_RELEASE_RUN) $(RELEASE_RTL)
 
-# Two bank gates with their enables swapped must fail it
+# Two bank gates with their enables swapped must make it report a difference (exit 1), not only
+# fail to run
 equiv-release-fails: $(BUILD)/synth/$(TOP).v
-	! BUILD=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) EQ_CASE=tests/cases/swap_gate_enables.py \
-		$(EQ_RELEASE_RUN) $(RELEASE_RTL)
+	BUILD=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) EQ_CASE=tests/cases/swap_gate_enables.py \
+		$(EQ_RELEASE_RUN) $(RELEASE_RTL); test $$? -eq 1
 
 # The patched synthesis against the RTL of release 1.1, from a chip reset with scan_en low and no
 # transfer to CHANNEL_MASK, under which the 48 new registers keep their reset value
