@@ -71,11 +71,11 @@ Closed:
   98.2%; mutants caught 29 of 30 over all modules and 19 of 20 in control logic; gate simulation
   passes on the patched synthesis and the ECO's netlist from every start (run 025).
 - The ECO is two layout stages on the finished 1.1 database, which `make` rebuilds byte for byte
-  from the 1.1 scripts (the DEF equals the one that commit 8b2e383, tagged `v1.1`, builds). They build the cones
-  of the 48 new and 21 changed registers into it, sweep 72 dead gates, route only the touched
-  nets while every other net is held, and repair only new cells and nets. The sign-off's frozen
-  check holds ports, pins, pin order, outline, placement and clock tree to 1.1, and its
-  equivalence proves the final netlist equal to the patched synthesis.
+  from the 1.1 scripts (the DEF equals the one that commit 8b2e383, tagged `v1.1`, builds). They
+  build the cones of the 48 new and 21 changed registers into it, sweep 72 dead gates, route only
+  the touched nets while every other net is held, and repair only new cells and nets. The
+  sign-off's frozen check holds ports, pins, pin order, outline, placement and clock tree to 1.1,
+  and its equivalence proves the final netlist equal to the patched synthesis.
 - The patched synthesis proved equal to the 1.1 RTL with no transfer to 0x040 (`make
   equiv-eco`, with a failing case), and to the patched RTL (`make equiv-eco-synth`); the 1.1
   netlist equal to the 1.0 RTL with gates as load enables (`make equiv-release`, with a failing
@@ -143,10 +143,10 @@ has only the commits, so the make rules and the commands below name commits:
     cd ../ferrite-1.1 && ln -s /var/cache/ferrite-1.1 build
     make signoff
 
-`make build/flow/11_finish.odb` in a checkout of 8b2e383 (`v1.1`) rebuilt the 1.1 DEF byte for byte on this
-machine, equal to the start of the ECO. Version 1.0 is commit 1e008a8, tagged `v1.0` (90.7 mW,
-runs 018 and 019), and is rebuilt the same way; `make finish` there rebuilt the released 1.0 DEF
-byte for byte.
+`make build/flow/11_finish.odb` in a checkout of 8b2e383 (`v1.1`) rebuilt the 1.1 DEF byte for byte
+on this machine, equal to the start of the ECO. Version 1.0 is commit 1e008a8, tagged `v1.0`
+(90.7 mW, runs 018 and 019), and is rebuilt the same way; `make finish` there rebuilt the released
+1.0 DEF byte for byte.
 
 ## Use
 
