@@ -80,7 +80,8 @@
       "+test=time_sync",
       "+test=link",
       "+test=fit_accuracy",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=channel_mask"
     ]
   },
   "spec": "doc/specification.rst",

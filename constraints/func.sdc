@@ -115,6 +115,12 @@ set_false_path -hold -to $acq_sync
 set_max_delay 10.0 -ignore_clock_latency -from [get_cells u_apb.cfg_window*] -to [get_clocks acq_clk]
 # No hold relation between unrelated clocks
 set_false_path -hold -from [get_cells u_apb.cfg_window*] -to [get_clocks acq_clk]
+set mask_sync [get_pins u_mask_sync.meta_q*/D]
+# CHANNEL_MASK bits into two-stage synchronizers, each bit alone. Half an acq_clk period keeps the
+# three-edge bound of the interface with room for the difference of the two trees' insertion.
+set_max_delay 5.0 -ignore_clock_latency -to $mask_sync
+# No hold relation between unrelated clocks
+set_false_path -hold -to $mask_sync
 
 # CROSSINGS INTO CORE_CLK
 set core_sync [get_pins {u_clk_rst.u_sync_core_reset.meta_q*/D u_clk_rst.u_sync_creq.meta_q*/D

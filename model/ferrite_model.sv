@@ -15,6 +15,7 @@ package ferrite_model_pkg;
     int          level [4];
     int          shape [16];
     int          fit_lead;
+    bit [15:0]   channel_mask;        // CHANNEL_MASK as written over APB
 
     int          step_t0 [4];         // t0 after each iteration of the last integer fit
 
@@ -27,8 +28,16 @@ package ferrite_model_pkg;
       level = '{256, 768, 1536, 2560};
       shape = '{default: 0};
       fit_lead = 4;
+      channel_mask = '0;
       step_t0 = '{default: 0};
       template_known = '{default: 1'b0};
+    endfunction
+
+    // CHANNEL MASK
+    // A hit of a masked channel is not accepted; the bench applies this once the write has
+    // passed the synchronizers
+    function bit hit_masked(int port, int chan);
+      return channel_mask[4 * port + chan];
     endfunction
 
     // ARITHMETIC

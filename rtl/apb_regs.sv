@@ -25,6 +25,7 @@ module apb_regs #(
   output logic [3:0][11:0] cfg_level,
   output logic [31:0]      cfg_shape,
   output logic [7:0]       cfg_fit_lead,
+  output logic [15:0]      cfg_chan_mask,
 
   // STATUS FROM OTHER DOMAINS
   input  logic             acq_rst_n,
@@ -52,6 +53,7 @@ module apb_regs #(
   localparam logic [9:0] ADDR_SHAPE        = 10'h005;
   localparam logic [9:0] ADDR_FIT_LEAD     = 10'h006;
   localparam logic [9:0] ADDR_STATUS       = 10'h007;
+  localparam logic [9:0] ADDR_CHANNEL_MASK = 10'h010;
 
   localparam logic [31:0] ID_VALUE = 32'h4D56_0100 | 32'(N_LANES);
 
@@ -99,7 +101,7 @@ module apb_regs #(
   assign setup_phase = psel & ~penable;
   assign transfer_done = psel & penable & pready;
   assign core_region = (paddr[11:8] == 4'h1);
-  assign local_hit = (paddr[11:5] == 7'h00);
+  assign local_hit = (paddr[11:5] == 7'h00) | (word_addr == ADDR_CHANNEL_MASK);
   assign local_write = transfer_done & pwrite & local_hit;
 
   // LOCAL READ DATA
@@ -116,6 +118,7 @@ module apb_regs #(
       ADDR_SHAPE:        local_rdata = cfg_shape;
       ADDR_FIT_LEAD:     local_rdata[7:0] = cfg_fit_lead;
       ADDR_STATUS:       local_rdata[4:0] = status_value;
+      ADDR_CHANNEL_MASK: local_rdata[15:0] = cfg_chan_mask;
       default:           local_rdata = '0;
     endcase
   end
@@ -128,6 +131,7 @@ module apb_regs #(
       cfg_level <= {12'hA00, 12'h600, 12'h300, 12'h100};
       cfg_shape <= '0;
       cfg_fit_lead <= 8'd4;
+      cfg_chan_mask <= '0;
     end else if (local_write) begin
       case (word_addr)
         ADDR_DOMAIN_RESET: domain_reset <= pwdata[2:0];
@@ -142,6 +146,7 @@ module apb_regs #(
         end
         ADDR_SHAPE:        cfg_shape <= pwdata;
         ADDR_FIT_LEAD:     cfg_fit_lead <= pwdata[7:0];
+        ADDR_CHANNEL_MASK: cfg_chan_mask <= pwdata[15:0];
         default: ;
       endcase
     end

@@ -121,6 +121,7 @@ module ferrite_mvt
   logic [3:0][11:0]  cfg_level;
   logic [31:0]       cfg_shape;
   logic [7:0]        cfg_fit_lead;
+  logic [15:0]       cfg_chan_mask;
   logic              creq_write;
   logic [7:0]        creq_addr;
   logic [31:0]       creq_wdata;
@@ -147,6 +148,7 @@ module ferrite_mvt
     .cfg_level    (cfg_level),
     .cfg_shape    (cfg_shape),
     .cfg_fit_lead (cfg_fit_lead),
+    .cfg_chan_mask (cfg_chan_mask),
     .acq_rst_n    (acq_rst_n),
     .core_rst_n   (core_rst_n),
     .link_rst_n   (link_rst_n),
@@ -159,6 +161,18 @@ module ferrite_mvt
     .cack_toggle  (cack_toggle),
     .cack_rdata   (cack_rdata),
     .cack_err     (cack_err)
+  );
+
+  // ACQUISITION: CHANNEL MASK
+  // Each bit is synchronized alone. The synchronizers take the chip reset, so an acquisition
+  // domain reset keeps the mask in force.
+  logic [3:0][3:0] chan_mask;
+
+  synchronizer #(.WIDTH(16), .RESET_VALUE(16'h0000)) u_mask_sync (
+    .clk   (acq_ck),
+    .rst_n (acq_chip_rst_n),
+    .d     (cfg_chan_mask),
+    .q     (chan_mask)
   );
 
   // ACQUISITION: HIT PORTS
@@ -184,6 +198,7 @@ module ferrite_mvt
       .clk       (acq_ck),
       .rst_n     (acq_rst_n),
       .accept    (hit_accept),
+      .chan_mask (chan_mask[q]),
       .hit_valid (hit_valid[q]),
       .hit_chan  (hit_chan[q]),
       .hit_thr   (hit_thr[q]),

@@ -1,8 +1,9 @@
-// Input register of one hit port.
+// Input register of one hit port, which drops hits of masked channels.
 module hit_capture (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       accept,
+  input  logic [3:0] chan_mask,              // synchronized, one bit a channel of the quad
   input  logic       hit_valid,
   input  logic [1:0] hit_chan,
   input  logic [1:0] hit_thr,
@@ -18,7 +19,7 @@ module hit_capture (
     if (!rst_n) begin
       cap_valid <= 1'b0;
     end else begin
-      cap_valid <= hit_valid & accept;
+      cap_valid <= hit_valid & accept & ~chan_mask[hit_chan];
     end
   end
 

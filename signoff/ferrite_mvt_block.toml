@@ -24,6 +24,11 @@ from = ["u_apb.creq_toggle", "u_apb.domain_reset", "u_out_fifo.rptr_gray", "u_ou
 reason = "Gray FIFO pointers, the APB request and answer toggles, the domain reset requests and the acquisition status bits, each into a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_chan_mask"]
+reason = "CHANNEL_MASK, one two-stage synchronizer a bit on acq_clk; each hit reads a single bit, so the bits need not agree"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "u_clk_rst.u_acq_rst.sync_q", "u_clk_rst.u_core_rst.sync_q", "u_clk_rst.u_link_rst.sync_q"]
