@@ -23,7 +23,7 @@ SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master)_TT_1p8V_25C
 SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master).lef)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan.tcl constraints/func.sdc
 
-.PHONY: all eco-synth eco-mask eco-picture equiv-eco-synth signoff-1.1 clock-report-free-fails synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
+.PHONY: all spares eco-synth eco-mask eco-picture equiv-eco-synth signoff-1.1 clock-report-free-fails synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
 	signoff clock-report clock-report-fails clock-report-gates-fails sram-slew sram-slew-fails layout-picture \
 	early check-floorplan check-floorplan-fails equiv equiv-release equiv-release-fails equiv-eco equiv-eco-fails picture congestion clean-flow FORCE
 
@@ -81,7 +81,8 @@ $(eval $(call stage_rules,2_tapcell,$(BUILD)/1_floorplan.odb))
 $(eval $(call stage_rules,3_pdn,$(BUILD)/2_tapcell.odb))
 $(eval $(call stage_rules,4_scan_swap,$(BUILD)/3_pdn.odb))
 $(eval $(call stage_rules,5_global_place,$(BUILD)/4_scan_swap.odb))
-$(eval $(call stage_rules,6_scan_stitch,$(BUILD)/5_global_place.odb))
+$(eval $(call stage_rules,5_spares,$(BUILD)/5_global_place.odb))
+$(eval $(call stage_rules,6_scan_stitch,$(BUILD)/5_spares.odb))
 $(eval $(call stage_rules,7_place_repair,$(BUILD)/6_scan_stitch.odb))
 
 floorplan: $(BUILD)/1_floorplan.odb
@@ -89,6 +90,7 @@ tapcell: $(BUILD)/2_tapcell.odb
 pdn: $(BUILD)/3_pdn.odb
 scan_swap: $(BUILD)/4_scan_swap.odb
 global_place: $(BUILD)/5_global_place.odb
+spares: $(BUILD)/5_spares.odb
 scan_stitch: $(BUILD)/6_scan_stitch.odb
 place: $(BUILD)/7_place_repair.odb
 

@@ -719,43 +719,157 @@ earlier netlist, 127 cells larger, gave 3145.48 x 1585.76 um.
 The layout scripts place the macros and pins by query from these rules (``flow/1_floorplan.tcl``),
 and ``scripts/check_floorplan.tcl`` holds the placed design to them.
 
-ECO 1: channel mask
--------------------
+Channel mask
+------------
 
-Release 1.2 adds ``CHANNEL_MASK`` as an ECO on the routed layout of release 1.1. The RTL, bench,
-model, constraints and layout scripts of 1.1 stay as they are, so ``make`` rebuilds the 1.1
-database byte for byte. The change lives in a patch (``eco/channel_mask.patch``) to the RTL, the
-model and the bench, which ``make`` applies to a copy and synthesizes with the 1.1 settings. The
-new crossing has constraints of its own (``constraints/func_eco1.sdc``), which the ECO and its
-sign-off read after the 1.1 constraints.
+``CHANNEL_MASK`` came in release 1.2 as ECO 1, a patch built into the routed layout of release
+1.1 (commit 6a2b2de keeps that flow). From release 1.3 it is part of the RTL: the register at
+0x040 on ``apb_clk`` (reset by ``rst_n`` only), one two-stage synchronizer a bit on ``acq_clk``
+in the chip reset class, and the gate at each hit port's capture (interface, "Channel mask").
+Each synchronized bit is read alone, so the bits need not agree; the path into each first stage is
+bounded by half an ``acq_clk`` period (``constraints/func.sdc``), which keeps the interface's
+three-edge bound with room for the difference of the two trees' insertion.
 
-The ECO runs in two stages on the finished 1.1 database.
+Spare cells
+-----------
 
-* ``scripts/eco_cones.py`` finds the registers whose next state differs between the two
-  syntheses by simulating both with the same random values on every register and port: the 48 new
-  ones (16 ``CHANNEL_MASK`` bits, 32 synchronizer stages), ``prdata[15:0]``, ``pslverr`` and the
-  four ``cap_valid`` registers. Their fan-in cones are taken from the patched netlist down to
-  registers, macros and ports, which the netlists share by name, and down to any net that carries
-  the same function in the 1.1 layout, which is reused. The sign-off's equivalence of the final
-  netlist with the patched synthesis proves the result.
-* ``flow/12_eco_mask.tcl`` builds the cones into the database and removes the gates of the old
-  cones that then drive nothing. New cells start at the mean place of the cells that they connect
-  to, and are legalized with every 1.1 cell locked. New registers are scan flip-flops. Each hangs
-  on the nearest leaf buffer of its clock whose loads are all registers and which has room for it
-  (16 loads), and moves next to it, so the trees above the leaves see only a few more loads. A bank
-  gate never takes one, since it opens only when its own bank loads. The registers of each clock go
-  into that clock's chain just ahead of its scan-out, and no chain ends on a first synchronizer
-  stage. Slew, load, setup and hold are then repaired on new cells and nets alone: 1.1 cells, and
-  nets that reach no new cell, are held.
-* The nets whose pins changed are routed in a session of their own (``flow/eco_route.tcl``), in
-  which every other net is held as special wires, so the router cannot move it, and only their
-  wiring is spliced back (``scripts/eco_splice.py``). A new cell whose pins lie under a held met1
-  wire moves to the nearest clear site first. A clock net is never rerouted to clear one.
-* ``flow/13_eco_finish.tcl`` repairs hold in scan shift on the new paths, where every tree hangs
-  off ``test_clk``, checks slew and load on the routed wires, and puts filler cells and metal fill
-  back.
+From release 1.3 the layout carries spare cells, so that a fault found once the base layers are
+made can be mended in the metal layers alone. A metal fix joins existing spares with new wires and
+vias; it cannot add, move or resize a cell. What is put down now is all that such a fix will have.
 
-The hand-off views are written from the final database. Its LEF and pins equal those of 1.1. The
-ECO has its own sign-off configuration (``signoff/ferrite_mvt_eco1.toml``) with the block's limits,
-a ``[frozen]`` table that compares the final layout with the 1.1 layout, and goals on the cells
-added and the nets rerouted.
+Mix
+~~~
+
+The mix follows the fixes that a metal change most often needs in this design: a gate in a decode
+or a state machine's next state, a polarity, an enable, a select, one more register bit, and a
+stronger driver on a long net. Each group holds
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell (sky130_fd_sc_hd)
+     - Count
+     - Fix that it serves
+   * - ``inv``
+     - ``inv_2``
+     - 2
+     - A polarity; two in series mend a slow net
+   * - ``nand2``
+     - ``nand2_2``
+     - 2
+     - A decode term, or an AND with an inverter
+   * - ``nor2``
+     - ``nor2_2``
+     - 2
+     - A decode term, or an OR with an inverter
+   * - ``aoi21``
+     - ``a21oi_1``
+     - 1
+     - AND-OR-invert: a qualifying term added to a load enable or a next state
+   * - ``oai21``
+     - ``o21ai_1``
+     - 1
+     - OR-AND-invert: a condition that must also hold
+   * - ``xnor2``
+     - ``xnor2_1``
+     - 1
+     - A compare bit, a parity term, a polarity under control
+   * - ``mux2``
+     - ``mux2_1``
+     - 1
+     - A select, or a hold multiplexer for a register bit
+   * - ``buf``
+     - ``buf_4``
+     - 1
+     - A stronger driver or a repeater on a long net
+   * - ``dfr``
+     - ``sdfrtp_1``
+     - 1
+     - One more register bit with asynchronous reset (control state, a valid bit)
+   * - ``dfx``
+     - ``sdfxtp_1``
+     - 1
+     - One more data register bit
+   * - ``tie``
+     - ``conb_1``
+     - 1
+     - The group's tie cell: HI and LO for every input of the group
+
+that is 14 cells and 131.4 um2 a group. The flip-flops are the design's own scan kinds, so a fix
+that uses one keeps the scan chain whole. Gates have drive 2 where a fix most often drives a few
+loads, and drive 1 where it feeds one gate.
+
+Groups and spacing
+~~~~~~~~~~~~~~~~~~
+
+A group is two rows of cells, at most 26 um wide, so that each of its kinds is within 13 um of
+the group's centre. Groups sit in the standard-cell area: the core (3124.78 x 1561.28 um, 4.879 mm2)
+less the seven macros with their 10 um halos and the three channel blockages between macro pairs,
+1.965 mm2 in all, which leaves 2.914 mm2. No group sits in a channel or a halo, where the core
+reset tree and the SRAM port-1 tie nets run, and no group centre comes within 20 um of one or of
+the core edge.
+
+The groups start on a staggered lattice: rows 188 um apart from 94 um above the core's south edge,
+points 216 um apart in a row from 108 um east of its west edge, every other row shifted by 108 um.
+No place is then farther than 125.0 um from the nearest lattice point (the circumradius of the
+lattice's triangle of 216, 216.8 and 216.8 um). Of the lattice's 112 points in the core, 70 lie in
+allowed places on this floorplan; a point is taken when a logic cell lies within 125 um of it. The
+logic does not fill the standard-cell area evenly: at the placement density of 0.55 it covers
+about a third of the die around the centre, and cells that connect to the SRAMs sit along the
+macro edges. Where a logic cell is still farther than 125 um from every group centre, a group is
+added at the allowed place nearest the farthest such cell, until none is. A logic cell here is any
+standard cell but taps, ties, antenna diodes, fill and spares; the stage leaves out the few cells
+that global placement put inside a halo or a channel, since legalization moves them to its edge.
+
+Targets, set from the floorplan before the first layout with spares, and held by the spare report:
+
+* between 55 and 80 groups: the lattice's 70 allowed points, less those with no logic near, and
+  at most ten added along the macro edges and in the band;
+* in each group the table's count of every kind, so ``inv``, ``nand2`` and ``nor2`` twice the
+  group count and every other kind once;
+* every logic cell within 150 um of the nearest spare of each kind (125 um to a group centre, 13 um
+  within the group, the rest for legalization);
+* at most 80 x 131.4 = 10,512 um2 of spare cells, 1.9% of 1.1's 559,574 um2 of cells;
+* no spare cell in a channel blockage or a macro halo.
+
+Domains, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A group's two flip-flops take the clock domain that most of its 32 nearest flip-flops have, so a
+fix that uses one is clocked like the logic around it. They hang on that domain's free-running root
+net before the clock trees are built: ``acq_clk`` and ``link_clk`` and ``apb_clk`` behind their
+clock muxes, ``core_clk`` behind the core root gate. The flow then gives them leaf buffers with the
+other registers of that net, never a bank gate, whose clock stops while its bank holds, and the
+tree builder balances the trees with them, so a fix needs no new clock wire and no clock repair.
+Core insertion stays at most 3.5 ns with every spare flip-flop counted.
+
+Their data input is held low and ``RESET_B`` high; scan enable is the block's ``scan_en``, and the
+stitch chains them by location with the other flip-flops of their tree, so they are tested in scan
+and a fix that uses one leaves it in its chain. The chains change order and length from 1.2's.
+
+Ties and protection
+~~~~~~~~~~~~~~~~~~~
+
+Every gate input is tied to the group's tie cell: the NAND, the AND-OR-invert and the buffer to
+HI, every other gate input and both flip-flops' D to LO, ``RESET_B`` to HI. Gate outputs are left
+open. The two tie nets are kept from repair, so that no step splits them into ties of their own.
+The spare stage (``flow/5_spares.tcl``) runs after global placement and before the scan stitch. It
+keeps the tie cell one site clear on each side (DRC rule npc.2 beside some gates), legalizes every
+cell, and only then fixes the gates in place and marks them so that no later step sizes, moves or
+removes them. The flip-flops are only fixed in place, since a protected flip-flop stops the tree
+builder.
+
+Spares add no timing path and change no function: a gate output drives nothing, and a flip-flop's
+Q feeds only the next scan input. Sign-off's equivalence does not count unused cells. They add
+leakage, about 110 flip-flop clock pins and a few leaf buffers, about 1 mW.
+
+A metal fix
+~~~~~~~~~~~
+
+A later fix keeps the base layers (the sign-off's frozen ``base_layers``): every cell, its place
+and orientation, the taps and the fill. It may change the wires and vias of the metal layers alone.
+To use a spare gate, it cuts the spare's inputs from the tie nets and joins them and its output to
+the nets that it mends; the nearest spare of the kind needed is within 150 um of any logic cell. A
+spare flip-flop takes the new D and, where needed, ``RESET_B`` from the domain's reset; its clock
+and scan stay as they are. A kind that a group has run out of is taken from the next group.

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/open.tcl
 source flow/scan.tcl
 
-open_stage 5_global_place 0
+open_stage 5_spares 0
 
 # UNITS
 # The stages of a synchronizer stay together, first stage first, so that its first stage feeds

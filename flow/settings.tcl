@@ -91,6 +91,42 @@ set scan_map {
 set sync_stages {meta_q sync_q}
 set scan_strip_height 40.0 ;# serpentine order of each tree's flip-flops
 
+# SPARE CELLS
+# Each group, as the specification's "Spare cells" gives it: kind, cell and count. The flops are the
+# design's own scan kinds; the tie cell's LO and HI outputs hold every input.
+set spare_kinds {
+    inv sky130_fd_sc_hd__inv_2 2
+    nand2 sky130_fd_sc_hd__nand2_2 2
+    nor2 sky130_fd_sc_hd__nor2_2 2
+    aoi21 sky130_fd_sc_hd__a21oi_1 1
+    oai21 sky130_fd_sc_hd__o21ai_1 1
+    xnor2 sky130_fd_sc_hd__xnor2_1 1
+    mux2 sky130_fd_sc_hd__mux2_1 1
+    buf sky130_fd_sc_hd__buf_4 1
+    dfr sky130_fd_sc_hd__sdfrtp_1 1
+    dfx sky130_fd_sc_hd__sdfxtp_1 1
+    tie sky130_fd_sc_hd__conb_1 1
+}
+# Cells of a group, west to east, in its lower and upper row; the tie cell keeps a site clear on
+# each side
+set spare_rows {
+    {dfr 0 dfx 0 mux2 0}
+    {inv 0 inv 1 nand2 0 nand2 1 tie 0 nor2 0 nor2 1 aoi21 0 oai21 0 xnor2 0 buf 0}
+}
+# Inputs held high; every other input of a gate and the flops' D are held low
+set spare_high_pins {nand2 {A B} aoi21 {A1 A2 B1} buf {A} dfr {RESET_B}}
+# Staggered lattice: rows 188 um apart, groups 216 um apart in a row, every other row shifted by
+# half, so that no point is farther than 125 um from the nearest lattice point
+set spare_pitch {216.0 188.0}
+set spare_reach 125.0 ;# um from a logic cell to its nearest group centre
+set spare_margin 20.0 ;# um from a group centre to a macro halo, a channel or the core edge
+set spare_domain_flops 32 ;# nearest flip-flops whose clock domain a group's flops take
+# The root net on which each domain's spare flops hang, a free-running net above every bank gate
+set spare_roots {
+    acq_clk {u_clk_rst.u_acq_mux.u_cell X} core_clk {u_clk_rst.u_core_gate.u_cell GCLK}
+    link_clk {u_clk_rst.u_link_mux.u_cell X} apb_clk {u_clk_rst.u_apb_mux.u_cell X}
+}
+
 # PLACEMENT
 set place_density 0.55
 set place_seed 1
