@@ -1,8 +1,8 @@
 #!/bin/bash
 set -Eeuo pipefail
 
-# The RTL of a release against the working tree's synthesized netlist, with clock gates read as
-# load enables
+# The synthesized netlist against the RTL of a release without CHANNEL_MASK, from a chip reset and
+# with no transfer to that register
 release=$1
 root=$(pwd)
 # A failing case gets a folder of its own, so that both can run side by side
@@ -16,26 +16,26 @@ trap 'exit 5' ERR
 # tree, whose own proof against its RTL is the flow's equivalence step.
 eq_release_pair "$work" "$release" "$root"
 
-# The SRAMs' clock gates make the macros see only their selected edges, so the macro boxes differ
-# from the release at clk0 by design. For this check each macro takes its gate's input clock; the
-# wrapper's clock assertion and the bench cover the gates.
-python3 - "$work/candidate/netlist.v" <<'PYTHON'
+# The checker holds inputs only at constants, so the assumption of no transfer to CHANNEL_MASK
+# (word address 0x010) goes into both designs alike, as a gate that drops apb_psel there. The 48
+# mask registers are not held, because the reset clears them and nothing else loads them.
+python3 - "$work/golden/ref.v" "$work/candidate/netlist.v" <<'PYTHON'
+import os
 import re
 import sys
 
-path = sys.argv[1]
-text = open(path).read()
-gates = re.findall(r"sky130_fd_sc_hd__sdlclkp_\d+ \\(\S*u_macro_gate\.u_cell) +\((.*?)\);", text, re.S)
-if not gates:
-    sys.exit("no SRAM clock gate in the netlist")
-for name, pins in gates:
-    clock = re.search(r"\.CLK\(([^)]*)\)", pins).group(1)
-    gated = re.search(r"\.GCLK\(([^)]*)\)", pins).group(1)
-    text, count = re.subn(r"\.clk0\(" + re.escape(gated) + r"\)", ".clk0(" + clock + ")", text)
-    if count != 1:
-        sys.exit(f"{name}: {count} macro clock pins on its output")
-open(path, "w").write(text)
-print(f"{len(gates)} SRAM clock gates bypassed for the comparison")
+word = 0x010
+terms = [("" if word >> (bit - 2) & 1 else "~") + f"apb_paddr[{bit}]" for bit in range(11, 1, -1)]
+gate = f"  wire apb_psel_allowed;\n  assign apb_psel_allowed = apb_psel & ~({' & '.join(terms)});\n"
+
+for path in sys.argv[1:]:
+    text = open(path).read()
+    declarations = re.search(r"^module \S+ *\([^;]*\);\n(?:[ \t]*(?:input|output|inout|wire)\b[^\n]*\n)*", text, re.M)
+    body, count = re.subn(r"(?<![\w.$\\])apb_psel\b", "apb_psel_allowed", text[declarations.end():])
+    if count == 0:
+        sys.exit(f"{path}: nothing reads apb_psel")
+    open(path, "w").write(text[:declarations.end()] + gate + body)
+    print(f"{os.path.basename(os.path.dirname(path))}: {count} reads of apb_psel behind the gate")
 PYTHON
 
 sed -e "s|@TOP@|$TOP|g" -e "s|@LIBS@|$libs|" -e "s|@THREADS@|$THREADS|" \
@@ -43,5 +43,5 @@ sed -e "s|@TOP@|$TOP|g" -e "s|@LIBS@|$libs|" -e "s|@THREADS@|$THREADS|" \
 
 cd "$work"
 status=0
-eq_run "the RTL of $release" || status=$?
+eq_run "the RTL of $release without transfers to CHANNEL_MASK" || status=$?
 exit $status
