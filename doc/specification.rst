@@ -817,15 +817,22 @@ lattice's triangle of 216, 216.8 and 216.8 um). Of the lattice's 112 points in t
 allowed places on this floorplan; a point is taken when a logic cell lies within 125 um of it. The
 logic does not fill the standard-cell area evenly: at the placement density of 0.55 it covers
 about a third of the die around the centre, and cells that connect to the SRAMs sit along the
-macro edges. Where a logic cell is still farther than 125 um from every group centre, a group is
-added at the allowed place nearest the farthest such cell, until none is. A logic cell here is any
-standard cell but taps, ties, antenna diodes, fill and spares; the stage leaves out the few cells
-that global placement put inside a halo or a channel, since legalization moves them to its edge.
+macro edges. The lattice reaches 125 um only inside itself: its top row lies 151 um below the
+north edge, and its row ends fall short of the west and east edges. Wherever a logic cell is still
+farther than 125 um from every group centre, along the north edge, the macro edges and the core
+corners, a group is added at the allowed place nearest the farthest such cell, until none is. A
+logic cell here is any standard cell but taps, ties, antenna diodes, fill and spares; the stage
+leaves out the few cells that global placement put inside a halo or a channel, since legalization
+moves them to its edge.
+
+Distances are straight lines between cell centres, measured on the finished layout, on which
+repair, tree and hold buffers are logic cells too. A fix's wire runs along x and y, so it can be up
+to 1.41 times the distance.
 
 Targets, set from the floorplan before the first layout with spares, and held by the spare report:
 
 * between 55 and 80 groups: the lattice's 70 allowed points, less those with no logic near, and
-  at most ten added along the macro edges and in the band;
+  the groups added at the edges, the total held by the area below;
 * in each group the table's count of every kind, so ``inv``, ``nand2`` and ``nor2`` twice the
   group count and every other kind once;
 * every logic cell within 150 um of the nearest spare of each kind (125 um to a group centre, 13 um
@@ -837,16 +844,27 @@ Domains, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A group's two flip-flops take the clock domain that most of its 32 nearest flip-flops have, so a
-fix that uses one is clocked like the logic around it. They hang on that domain's free-running root
-net before the clock trees are built: ``acq_clk`` and ``link_clk`` and ``apb_clk`` behind their
-clock muxes, ``core_clk`` behind the core root gate. The flow then gives them leaf buffers with the
-other registers of that net, never a bank gate, whose clock stops while its bank holds, and the
-tree builder balances the trees with them, so a fix needs no new clock wire and no clock repair.
-Core insertion stays at most 3.5 ns with every spare flip-flop counted.
+fix that uses one is clocked like the logic around it. A domain that wins no group (``link_clk``
+and ``apb_clk`` on this floorplan, with 35 and 207 flip-flops) takes the group nearest the centre
+of its flip-flops, so every domain has spare flip-flops beside its own logic.
 
-Their data input is held low and ``RESET_B`` high; scan enable is the block's ``scan_en``, and the
+The flip-flops hang on a free-running net of their domain before the clock trees are built:
+``acq_clk``, ``link_clk`` and ``apb_clk`` behind their clock muxes, and ``core_clk`` on the
+ungated branch behind the always-enabled core gate. A spare flip-flop joins the nearest leaf buffer
+of other registers on that net within 100 um that has fewer than 16 sinks. Groups far from any take
+``clkbuf_8`` leaves of their own, and the tree builder balances the trees with them, so a fix needs
+no new clock wire and no clock repair. Spare leaves on the gated core root added a tenth level to
+the core tree and took core insertion to 3.57 ns. The ungated branch is about 1.2 ns shorter than
+the gated one and is brought to its mean arrival by delay buffers after its gate, so spare leaves
+there cost the gated tree nothing. A fix that needs a register which holds while the core root gate
+is closed uses the group's ``mux2`` as its hold multiplexer. Insertion and skew stay within their
+limits in every domain with every spare flip-flop counted (core at most 3.5 ns, acquisition at most
+3.0 ns, skew at most 0.6 ns).
+
+Their data input is held low and ``RESET_B`` high. Scan enable is the block's ``scan_en``, and the
 stitch chains them by location with the other flip-flops of their tree, so they are tested in scan
-and a fix that uses one leaves it in its chain. The chains change order and length from 1.2's.
+and a fix that uses one leaves it in its chain. The chains change order and length from 1.2's, and
+their shift paths are timed and repaired in scan shift like every other.
 
 Ties and protection
 ~~~~~~~~~~~~~~~~~~~
@@ -860,15 +878,21 @@ cell, and only then fixes the gates in place and marks them so that no later ste
 removes them. The flip-flops are only fixed in place, since a protected flip-flop stops the tree
 builder.
 
-Spares add no timing path and change no function: a gate output drives nothing, and a flip-flop's
-Q feeds only the next scan input. Sign-off's equivalence does not count unused cells. They add
-leakage, about 110 flip-flop clock pins and a few leaf buffers, about 1 mW.
+Spares add no functional path and change no function. A gate output drives nothing, and a
+flip-flop's Q feeds only the next scan input, which scan enable selects in shift alone. Sign-off's
+equivalence compares the finished netlist in functional mode, where the spare flip-flops are not
+observed. They add leakage, two flip-flop clock pins a group (144 for 72 groups) and their leaf
+buffers, about 1 mW.
 
 A metal fix
 ~~~~~~~~~~~
 
 A later fix keeps the base layers (the sign-off's frozen ``base_layers``): every cell, its place
-and orientation, the taps and the fill. It may change the wires and vias of the metal layers alone.
+and orientation, the taps and the fill. It may change the contacts from local interconnect to met1
+(``mcon``), met1 to met5 and the vias between them, and nothing below. Cell pins are drawn in local
+interconnect (``li1``), which the router reaches through ``mcon``, so a spare's open pins need no
+change below ``mcon``. Metal fill is redrawn on the changed layers, and antennas are mended by a
+change of layer, since no diode can be added.
 To use a spare gate, it cuts the spare's inputs from the tie nets and joins them and its output to
 the nets that it mends; the nearest spare of the kind needed is within 150 um of any logic cell. A
 spare flip-flop takes the new D and, where needed, ``RESET_B`` from the domain's reset; its clock

@@ -156,6 +156,23 @@ proc group_domain {x y} {
     return $best
 }
 
+set domains [lmap group $groups { group_domain {*}$group }]
+
+# A domain that wins no group takes the group nearest the centre of its flip-flops, so that every
+# domain has spare flip-flops beside its own logic
+dict for {tree root} $spare_roots {
+    if {$tree in $domains} continue
+    set points [lmap flop $flops { if {[flop_tree [lindex $flop 2]] eq $tree} { lrange $flop 0 1 } else continue }]
+    if {![llength $points]} continue
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    set nearest [lindex [lsort -real -index 0 [lmap group $groups {
+        list [expr {hypot([lindex $group 0] - $cx, [lindex $group 1] - $cy)}] $group
+    }]] 0 1]
+    lset domains [lsearch -exact $groups $nearest] $tree
+    puts [format "5_spares: %s won no group; the group at (%.1f, %.1f) takes it" $tree {*}$nearest]
+}
+
 # CELLS
 set scan_enable [[block] findNet scan_en]
 if {$scan_enable eq "NULL"} { error "5_spares: no net on scan_en" }
@@ -172,9 +189,8 @@ set height [dbu $row_height]
 set spares {}
 set by_domain {}
 set index 0
-foreach group $groups {
+foreach group $groups domain $domains {
     lassign $group gx gy
-    set domain [group_domain $gx $gy]
     dict incr by_domain $domain
     lassign [dict get $spare_roots $domain] root_name root_pin
     set clock [[[block] findInst $root_name] findITerm $root_pin]

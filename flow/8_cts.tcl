@@ -77,6 +77,7 @@ proc placed_sinks {net} {
 
 proc split_sinks {sinks size} {
     global cts_leaf_diameter
+    if {![llength $sinks]} { return {} }
     set xs [lmap sink $sinks { lindex $sink 0 }]
     set ys [lmap sink $sinks { lindex $sink 1 }]
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -130,22 +131,67 @@ proc clone_gate {gate} {
     return [expr {$index - 1}]
 }
 
+proc new_leaf {net cluster} {
+    global cts_leaf_buffer
+    set name "clock_leaf_[incr ::leaf_index]"
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_leaf_buffer] $name]
+    [$buffer findITerm A] connect $net
+    hang_cluster $buffer X ${name}_out $cluster
+    return $buffer
+}
+
+# A spare flip-flop joins the nearest leaf buffer of its net that has room, so that the spare groups
+# add few leaves to the trees; one with no such leaf near gets a leaf of its own
 proc leaf_buffers {net} {
-    global cts_leaf_buffer clock_gate_cell cts_cluster_size
+    global clock_gate_cell cts_cluster_size spare_leaf_reach
     set flops {}
+    set spares {}
     foreach sink [placed_sinks $net] {
-        if {[[[[lindex $sink 2] getInst] getMaster] getName] ne $clock_gate_cell} { lappend flops $sink }
+        set inst [[lindex $sink 2] getInst]
+        if {[[$inst getMaster] getName] eq $clock_gate_cell} continue
+        if {[string match spare_* [$inst getName]]} {
+            lappend spares $sink
+        } else {
+            lappend flops $sink
+        }
     }
-    set master [[ord::get_db] findMaster $cts_leaf_buffer]
-    set count 0
+    set leaves {}
     foreach cluster [split_sinks $flops $cts_cluster_size] {
-        incr count
-        set name "clock_leaf_[incr ::leaf_index]"
-        set buffer [odb::dbInst_create [block] $master $name]
-        [$buffer findITerm A] connect $net
-        hang_cluster $buffer X ${name}_out $cluster
+        set buffer [new_leaf $net $cluster]
+        set box [$buffer getBBox]
+        lappend leaves [list [microns [$box xCenter]] [microns [$box yCenter]] $buffer [llength $cluster]]
     }
-    return $count
+    set alone {}
+    set joined 0
+    foreach sink $spares {
+        lassign $sink x y iterm
+        set best -1
+        set best_distance $spare_leaf_reach
+        set index 0
+        foreach leaf $leaves {
+            lassign $leaf lx ly buffer count
+            set distance [expr {hypot($lx - $x, $ly - $y)}]
+            if {$count < $cts_cluster_size && $distance <= $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        if {$best < 0} {
+            lappend alone $sink
+            continue
+        }
+        set buffer [lindex $leaves $best 2]
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm X] getNet]
+        lset leaves $best 3 [expr {[lindex $leaves $best 3] + 1}]
+        incr joined
+    }
+    set own [split_sinks $alone $cts_cluster_size]
+    foreach cluster $own { new_leaf $net $cluster }
+    incr ::spares_joined $joined
+    incr ::spare_leaves [llength $own]
+    return [expr {[llength $leaves] + [llength $own]}]
 }
 
 set root_nets {}
@@ -165,8 +211,11 @@ foreach net $root_nets {
 }
 set leaves 0
 set leaf_index 0
+set spares_joined 0
+set spare_leaves 0
 foreach net $root_nets { incr leaves [leaf_buffers $net] }
 puts "cts: $gates bank gates with $clones copies, $leaves leaf buffers"
+puts "cts: $spares_joined spare flip-flops on leaves of other registers, $spare_leaves leaves of spares alone"
 detailed_placement
 
 # TREES

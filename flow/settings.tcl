@@ -123,7 +123,7 @@ set spare_margin 20.0 ;# um from a group centre to a macro halo, a channel or th
 set spare_domain_flops 32 ;# nearest flip-flops whose clock domain a group's flops take
 # The root net on which each domain's spare flops hang, a free-running net above every bank gate
 set spare_roots {
-    acq_clk {u_clk_rst.u_acq_mux.u_cell X} core_clk {u_clk_rst.u_core_gate.u_cell GCLK}
+    acq_clk {u_clk_rst.u_acq_mux.u_cell X} core_clk {u_clk_rst.u_core_free_gate.u_cell GCLK}
     link_clk {u_clk_rst.u_link_mux.u_cell X} apb_clk {u_clk_rst.u_apb_mux.u_cell X}
 }
 
@@ -152,6 +152,7 @@ set cts_cluster_size 16
 set cts_cluster_diameter 60.0
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_leaf_diameter 54.0 ;# um, so that legalization leaves each leaf cluster within 60 um
+set spare_leaf_reach 100.0 ;# um from a spare flip-flop to a leaf buffer of other registers that it may join
 set cts_gate_cluster_size 12 ;# a gate drives less than a clkbuf_8 leaf: 16 sinks gave 157 ps of clock slew at tt
 # The tree builder groups the leaf cells in turn. Groups of 16 within 60 um gave the core tree nine
 # levels and 2.85 ns to the leaves; 64 within 200 um gave seven, but drivers of 27 leaves and
