@@ -60,14 +60,14 @@ proc in_keep_out {x y} {
     return 0
 }
 
-# Logic cells: every standard cell but taps. Global placement leaves some inside a halo or a
-# channel, which legalization moves to its edge; the groups are placed for the others.
+# Logic cells: every standard cell but taps and ties. Global placement leaves some inside a halo or
+# a channel, which legalization moves to its edge; the groups are placed for the others.
 set logic {}
 set flops {}
 set left_out 0
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getName] eq $tap_master} continue
+    if {[$master isBlock] || [$master getName] in [list $tap_master [lindex $tie_cell 0]]} continue
     set box [$inst getBBox]
     set point [list [microns [$box xCenter]] [microns [$box yCenter]]]
     if {[is_scan_flop $inst]} { lappend flops [list {*}$point $inst] }
