@@ -4,28 +4,18 @@ TOP := ferrite_mvt
 export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
-include tools/eco.mk
 
-# The layout is built from the design's RTL alone; RTL_FILES points the own RTL checks elsewhere
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES ?= $(DESIGN_RTL)
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
-# ECO 1 builds in a folder of its own from a patched copy of the sources
-ECO_BUILD := build/eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCH := eco/channel_mask.patch
-ECO_FINAL := $(ECO_BUILD)/13_eco_finish
-ECO_SOURCES := $(DESIGN_RTL) model/ferrite_model.sv model/README.rst tb/ferrite_tb.sv tb/ferrite_tb_pkg.sv design.json
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(DESIGN_RTL))
-ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,model/ferrite_model.sv tb/ferrite_tb_pkg.sv tb/ferrite_tb.sv)
 SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master).lef)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan.tcl constraints/func.sdc
 
-.PHONY: all spares eco-synth eco-mask eco-picture equiv-eco-synth signoff-1.1 clock-report-free-fails synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
+.PHONY: all spares clock-report-free-fails synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
 	signoff clock-report clock-report-fails clock-report-gates-fails sram-slew sram-slew-fails layout-picture \
-	early check-floorplan check-floorplan-fails equiv equiv-release equiv-release-fails equiv-eco equiv-eco-fails picture congestion clean-flow FORCE
+	early check-floorplan check-floorplan-fails equiv equiv-release equiv-release-fails picture congestion clean-flow FORCE
 
 all: place
 
@@ -125,7 +115,7 @@ FINAL ?= $(BUILD)/11_finish
 FINAL_LOGS = $(dir $(FINAL))logs
 VIEWS ?= build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_RUN = VIEWS_DIR=$(VIEWS) VIEW_DB=$(FINAL).odb VIEW_SDC_EXTRA="$(VIEW_SDC_EXTRA)" $(PNR_RUN) flow/views.tcl
+VIEW_RUN = VIEWS_DIR=$(VIEWS) VIEW_DB=$(FINAL).odb $(PNR_RUN) flow/views.tcl
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef \
 		$(VIEWS)/$(TOP)_func_$(corner).lib $(VIEWS)/$(TOP)_shift_$(corner).lib) \
@@ -136,12 +126,9 @@ define view_run
 	$(2) $(VIEW_RUN) > $(VIEWS)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS)/logs/$(1).log; exit 1; }
 endef
 
-# VIEW_SDC_EXTRA adds a mode's further constraints, named constraints/MODE_*.sdc, as an ECO has them
-VIEW_SDC_EXTRA ?=
-
-$(VIEWS)/%_view.sdc: constraints/%.sdc $(VIEW_SDC_EXTRA)
+$(VIEWS)/%_view.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS)
-	cat $< $(filter constraints/$*_%.sdc,$(VIEW_SDC_EXTRA)) | grep -v '^set_driving_cell' > $@
+	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS)/$(TOP)_%.spef $(VIEWS)/$(TOP)_func_%.lib: $(FINAL).odb $(VIEWS)/func_view.sdc flow/views.tcl
 	$(call view_run,func_$*,VIEW=func VIEW_CORNER=$*)
@@ -164,38 +151,22 @@ views: $(VIEW_FILES)
 include scripts/handoff/handoff.mk
 
 # SIGN-OFF
-# From a clean checkout this builds 1.1 to its GDS, applies ECO 1, and signs off the ECO's layout
-# with the own checks on it. signoff-1.1 signs off the 1.1 database alone. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# From a clean checkout this builds the layout to its GDS and views, signs it off, and runs the own
+# checks on it. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := clock-report clock-report-fails clock-report-gates-fails sram-slew sram-slew-fails check-floorplan xcheck \
-	assert-bench assert-bench-fails handoff-checks
+OWN_CHECKS := clock-report clock-report-fails clock-report-gates-fails clock-report-free-fails sram-slew sram-slew-fails \
+	check-floorplan xcheck assert-bench assert-bench-fails handoff-checks spare-report spare-report-fails
 
-signoff-1.1: $(BUILD)/11_finish.gds views
+signoff: $(BUILD)/11_finish.gds views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
 		tail -60 $(BUILD)/logs/signoff.log; \
 		$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) || status=1; \
+		$(MAKE) --no-print-directory equiv-release equiv-release-fails || status=1; \
 		$(MAKE) --no-print-directory scan-flush NETLIST=$(FINAL).v || status=1; \
 		exit $$status
 
-# The own checks read the ECO's layout, views, patched sources and extraction
-ECO_CHECKS = FINAL=$(ECO_FINAL) VIEWS=$(ECO_BUILD)/views HANDOFF_BUILD=$(ECO_BUILD)/handoff \
-	CHECKS_BUILD=$(ECO_BUILD)/checks SIGNOFF_PARASITICS=build/signoff/$(TOP)_eco1/parasitics \
-	RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" ASSERT_TESTS="$(ASSERT_TESTS) channel_mask" \
-	FLOOR_SOURCE=$(ECO_FINAL) CLOCK_FREE_SINKS="$(ECO_REGISTERS)" VIEW_SDC_EXTRA=constraints/func_eco1.sdc
-ECO_REGISTERS := u_apb.cfg_chan_mask* u_mask_sync.*
-
-signoff: $(ECO_FINAL).gds $(ECO_BUILD)/design.json
-	$(MAKE) --no-print-directory views $(ECO_CHECKS)
-	@mkdir -p $(ECO_BUILD)/logs
-	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1; status=$$?; \
-		tail -60 $(ECO_BUILD)/logs/signoff.log; \
-		$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) clock-report-free-fails $(ECO_CHECKS) || status=1; \
-		$(MAKE) --no-print-directory equiv-eco equiv-eco-fails || status=1; \
-		$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_FINAL).v CHECKS_BUILD=$(ECO_BUILD)/checks || status=1; \
-		exit $$status
-
-CLOCK_FREE_SINKS ?=
+# Spare flip-flops hang on free-running leaves, never on a bank gate
+CLOCK_FREE_SINKS ?= spare_*_dfr_* spare_*_dfx_*
 
 clock-report: $(FINAL).odb
 	CLOCK_DEF=$(FINAL).def CLOCK_FREE_SINKS="$(CLOCK_FREE_SINKS)" openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl \
@@ -261,30 +232,17 @@ check-floorplan-fails: $(BUILD)/7_place_repair.odb
 equiv: $(BUILD)/7_place_repair.odb
 	BUILD=$(BUILD) TOP=$(TOP) RTL_FILES="$(DESIGN_RTL)" THREADS=$(THREADS) $(EQ_RUN) $(BUILD)/7_place_repair.v
 
-# The synthesized netlist against the RTL of release 1.0 (commit 1e008a8), with every clock gate
-# read as the load enable of its registers, and scan_en low
-RELEASE_RTL ?= 1e008a8
+# The synthesized netlist against the RTL of release 1.1 (commit 8b2e383), from a chip reset with
+# scan_en low and no transfer to CHANNEL_MASK, under which the mask registers keep their reset value
+RELEASE_RTL ?= 8b2e383
 
 equiv-release: $(BUILD)/synth/$(TOP).v
 	BUILD=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) $(EQ_RELEASE_RUN) $(RELEASE_RTL)
 
-# Two bank gates with their enables swapped must make it report a difference (exit 1), not only
-# fail to run
-equiv-release-fails: $(BUILD)/synth/$(TOP).v
-	BUILD=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) EQ_CASE=tests/cases/swap_gate_enables.py \
-		$(EQ_RELEASE_RUN) $(RELEASE_RTL); test $$? -eq 1
-
-# The patched synthesis against the RTL of release 1.1, from a chip reset with scan_en low and no
-# transfer to CHANNEL_MASK, under which the 48 new registers keep their reset value
-ECO_RELEASE_RTL ?= 8b2e383
-
-equiv-eco: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/kit
-	BUILD=$(ECO_BUILD) TOP=$(TOP) THREADS=$(THREADS) $(EQ_ECO_RUN) $(ECO_RELEASE_RTL)
-
 # Port 1's cap_valid gate tied low must make it report a difference (exit 1), not only fail to run
-equiv-eco-fails: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/kit
-	BUILD=$(ECO_BUILD) TOP=$(TOP) THREADS=$(THREADS) EQ_CASE=tests/cases/cap_valid_tied_low.py \
-		$(EQ_ECO_RUN) $(ECO_RELEASE_RTL); test $$? -eq 1
+equiv-release-fails: $(BUILD)/synth/$(TOP).v
+	BUILD=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) EQ_CASE=tests/cases/cap_valid_tied_low.py \
+		$(EQ_RELEASE_RUN) $(RELEASE_RTL); test $$? -eq 1
 
 picture: $(BUILD)/7_place_repair.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/7_place_repair.def PICTURE=$(BUILD)/place.png \
@@ -295,90 +253,11 @@ congestion: $(BUILD)/7_place_repair.odb
 		openroad -exit -no_splash -threads $(THREADS) flow/congestion.tcl > $(BUILD)/logs/congestion.log 2>&1
 	@grep -A10 'Final congestion report' $(BUILD)/logs/congestion.log
 
-# ECO 1: CHANNEL MASK
-# The patch goes onto a copy of the 1.1 sources, which synthesis reads with the 1.1 settings, and
-# the ECO stage builds the changed registers' cones into the finished 1.1 database
-
-$(ECO_BUILD)/src.sum: $(ECO_PATCH) $(ECO_SOURCES) FORCE
-	$(content_sum)
-
-$(ECO_SRC)/applied: $(ECO_BUILD)/src.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
-	touch $@
-
-$(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(ECO_SRC)/design.json: $(ECO_SRC)/applied ;
-
-# The sign-off reads the patched design through a description whose paths lead into the copy
-$(ECO_BUILD)/design.json: $(ECO_SRC)/design.json scripts/eco_design.py
-	python3 -B scripts/eco_design.py $< $(ECO_SRC) $@
-
-$(ECO_BUILD)/synth/inputs.sum: $(ECO_RTL_FILES) $(SRAM_LIBS) $(SRAM_LEFS) flow/settings.tcl constraints/func.sdc \
-		tools/synth.tcl tools/tools.mk FORCE
-	$(content_sum)
-
-# The synthesis run record goes beside the patched netlist
-$(ECO_BUILD)/synth/$(TOP).v: BUILD = $(ECO_BUILD)
-$(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth/inputs.sum
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/synth
-	SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL_FILES)" THREADS=$(THREADS) \
-		$(SYNTH_RUN) > $(ECO_BUILD)/logs/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/synth.log; exit 1; }
-	@tail -3 $(ECO_BUILD)/synth/results.txt
-
-# Cones of the new and changed registers, from the two syntheses and the finished 1.1 netlist
-ECO_LIBERTY = $(CELL_LIBERTY) $(SRAM_LIBS)
-
-$(ECO_BUILD)/cones.tcl: $(BUILD)/synth/$(TOP).v $(ECO_BUILD)/synth/$(TOP).v $(BUILD)/11_finish.odb \
-		scripts/eco_cones.py scripts/scan_flush/netlist.py
-	python3 -B scripts/eco_cones.py $(addprefix --liberty ,$(ECO_LIBERTY)) $(BUILD)/synth/$(TOP).v \
-		$(ECO_BUILD)/synth/$(TOP).v $(BUILD)/11_finish.v $@ > $(ECO_BUILD)/logs/cones.log 2>&1 \
-		|| { tail -5 $(ECO_BUILD)/logs/cones.log; exit 1; }
-	@cat $(ECO_BUILD)/logs/cones.log
-
-# Two stages: the cones, repair in func and the route, then hold in scan shift and the fill
-define eco_stage
-$(ECO_BUILD)/$(1).sum: $(2) flow/$(1).tcl flow/eco.tcl flow/eco_route.tcl scripts/eco_splice.py $(FLOW_COMMON) flow/corners.tcl \
-		constraints/func_eco1.sdc constraints/shift.sdc tools/tools.mk $(wildcard tools/hooks/*.tcl) FORCE
-	$$(content_sum)
-
-$(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).sum
-	@mkdir -p $(ECO_BUILD)/logs
-	ECO_BUILD=$(ECO_BUILD) $$(PNR_RUN) flow/$(1).tcl > $(ECO_BUILD)/logs/$(1).log 2>&1 \
-		|| { tail -30 $(ECO_BUILD)/logs/$(1).log; exit 1; }
-	@grep -h -E '^1[23]_eco_[a-z_]+:' $(ECO_BUILD)/logs/$(1).log || true
-endef
-
-$(eval $(call eco_stage,12_eco_mask,$(BUILD)/11_finish.odb $(ECO_BUILD)/cones.tcl))
-$(eval $(call eco_stage,13_eco_finish,$(ECO_BUILD)/12_eco_mask.odb))
-
-$(ECO_FINAL).gds: $(ECO_FINAL).odb flow/merge_gds.py
-	$(PYTHON_EXE) flow/merge_gds.py $(ECO_FINAL).def $@ $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
-		"$(LAYOUT_LEFS)" "$(CELL_GDS)" > $(ECO_BUILD)/logs/merge_gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/merge_gds.log; exit 1; }
-	@tail -1 $(ECO_BUILD)/logs/merge_gds.log
-
-# The patched synthesis against the patched RTL, as equiv proves the 1.1 placement; the equivalence
-# scripts take their libraries from the build folder's kit
-$(ECO_BUILD)/kit: $(SRAM_LIBS)
-	@mkdir -p $(ECO_BUILD)
-	ln -sfn $(abspath $(BUILD)/kit) $@
-
-equiv-eco-synth: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/kit
-	BUILD=$(ECO_BUILD) TOP=$(TOP) RTL_FILES="$(ECO_RTL_FILES)" THREADS=$(THREADS) $(EQ_RUN) $(ECO_BUILD)/synth/$(TOP).v
-
-# The finished ECO layout with every cell that it added marked
-eco-picture: $(ECO_FINAL).odb flow/eco_picture.py
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/eco_picture.py $(ECO_FINAL).def $(ECO_BUILD)/layout.png \
-		"$(LAYOUT_LEFS)" $(ECO_BUILD)/12_eco_mask_cells.txt $(ECO_BUILD)/13_eco_finish_cells.txt
-
-eco-synth: $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/design.json
-eco-mask: $(ECO_FINAL).gds
-
 # BENCH AND MODEL
 include model/murphi/model.mk
 include scripts/ci.mk
 include scripts/checks.mk
+include scripts/spare.mk
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.sum $(BUILD)/synth $(BUILD)/logs
