@@ -195,43 +195,40 @@ Assertion bench
 
 The sign-off builds the bench without assertions, and an SRAM clock gate that passes every edge
 changes only power, so no port shows it. ``make assert-bench`` builds the locked bench with
-Verilator's ``--assert`` and runs its ten runs at seed 1. The SRAM wrappers assert that each
+Verilator's ``--assert`` and runs its eleven runs at seed 1. The SRAM wrappers assert that each
 macro's clock rises exactly at the edges where its select is sampled low, and the lanes and the
 combiner assert that a read-data register loads only after its macro sampled a read. A run fails
 on any failed assertion or a missing ``BENCH PASS``. ``make assert-bench-fails`` holds every SRAM
 gate open in a copy of the RTL and must fail ``test=workload``.
 
-Equivalence with release 1.0
+Equivalence with release 1.1
 ----------------------------
 
-``make equiv-release`` proves the synthesized netlist equal to the RTL of release 1.0 (commit
-1e008a8, taken from the repository), register by register, with each clock gate read as the load
-enable of its registers and ``scan_en`` low. The macros' clock pins differ by design, so each macro
-takes its gate's input clock for this check, and the assertion bench covers the gates.
-``make equiv-release-fails`` swaps the enables of two bank gates in the netlist copy and must fail.
+``make equiv-release`` proves the synthesized netlist equal to the RTL of release 1.1 (commit
+8b2e383, taken from the repository) from a chip reset, with ``scan_en`` low and no transfer to
+``CHANNEL_MASK`` (``tools/README.rst`` tells how the checker is given that assumption), under which
+the mask registers keep their reset value. ``make equiv-release-fails`` ties the gate in front of
+hit port 1's ``cap_valid`` low in a copy of the netlist, which must end in a difference. The proof
+against the RTL of release 1.0 no longer holds, since 1.0 answers 0x040 with ``apb_pslverr``.
 
+Spare cells
+-----------
 
-Checks of ECO 1
----------------
+``make spare-report`` reads the finished DEF and lists every spare with its kind, place, group,
+domain and scan chain (``build/spare/spare_report.txt``). It holds the layout to the
+specification's targets: the group count and spare area, every group complete, every logic cell
+within 150 um of a spare of each kind, every spare input on its own group's tie nets and no spare
+output used, the flip-flops on free leaves of their domain and in a chain, every spare fixed, and
+none in a channel blockage or a macro halo. ``make spare-report-fails`` moves a spare into a
+channel, and removes the ``xnor2`` spares of the groups in one region, and each must fail.
 
-``make signoff`` runs every own check above on the ECO's layout, views and patched sources:
-``FINAL``, ``VIEWS``, ``HANDOFF_BUILD``, ``RTL_FILES`` and ``BENCH_FILES`` point them there, and the
-assertion bench runs all eleven runs of the patched bench. Three checks are new with the ECO.
+``make clock-report`` names the spare flip-flops in ``CLOCK_FREE_SINKS``, and each must hang on a
+clock buffer, never on a clock gate. ``make clock-report-free-fails`` adds the record FIFO's
+entries, which sit on their bank gates, and must fail.
 
-* ``make clock-report`` with ``CLOCK_FREE_SINKS`` names the ECO's registers
-  (``u_apb.cfg_chan_mask*``, ``u_mask_sync.*``), and each must hang on a clock buffer, never on a
-  clock gate. ``make clock-report-free-fails`` adds the record FIFO's entries, which sit on their
-  bank gates, and must fail.
-* ``make equiv-eco`` proves the patched synthesis equal to the RTL of release 1.1 from a chip
-  reset, with ``scan_en`` low and no transfer to ``CHANNEL_MASK`` (``tools/README.rst`` tells how
-  the checker is given that assumption). ``make equiv-eco-fails`` ties the gate in front of hit
-  port 1's ``cap_valid`` low in a copy of the netlist, which must end in a difference.
-  ``make equiv-eco-synth`` proves the patched synthesis equal to the patched RTL, as ``make equiv``
-  does for the placed 1.1 netlist.
-* ``make view-differences`` lists each port check of the views against those of another
-  release's views (``BASE_TIMING``). It judges no difference, since an ECO moves port timing, but
-  fails when a comparison gives no verdict. ``doc/integration.rst`` has its result for 1.2.
+``make view-differences`` lists each port check of the views against those of another release's
+views (``BASE_TIMING``). It judges no difference, since a new layout moves port timing, but fails
+when a comparison gives no verdict. ``doc/integration.rst`` has its result for 1.3 against 1.2.
 
 The floorplan check reads the wires of a routed layout through OpenDB's wire decoder, so that it
-runs on the ECO's finished DEF as well as on the placed 1.1 design, and holds every signal wire to
-met4.
+runs on a finished DEF as well as on the placed design, and holds every signal wire to met4.
