@@ -9,7 +9,10 @@ Cases S9 to S12 came from the own checks of the closed block. Release 1.1 adds r
 clock gating: P1 to P5 are the faults found in its plan, and G1 to G5 came from a reading of the
 gating scheme in the specification against the requirements. Release 1.2 adds ``CHANNEL_MASK`` as
 an ECO: E1 to E5 are the faults found in its plan, and M1 to M10 came from a reading of the mask's
-text in the interface and the specification against the requirements.
+text in the interface and the specification against the requirements. Release 1.3 folds ECO 1
+into the RTL and lays the block out again with spare cells: N1 to N6 are the faults found in its
+plan, and C1 to C11 came from a reading of the specification's "Spare cells" section against the
+requirements alone. Rows marked "not taken" stay open in the README with their reasons.
 The last column names the bench run (``test=...`` in ``design.json``), flow run or check that
 covers the case.
 
@@ -409,3 +412,119 @@ covers the case.
      - minor
      - Rewritten.
      - Not applicable
+   * - N1
+     - Spare flip-flops left out of every chain fail the floorplan and scan check (120 flip-flops
+       that no walk from ``scan_in`` reaches) and stop the scan flush; a spare used by a fix would
+       be a working register outside every chain.
+     - serious
+     - The spare stage runs after global placement and before the scan stitch, which chains the
+       spare flip-flops by location with the others.
+     - ``make check-floorplan``, ``make scan-flush``, ``make spare-report`` on the 1.3 layout
+   * - N2
+     - Folding ECO 1 left its synchronizer entry in the ECO's configuration, the release
+       equivalence against the 1.0 RTL (which answers 0x040 with ``apb_pslverr``), and rules that
+       patch a copy that already has the patch.
+     - serious
+     - The ``u_apb.cfg_chan_mask`` entry moves into the block's settings and the mask bound into
+       ``func.sdc``; the release equivalence proves the synthesis against the 1.1 RTL with no
+       transfer to 0x040; the patch rules leave.
+     - Sign-off ``crossings``, ``make equiv-release`` and its failing case, CI
+   * - N3
+     - The spare power figure of under 0.5 mW was low by half: groups far from a free leaf take a
+       leaf of their own, and each flip-flop clock pin costs 5 to 10 uW.
+     - minor
+     - The specification restates about 1 mW.
+     - Sign-off ``power`` on 1.3
+   * - N4
+     - The scan chains cannot stay as in 1.2, since the stitch shares each tree's flip-flops by
+       location.
+     - minor
+     - The chains are taken off the unchanged list; their new lengths go into the integration
+       notes.
+     - ``make scan-flush``, ``doc/integration.rst`` chain table
+   * - N5
+     - The plan's "strips kept for the reset and clock trunks" do not exist, so the spare report
+       would have nothing to read.
+     - minor
+     - No spare in a channel blockage or a macro halo.
+     - ``make spare-report`` and its failing case (a spare moved into a channel)
+   * - N6
+     - A tie cell beside some gates breaks npc.2, and spares fixed at once are never moved apart.
+     - minor
+     - The spare stage pads the tie cell by a site on each side and legalizes before it fixes the
+       gates.
+     - Sign-off ``drc`` on 1.3
+   * - C1
+     - The lattice reaches 125 um only inside itself: its top row lies 151 um below the north edge
+       and its row ends short of the west and east edges, so the "at most ten added" groups and the
+       coverage rule could not both hold.
+     - serious
+     - The specification says where the lattice falls short and bounds the total by the group
+       count and the area, not the number of added groups.
+     - ``make spare-report`` (groups, area, distance of every kind)
+   * - C2
+     - "The metal layers alone" was undefined for sky130, where every spare pin is drawn in
+       ``li1`` and reached through ``mcon``.
+     - serious
+     - The specification names the layers that a fix may change (``mcon``, met1 to met5 and the
+       vias between them) and says that fill is redrawn on them.
+     - Not testable before a fix; the frozen ``base_layers`` check of the fix's sign-off
+   * - C3
+     - Spare flip-flops were checked for distance but not for domain, so a small domain such as
+       ``link_clk`` could win no group and have no spare flip-flop of its own.
+     - serious
+     - A domain that wins no group takes the group nearest the centre of its flip-flops. A
+       distance target for each domain's flip-flops is not taken.
+     - ``make spare-report`` (flip-flops by domain)
+   * - C4
+     - The spare ``sdfrtp``'s reset is tied high, so a fix that needs it must wire a new branch onto
+       a reset tree whose removal at ff is tight.
+     - serious
+     - Not taken: the plan ties data and reset inactive. A fix that uses the reset times recovery
+       and removal in its own sign-off.
+     - Open
+   * - C5
+     - The equivalence of a netlist with spare flip-flops in the chains was untested, and a fix
+       would need a map from new RTL registers to the spares it uses.
+     - serious
+     - The sign-off compares the final netlist in functional mode with ``scan_en`` held low, where
+       no spare flip-flop is observed. The map belongs to the fix's release.
+     - Sign-off ``equiv`` and ``rtl`` on 1.3
+   * - C6
+     - The 150 um target had no metric, no layout to measure on, and a logic cell defined
+       differently in the stage and the report.
+     - serious
+     - Straight-line distance between cell centres on the finished layout, with one definition of
+       a logic cell for the stage and the report.
+     - ``make spare-report``
+   * - C7
+     - The report left out what a fix relies on: cell kinds, fixed status, open outputs, chains
+       and domains, and what counts once a spare is used.
+     - minor
+     - The report checks every one of them on the finished layout. Counting used spares belongs to
+       the fix's release.
+     - ``make spare-report`` and its failing cases
+   * - C8
+     - "Spares add no timing path" was wrong for scan shift, and insertion was restated for the
+       core alone.
+     - minor
+     - The specification says that shift paths are timed and repaired like the others, and gives
+       insertion and skew for every domain with the spares counted.
+     - Sign-off ``slack`` in shift, ``make clock-report``, ``make scan-flush``
+   * - C9
+     - A fix can add no antenna diode, and the text did not say how antenna rules are met.
+     - minor
+     - The specification says that a fix mends antennas by a change of layer. No spare diode is
+       added (not taken).
+     - Open until a fix
+   * - C10
+     - The mix has no delay cell for a hold fix and one spare of most kinds a group.
+     - minor
+     - Not taken: the mix is the plan's. A hold fix uses inverter pairs or the buffer.
+     - Open
+   * - C11
+     - The groups are packed tight inside logic placed at 0.55, and a fix may lack tracks near
+       them.
+     - minor
+     - Not taken: no routing room is held near the groups, and none was measured.
+     - Open
