@@ -820,14 +820,18 @@ about a third of the die around the centre, and cells that connect to the SRAMs 
 macro edges. The lattice reaches 125 um only inside itself: its top row lies 151 um below the
 north edge, and its row ends fall short of the west and east edges. Wherever a logic cell is still
 farther than 125 um from every group centre, along the north edge, the macro edges and the core
-corners, a group is added at the allowed place nearest the farthest such cell, until none is. A
-logic cell here is any standard cell but taps, ties, antenna diodes, fill and spares; the stage
-leaves out the few cells that global placement put inside a halo or a channel, since legalization
-moves them to its edge.
+corners, a group is added at the allowed place nearest the farthest such cell, until none is.
+Placement repair later puts a buffer at every signal pin, so the stage counts each pin as a logic
+cell at the nearest place in the core. It leaves out the few cells that global placement put inside
+a halo or a channel, since legalization moves them to its edge.
 
-Distances are straight lines between cell centres, measured on the finished layout, on which
-repair, tree and hold buffers are logic cells too. A fix's wire runs along x and y, so it can be up
-to 1.41 times the distance.
+A logic cell is any standard cell but taps, ties, antenna diodes, fill, spares and the cells of the
+clock trees (the buffers, inverters, muxes and gates between a clock port and the clock pins),
+which a metal fix never changes. Distances are straight lines between cell centres, measured on
+the finished layout, where repair and hold buffers count too. A fix's wire runs along x and y, so
+it can be up to 1.41 times the distance. Repair buffers on the SRAM address nets sit inside the
+channels, which the address edges face and where no spare may sit, up to 400 um from the channel
+mouth. They are listed by the spare report with their distance and are not held to the target.
 
 Targets, set from the floorplan before the first layout with spares, and held by the spare report:
 
@@ -835,8 +839,9 @@ Targets, set from the floorplan before the first layout with spares, and held by
   the groups added at the edges, the total held by the area below;
 * in each group the table's count of every kind, so ``inv``, ``nand2`` and ``nor2`` twice the
   group count and every other kind once;
-* every logic cell within 150 um of the nearest spare of each kind (125 um to a group centre, 13 um
-  within the group, the rest for legalization);
+* every logic cell outside the channels within 150 um of the nearest spare of each kind (125 um to
+  a group centre, 13 um within the group, the rest for legalization and for repair buffers placed
+  after the spare stage);
 * at most 80 x 131.4 = 10,512 um2 of spare cells, 1.9% of 1.1's 559,574 um2 of cells;
 * no spare cell in a channel blockage or a macro halo.
 

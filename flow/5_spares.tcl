@@ -77,7 +77,18 @@ foreach inst [[block] getInsts] {
     }
     lappend logic $point
 }
-puts "5_spares: [llength $logic] logic cells, $left_out more inside a halo or channel"
+# Placement repair puts a buffer at every signal pin, so each pin counts as a logic cell at the
+# nearest place in the core
+lassign $core_box x0 y0 x1 y1
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend logic [list [expr {min($x1, max($x0, [microns [$box xCenter]]))}] \
+            [expr {min($y1, max($y0, [microns [$box yCenter]]))}]]
+    }
+}
+puts "5_spares: [llength $logic] logic cells and pins, $left_out more cells inside a halo or channel"
 
 proc near_logic {x y} {
     global logic spare_reach
