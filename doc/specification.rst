@@ -807,8 +807,9 @@ A group is two rows of cells, at most 26 um wide, so that each of its kinds is w
 the group's centre. Groups sit in the standard-cell area: the core (3124.78 x 1561.28 um, 4.879 mm2)
 less the seven macros with their 10 um halos and the three channel blockages between macro pairs,
 1.965 mm2 in all, which leaves 2.914 mm2. No group sits in a channel or a halo, where the core
-reset tree and the SRAM port-1 tie nets run, and no group centre comes within 20 um of one or of
-the core edge.
+reset tree and the SRAM port-1 tie nets run, and no group centre comes within 20 um of one, so
+that legalization cannot push a cell in. A group centre keeps 13 um, half a group's width, from the
+core edge, where the port buffers sit in the outermost rows.
 
 The groups start on a staggered lattice: rows 188 um apart from 94 um above the core's south edge,
 points 216 um apart in a row from 108 um east of its west edge, every other row shifted by 108 um.
@@ -817,13 +818,16 @@ lattice's triangle of 216, 216.8 and 216.8 um). Of the lattice's 112 points in t
 allowed places on this floorplan; a point is taken when a logic cell lies within 125 um of it. The
 logic does not fill the standard-cell area evenly: at the placement density of 0.55 it covers
 about a third of the die around the centre, and cells that connect to the SRAMs sit along the
-macro edges. The lattice reaches 125 um only inside itself: its top row lies 151 um below the
-north edge, and its row ends fall short of the west and east edges. Wherever a logic cell is still
-farther than 125 um from every group centre, along the north edge, the macro edges and the core
-corners, a group is added at the allowed place nearest the farthest such cell, until none is.
-Placement repair later puts a buffer at every signal pin, so the stage counts each pin as a logic
-cell at the nearest place in the core. It leaves out the few cells that global placement put inside
-a halo or a channel, since legalization moves them to its edge.
+macro edges. The lattice's top row lies 151 um below the north edge, and its row ends fall short
+of the west and east edges. Wherever a logic cell is still farther than 125 um from every group
+centre, along the macro edges and at the core's edges and corners, a group is added at the allowed
+place nearest the farthest such cell, until none is.
+
+Placement repair later puts a buffer at every signal pin, which does not exist yet when the groups
+are placed, so the stage counts each signal pin as a logic cell at the nearest place in the core.
+It leaves out the few cells that global placement put inside a halo or a channel, since
+legalization moves them to its edge. The repeaters that repair puts on long port nets cannot be
+foreseen in the same way, and some of them end beyond the target (``README.md``, open items).
 
 A logic cell is any standard cell but taps, ties, antenna diodes, fill, spares and the cells of the
 clock trees (the buffers, inverters, muxes and gates between a clock port and the clock pins),

@@ -27,10 +27,11 @@ foreach inst [[block] getInsts] {
 set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
 
 proc allowed {x y} {
-    global keep_out core_box spare_margin
+    global keep_out core_box spare_margin spare_edge_margin
     lassign $core_box x0 y0 x1 y1
+    set e $spare_edge_margin
+    if {$x < $x0 + $e || $x > $x1 - $e || $y < $y0 + $e || $y > $y1 - $e} { return 0 }
     set m $spare_margin
-    if {$x < $x0 + $m || $x > $x1 - $m || $y < $y0 + $m || $y > $y1 - $m} { return 0 }
     foreach box $keep_out {
         lassign $box bx0 by0 bx1 by1
         if {$x > $bx0 - $m && $x < $bx1 + $m && $y > $by0 - $m && $y < $by1 + $m} { return 0 }
@@ -77,6 +78,7 @@ foreach inst [[block] getInsts] {
     }
     lappend logic $point
 }
+
 # Placement repair puts a buffer at every signal pin, so each pin counts as a logic cell at the
 # nearest place in the core
 lassign $core_box x0 y0 x1 y1
@@ -84,8 +86,9 @@ foreach bterm [[block] getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
         set box [$bpin getBBox]
-        lappend logic [list [expr {min($x1, max($x0, [microns [$box xCenter]]))}] \
-            [expr {min($y1, max($y0, [microns [$box yCenter]]))}]]
+        set px [expr {min($x1, max($x0, [microns [$box xCenter]]))}]
+        set py [expr {min($y1, max($y0, [microns [$box yCenter]]))}]
+        lappend logic [list $px $py]
     }
 }
 puts "5_spares: [llength $logic] logic cells and pins, $left_out more cells inside a halo or channel"

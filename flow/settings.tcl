@@ -119,7 +119,8 @@ set spare_high_pins {nand2 {A B} aoi21 {A1 A2 B1} buf {A} dfr {RESET_B}}
 # half, so that no point is farther than 125 um from the nearest lattice point
 set spare_pitch {216.0 188.0}
 set spare_reach 125.0 ;# um from a logic cell to its nearest group centre
-set spare_margin 20.0 ;# um from a group centre to a macro halo, a channel or the core edge
+set spare_margin 20.0 ;# um from a group centre to a macro halo or a channel
+set spare_edge_margin 13.0 ;# um from a group centre to the core edge, half a group's width
 set spare_domain_flops 32 ;# nearest flip-flops whose clock domain a group's flops take
 # The root net on which each domain's spare flops hang, a free-running net above every bank gate
 set spare_roots {
@@ -137,8 +138,9 @@ array set port_inverter_cells {small sky130_fd_sc_hd__inv_4 large sky130_fd_sc_h
 set test_clock_port_cell sky130_fd_sc_hd__clkbuf_16
 # Setup kept in hand at each repair on estimated wires and in the ECO stage. Against sign-off,
 # single endpoints read up to 0.47 ns better on the trees' placement estimates, 0.37 ns on global
-# routes and 0.30 ns on extracted wires in shift (run 021).
-set setup_margin 0.3
+# routes and 0.30 ns on extracted wires in shift (run 021). Release 1.2 had 2.24 ns on its worst
+# register path, and repair aims above it with that error in hand, so no layout gives it away.
+set setup_margin 2.45
 
 # CLOCK TREES
 # With buffers alone the core tree took eight clkbuf_16 stages of 0.31 to 0.47 ns each at ss and
@@ -166,7 +168,7 @@ set clock_roots {
     {u_clk_rst.u_acq_mux.u_cell X} {u_clk_rst.u_core_gate.u_cell GCLK} {u_clk_rst.u_core_free_gate.u_cell GCLK}
     {u_clk_rst.u_link_mux.u_cell X} {u_clk_rst.u_apb_mux.u_cell X}
 }
-set hold_margin 0.05
+set hold_margin 0.12 ;# release 1.2 had 0.117 ns at ff
 # Cells kept one site from their neighbours in every legalization from the tree on: a tie cell or
 # and2_0 beside o21ai_0 and some others breaks the n-implant spacing rule (npc.2)
 set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}

@@ -129,7 +129,7 @@ puts [format "spare report: %d spares, %d logic cells and %d more in channels, %
 # Buffers and inverter pairs from repair sit on some chain nets, so a search through them finds
 # the next scan input, lockup latch or scan_out port
 proc is_repeater {inst} {
-    regexp {__(buf|clkbuf|inv|clkinv|dlygate4sd\d|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]
+    regexp {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|dlygate4sd\d|dlymetal6s\d+s|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]
 }
 proc next_on_chain {net} {
     set nets [list $net]
@@ -389,11 +389,11 @@ foreach kind {dfr dfx} {
         set inverted 0
         while {$net ne "NULL" && ![llength [$net getBTerms]]} {
             set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[[$driver getInst] getMaster] getName] -> type]} {
+            if {$driver eq "NULL" || ![regexp {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv)_\d+$} [[[$driver getInst] getMaster] getName] -> type]} {
                 set net NULL
                 break
             }
-            if {$type in {inv clkinv}} { set inverted [expr {!$inverted}] }
+            if {$type in {inv clkinv bufinv}} { set inverted [expr {!$inverted}] }
             set net [[[$driver getInst] findITerm A] getNet]
         }
         if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "scan_en" || $inverted} {
