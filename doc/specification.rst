@@ -811,23 +811,28 @@ reset tree and the SRAM port-1 tie nets run, and no group centre comes within 20
 that legalization cannot push a cell in. A group centre keeps 13 um, half a group's width, from the
 core edge, where the port buffers sit in the outermost rows.
 
-The groups start on a staggered lattice: rows 188 um apart from 94 um above the core's south edge,
-points 216 um apart in a row from 108 um east of its west edge, every other row shifted by 108 um.
-No place is then farther than 125.0 um from the nearest lattice point (the circumradius of the
-lattice's triangle of 216, 216.8 and 216.8 um). Of the lattice's 112 points in the core, 70 lie in
-allowed places on this floorplan; a point is taken when a logic cell lies within 125 um of it. The
-logic does not fill the standard-cell area evenly: at the placement density of 0.55 it covers
-about a third of the die around the centre, and cells that connect to the SRAMs sit along the
-macro edges. The lattice's top row lies 151 um below the north edge, and its row ends fall short
-of the west and east edges. Wherever a logic cell is still farther than 125 um from every group
-centre, along the macro edges and at the core's edges and corners, a group is added at the allowed
-place nearest the farthest such cell, until none is.
+The groups start on a staggered lattice: rows 188 um apart, points 216 um apart in a row from
+108 um east of the core's west edge, every other row shifted by 108 um. No place inside the
+lattice is farther than 125.0 um from the nearest lattice point (the circumradius of the lattice's
+triangle of 216, 216.8 and 216.8 um). The rows are counted from the north edge, where the hit
+ports enter and their nets run along the acquisition band: the top row lies 125 um below it, so
+the edge is within reach above each point, and the bottom row lies 120.3 um above the south edge.
+Of the lattice's 112 points in the core, 70 lie in allowed places on this floorplan; a point is
+taken when a logic cell lies within 125 um of it. The logic does not fill the standard-cell area
+evenly: at the placement density of 0.55 it covers about a third of the die around the centre,
+and cells that connect to the SRAMs sit along the macro edges. Between two points of the top row
+the north edge is up to 165 um from the lattice, and the row ends fall short of the west and east
+edges. Wherever a logic cell is still farther than 125 um from every group centre, along the macro
+edges and at the core's edges and corners, a group is added at the allowed place nearest the
+cell that misses its reach most, until none does.
 
 Placement repair later puts a buffer at every signal pin, which does not exist yet when the groups
 are placed, so the stage counts each signal pin as a logic cell at the nearest place in the core.
-It leaves out the few cells that global placement put inside a halo or a channel, since
-legalization moves them to its edge. The repeaters that repair puts on long port nets cannot be
-foreseen in the same way, and some of them end beyond the target (``README.md``, open items).
+Repair also puts repeaters on the port nets near the edge, so cells and pins within 30 um of the
+core edge take a reach of 110 um. The stage leaves out the few cells that global placement put
+inside a halo or a channel, since legalization moves them to its edge. Repeaters that repair puts
+on long port nets further in cannot be foreseen, and some of them can end beyond the target
+(``README.md``, open items).
 
 A logic cell is any standard cell but taps, ties, antenna diodes, fill, spares and the cells of the
 clock trees (the buffers, inverters, muxes and gates between a clock port and the clock pins),

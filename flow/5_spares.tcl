@@ -78,7 +78,6 @@ foreach inst [[block] getInsts] {
     }
     lappend logic $point
 }
-
 # Placement repair puts a buffer at every signal pin, so each pin counts as a logic cell at the
 # nearest place in the core
 lassign $core_box x0 y0 x1 y1
@@ -86,9 +85,8 @@ foreach bterm [[block] getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
         set box [$bpin getBBox]
-        set px [expr {min($x1, max($x0, [microns [$box xCenter]]))}]
-        set py [expr {min($y1, max($y0, [microns [$box yCenter]]))}]
-        lappend logic [list $px $py]
+        lappend logic [list [expr {min($x1, max($x0, [microns [$box xCenter]]))}] \
+            [expr {min($y1, max($y0, [microns [$box yCenter]]))}]]
     }
 }
 puts "5_spares: [llength $logic] logic cells and pins, $left_out more cells inside a halo or channel"
@@ -109,7 +107,7 @@ set groups {}
 set lattice 0
 set in_place 0
 set row 0
-for {set y [expr {$y0 + $pitch_y / 2}]} {$y < $y1} {set y [expr {$y + $pitch_y}]} {
+for {set y [expr {$y0 + $spare_first_row}]} {$y < $y1} {set y [expr {$y + $pitch_y}]} {
     for {set x [expr {$x0 + $pitch_x / 2 * (1 + $row % 2)}]} {$x < $x1} {set x [expr {$x + $pitch_x}]} {
         incr lattice
         if {![allowed $x $y]} continue
@@ -121,7 +119,12 @@ for {set y [expr {$y0 + $pitch_y / 2}]} {$y < $y1} {set y [expr {$y + $pitch_y}]
 set from_lattice [llength $groups]
 
 # Where a logic cell is still farther than the reach from every group, a group goes to the allowed
-# place nearest to the farthest such cell, until none is
+# place nearest to the cell that misses it most, until none does. Repair adds buffers on the port
+# nets after this stage, so cells and pins in the outermost rows take a shorter reach.
+set reaches [lmap point $logic {
+    lassign $point cx cy
+    expr {min($cx - $x0, $x1 - $cx, $cy - $y0, $y1 - $cy) < $spare_edge_band ? $spare_edge_reach : $spare_reach}
+}]
 set distances [lmap point $logic {
     lassign $point cx cy
     set best inf
@@ -129,16 +132,17 @@ set distances [lmap point $logic {
     set best
 }]
 while {1} {
-    set far [tcl::mathfunc::max {*}$distances]
-    if {$far <= $spare_reach} break
-    set at [lsearch -exact -real $distances $far]
+    set excess [lmap distance $distances reach $reaches { expr {$distance - $reach} }]
+    set worst [tcl::mathfunc::max {*}$excess]
+    if {$worst <= 0} break
+    set at [lsearch -exact -real $excess $worst]
     if {[info exists tried($at)]} { error "5_spares: a group beside the cell at [lindex $logic $at] leaves it out of reach" }
     set tried($at) 1
     lassign [lindex $logic $at] cx cy
     set place [nearest_allowed $cx $cy]
     if {![llength $place]} { error "5_spares: no allowed place near ($cx, $cy)" }
     puts [format "5_spares: a cell at (%.1f, %.1f) is %.1f um from every group; group added at (%.1f, %.1f)" \
-        $cx $cy $far {*}$place]
+        $cx $cy [lindex $distances $at] {*}$place]
     lappend groups $place
     lassign $place gx gy
     set distances [lmap point $logic distance $distances {

@@ -118,7 +118,10 @@ set spare_high_pins {nand2 {A B} aoi21 {A1 A2 B1} buf {A} dfr {RESET_B}}
 # Staggered lattice: rows 188 um apart, groups 216 um apart in a row, every other row shifted by
 # half, so that no point is farther than 125 um from the nearest lattice point
 set spare_pitch {216.0 188.0}
+set spare_first_row 120.3 ;# um above the core's south edge, so that the top row is 125 um below the north edge
 set spare_reach 125.0 ;# um from a logic cell to its nearest group centre
+set spare_edge_band 30.0 ;# um from the core edge, where the port buffers and their repair sit
+set spare_edge_reach 110.0 ;# um, the reach there
 set spare_margin 20.0 ;# um from a group centre to a macro halo or a channel
 set spare_edge_margin 13.0 ;# um from a group centre to the core edge, half a group's width
 set spare_domain_flops 32 ;# nearest flip-flops whose clock domain a group's flops take
