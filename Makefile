@@ -13,7 +13,7 @@ SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master)_TT_1p8V_25C
 SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master).lef)
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan.tcl constraints/func.sdc
 
-.PHONY: all spares clock-report-free-fails synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
+.PHONY: all spares pin-positions clock-report-free-fails synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
 	signoff clock-report clock-report-fails clock-report-gates-fails sram-slew sram-slew-fails layout-picture \
 	early check-floorplan check-floorplan-fails equiv equiv-release equiv-release-fails picture congestion clean-flow FORCE
 
@@ -66,7 +66,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	@grep -h -E '^(floorplan|scan|[0-9]_[a-z_]+):' $(BUILD)/logs/$(1).log || true
 endef
 
-$(eval $(call stage_rules,1_floorplan,$(BUILD)/synth/$(TOP).v $(SRAM_LIBS) $(SRAM_LEFS)))
+$(eval $(call stage_rules,1_floorplan,$(BUILD)/synth/$(TOP).v $(SRAM_LIBS) $(SRAM_LEFS) flow/pins.tcl))
 $(eval $(call stage_rules,2_tapcell,$(BUILD)/1_floorplan.odb))
 $(eval $(call stage_rules,3_pdn,$(BUILD)/2_tapcell.odb))
 $(eval $(call stage_rules,4_scan_swap,$(BUILD)/3_pdn.odb))
@@ -74,6 +74,12 @@ $(eval $(call stage_rules,5_global_place,$(BUILD)/4_scan_swap.odb))
 $(eval $(call stage_rules,5_spares,$(BUILD)/5_global_place.odb))
 $(eval $(call stage_rules,6_scan_stitch,$(BUILD)/5_spares.odb))
 $(eval $(call stage_rules,7_place_repair,$(BUILD)/6_scan_stitch.odb))
+
+# The pin positions of release 1.2, written from its LEF abstract, which a checkout of 6a2b2de builds
+RELEASE_LEF ?= ../ferrite-1.2/build/eco/views/$(TOP).lef
+
+pin-positions:
+	python3 scripts/pin_positions.py $(RELEASE_LEF) flow/pins.tcl "release 1.2 (commit 6a2b2de)"
 
 floorplan: $(BUILD)/1_floorplan.odb
 tapcell: $(BUILD)/2_tapcell.odb

@@ -716,8 +716,11 @@ earlier netlist, 127 cells larger, gave 3145.48 x 1585.76 um.
 * Address edges face each other in pairs across 60.26 um channels (131 sites), never the core
   edge. Every macro keeps a 10 um routing-only strip on its other sides for the port-1 tie nets.
 
-The layout scripts place the macros and pins by query from these rules (``flow/1_floorplan.tcl``),
-and ``scripts/check_floorplan.tcl`` holds the placed design to them.
+The layout scripts place the macros by query from these rules (``flow/1_floorplan.tcl``), and
+``scripts/check_floorplan.tcl`` holds the placed design to them. The pins were placed within the
+edge stretches of the port table for release 1.1; from release 1.3 each pin stands where release
+1.2 has it (``flow/pins.tcl``), since a new netlist would move them along their edges and the top
+must see the same abstract.
 
 Channel mask
 ------------

@@ -133,16 +133,16 @@ if {[llength $east] == 2} { soft_channel {*}$east }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
 # PINS
-set die_width [expr {$x1 + $core_margin_x}]
-set segment [expr {$die_width / 5.0}]
-for {set i 0} {$i < 5} {incr i} {
-    set_io_pin_constraint -pin_names [get_ports [lindex $pins_north $i]] \
-        -region top:[expr {$i * $segment}]-[expr {($i + 1) * $segment}]
+# The pins stand where releases 1.1 and 1.2 have them, so that the top sees the same abstract; the
+# edge stretches of the port table placed them first. Each shape is drawn as it is, since a centre
+# and size would round half a database unit.
+proc pin_box {name layer box} {
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: no port $name" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] {*}[lmap value $box { dbu $value }]
+    $bpin setPlacementStatus FIRM
 }
-set_io_pin_constraint -pin_names [get_ports $pins_east] \
-    -region right:[expr {$corridor_y0 + $address_channel}]-[expr {$corridor_y1 - $address_channel}]
-set_io_pin_constraint -pin_names [get_ports $pins_south] \
-    -region bottom:[expr {$window_x0 + $macro_halo}]-[expr {$window_x1 - $macro_halo}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+source flow/pins.tcl
 
 save_stage 1_floorplan
