@@ -322,20 +322,21 @@ tree, so no chain has a lockup latch.
      - Flip-flops
    * - 0 to 3
      - ``core_clk``
-     - 1548, 1548, 1548, 1547
+     - 1575, 1574, 1574, 1574
    * - 4, 5
      - ``acq_clk``
-     - 1811 each
+     - 1846 each
    * - 6
      - ``apb_clk``
-     - 191
+     - 209
    * - 7
      - ``link_clk``
-     - 35
+     - 37
 
-The lengths are traced from ``scan_in`` to ``scan_out`` in the final netlist of the same database
-by ``scripts/scan_flush/trace_chains.py`` (10,039 scan flip-flops, all in chains). A full load
-takes 1811 shifts, 90.6 us at 20 MHz. The SRAM chip selects and write enables come from scan
+The lengths are those of release 1.3 (run 026), traced from ``scan_in`` to ``scan_out`` in the
+final netlist by ``scripts/scan_flush/trace_chains.py`` (10,235 scan flip-flops, the 148 spare
+flip-flops among them, all in chains). Release 1.2 had 1548, 1548, 1548, 1547, 1843, 1811, 207
+and 35, and its chain order differs throughout. A full load takes 1846 shifts, 92.3 us at 20 MHz. The SRAM chip selects and write enables come from scan
 flip-flops, so a scan test writes the tables, and every table must be loaded again after one.
 
 Power grid and feed points
@@ -401,12 +402,13 @@ The sign-off's static drop analysis feeds the block at the same 372 ends, 1 um i
 (``signoff/power_sources.toml``). ``scripts/power_sources.py`` derives them from the grid stage,
 and ``make power-sources-check`` fails when the committed file no longer matches the grid.
 
-The block takes 51.3 mW on the sustained workload at tt, each SRAM counted at 4 mW on top of its
-Liberty power (run 024; release 1.0 took 90.7 mW). The specification allows 3% static drop per
-rail, from the pads to the cells, and the drops of the two levels add. The block's own drop is
-0.147% on VDD (2.65 mV) and 0.152% on VSS (2.74 mV), with every feed point held at the supply
-(run 024). We count the larger as the block's share, so the top may drop at most 2.84% of the
-supply (51 mV at 1.8 V) on either rail between its pads and the block's strap ends.
+The block takes 51.8 mW on the sustained workload at tt, each SRAM counted at 4 mW on top of its
+Liberty power (run 026; release 1.2 took 51.6 mW and 1.0 took 90.7 mW). The specification allows
+3% static drop per rail, from the pads to the cells, and the drops of the two levels add. The
+block's own drop is 0.143% on VDD (2.57 mV) and 0.148% on VSS (2.67 mV), with every feed point
+held at the supply (run 026). We count the larger as the block's share, so the top may drop at
+most 2.85% of the supply (51 mV at 1.8 V) on either rail between its pads and the block's strap
+ends.
 
 Estimates
 ---------
@@ -476,6 +478,87 @@ core tree towards ``u_tables`` reads 5 to 30 ps slower on the ECO's extraction, 
 the new wires beside its trunk near the APB block; we did not trace it further. The latest core sink now arrives 3.421 ns after ``core_clk`` (1.1:
 3.353 ns), the latest acquisition sink at 2.627 ns (2.599 ns) and the latest APB sink at 1.816 ns
 (1.769 ns), all at ss (``make clock-report`` on each layout, run 025 and run 024).
+
+Release 1.3
+-----------
+
+Release 1.3 has the function of release 1.2, with ``CHANNEL_MASK`` now in the RTL, laid out again
+with spare cells for a later fix in the metal layers alone. No port, clock, mode, reset or budget
+changes.
+
+The abstract has the size, the 173 pins with their shapes and layers, and the obstructions of the
+1.2 abstract (``build/eco/views/ferrite_mvt.lef`` of commit 6a2b2de), which we compared pin by pin.
+The floorplan draws every pin from that abstract (``flow/pins.tcl``). The pins' antenna figures
+differ, since the wiring behind each pin is new, and the file lists the pins in another order. The
+grid and its feed points are unchanged.
+
+The timing views move at every port, as the whole block is placed and routed again. The table
+gives the largest change of each port group's check in func against the 1.2 views, from ``make
+view-differences`` with ``BASE_TIMING`` at the 1.2 tables. A negative figure leaves the top less
+time. Shift moves the same ports, and ff moves them by about a third.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Ports and check
+     - Change at ss (func)
+     - Cause
+   * - ``apb_pwdata``, input setup
+     - -0.17 to -2.38 ns (``apb_pwdata[31]``)
+     - The APB block and the buffers of the write data are placed afresh
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, input setup and hold
+     - +0.28 to +3.37 ns setup, +0.16 to +1.70 ns hold
+     - The decode is placed and buffered afresh, no longer patched in beside the 1.1 logic
+   * - ``apb_prdata``, clock to output
+     - -0.26 ns late, -0.96 ns early
+     - The read path is placed afresh
+   * - ``hit*_chan``, ``hit*_valid``, input setup
+     - -0.64 ns, -0.72 ns
+     - The mask select and gate in front of ``cap_valid`` are placed afresh
+   * - ``scan_in``, ``scan_out``
+     - -1.29 ns setup (``scan_in[7]``), -0.87 ns hold (``scan_in[2]``), -1.62 ns early (``scan_out[6]``)
+     - The chains are stitched again, with new heads and tails
+   * - ``status``, ``irq``
+     - -0.60 ns late (``status[2]``), -0.26 ns early (``irq``)
+     - New placement of the status registers
+   * - Every other port check
+     - within 0.30 ns
+     - The trees' arrivals moved (below)
+
+Every one of these stays inside the block's budgets, since the sign-off passes every port budget.
+The latest core sink arrives 3.336 ns after ``core_clk`` (1.2: 3.421 ns), the latest acquisition
+sink at 2.639 ns (2.627 ns) and the latest APB sink at 1.718 ns (1.816 ns), all at ss (``make
+clock-report``, runs 026 and 025).
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 74 spare groups of 14 cells, 1,036 cells and 9,722 um2 (specification, "Spare
+cells"; ``make spare-report`` lists every one with its place, domain and chain):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``inv``, ``nand2``, ``nor2``
+     - ``inv_2``, ``nand2_2``, ``nor2_2``
+     - 148 each
+   * - ``aoi21``, ``oai21``, ``xnor2``, ``mux2``, ``buf``
+     - ``a21oi_1``, ``o21ai_1``, ``xnor2_1``, ``mux2_1``, ``buf_4``
+     - 74 each
+   * - ``dfr``, ``dfx``
+     - ``sdfrtp_1``, ``sdfxtp_1``
+     - 74 each: 106 on ``core_clk``, 38 on ``acq_clk``, 2 on ``apb_clk``, 2 on ``link_clk``
+   * - ``tie``
+     - ``conb_1``
+     - 74
+
+For the top, spares are ordinary cells of the block: they add no port, and their flip-flops shift
+in the chains above. A metal fix keeps the base layers and every pin, so the abstract stays as it
+is, and only the timing views move where the fix changes logic.
 
 Not checked by the block's sign-off
 -----------------------------------

@@ -862,8 +862,8 @@ Domains, clocks and scan
 
 A group's two flip-flops take the clock domain that most of its 32 nearest flip-flops have, so a
 fix that uses one is clocked like the logic around it. A domain that wins no group (``link_clk``
-and ``apb_clk`` on this floorplan, with 35 and 207 flip-flops) takes the group nearest the centre
-of its flip-flops, so every domain has spare flip-flops beside its own logic.
+on the 1.3 layout, with 35 flip-flops) takes the group nearest the centre of its flip-flops, so
+every domain has spare flip-flops beside its own logic.
 
 The flip-flops hang on a free-running net of their domain before the clock trees are built:
 ``acq_clk``, ``link_clk`` and ``apb_clk`` behind their clock muxes, and ``core_clk`` on the
@@ -871,9 +871,11 @@ ungated branch behind the always-enabled core gate. A spare flip-flop joins the 
 of other registers on that net within 100 um that has fewer than 16 sinks. Groups far from any take
 ``clkbuf_8`` leaves of their own, and the tree builder balances the trees with them, so a fix needs
 no new clock wire and no clock repair. Spare leaves on the gated core root added a tenth level to
-the core tree and took core insertion to 3.57 ns. The ungated branch is about 1.2 ns shorter than
-the gated one and is brought to its mean arrival by delay buffers after its gate, so spare leaves
-there cost the gated tree nothing. A fix that needs a register which holds while the core root gate
+the core tree and took core insertion to 3.57 to 3.83 ns. The ungated branch is about 1.2 ns
+shorter than the gated one and is brought to its mean arrival by delay buffers after its gate, so
+spare leaves there add no level to the gated tree. Between layouts whose gated trees have the same
+sinks, the tree builder's latest arrival still moved by up to 0.3 ns (run 026), so the limit is
+checked on every layout. A fix that needs a register which holds while the core root gate
 is closed uses the group's ``mux2`` as its hold multiplexer. Insertion and skew stay within their
 limits in every domain with every spare flip-flop counted (core at most 3.5 ns, acquisition at most
 3.0 ns, skew at most 0.6 ns).
@@ -898,7 +900,7 @@ builder.
 Spares add no functional path and change no function. A gate output drives nothing, and a
 flip-flop's Q feeds only the next scan input, which scan enable selects in shift alone. Sign-off's
 equivalence compares the finished netlist in functional mode, where the spare flip-flops are not
-observed. They add leakage, two flip-flop clock pins a group (144 for 72 groups) and their leaf
+observed. They add leakage, two flip-flop clock pins a group (148 for the 74 groups of 1.3) and their leaf
 buffers, about 1 mW.
 
 A metal fix

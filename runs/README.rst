@@ -314,3 +314,27 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 561,930 (sign-off, no fill or taps)
+   * - 026_spare_cells, 72 groups on the ungated branch, commit fe1228a, whole sign-off
+     - sign-off, full
+     - 1.810 (sign-off)
+     - 0
+     - 0.080 (sign-off)
+     - 0
+     - 0
+     - 561,910 (sign-off, no fill or taps)
+   * - 026_spare_cells, commit 1a1f021, clean checkout, ``--record``
+     - sign-off, full; core insertion 3.602 ns failed the clock report
+     - 2.626 (sign-off)
+     - 0
+     - 0.108 (sign-off, removal)
+     - 0
+     - 0
+     - 575,780 (sign-off, no fill or taps)
+   * - 026_spare_cells, release 1.3, commit dab4aca, clean checkout, ``--record``
+     - sign-off, full
+     - 2.735 (sign-off)
+     - 0
+     - 0.116 (sign-off, removal; hold 0.144)
+     - 0
+     - 0
+     - 574,968 (sign-off, no fill or taps)

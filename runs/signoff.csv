@@ -4,19 +4,19 @@ ferrite_mvt,bench_ready_cycles,4
 ferrite_mvt,bench_wake_cycles,3
 ferrite_mvt,bench_workload_from_ns,138242
 ferrite_mvt,bench_workload_to_ns,306378
-ferrite_mvt,cell_area_um2,559574
+ferrite_mvt,cell_area_um2,574968
 ferrite_mvt,core_area_um2,4.87866e+06
 ferrite_mvt,die_area_um2,4.97869e+06
-ferrite_mvt,excepted_endpoints,878
-ferrite_mvt,exceptions,34
-ferrite_mvt,hold_slack_ns,0.117792
-ferrite_mvt,max_delays_ns,112.5
+ferrite_mvt,excepted_endpoints,908
+ferrite_mvt,exceptions,36
+ferrite_mvt,hold_slack_ns,0.115962
+ferrite_mvt,max_delays_ns,117.5
 ferrite_mvt,period_ns,10
-ferrite_mvt,power_mw,51.3289
-ferrite_mvt,setup_slack_ns,2.25905
-ferrite_mvt,synth_cells,37741
-ferrite_mvt,timed_endpoints,47360
-ferrite_mvt,wire_length_um,2.53272e+06
+ferrite_mvt,power_mw,51.7719
+ferrite_mvt,setup_slack_ns,2.73516
+ferrite_mvt,synth_cells,37924
+ferrite_mvt,timed_endpoints,47434
+ferrite_mvt,wire_length_um,2.53779e+06
 ferrite_mvt_eco1,bench_fit_cycles,45.33
 ferrite_mvt_eco1,bench_ready_cycles,4
 ferrite_mvt_eco1,bench_wake_cycles,3
