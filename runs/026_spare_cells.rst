@@ -24,7 +24,10 @@ Sign-off
 
 The other checks (lock, design, size, structure, crossings with the mask synchronizers' entry,
 bench, equiv, rtl, gatesim, coverage, mutants, clocks, constrained, exceptions, sdc, grid,
-parasitics, electrical, corners, placement, antenna, macros, routing, goals) passed as well.
+parasitics, electrical, corners, placement, antenna, macros, routing, goals) passed as well. The
+release run, ``signoff run signoff/ferrite_mvt.toml --release`` on commit 7f6b3f3 (tagged
+``v1.3``), gave SIGNOFF PASS with 30 checks passed and the record check within bars on all 20
+figures.
 
 Against release 1.2
 -------------------

@@ -338,3 +338,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 574,968 (sign-off, no fill or taps)
+   * - 026, release run, commit 7f6b3f3 (``v1.3``)
+     - sign-off, full, release bars
+     - 2.735 (sign-off)
+     - 0
+     - 0.116 (sign-off, removal; hold 0.144)
+     - 0
+     - 0
+     - 574,968 (sign-off, no fill or taps)

@@ -18,9 +18,9 @@ ringed in red.
 RTL, laid out again with 74 groups of spare cells, so that a later fix can be made in the metal
 layers alone. `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit dab4aca, with
 `build/` empty (run 026), gave SIGNOFF PASS with 29 checks passed, and every own check passed but
-the spare report's distance target, which stays open (below). The release run of the release
-commit, tagged `v1.3`, is in `runs/README.rst`. Commits after dab4aca add the sign-off record, the
-layout picture and documents. The figures below come from run 026 unless a row names another.
+the spare report's distance target, which stays open (below). The release run of commit 7f6b3f3,
+tagged `v1.3`, gave SIGNOFF PASS with 30 checks passed and its record check within bars on all 20
+figures. Commits after dab4aca add the sign-off record, the layout picture and documents. The figures below come from run 026 unless a row names another.
 
 ## Targets
 
@@ -111,7 +111,7 @@ Open:
 
 ## Release 1.3
 
-Version 1.3 is the release commit named in `runs/README.rst`, tagged `v1.3`. `make signoff` on a clean checkout builds the layout from the RTL,
+Version 1.3 is commit 7f6b3f3, tagged `v1.3`. `make signoff` on a clean checkout builds the layout from the RTL,
 writes its views, signs it off with `signoff/ferrite_mvt.toml` and runs the own checks and the
 release equivalence. The run record is run 026 (`runs/026_spare_cells.rst`), with every layout
 that failed on the way. `make views` builds the hand-off views under `build/views/`:
@@ -141,6 +141,7 @@ commits, so the commands below name commits:
 
 | Release | Commit | What `make signoff` there does | Record |
 |---|---|---|---|
+| 1.3 | 7f6b3f3 | this release, as above | run 026 |
 | 1.2 | 6a2b2de | builds 1.1, applies ECO 1 (channel mask) to its routed layout and signs off the ECO's configuration; its views under `build/eco/views/` | run 025 |
 | 1.1 | 8b2e383 | builds and signs off the 1.1 layout (register-bank clock gating) | run 024 |
 | 1.0 | 1e008a8 | builds and signs off the 1.0 layout | runs 018, 019 |
