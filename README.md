@@ -111,9 +111,9 @@ Open:
 
 ## Release 1.3
 
-Version 1.3 is commit 7f6b3f3, tagged `v1.3`. `make signoff` on a clean checkout builds the layout from the RTL,
-writes its views, signs it off with `signoff/ferrite_mvt.toml` and runs the own checks and the
-release equivalence. The run record is run 026 (`runs/026_spare_cells.rst`), with every layout
+Version 1.3 is commit 7f6b3f3, tagged `v1.3`. `make signoff` on a clean checkout builds the
+layout from the RTL, writes its views, signs it off with `signoff/ferrite_mvt.toml` and runs the
+own checks and the release equivalence. The run record is run 026 (`runs/026_spare_cells.rst`), with every layout
 that failed on the way. `make views` builds the hand-off views under `build/views/`:
 
 | View | Files |
