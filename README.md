@@ -86,9 +86,9 @@ Closed:
 
 Open:
 
-- The spare distance target: two cells of run 026 lie beyond 150 um of a spare, the worst a load
-  buffer that repair put on a long net across the empty west corridor, 199.9 to 215.8 um from the
-  spares depending on the kind. The groups are placed from global placement, and repair later
+- The spare distance target (a row in `tb/pending`): two cells of run 026 lie beyond 150 um of a
+  spare, the worst a load buffer that repair put on a long net across the empty west corridor,
+  199.9 to 215.8 um from the spares depending on the kind. The groups are placed from global placement, and repair later
   puts port buffers and repeaters on nets that cross parts of the die where no logic lay. Three
   attempts, each in run 026, brought the best figure within the group target to 154.3 um; the one
   layout that met the distance needed 86 groups against the target of at most 80 and missed core
@@ -99,7 +99,8 @@ Open:
   no trial metal fix was run, so the layers that a fix may change (C2) are untested.
 - The core tree's latest arrival moved by up to 0.3 ns between layouts with the same gated sinks
   (run 026); this layout keeps 0.164 ns below the 3.5 ns limit.
-- Two mutants survive, listed in `tb/pending` and `tb/README.rst` with their reasons: an SRAM
+- Two mutants survive (run 026, as in runs 024 and 025), listed in `tb/pending` and `tb/README.rst`
+  with their reasons: an SRAM
   gate's test enable stuck at 1, which changes only power and which `make assert-bench` catches,
   and a hold-cycle update of lane 2 that the core reset always follows.
 - The bench cannot tell a synchronizer one stage longer from the planned one, since zero-delay
