@@ -351,12 +351,13 @@ reset completes normally.
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - Bit 0 overflow marker sent, bit 1 cut event or range sent, bit 2 event record sent
+     - Bit 0 overflow marker sent, bit 1 cut event or range sent, bit 2 event record sent, bit 3
+       acquisition stop begun (from release 1.4)
    * - 0x110
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - Enables of the ``IRQ_STATUS`` bits
+     - Enables of the ``IRQ_STATUS`` bits (bits 2:0, bit 3 from release 1.4)
    * - 0x114
      - ``EVENTS_WHOLE``
      - RO
@@ -512,6 +513,15 @@ restarts, ``acq_stop_req`` falls. Let ``L`` be the first edge, at or after the o
 A request that has been taken is always carried through. If ``acq_stop_req`` falls again before
 ``acq_stop_ack`` rises and stays low, the events are ended in the same way, ``acq_stop_ack`` is high
 for exactly one cycle, and the timestamp becomes stale.
+
+From release 1.4, ``IRQ_STATUS`` bit 3 is set when a stop begins, on the rising edge of the
+acknowledge as the core domain sees it, and raises ``irq`` within 5 ``core_clk`` cycles when
+``IRQ_ENABLE`` bit 3 is set, also while the core clock gate is closed. Writing 1 clears it, and a
+stop that begins on the clearing edge wins. Chip and core domain resets clear the bit and never set
+it. Software finds the bit by writing 1 to ``IRQ_ENABLE`` bit 3 and reading it back, since 1.3 reads
+it as 0. A stop may be missed when a withdrawn request keeps the acknowledge high for one
+``acq_clk`` cycle, when it begins and ends while ``core_clk`` is stopped, and when it begins while
+the core domain is in reset.
 
 For an event whose first hits are sampled at ``E0``, with window ``W``, ``c`` records and ``F``
 free record FIFO entries at its write decision, the request meets it as follows.

@@ -916,3 +916,132 @@ To use a spare gate, it cuts the spare's inputs from the tie nets and joins them
 the nets that it mends; the nearest spare of the kind needed is within 150 um of any logic cell. A
 spare flip-flop takes the new D and, where needed, ``RESET_B`` from the domain's reset; its clock
 and scan stay as they are. A kind that a group has run out of is taken from the next group.
+
+Acquisition stop interrupt (release 1.4)
+----------------------------------------
+
+Release 1.4 is ECO 2, made in the metal layers of the signed-off 1.3 layout with 1.3's spare
+cells. The TDC bank stops ``acq_clk`` for recalibration, and hits are refused for the whole stop.
+Dead-time correction needs each stop, and a poll of ``STATUS`` bit 3 over APB misses short ones, so
+the start of a stop now raises an interrupt. The committed RTL, scripts and bench stay those of
+1.3, so that ``make`` rebuilds the 1.3 database. The change is the patch ``eco/stop_irq.patch``
+(RTL, model, bench and the block's file list), which ``make`` applies to a copy in
+``build/eco2/src``, and the metal fix ``eco/stop_irq.metal``, which the stage
+``flow/12_eco_stop.tcl`` makes on the finished 1.3 database.
+
+Function
+~~~~~~~~
+
+``IRQ_STATUS`` bit 3 (0x10C, RW1C) is set on the rising edge of the stop controller's ``stopped``
+as the core domain sees it. ``stopped`` is high from the acknowledge of a stop until the acknowledge
+falls (interface, "Acquisition stop"). Writing 1 clears the bit, and a stop whose edge is seen on
+the clearing edge wins. ``IRQ_ENABLE`` bit 3 (0x110, RW, reset 0) enables it into ``irq``. Both
+bits read back, so software finds the fix by writing 1 to ``IRQ_ENABLE`` bit 3 and reading it back
+(1.3 reads it as 0). ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, also while the
+core root gate is closed. Every other register, ``ID``, every port and the ``status`` pins stay as
+in 1.3.
+
+A stop does not reset the acquisition domain, so the bit follows ``stopped`` itself. ``stopped``
+crosses into the core domain through a two-stage synchronizer, and a third flip-flop holds the
+previous synchronized value for the edge. The three are on the ungated core branch and in the chip
+reset class, so that releasing a core domain reset during a stop does not count that stop again.
+Bit 3 and its enable are on the ungated branch too, in the core domain reset class like bits 2:0.
+``stopped`` resets to 0, so neither reset sets the bit. In the patched RTL the five registers sit
+in ``table_access`` on ``clk_free`` (``u_sync_stopped``, ``stopped_prev``, ``stop_status``,
+``stop_enable``), and ``irq`` is the 1.3 ``irq`` register ORed with ``stop_status & stop_enable``.
+A write reaches the new registers on the edge that answers it, while the request keeps the core
+gate open, so its strobe is high for exactly one ungated edge.
+
+``irq`` rises within 5 ``core_clk`` cycles of ``stopped`` rising whenever ``core_clk`` runs: the
+path into the first stage is bounded by one core period, and the first stage, the second stage and
+the bit take one edge each. ``irq`` falls on the edge after the clearing write. A stop may be
+missed in three cases, which software must allow for:
+
+- a request withdrawn so soon that ``stopped`` is high for one ``acq_clk`` cycle (10 ns, shorter
+  than a ``core_clk`` period), which the first stage may not sample high;
+- a stop that begins and ends while ``core_clk`` is stopped;
+- a stop that begins while the core domain is in reset, since the edge is taken at the release.
+
+The metal fix
+~~~~~~~~~~~~~
+
+The fix is the gate-level patch ``eco/stop_irq.metal``, made from the synthesis of the patched
+RTL: it names each spare that it takes, by instance and group, and every connection that it cuts
+or makes. No cell is added, removed, moved or resized. Taps, filler cells, the clock tree, the grid
+and met5 stay as they are. A used spare's inputs are cut from its group's tie nets, and a used
+flip-flop's ``RESET_B`` moves from the tie to the reset net of its class, taken from a leaf of that
+reset tree near the flip-flop. Its clock, scan input and scan enable stay, so the chains keep 1.3's
+order and lengths. Only the changed nets are routed again, on met1 to met4, while every other net
+keeps its wires. Metal fill on met1 to met4 that the new wires would touch is removed, and no
+other fill changes. Antenna misses are mended by a change of layer, since no diode can be added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - Function
+     - Spares (group)
+     - Connection
+   * - Synchronizer, first stage
+     - ``dfr`` (44)
+     - D from ``u_stop.stopped``, beside it, chip reset
+   * - Synchronizer, second stage
+     - ``dfr`` (37)
+     - Between the acquisition band and the interrupt registers, chip reset
+   * - Previous value
+     - ``dfr`` (24)
+     - Chip reset
+   * - ``IRQ_STATUS`` bit 3
+     - ``dfr`` (23), ``nand2`` x2 (23), ``nand2`` x2 and ``inv`` (24)
+     - Edge term and set/clear term, core domain reset
+   * - ``IRQ_ENABLE`` bit 3
+     - ``dfr`` (11), ``mux2`` (11)
+     - Hold multiplexer, core domain reset
+   * - Read data bit 3 at 0x10C and 0x110
+     - ``nand2`` x2, ``oai21``, ``nor2``, ``inv`` (12)
+     - ORed into the answer data of ``cack_rdata[3]``
+   * - ``irq``
+     - ``aoi21``, ``inv`` (12)
+     - Between the ``irq`` register and the port's buffers
+
+Group 12 is clocked by ``apb_clk``, so only its gates are taken. All five flip-flops are
+``sdfrtp``, since each belongs to a reset class. The decodes come from nets that the 1.3 synthesis
+kept: the write strobes of ``IRQ_STATUS`` and ``IRQ_ENABLE`` that bits 2:0 use, the read select of
+0x10C outside the table state, the address compare of 0x110 and the table state itself.
+
+Hold. The five flip-flops are the earliest core sinks (2.941 ns against up to 3.336 ns at ss in
+1.3), so paths from them into the gated branch lose hold, the read path into ``cack_rdata[3]``
+above all. Where such a path misses 1.3's hold figure, spare inverter pairs and buffers are put
+into it, since no delay cell can be added. Paths from the request registers into them gain hold.
+
+Targets
+~~~~~~~
+
+These are set before the fix is routed and are held by the ECO's sign-off
+(``signoff/ferrite_mvt_eco2.toml``) and the spare report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target
+   * - Cells added, removed, moved and resized
+     - 0
+   * - Spares used
+     - 5 ``dfr`` (groups 44, 37, 24, 23, 11), 6 ``nand2`` (12, 23, 24), 3 ``inv`` (12, 24),
+       1 each of ``oai21``, ``nor2``, ``aoi21`` (12) and ``mux2`` (11), and at most 8 more
+       ``inv`` or ``buf`` for hold and slew
+   * - Nets changed (routed again)
+     - at most 60
+   * - Layers changed
+     - met1 to met4 with ``mcon``, ``via``, ``via2`` and ``via3``; nothing below ``mcon``,
+       and ``via4``, met5 and the grid unchanged
+   * - Setup, every new path
+     - at least 2.735 ns (1.3's worst)
+   * - Hold, every new path
+     - at least 0.144 ns (1.3's worst), or the reason
+   * - Removal, the five flip-flops
+     - at least 0.116 ns (1.3's worst), or the reason
+   * - Clock skew and insertion
+     - 1.3's figures, since no clock net changes
