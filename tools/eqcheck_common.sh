@@ -24,10 +24,10 @@ eq_run() {
     return $status
 }
 
-# A release's RTL as the golden reference and a copy of the synthesized netlist in BUILD as the
+# A release's RTL as the golden reference and a copy of the netlist in a synthesis folder as the
 # candidate, with EQ_CASE's fault planted in the copy; sets golden_files
 eq_release_pair() {
-    local work=$1 release=$2 root=$3
+    local work=$1 release=$2 root=$3 synth=$4
     if ! git -C "$root" rev-parse --quiet --verify "$release^{commit}" > /dev/null; then
         echo "equivalence: no commit $release in this repository"
         return 2
@@ -41,7 +41,7 @@ eq_release_pair() {
     (cd "$work/golden/src" && gatesyn ref --top "$TOP" $lib_args --findings "$work/golden/findings.txt" \
         -o "$work/golden/ref.v" $golden_files) > "$work/golden.log" 2>&1
 
-    cp "$BUILD/synth/$TOP.v" "$work/candidate/netlist.v"
-    cp -r "$BUILD/synth/stages" "$work/candidate/hints"
+    cp "$synth/$TOP.v" "$work/candidate/netlist.v"
+    cp -r "$synth/stages" "$work/candidate/hints"
     if [ -n "${EQ_CASE:-}" ]; then python3 "$root/$EQ_CASE" "$work/candidate/netlist.v"; fi
 }
