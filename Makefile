@@ -4,6 +4,7 @@ TOP := ferrite_mvt
 export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
+include tools/checks.mk
 
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES ?= $(DESIGN_RTL)
@@ -121,7 +122,7 @@ FINAL ?= $(BUILD)/11_finish
 FINAL_LOGS = $(dir $(FINAL))logs
 VIEWS ?= build/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_RUN = VIEWS_DIR=$(VIEWS) VIEW_DB=$(FINAL).odb $(PNR_RUN) flow/views.tcl
+VIEW_RUN = VIEWS_DIR=$(VIEWS) VIEW_DB=$(FINAL).odb VIEW_SDC_EXTRA="$(VIEW_SDC_EXTRA)" $(PNR_RUN) flow/views.tcl
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef \
 		$(VIEWS)/$(TOP)_func_$(corner).lib $(VIEWS)/$(TOP)_shift_$(corner).lib) \
@@ -132,9 +133,12 @@ define view_run
 	$(2) $(VIEW_RUN) > $(VIEWS)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS)/logs/$(1).log; exit 1; }
 endef
 
-$(VIEWS)/%_view.sdc: constraints/%.sdc
+# VIEW_SDC_EXTRA adds a mode's further constraints, named constraints/MODE_*.sdc, as an ECO has them
+VIEW_SDC_EXTRA ?=
+
+$(VIEWS)/%_view.sdc: constraints/%.sdc $(VIEW_SDC_EXTRA)
 	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $< > $@
+	cat $< $(filter constraints/$*_%.sdc,$(VIEW_SDC_EXTRA)) | grep -v '^set_driving_cell' > $@
 
 $(VIEWS)/$(TOP)_%.spef $(VIEWS)/$(TOP)_func_%.lib: $(FINAL).odb $(VIEWS)/func_view.sdc flow/views.tcl
 	$(call view_run,func_$*,VIEW=func VIEW_CORNER=$*)
@@ -157,18 +161,30 @@ views: $(VIEW_FILES)
 include scripts/handoff/handoff.mk
 
 # SIGN-OFF
-# From a clean checkout this builds the layout to its GDS and views, signs it off, and runs the own
-# checks on it. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# From a clean checkout this rebuilds release 1.3 to its GDS, makes ECO 2 on it, and signs off the
+# ECO's layout with the own checks on it and the release equivalence. signoff-1.3 signs off the 1.3
+# layout alone. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := clock-report clock-report-fails clock-report-gates-fails clock-report-free-fails sram-slew sram-slew-fails \
 	check-floorplan xcheck assert-bench assert-bench-fails handoff-checks spare-report spare-report-fails
 
-signoff: $(BUILD)/11_finish.gds views
+signoff-1.3: $(BUILD)/11_finish.gds views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
 		tail -60 $(BUILD)/logs/signoff.log; \
 		$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) || status=1; \
-		$(MAKE) --no-print-directory equiv-release equiv-release-fails || status=1; \
 		$(MAKE) --no-print-directory scan-flush NETLIST=$(FINAL).v || status=1; \
+		exit $$status
+
+include scripts/eco2.mk
+
+signoff: $(ECO_FINAL).gds $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory views $(ECO_CHECKS)
+	@mkdir -p $(ECO_BUILD)/logs
+	signoff run signoff/$(TOP)_eco2.toml $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1; status=$$?; \
+		tail -60 $(ECO_BUILD)/logs/signoff.log; \
+		$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) spare-report-used-fails eco2-start-fails $(ECO_CHECKS) || status=1; \
+		$(MAKE) --no-print-directory equiv-release equiv-release-fails || status=1; \
+		$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_FINAL).v CHECKS_BUILD=$(ECO_BUILD)/checks || status=1; \
 		exit $$status
 
 # Spare flip-flops hang on free-running leaves, never on a bank gate
@@ -209,7 +225,7 @@ SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 sram-slew: $(FINAL).odb
 	@status=0; for corner in $(SRAM_CORNERS); do for mode in func shift; do \
 		SRAM_DEF=$(FINAL).def SRAM_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef SRAM_CORNER=$$corner \
-		SRAM_MODE=$$mode openroad -exit -no_splash -threads $(THREADS) scripts/sram_slew.tcl \
+		SRAM_MODE=$$mode $(LAYOUT_CHECK_RUN) -threads $(THREADS) scripts/sram_slew.tcl \
 		> $(FINAL_LOGS)/sram_slew_$${mode}_$$corner.log 2>&1 || status=1; \
 		grep '^sram:' $(FINAL_LOGS)/sram_slew_$${mode}_$$corner.log || { echo "sram: $$mode $$corner gave no figure"; status=1; }; \
 	done; done; exit $$status
@@ -217,7 +233,7 @@ sram-slew: $(FINAL).odb
 # A limit of 0.05 ns must fail the SRAM slew check
 sram-slew-fails: $(FINAL).odb
 	! SRAM_DEF=$(FINAL).def SRAM_SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef SRAM_CORNER=ss_100C_1v60 \
-		SRAM_MODE=func SRAM_CASE=tests/cases/sram_tight_slew.tcl openroad -exit -no_splash -threads $(THREADS) \
+		SRAM_MODE=func SRAM_CASE=tests/cases/sram_tight_slew.tcl $(LAYOUT_CHECK_RUN) -threads $(THREADS) \
 		scripts/sram_slew.tcl > $(FINAL_LOGS)/sram_slew_fails.log 2>&1
 	@grep '^sram:' $(FINAL_LOGS)/sram_slew_fails.log
 
@@ -228,27 +244,27 @@ early: $(BUILD)/7_place_repair.odb
 FLOOR_SOURCE ?= $(BUILD)/7_place_repair
 
 check-floorplan: $(FLOOR_SOURCE).odb
-	FLOOR_DEF=$(FLOOR_SOURCE).def openroad -exit -no_splash scripts/check_floorplan.tcl
+	FLOOR_DEF=$(FLOOR_SOURCE).def $(LAYOUT_CHECK_RUN) scripts/check_floorplan.tcl
 
 # A macro turned to face the die edge must fail the floorplan check
 check-floorplan-fails: $(BUILD)/7_place_repair.odb
 	! FLOOR_DEF=$(BUILD)/7_place_repair.def FLOOR_CASE=tests/cases/macro_facing_edge.tcl \
-		openroad -exit -no_splash scripts/check_floorplan.tcl
+		$(LAYOUT_CHECK_RUN) scripts/check_floorplan.tcl
 
 equiv: $(BUILD)/7_place_repair.odb
 	BUILD=$(BUILD) TOP=$(TOP) RTL_FILES="$(DESIGN_RTL)" THREADS=$(THREADS) $(EQ_RUN) $(BUILD)/7_place_repair.v
 
-# The synthesized netlist against the RTL of release 1.1 (commit 8b2e383), from a chip reset with
-# scan_en low and no transfer to CHANNEL_MASK, under which the mask registers keep their reset value
-RELEASE_RTL ?= 8b2e383
+# The synthesis of the patched RTL of release 1.4 against the RTL of release 1.3 (commit 7f6b3f3),
+# from a chip reset with scan_en low, no write that sets IRQ_ENABLE bit 3 and IRQ_STATUS bit 3 unread
+RELEASE_RTL ?= 7f6b3f3
 
-equiv-release: $(BUILD)/synth/$(TOP).v
-	BUILD=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) $(EQ_RELEASE_RUN) $(RELEASE_RTL)
+equiv-release: $(ECO_BUILD)/synth/$(TOP).v $(SRAM_LIBS)
+	BUILD=$(BUILD) ECO_SYNTH=$(ECO_BUILD)/synth TOP=$(TOP) THREADS=$(THREADS) $(EQ_RELEASE_RUN) $(RELEASE_RTL)
 
-# Port 1's cap_valid gate tied low must make it report a difference (exit 1), not only fail to run
-equiv-release-fails: $(BUILD)/synth/$(TOP).v
-	BUILD=$(BUILD) TOP=$(TOP) THREADS=$(THREADS) EQ_CASE=tests/cases/cap_valid_tied_low.py \
-		$(EQ_RELEASE_RUN) $(RELEASE_RTL); test $$? -eq 1
+# IRQ_ENABLE bit 3 tied high must make it report a difference (exit 1), not only fail to run
+equiv-release-fails: $(ECO_BUILD)/synth/$(TOP).v $(SRAM_LIBS)
+	BUILD=$(BUILD) ECO_SYNTH=$(ECO_BUILD)/synth TOP=$(TOP) THREADS=$(THREADS) \
+		EQ_CASE=tests/cases/stop_enable_tied_high.py $(EQ_RELEASE_RUN) $(RELEASE_RTL); test $$? -eq 1
 
 picture: $(BUILD)/7_place_repair.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/7_place_repair.def PICTURE=$(BUILD)/place.png \

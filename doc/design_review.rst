@@ -12,7 +12,10 @@ an ECO: E1 to E5 are the faults found in its plan, and M1 to M10 came from a rea
 text in the interface and the specification against the requirements. Release 1.3 folds ECO 1
 into the RTL and lays the block out again with spare cells: N1 to N6 are the faults found in its
 plan, and C1 to C11 came from a reading of the specification's "Spare cells" section against the
-requirements alone. Rows marked "not taken" stay open in the README with their reasons.
+requirements alone. Release 1.4 adds ``IRQ_STATUS`` bit 3 for the start of an acquisition stop
+as ECO 2, made in metal with 1.3's spares: K1 to K6 are the faults found in its plan, and D1 and on
+came from a reading of the specification's "Acquisition stop interrupt (release 1.4)" text against
+the requirements alone. Rows marked "not taken" stay open in the README with their reasons.
 The last column names the bench run (``test=...`` in ``design.json``), flow run or check that
 covers the case.
 
@@ -528,3 +531,51 @@ covers the case.
      - minor
      - Not taken: no routing room is held near the groups, and none was measured.
      - Open
+   * - K1
+     - A stop never set the planned bit, which followed the core's copy of the acquisition reset,
+       while a stop moves only ``stop_ack``, ``stopped`` and ``accept``.
+     - serious
+     - Bit 3 is set on the rising edge of ``stopped``, which crosses into the core domain through
+       a new two-stage synchronizer on the ungated branch, with its crossing entry and a bounded
+       first stage. A one-cycle ``stopped`` from a withdrawn request may be missed, as the
+       specification says.
+     - ``test=stop_irq`` (stops, withdrawn request), sign-off ``crossings`` of ECO 2, run 027
+   * - K2
+     - A level set kept ``irq`` high for the whole stop and after every reset, so a handler that
+       cleared the bit during a stop was entered again until the stop ended.
+     - serious
+     - Set on the rising edge, with a third flip-flop for the previous value in the chip reset
+       class, so that releasing a core domain reset during a stop does not count it again.
+       ``stopped`` resets to 0, so no reset sets the bit.
+     - ``test=stop_irq`` (clear during and after a stop, core reset during a stop, enable after a
+       chip reset)
+   * - K3
+     - The equivalence with 1.3 could not be stated, since the checker holds only inputs at
+       constants.
+     - serious
+     - The assumption is written into both designs as gates on the core's request and answer
+       registers: a write of 1 to ``IRQ_ENABLE`` bit 3 is taken as a read, and ``IRQ_STATUS``
+       bit 3 is held low in the answer data. Bit 3 rests on the bench run and the sign-off's
+       proof of the ECO netlist against the patched synthesis.
+     - ``make equiv-release`` and its failing case (``IRQ_ENABLE`` bit 3 tied high)
+   * - K4
+     - The locked bench does enable bit 3: ``test=tables`` writes ones to ``IRQ_ENABLE``.
+     - minor
+     - That run makes no stop before those writes and checks ``irq`` only after the enable is
+       restored. The new run checks ``irq`` during every write to 0x110.
+     - The eleven locked runs on the patched RTL and the ECO netlist, ``test=stop_irq``
+   * - K5
+     - Hold repair was aimed at the wrong paths: the spare flip-flops are the earliest core
+       sinks, so the read path from them into ``cack_rdata[3]`` loses hold.
+     - minor
+     - Spare inverter pairs and buffers go into such a path where it misses 1.3's hold figure. In
+       run 027 the read path kept 0.60 ns at ff in the flow's timing, so none was needed.
+     - Sign-off ``slack`` of ECO 2 at ff, run 027
+   * - K6
+     - There was no 1.3 checksum to check the start against.
+     - minor
+     - The ECO's record rebuilds 1.3 from its release commit and commits the DEF's checksum
+       (``eco/start.sha256``) and a per-layer comparison of the GDS. The stage refuses a start
+       that differs. A rebuild shows only that the flow repeats.
+     - The ECO stage on a clean checkout, run 027
+

@@ -514,14 +514,17 @@ A request that has been taken is always carried through. If ``acq_stop_req`` fal
 ``acq_stop_ack`` rises and stays low, the events are ended in the same way, ``acq_stop_ack`` is high
 for exactly one cycle, and the timestamp becomes stale.
 
-From release 1.4, ``IRQ_STATUS`` bit 3 is set when a stop begins, on the rising edge of the
-acknowledge as the core domain sees it, and raises ``irq`` within 5 ``core_clk`` cycles when
-``IRQ_ENABLE`` bit 3 is set, also while the core clock gate is closed. Writing 1 clears it, and a
+From release 1.4, ``IRQ_STATUS`` bit 3 is set when a stop begins, when ``acq_stop_ack`` rises in
+answer to a request as the core domain sees it, and raises ``irq`` within 5 ``core_clk`` cycles
+when ``IRQ_ENABLE`` bit 3 is set, also while the core clock gate is closed. The acknowledge that a
+reset of the acquisition domain raises sets no bit. The bit is a flag: stops that begin before a
+clear read as one. Writing 1 clears it, and a
 stop that begins on the clearing edge wins. Chip and core domain resets clear the bit and never set
 it. Software finds the bit by writing 1 to ``IRQ_ENABLE`` bit 3 and reading it back, since 1.3 reads
-it as 0. A stop may be missed when a withdrawn request keeps the acknowledge high for one
-``acq_clk`` cycle, when it begins and ends while ``core_clk`` is stopped, and when it begins while
-the core domain is in reset.
+it as 0. The probe enables the interrupt, so software clears bit 3 first and restores the enable
+after it, and writes bits 2:0 back as they were. A stop may be missed when a withdrawn request
+keeps the acknowledge high for one ``acq_clk`` cycle, when it begins and ends while ``core_clk`` is
+stopped, and when it begins while the core domain is in reset.
 
 For an event whose first hits are sampled at ``E0``, with window ``W``, ``c`` records and ``F``
 free record FIFO entries at its write decision, the request meets it as follows.

@@ -952,9 +952,17 @@ in ``table_access`` on ``clk_free`` (``u_sync_stopped``, ``stopped_prev``, ``sto
 A write reaches the new registers on the edge that answers it, while the request keeps the core
 gate open, so its strobe is high for exactly one ungated edge.
 
-``irq`` rises within 5 ``core_clk`` cycles of ``stopped`` rising whenever ``core_clk`` runs: the
-path into the first stage is bounded by one core period, and the first stage, the second stage and
-the bit take one edge each. ``irq`` falls on the edge after the clearing write. A stop may be
+``irq`` rises within 5 ``core_clk`` cycles of ``stopped`` rising whenever ``core_clk`` runs.
+``stopped`` is a register output, and the path into the first stage is bounded by one core period.
+The first stage takes it on the first core edge after it arrives, or on the next one when it
+arrives inside that edge's setup window. The second stage and the bit take one edge each, so the
+bit sets on the fourth core edge after ``stopped`` rises at the latest, and ``irq`` follows from
+the bit's register through two gates and the port buffer. ``irq`` falls on the edge after the
+clearing write. The bit is a flag, not a counter: stops that begin before software clears it read
+as one.
+
+An acquisition domain reset during a stop clears ``stopped``. The acknowledge then stays high until
+the request falls, and that sets no bit, so one stop is never counted twice. A stop may be
 missed in three cases, which software must allow for:
 
 - a request withdrawn so soon that ``stopped`` is high for one ``acq_clk`` cycle (10 ns, shorter
@@ -970,10 +978,13 @@ RTL: it names each spare that it takes, by instance and group, and every connect
 or makes. No cell is added, removed, moved or resized. Taps, filler cells, the clock tree, the grid
 and met5 stay as they are. A used spare's inputs are cut from its group's tie nets, and a used
 flip-flop's ``RESET_B`` moves from the tie to the reset net of its class, taken from a leaf of that
-reset tree near the flip-flop. Its clock, scan input and scan enable stay, so the chains keep 1.3's
+reset tree near the flip-flop: ``net10607``, the core domain's leaf of the chip reset, which
+``u_clk_rst.u_core_chip_rst`` releases on ``core_clk``, for the three synchronizer flip-flops, and
+``net10768`` and ``net10766``, leaves of the core domain reset, for the two bits. Its clock, scan input and scan enable stay, so the chains keep 1.3's
 order and lengths. Only the changed nets are routed again, on met1 to met4, while every other net
-keeps its wires. Metal fill on met1 to met4 that the new wires would touch is removed, and no
-other fill changes. Antenna misses are mended by a change of layer, since no diode can be added.
+keeps its wires. Metal fill on met1 to met4 within the fill rules' 3 um of a new wire or via is
+removed, and no other fill changes. The masks that may change are ``mcon``, met1, ``via``, met2,
+``via2``, met3, ``via3`` and met4. Antenna misses are mended by a change of layer, since no diode can be added.
 
 .. list-table::
    :header-rows: 1
@@ -995,19 +1006,24 @@ other fill changes. Antenna misses are mended by a change of layer, since no dio
      - ``dfr`` (23), ``nand2`` x2 (23), ``nand2`` x2 and ``inv`` (24)
      - Edge term and set/clear term, core domain reset
    * - ``IRQ_ENABLE`` bit 3
-     - ``dfr`` (11), ``mux2`` (11)
+     - ``dfr`` (11), ``mux2`` (23)
      - Hold multiplexer, core domain reset
+   * - Write data bit 3
+     - ``buf`` (12)
+     - Beside the request register, which is too weak for the new loads
    * - Read data bit 3 at 0x10C and 0x110
-     - ``nand2`` x2, ``oai21``, ``nor2``, ``inv`` (12)
+     - ``nor2`` x2, ``nand2`` x2, ``oai21``, ``inv`` (12)
      - ORed into the answer data of ``cack_rdata[3]``
    * - ``irq``
      - ``aoi21``, ``inv`` (12)
-     - Between the ``irq`` register and the port's buffers
+     - Between the ``irq`` register's buffer and the port buffer, since that buffer also drives
+       a scan input and the chain must stay as it was
 
 Group 12 is clocked by ``apb_clk``, so only its gates are taken. All five flip-flops are
 ``sdfrtp``, since each belongs to a reset class. The decodes come from nets that the 1.3 synthesis
-kept: the write strobes of ``IRQ_STATUS`` and ``IRQ_ENABLE`` that bits 2:0 use, the read select of
-0x10C outside the table state, the address compare of 0x110 and the table state itself.
+kept: the write strobes of ``IRQ_STATUS`` and ``IRQ_ENABLE`` that bits 2:0 use, the compares with
+0x10C and 0x110 and the table state. The read select of 0x10C outside the table state is rebuilt
+from a spare ``nor2``, because its own net (a ``nor2_1``) cannot drive the 170 um to group 12.
 
 Hold. The five flip-flops are the earliest core sinks (2.941 ns against up to 3.336 ns at ss in
 1.3), so paths from them into the gated branch lose hold, the read path into ``cack_rdata[3]``
@@ -1031,7 +1047,9 @@ These are set before the fix is routed and are held by the ECO's sign-off
    * - Spares used
      - 5 ``dfr`` (groups 44, 37, 24, 23, 11), 6 ``nand2`` (12, 23, 24), 3 ``inv`` (12, 24),
        1 each of ``oai21``, ``nor2``, ``aoi21`` (12) and ``mux2`` (11), and at most 8 more
-       ``inv`` or ``buf`` for hold and slew
+       ``inv`` or ``buf`` for hold and slew. Run 027's first trial missed three load limits, so
+       the multiplexer moved to group 23 and a second ``nor2`` (12) rebuilds a read select; the
+       buffer (12) counts among the 8
    * - Nets changed (routed again)
      - at most 60
    * - Layers changed
@@ -1043,5 +1061,9 @@ These are set before the fix is routed and are held by the ECO's sign-off
      - at least 0.144 ns (1.3's worst), or the reason
    * - Removal, the five flip-flops
      - at least 0.116 ns (1.3's worst), or the reason
+   * - Recovery and removal, every reset pin
+     - met at ss and ff in both modes, as in 1.3
+   * - Slew, load and fanout on every changed net
+     - within the block's limits
    * - Clock skew and insertion
      - 1.3's figures, since no clock net changes

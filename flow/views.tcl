@@ -45,6 +45,9 @@ if {$view eq "sdc"} {
     set ::clock_tree_built 1
     set mode $::env(VIEW_MODE)
     read_sdc constraints/$mode.sdc
+    foreach extra [expr {[info exists ::env(VIEW_SDC_EXTRA)] ? $::env(VIEW_SDC_EXTRA) : {}}] {
+        if {[string match constraints/${mode}_* $extra]} { read_sdc $extra }
+    }
     set_propagated_clock [all_clocks]
     write_sdc $views_dir/${design_top}_$mode.sdc
 }

@@ -34,7 +34,7 @@ $(SCAN_DIR)/chains.svh: $(NETLIST) scripts/scan_flush/trace_chains.py scripts/sc
 define scan_build
 $(3)/obj/scan_flush_tb: $(1) $(2)/chains.svh $(SCAN_SOURCES)
 	@mkdir -p $(3)
-	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	$(SIM_BUILD_RUN) --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
 		-Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
 		--top-module scan_flush_tb -I$(2) $(addprefix -v ,$(CELL_MODELS)) \
 		scripts/scan_flush/sram_stand_ins.sv $(1) scripts/scan_flush/scan_flush_tb.sv \
@@ -101,7 +101,7 @@ $(CHECKS_BUILD)/sram_models.v: $(SRAM_MODELS)
 define assert_build
 $(2)/obj/ferrite_tb: $(3) $(BENCH_FILES) $(CHECKS_BUILD)/sram_models.v
 	@mkdir -p $(2)
-	verilator --binary --timing --assert --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	$(SIM_BUILD_RUN) --binary --timing --assert --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
 		-Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
 		--top-module ferrite_tb -Imodel -Itb $(addprefix -v ,$(CELL_MODELS)) $(CHECKS_BUILD)/sram_models.v \
 		$(1) $(BENCH_FILES) --Mdir $(2)/obj -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) \

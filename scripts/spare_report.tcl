@@ -116,14 +116,55 @@ foreach inst [[block] getInsts] {
 set spares [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $spares]]]
 set by_kind {}
 set members {}
+set spare_of {}
 foreach spare $spares {
     lassign $spare group order number inst kind
     dict lappend by_kind $kind $inst
     dict set members $group $kind $number $inst
+    dict set spare_of [$inst getName] [list $inst $group $kind]
 }
 puts [format "spare report: %d spares, %d logic cells and %d more in channels, %d clock tree cells, %d flip-flops, %d macros" \
     [llength $spares] [expr {[llength $logic] / 3}] [expr {[llength $channel_logic] / 3}] [dict size $clock_cells] \
     [llength $flops] [llength $macros]]
+
+# METAL FIX
+# SPARE_USED names a metal fix: its spare lines give the spares that it takes, its connect lines
+# the net that each pin of a cell ends on
+set used {}
+set connects {}
+set patch_faults {}
+set patch_given [expr {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""}]
+if {$patch_given} {
+    if {[catch {open $::env(SPARE_USED)} patch]} {
+        lappend patch_faults "cannot read $::env(SPARE_USED)"
+    } else {
+        set number 0
+        while {[gets $patch line] >= 0} {
+            incr number
+            set fields [regexp -all -inline {\S+} $line]
+            if {![llength $fields] || [string index [lindex $fields 0] 0] eq "#"} continue
+            lassign $fields type name
+            if {$type eq "spare" && [llength $fields] == 5} {
+                if {[dict exists $used $name]} { lappend patch_faults "$name listed twice" }
+                dict set used $name [lrange $fields 2 4]
+            } elseif {$type eq "connect" && [llength $fields] == 5} {
+                lassign [lrange $fields 2 4] pin from to
+                if {[dict exists $connects $name $pin]} { lappend patch_faults "$name $pin connected twice" }
+                dict set connects $name $pin $to
+            } else {
+                lappend patch_faults "line $number not understood"
+            }
+        }
+        close $patch
+    }
+}
+
+# Spares that the fix takes no longer count for the reach
+set left_by_kind {}
+foreach spare $spares {
+    set inst [lindex $spare 3]
+    if {![dict exists $used [$inst getName]]} { dict lappend left_by_kind [lindex $spare 4] $inst }
+}
 
 # SCAN CHAINS
 # Buffers and inverter pairs from repair sit on some chain nets, so a search through them finds
@@ -160,6 +201,7 @@ for {set index 0} {[set port [[block] findBTerm scan_in\[$index\]]] ne "NULL"} {
     set net [$port getNet]
     set position 0
     set end ""
+    set last "the port"
     set seen {}
     while {$net ne "NULL" && [llength [set found [next_on_chain $net]]]} {
         lassign $found type step
@@ -172,13 +214,14 @@ for {set index 0} {[set port [[block] findBTerm scan_in\[$index\]]] ne "NULL"} {
             break
         }
         dict set seen $step 1
+        set last [$step getName]
         if {![string match $scan_lockup_cell [[$step getMaster] getName]]} {
             incr position
             dict lappend visits [$step getName] [list $index $position]
         }
         set net [[$step findITerm Q] getNet]
     }
-    if {$end ne "scan_out\[$index\]"} { lappend chain_faults "chain $index ends at [expr {$end eq {} ? {no port} : $end}]" }
+    if {$end ne "scan_out\[$index\]"} { lappend chain_faults "chain $index ends at [expr {$end eq {} ? {no port} : $end}] after $last" }
 }
 
 # CLOCKS
@@ -209,7 +252,7 @@ foreach kind {dfr dfx} {
 
 # TABLE
 set report [open $::env(SPARE_REPORT) w]
-puts $report [format "%-18s %-6s %-26s %9s %9s %5s  %-9s %5s %8s" spare kind cell "x (um)" "y (um)" group domain chain position]
+puts $report [format "%-18s %-6s %-26s %9s %9s %5s  %-9s %5s %8s  %s" spare kind cell "x (um)" "y (um)" group domain chain position function]
 foreach spare $spares {
     lassign $spare group order number inst kind
     set name [$inst getName]
@@ -218,8 +261,9 @@ foreach spare $spares {
     set chain -
     set position -
     if {[dict exists $visits $name]} { lassign [lindex [dict get $visits $name] 0] chain position }
-    puts $report [format "%-18s %-6s %-26s %9.2f %9.2f %5d  %-9s %5s %8s" \
-        $name $kind [[$inst getMaster] getName] $x $y $group $domain $chain $position]
+    set function [expr {[dict exists $used $name] ? [lindex [dict get $used $name] 2] : "-"}]
+    puts $report [format "%-18s %-6s %-26s %9.2f %9.2f %5d  %-9s %5s %8s  %s" \
+        $name $kind [[$inst getMaster] getName] $x $y $group $domain $chain $position $function]
 }
 close $report
 
@@ -301,11 +345,11 @@ proc farthest {logic insts pitch} {
     list $worst $worst_cell $worst_spare $beyond
 }
 foreach kind $kind_order {
-    if {![dict exists $by_kind $kind] || ![llength $logic]} {
+    if {![dict exists $left_by_kind $kind] || ![llength $logic]} {
         result distance 0 "$kind: no spare of this kind, or no logic cell"
         continue
     }
-    lassign [farthest $logic [dict get $by_kind $kind] $reach_limit] worst cell nearest beyond
+    lassign [farthest $logic [dict get $left_by_kind $kind] $reach_limit] worst cell nearest beyond
     lassign $cell name x y
     result distance [expr {$worst <= $reach_limit}] [format "%-6s %6.1f um (limit %.0f) from %s at (%.1f, %.1f) to %s, %d cells beyond" \
         $kind $worst $reach_limit $name $x $y $nearest $beyond]
@@ -315,8 +359,8 @@ foreach kind $kind_order {
 if {[llength $channel_logic]} {
     set worst 0.0
     foreach kind $kind_order {
-        if {![dict exists $by_kind $kind]} continue
-        lassign [farthest $channel_logic [dict get $by_kind $kind] $reach_limit] distance cell
+        if {![dict exists $left_by_kind $kind]} continue
+        lassign [farthest $channel_logic [dict get $left_by_kind $kind] $reach_limit] distance cell
         if {$distance > $worst} { lassign [list $distance $cell] worst worst_cell }
     }
     lassign $worst_cell name x y
@@ -326,11 +370,61 @@ if {[llength $channel_logic]} {
 
 # TIES AND OUTPUTS
 # Every gate input and flop D and RESET_B on its own group's tie net of the right level; no gate
-# output drives anything
+# output drives anything, and a flop's Q only the scan chain
+proc chain_only {net} {
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {![string match scan_out* [$bterm getName]]} { return 0 }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {$pin eq "SCD" || ($pin eq "D" && [string match $::scan_lockup_cell $master]) || [regexp {__diode_\d+$} $master]} continue
+            if {![is_repeater $inst]} { return 0 }
+            foreach out [$inst getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] } }
+        }
+    }
+    return 1
+}
+
+# Each signal pin of a spare with the fault that it shows against an untouched spare, or none
+proc pin_states {inst group kind} {
+    global spare_high_pins
+    set high_pins [expr {[dict exists $spare_high_pins $kind] ? [dict get $spare_high_pins $kind] : {}}]
+    set flop [expr {$kind in {dfr dfx}}]
+    set states {}
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            set fault ""
+            if {$net ne "NULL" && ($flop ? ![chain_only $net] : [llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                set fault "[$inst getName] $pin"
+            }
+            lappend states [list $pin out $fault]
+            continue
+        }
+        if {![$iterm isInputSignal] || $flop && $pin in {CLK SCE SCD}} continue
+        set tie spare_${group}_[expr {$pin in $high_pins ? "high" : "low"}]
+        set fault [expr {$net eq "NULL" || [$net getName] ne $tie ? "[$inst getName] $pin not on $tie" : ""}]
+        lappend states [list $pin in $fault]
+    }
+    return $states
+}
+
 set tie_faults {}
 set output_faults {}
 set inputs 0
 set gates 0
+set used_states {}
+set changed {}
 lassign $tie_cell tie_master high_pin low_pin
 dict for {group cells} $members {
     set levels [dict create high spare_${group}_high low spare_${group}_low]
@@ -351,30 +445,98 @@ dict for {group cells} $members {
     }
     dict for {kind numbered} $cells {
         if {$kind eq "tie"} continue
-        set high_pins [expr {[dict exists $spare_high_pins $kind] ? [dict get $spare_high_pins $kind] : {}}]
-        set flop [expr {$kind in {dfr dfx}}]
         dict for {number inst} $numbered {
-            if {!$flop} { incr gates }
-            foreach iterm [$inst getITerms] {
-                set pin [[$iterm getMTerm] getName]
-                set net [$iterm getNet]
-                if {[$iterm isOutputSignal]} {
-                    if {$flop || $net eq "NULL"} continue
-                    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { lappend output_faults "[$inst getName] $pin" }
-                    continue
+            set name [$inst getName]
+            set states [pin_states $inst $group $kind]
+            if {[dict exists $used $name]} {
+                dict set used_states $name $states
+                continue
+            }
+            if {$kind ni {dfr dfx}} { incr gates }
+            foreach state $states {
+                lassign $state pin direction fault
+                if {$direction eq "in"} { incr inputs }
+                if {$fault eq ""} continue
+                if {$direction eq "in"} {
+                    lappend tie_faults $fault
+                } else {
+                    lappend output_faults $fault
                 }
-                if {![$iterm isInputSignal] || $flop && $pin in {CLK SCE SCD}} continue
-                incr inputs
-                set level [expr {$pin in $high_pins ? "high" : "low"}]
-                if {$net eq "NULL" || [$net getName] ne [dict get $levels $level]} {
-                    lappend tie_faults "[$inst getName] $pin not on [dict get $levels $level]"
-                }
+                dict set changed $name 1
             }
         }
     }
 }
-result ties [expr {$inputs && ![llength $tie_faults]}] "$inputs inputs held by the tie cells of $group_count groups, [llength $tie_faults] faults [lrange $tie_faults 0 2]"
-result outputs [expr {$gates && ![llength $output_faults]}] "$gates gates, [llength $output_faults] with an output in use [lrange $output_faults 0 2]"
+set left_out [expr {[dict size $used] ? ", [dict size $used] spares in use left out" : ""}]
+result ties [expr {$inputs && ![llength $tie_faults]}] "$inputs inputs held by the tie cells of $group_count groups$left_out, [llength $tie_faults] faults [lrange $tie_faults 0 2]"
+result outputs [expr {$gates && ![llength $output_faults]}] "$gates gates$left_out, [llength $output_faults] with an output in use [lrange $output_faults 0 2]"
+
+# SPARES IN USE
+# A spare that the fix takes must sit on the fix's net at every pin that the fix connects, and
+# keep its ties elsewhere. A flop's Q may drive the fix as well as its chain, which the chain
+# check follows. Cells of the design that the fix connects must sit on their new nets too.
+proc find_cell {name} {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} { set inst [[block] findInst [string map {\[ \\[ \] \\]} $name]] }
+    return $inst
+}
+proc plain {name} { string map {\\ ""} $name }
+
+if {$patch_given} {
+    set fix_faults $patch_faults
+    set groups_of {}
+    dict for {name entry} $used {
+        lassign $entry group kind function
+        if {![dict exists $spare_of $name]} {
+            lappend fix_faults "$name is no spare of the layout"
+            continue
+        }
+        lassign [dict get $spare_of $name] inst real_group real_kind
+        if {$group ne $real_group || $kind ne $real_kind} { lappend fix_faults "$name listed as $kind of group $group" }
+        dict lappend groups_of $real_kind $real_group
+        if {![dict exists $connects $name]} {
+            lappend fix_faults "$name never connected"
+            continue
+        }
+        foreach state [dict get $used_states $name] {
+            lassign $state pin direction fault
+            if {[dict exists $connects $name $pin] || $fault eq "" || $direction eq "out" && $real_kind in {dfr dfx}} continue
+            lappend fix_faults "$fault, which the fix leaves alone"
+        }
+    }
+    set made 0
+    set total 0
+    dict for {name pins} $connects {
+        incr total [dict size $pins]
+        set inst [find_cell $name]
+        if {$inst eq "NULL"} {
+            lappend fix_faults "$name not in the layout"
+            continue
+        }
+        if {[dict exists $spare_of [$inst getName]] && ![dict exists $used $name]} { lappend fix_faults "$name connected but not listed" }
+        dict for {pin to} $pins {
+            set iterm [$inst findITerm $pin]
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            if {$net eq "NULL" || [plain [$net getName]] ne [plain $to]} {
+                lappend fix_faults "$name $pin on [expr {$net eq {NULL} ? {no net} : [plain [$net getName]]}], not $to"
+            } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                lappend fix_faults "$name $pin drives nothing on $to"
+            } else {
+                incr made
+            }
+        }
+    }
+    set taken [lmap kind $kind_order {
+        if {![dict exists $groups_of $kind]} continue
+        set groups [lsort -integer [dict get $groups_of $kind]]
+        format "%s %d (%s)" $kind [llength $groups] [join $groups " "]
+    }]
+    set others [lsort -dictionary [dict keys $changed]]
+    set text "[dict size $used] spares taken by the fix, by kind (groups): [expr {[llength $taken] ? [join $taken {, }] : "none"}]; $made of $total connections made"
+    append text ", [llength $fix_faults] faults [lrange $fix_faults 0 2]"
+    set text "[string trimright $text], [llength $others] spares changed but not listed [lrange $others 0 2]"
+    result used [expr {[dict size $used] && $made == $total && ![llength $fix_faults] && ![llength $others]}] $text
+}
 
 # FLOPS
 # Scan enable through buffers and inverter pairs to the port; clock from a leaf cell of a

@@ -20,8 +20,14 @@ reason = "Scan flip-flops are swapped in after the floorplan and stitched after 
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.creq_toggle", "u_apb.domain_reset", "u_out_fifo.rptr_gray", "u_out_fifo.wptr_gray", "u_rec_fifo.rptr_gray", "u_rec_fifo.wptr_gray", "u_stop.stopped", "u_tables.cack_toggle", "u_time.stale"]
+from = ["u_apb.creq_toggle", "u_apb.domain_reset", "u_out_fifo.rptr_gray", "u_out_fifo.wptr_gray", "u_rec_fifo.rptr_gray", "u_rec_fifo.wptr_gray", "u_tables.cack_toggle", "u_time.stale"]
 reason = "Gray FIFO pointers, the APB request and answer toggles, the domain reset requests and the acquisition status bits, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stop.stopped"]
+to = ["u_apb.u_sync_acq_status.meta_q"]
+reason = "STATUS bit 3, acquisition stopped, into a two-stage synchronizer on apb_clk"
 
 [[crossing]]
 scheme = "synchroniser"
