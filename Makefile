@@ -177,7 +177,7 @@ signoff-1.3: $(BUILD)/11_finish.gds views
 
 include scripts/eco2.mk
 
-signoff: $(ECO_FINAL).gds $(ECO_BUILD)/design.json
+signoff: $(ECO_FINAL).gds $(ECO_BUILD)/design.json $(ECO_BUILD)/synth/$(TOP).v
 	$(MAKE) --no-print-directory views $(ECO_CHECKS)
 	@mkdir -p $(ECO_BUILD)/logs
 	signoff run signoff/$(TOP)_eco2.toml $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1; status=$$?; \
