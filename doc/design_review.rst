@@ -578,4 +578,75 @@ covers the case.
        (``eco/start.sha256``) and a per-layer comparison of the GDS. The stage refuses a start
        that differs. A rebuild shows only that the flow repeats.
      - The ECO stage on a clean checkout, run 027
-
+   * - D1
+     - A withdrawn request whose acknowledge is high for one ``acq_clk`` cycle (10 ns) is sampled by
+       about four core edges in five, so about one such stop in five sets no bit; a stop inside a
+       ``core_clk`` stop is lost too.
+     - serious
+     - Not taken: the specification lists both as stops that may be missed, and a toggle crossing
+       would need a spare flip-flop on ``acq_clk`` beside the stop controller and a new crossing
+       scheme. Software is told which stops may be missed.
+     - ``test=stop_irq`` (ten withdrawn requests, either outcome allowed)
+   * - D2
+     - The 5-cycle bound was derived by counting the first stage twice, and named no reference point
+       or late-resolving first stage.
+     - minor
+     - The specification derives it again: the bit sets on the fourth core edge after ``stopped`` at
+       the latest, and ``irq`` follows through two gates and the port buffer.
+     - ``test=stop_irq`` (bound checked from ``acq_stop_ack``), sign-off ``slack`` on the ``irq``
+       port, run 027
+   * - D3
+     - A clear strobe held over several ungated edges would erase a stop that begins after the
+       clear.
+     - serious
+     - The strobe is rebuilt from ``_03872_``, a decode of the request state register, which the
+       answering edge clears; the request keeps the core gate open until that edge, so the strobe is
+       high for one ungated edge.
+     - ``test=stop_irq`` (clears during stops with the core gate closing after the answer), sign-off
+       ``equiv`` and ``rtl`` of ECO 2
+   * - D4
+     - An acquisition domain reset during a stop was not described, and could count one stop twice.
+     - serious
+     - ``stopped`` clears, and the acknowledge stays high until the request falls without setting
+       ``stopped`` again, so no bit sets; the specification and interface say so.
+     - ``test=stop_irq`` (acquisition reset during a stop)
+   * - D5
+     - The five flip-flops' reset nets were not named, and recovery had no target.
+     - serious
+     - The specification names them (``net10607`` for the chip reset class, released on
+       ``core_clk``; ``net10768`` and ``net10766`` for the core domain reset) and adds recovery and
+       removal on every reset pin as a target.
+     - Sign-off ``slack`` (recovery and removal, both corners and modes), run 027
+   * - D6
+     - Scan-mode timing and reset of the rewired flip-flops were not covered, nor scan patterns.
+     - serious
+     - Shift timing is the sign-off's, the reset nets carry 1.3's test-mode bypass, and the chains
+       keep their order. No scan patterns exist in the project to regenerate (not taken).
+     - Sign-off ``slack`` in shift, ``make scan-flush`` on the ECO netlist
+   * - D7
+     - The targets covered new paths only, not the existing paths whose nets gain loads, nor slew
+       and load on changed nets.
+     - minor
+     - Slew, load and fanout on every changed net are a target; every path is the sign-off's, and
+       the fix avoids the decode nets on the slowest paths.
+     - Sign-off ``electrical`` and ``slack``, run 027 (its first trials failed on three load limits)
+   * - D8
+     - The two synchronizer stages sit in groups 44 and 37, and the resolution time was not given.
+     - minor
+     - Taken in the record: the setup slack of the second stage is the resolution time left. No MTBF
+       figure is computed (not taken).
+     - Sign-off ``crossings`` and ``slack``, run 027
+   * - D9
+     - Fill only touching new wires would leave fill within spacing of them, and the changed masks
+       were not listed.
+     - minor
+     - Fill within the fill rules' 3 um of a new wire or via is removed, and the eight masks that
+       may change are listed; the GDS comparison shows which did.
+     - Sign-off ``drc`` with density, ``scripts/gds_compare.py`` on the 1.3 and 1.4 GDS, run 027
+   * - D10
+     - The software contract was loose: the bit coalesces stops, and the probe enables the
+       interrupt.
+     - minor
+     - The interface says that stops before a clear read as one, and how to probe without a stray
+       interrupt.
+     - Interface text only; no bench run probes with a stop pending (not taken)

@@ -999,31 +999,33 @@ removed, and no other fill changes. The masks that may change are ``mcon``, met1
    * - Synchronizer, second stage
      - ``dfr`` (37)
      - Between the acquisition band and the interrupt registers, chip reset
-   * - Previous value
-     - ``dfr`` (24)
+   * - Previous value and edge
+     - ``dfr``, ``inv``, ``nand2`` (24)
      - Chip reset
+   * - Write data bit 3 and the selects of 0x10C and 0x110
+     - ``buf`` (12), ``buf`` and ``inv`` (23), ``inv`` (12)
+     - Repeaters beside the request register and the decode, whose nets are weak for the distance
    * - ``IRQ_STATUS`` bit 3
-     - ``dfr`` (23), ``nand2`` x2 (23), ``nand2`` x2 and ``inv`` (24)
-     - Edge term and set/clear term, core domain reset
+     - ``dfr``, ``nor2`` and ``nand2`` x2 (23), ``nand2`` and ``buf`` (24)
+     - Write strobe, set/clear term and a buffer for its readers, core domain reset
    * - ``IRQ_ENABLE`` bit 3
-     - ``dfr`` (11), ``mux2`` (23)
-     - Hold multiplexer, core domain reset
-   * - Write data bit 3
-     - ``buf`` (12)
-     - Beside the request register, which is too weak for the new loads
+     - ``dfr`` and ``buf`` (11), ``nor2`` and ``mux2`` (23)
+     - Write strobe and hold multiplexer, core domain reset
    * - Read data bit 3 at 0x10C and 0x110
-     - ``nor2`` x2, ``nand2`` x2, ``oai21``, ``inv`` (12)
+     - ``nand2`` x2, ``oai21``, ``nor2``, ``inv`` (12)
      - ORed into the answer data of ``cack_rdata[3]``
    * - ``irq``
-     - ``aoi21``, ``inv`` (12)
-     - Between the ``irq`` register's buffer and the port buffer, since that buffer also drives
-       a scan input and the chain must stay as it was
+     - ``aoi21``, ``inv`` (0)
+     - Beside the port buffer at the die edge, fed from the ``irq`` register's buffer, which also
+       drives a scan input and keeps it
 
 Group 12 is clocked by ``apb_clk``, so only its gates are taken. All five flip-flops are
-``sdfrtp``, since each belongs to a reset class. The decodes come from nets that the 1.3 synthesis
-kept: the write strobes of ``IRQ_STATUS`` and ``IRQ_ENABLE`` that bits 2:0 use, the compares with
-0x10C and 0x110 and the table state. The read select of 0x10C outside the table state is rebuilt
-from a spare ``nor2``, because its own net (a ``nor2_1``) cannot drive the 170 um to group 12.
+``sdfrtp``, since each belongs to a reset class. The nets of the 1.3 decode that lie on its slowest
+paths (the ``IRQ_STATUS`` and ``IRQ_ENABLE`` write strobes of bits 2:0 among them) are not tapped,
+since a new load there costs the ``irq`` register's path up to 0.3 ns. The write strobes of bit 3
+are rebuilt from ``_03872_``, which is low on a decoded write and has 3 ns to spare, and from the
+selects of 0x10C (``_27244_``, outside the table state) and 0x110 (``net3346``). Each weak net is
+taken once, by the nearest spare that repeats it.
 
 Hold. The five flip-flops are the earliest core sinks (2.941 ns against up to 3.336 ns at ss in
 1.3), so paths from them into the gated branch lose hold, the read path into ``cack_rdata[3]``
@@ -1047,9 +1049,10 @@ These are set before the fix is routed and are held by the ECO's sign-off
    * - Spares used
      - 5 ``dfr`` (groups 44, 37, 24, 23, 11), 6 ``nand2`` (12, 23, 24), 3 ``inv`` (12, 24),
        1 each of ``oai21``, ``nor2``, ``aoi21`` (12) and ``mux2`` (11), and at most 8 more
-       ``inv`` or ``buf`` for hold and slew. Run 027's first trial missed three load limits, so
-       the multiplexer moved to group 23 and a second ``nor2`` (12) rebuilds a read select; the
-       buffer (12) counts among the 8
+       ``inv`` or ``buf`` for hold and slew. Run 027's trials missed load limits and cost the
+       ``irq`` register's path, so the fix as made differs (run record): 2 more ``nor2`` (23) for
+       the rebuilt write strobes, ``aoi21`` and an ``inv`` in group 0, ``mux2`` in group 23, and
+       2 ``inv`` and 4 ``buf`` among the 8
    * - Nets changed (routed again)
      - at most 60
    * - Layers changed
