@@ -31,7 +31,7 @@ spare-report-used-fails: $(FINAL).def scripts/spare_report.tcl tests/cases/spare
 	@mkdir -p $(SPARE_BUILD)
 	! SPARE_DEF=$(FINAL).def SPARE_REPORT=$(SPARE_BUILD)/spare_used_changed.txt SPARE_CASE=tests/cases/spare_used_changed.tcl \
 		$(SPARE_RUN) > $(SPARE_BUILD)/spare_used_changed.log 2>&1
-	@grep -E '^used +FAIL .* 1 spares changed but not listed spare_0_inv_0' $(SPARE_BUILD)/spare_used_changed.log
+	@grep -E '^used +FAIL .* 1 spares changed but not listed spare_5_inv_0' $(SPARE_BUILD)/spare_used_changed.log
 
 spare-picture: $(FINAL).def flow/spare_picture.py
 	@mkdir -p $(SPARE_BUILD)

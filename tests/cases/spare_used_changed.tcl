@@ -1,4 +1,4 @@
-# The input of spare_0_inv_0, in a group that the fix leaves alone, taken off its tie and put on the
+# The input of spare_5_inv_0, in a group that the fix leaves alone, taken off its tie and put on the
 # data net of the first register of the design, which the check of the spares in use must find
 foreach inst [[block] getInsts] {
     set data [$inst findITerm D]
@@ -6,6 +6,6 @@ foreach inst [[block] getInsts] {
     set net [$data getNet]
     break
 }
-set input [[[block] findInst spare_0_inv_0] findITerm A]
+set input [[[block] findInst spare_5_inv_0] findITerm A]
 $input disconnect
 $input connect $net
