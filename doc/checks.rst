@@ -4,13 +4,14 @@ Scan flush, reset, assertion and release checks
 Four of the project's own checks sit outside the sign-off command. The scan flush shifts patterns
 through every chain of the stitched netlist. The four-state reset check simulates the RTL from an
 unknown state and looks for unknown control outputs after each reset. The assertion bench runs the
-bench with the RTL's assertions on, and the release check proves the netlist against the RTL of
-release 1.0. Each has a target that must fail on a broken input.
+bench with the RTL's assertions on, and the release check proves the patched synthesis against the
+RTL of release 1.3. Each has a target that must fail on a broken input.
 
 Scan flush
 ----------
 
-We simulate the netlist in Verilator with the kit's functional cell models at zero delay. The
+We simulate the netlist with the kit's functional cell models at zero delay, built from Verilator's
+options by the simulator (``tools/checks.mk``). The
 SRAM macros are replaced by port-only stand-ins, since no chain passes through them. The bench
 holds ``test_mode``, ``scan_en`` and ``rst_n`` high, runs ``test_clk`` at 50 ns and keeps the four
 functional clocks low. A chain therefore shifts only if ``test_clk`` reaches its tree through the
@@ -194,22 +195,23 @@ Assertion bench
 ---------------
 
 The sign-off builds the bench without assertions, and an SRAM clock gate that passes every edge
-changes only power, so no port shows it. ``make assert-bench`` builds the locked bench with
-Verilator's ``--assert`` and runs its eleven runs at seed 1. The SRAM wrappers assert that each
+changes only power, so no port shows it. ``make assert-bench`` builds the bench with
+``--assert`` and runs every run at seed 1 (the eleven locked ones, and ``stop_irq`` on the patched
+sources of release 1.4). The SRAM wrappers assert that each
 macro's clock rises exactly at the edges where its select is sampled low, and the lanes and the
 combiner assert that a read-data register loads only after its macro sampled a read. A run fails
 on any failed assertion or a missing ``BENCH PASS``. ``make assert-bench-fails`` holds every SRAM
 gate open in a copy of the RTL and must fail ``test=workload``.
 
-Equivalence with release 1.1
+Equivalence with release 1.3
 ----------------------------
 
-``make equiv-release`` proves the synthesized netlist equal to the RTL of release 1.1 (commit
-8b2e383, taken from the repository) from a chip reset, with ``scan_en`` low and no transfer to
-``CHANNEL_MASK`` (``tools/README.rst`` tells how the checker is given that assumption), under which
-the mask registers keep their reset value. ``make equiv-release-fails`` ties the gate in front of
-hit port 1's ``cap_valid`` low in a copy of the netlist, which must end in a difference. The proof
-against the RTL of release 1.0 no longer holds, since 1.0 answers 0x040 with ``apb_pslverr``.
+``make equiv-release`` proves the synthesis of the patched RTL of release 1.4 equal to the RTL of
+release 1.3 (commit 7f6b3f3, taken from the repository) from a chip reset, with ``scan_en`` low,
+no write that sets ``IRQ_ENABLE`` bit 3 and ``IRQ_STATUS`` bit 3 held low in the answer data
+(``tools/README.rst`` tells how the checker is given that assumption). ``make equiv-release-fails``
+ties the data input of ``IRQ_ENABLE`` bit 3 high in a copy of the netlist, which must end in a
+difference.
 
 Spare cells
 -----------
@@ -232,3 +234,16 @@ when a comparison gives no verdict. ``doc/integration.rst`` has its result for 1
 
 The floorplan check reads the wires of a routed layout through OpenDB's wire decoder, so that it
 runs on a finished DEF as well as on the placed design, and holds every signal wire to met4.
+
+ECO 2
+-----
+
+The stage of ECO 2 refuses a start DEF whose sha256 is not the one in ``eco/start.sha256``, and
+stops when a connection of the fix names a net other than the one that the pin is on.
+``make eco2-start-fails`` gives it a copy of the 1.3 DEF one comment line longer, which must be
+refused before any edit. With ``SPARE_USED=eco/stop_irq.metal`` the spare report lists the spares
+that the fix takes, holds every other spare to its ties and open outputs, and measures the reach
+over the spares left. ``make spare-report-used-fails`` rewires an unlisted spare inverter, which
+must fail. ``make eco2-paths`` reports the worst setup, hold, recovery and removal of every path
+into, out of and through the fix's cells, on the sign-off's extraction, and judges nothing.
+

@@ -560,6 +560,50 @@ For the top, spares are ordinary cells of the block: they add no port, and their
 in the chains above. A metal fix keeps the base layers and every pin, so the abstract stays as it
 is, and only the timing views move where the fix changes logic.
 
+Release 1.4 (ECO 2)
+-------------------
+
+Release 1.4 adds ``IRQ_STATUS`` bit 3 and ``IRQ_ENABLE`` bit 3 (interface, "Registers" and
+"Acquisition stop"): ``irq`` can now be raised by the start of an acquisition stop, also while the
+core clock gate is closed. Software finds the change by writing 1 to ``IRQ_ENABLE`` bit 3 and
+reading it back, since 1.3 reads that bit as 0. No port, pin, clock, mode, reset or budget changes.
+
+The fix is made in the metal layers of the 1.3 layout with 26 of its spare cells, so every base
+layer stays as in 1.3. The masks that change are ``mcon``, met1, ``via``, met2, ``via2``, met3,
+``via3`` and met4, with the metal fill of met3 and met4 (``scripts/gds_compare.py`` on the two GDS
+files, run 027). ``via4``, met5, local interconnect and every layer below are the same.
+
+The abstract is that of 1.3: the same size, 173 pins with the same shapes and layers, the same
+obstructions and antenna figures, compared pin by pin; only the order of the pins in the file
+differs. The timing views change at the ``irq`` port alone, since its output now also comes from
+the new registers on the ungated core branch through two spare gates beside the port buffer. From
+``make view-differences`` with ``BASE_TIMING`` at the 1.3 tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``irq``, clock to output, late (func)
+     - -1.563 ns
+     - -0.769 ns
+     - -0.441 ns
+   * - ``irq``, clock to output, late (shift)
+     - -1.562 ns
+     - -0.773 ns
+     - -0.439 ns
+   * - Every other port check
+     - within 21 ps
+     - within 12 ps
+     - within 7 ps
+
+A negative figure leaves the top less time. The small moves at other ports (``apb_paddr``,
+``apb_penable``, ``apb_prdata``) come from the new wires beside their nets. The port budget of
+``irq`` holds with 3.157 ns to spare at ss on the new paths (``make eco2-paths`` on the sign-off's
+extraction), and the sign-off passes every port budget.
+
 Not checked by the block's sign-off
 -----------------------------------
 

@@ -346,3 +346,35 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 574,968 (sign-off, no fill or taps)
+   * - 027_eco_stop, trial 1, 18 spares, working tree
+     - ECO stage, sign-off without record
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - crossings and frozen failed, 62 nets routed again
+   * - 027_eco_stop, trial 2
+     - sign-off, full
+     - 2.735 (sign-off)
+     - 0
+     - 0.116 (sign-off, removal)
+     - 0
+     - 0
+     - electrical failed on three loads
+   * - 027_eco_stop, trials 3 to 6
+     - ECO stage (flow timing)
+     - 2.420 to 2.696 (flow)
+     - 0
+     - 0.122 (flow, ff)
+     - 0
+     - 0
+     - trial 6 clean, 26 spares
+   * - 027_eco_stop, release 1.4, commit 72c175f, clean checkout, ``--record``
+     - sign-off, full (``ferrite_mvt_eco2``)
+     - 2.735 (sign-off)
+     - 0
+     - 0.116 (sign-off, removal; hold 0.144)
+     - 0
+     - 0
+     - 574,968 (sign-off, no fill or taps; no cell added)

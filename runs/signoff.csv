@@ -35,3 +35,21 @@ ferrite_mvt_eco1,setup_slack_ns,1.41756
 ferrite_mvt_eco1,synth_cells,37924
 ferrite_mvt_eco1,timed_endpoints,47648
 ferrite_mvt_eco1,wire_length_um,2.59923e+06
+ferrite_mvt_eco2,bench_fit_cycles,45.33
+ferrite_mvt_eco2,bench_ready_cycles,4
+ferrite_mvt_eco2,bench_wake_cycles,3
+ferrite_mvt_eco2,bench_workload_from_ns,138242
+ferrite_mvt_eco2,bench_workload_to_ns,306378
+ferrite_mvt_eco2,cell_area_um2,574968
+ferrite_mvt_eco2,core_area_um2,4.87866e+06
+ferrite_mvt_eco2,die_area_um2,4.97869e+06
+ferrite_mvt_eco2,excepted_endpoints,910
+ferrite_mvt_eco2,exceptions,38
+ferrite_mvt_eco2,hold_slack_ns,0.115962
+ferrite_mvt_eco2,max_delays_ns,117.5
+ferrite_mvt_eco2,period_ns,10
+ferrite_mvt_eco2,power_mw,51.7803
+ferrite_mvt_eco2,setup_slack_ns,2.73516
+ferrite_mvt_eco2,synth_cells,37960
+ferrite_mvt_eco2,timed_endpoints,47454
+ferrite_mvt_eco2,wire_length_um,2.54416e+06

@@ -11,7 +11,7 @@ ECO_SOURCES := $(DESIGN_RTL) model/ferrite_model.sv model/README.rst tb/ferrite_
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(DESIGN_RTL))
 ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,model/ferrite_model.sv tb/ferrite_tb_pkg.sv tb/ferrite_tb.sv)
 
-.PHONY: eco2 eco2-synth eco2-start-fails
+.PHONY: eco2 eco2-synth eco2-start-fails eco2-paths
 
 $(ECO_BUILD)/src.sum: $(ECO_PATCH) $(ECO_SOURCES) FORCE
 	$(content_sum)
@@ -84,3 +84,16 @@ eco2-start-fails: $(BUILD)/11_finish.odb
 	! FLOW_BUILD=$(ECO_START_CASE) ECO_BUILD=$(ECO_START_CASE) $(PNR_RUN) flow/12_eco_stop.tcl \
 		> $(ECO_START_CASE)/logs/12_eco_stop.log 2>&1
 	@grep -m1 "not release 1.3's" $(ECO_START_CASE)/logs/12_eco_stop.log
+
+# SLACK OF THE NEW PATHS
+# Every path into, out of and through the cells of the fix, at ss and ff, on the sign-off's
+# extraction of the ECO layout
+eco2-paths: $(ECO_FINAL).odb
+	@mkdir -p $(ECO_BUILD)/checks
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		CORNER=$$corner NETLIST=$(ECO_FINAL).v SPEF=build/signoff/$(TOP)_eco2/parasitics/$$corner.spef \
+		SDC_FILES="constraints/func.sdc constraints/func_eco2.sdc" PATCH=eco/stop_irq.metal SRAM_LIBS="$(SRAM_LIBS)" \
+		sta -no_splash -exit scripts/eco_paths.tcl > $(ECO_BUILD)/checks/eco_paths_$$corner.log 2>&1 \
+			|| { tail -5 $(ECO_BUILD)/checks/eco_paths_$$corner.log; exit 1; }; \
+		grep '^eco paths:' $(ECO_BUILD)/checks/eco_paths_$$corner.log; \
+	done
