@@ -44,7 +44,9 @@ Sign-off
 The other checks (lock, design, size, structure, bench with its twelve runs, rtl, gatesim,
 coverage, mutants, clocks, constrained, exceptions, sdc, grid, parasitics, corners, placement,
 antenna, macros, power, ir, lvs, routing) passed as well. The run took 37 minutes, and its ECO DEF
-is byte-identical to that of the last trial (sha256 58210bdb...).
+is byte-identical to that of the last trial (sha256 58210bdb...). The release run,
+``signoff run signoff/ferrite_mvt_eco2.toml --release`` on commit 5d5168e (tagged ``v1.4``), gave
+SIGNOFF PASS with 31 checks passed and the record check within bars on all 20 figures.
 
 The fix
 -------
@@ -72,10 +74,11 @@ removed, moved or resized, and 52 nets were routed again (the sign-off's frozen 
      - 1 each (0, 12, 23)
 
 The stage routes only the 51 changed nets, in a session from the DEF in which every other net is
-held as special wiring, and splices their wires back (``scripts/eco_splice.py``), which refuses
-any cell change. Antennas are cured by metal bridges alone (none was needed). Metal fill within
-3 um of a new wire or via is removed: 124 shapes on met3 and 451 on met4. The masks that differ
-from 1.3, by the same GDS comparison:
+held as special wiring, and splices their wires back (``scripts/eco_splice.py``), which refuses any
+cell change. Antennas are cured by a change of layer alone: the router put metal bridges (jumpers)
+into five nets that global routing found over the ratio, and no net is left over it. Metal fill
+within 3 um of a new wire or via is removed: 124 shapes on met3 and 451 on met4. The masks that
+differ from 1.3, by the same GDS comparison:
 
 ::
 

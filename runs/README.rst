@@ -378,3 +378,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 574,968 (sign-off, no fill or taps; no cell added)
+   * - 027, release run, commit 5d5168e (``v1.4``)
+     - sign-off, full, release bars (``ferrite_mvt_eco2``)
+     - 2.735 (sign-off)
+     - 0
+     - 0.116 (sign-off, removal; hold 0.144)
+     - 0
+     - 0
+     - 574,968 (sign-off, no fill or taps; no cell added)

@@ -20,8 +20,9 @@ layout with 26 of its spare cells, no cell added, removed, moved or resized. `ma
 SIGNOFF_ARGS=--record` on a clean checkout of commit 72c175f, with `build/` empty (run 027),
 rebuilt 1.3, made the fix and gave SIGNOFF PASS on `ferrite_mvt_eco2` with 30 checks
 passed, and every own check passed but the spare report's distance target, which stays open. The
-release commit adds the sign-off record, the picture and the documents, and is tagged `v1.4` once
-its release run passes. The figures below come from run 027 unless a row names another.
+release run of commit 5d5168e, tagged `v1.4`, gave SIGNOFF PASS with 31 checks passed and its
+record check within bars on all 20 figures. Commits after 72c175f add the sign-off record, the
+layout picture and documents. The figures below come from run 027 unless a row names another.
 
 ## Targets
 
@@ -109,7 +110,7 @@ Open:
 
 ## Release 1.4
 
-Version 1.4 is the release commit that adds run 027's record, tagged `v1.4`. `make signoff` on a clean checkout rebuilds
+Version 1.4 is commit 5d5168e, tagged `v1.4`. `make signoff` on a clean checkout rebuilds
 release 1.3 from its scripts, makes ECO 2 on it (`make eco2`), writes the ECO's views under
 `build/eco2/views/`, signs them off with `signoff/ferrite_mvt_eco2.toml`, and runs the own checks
 on the ECO layout and the release equivalence. `make signoff-1.3` signs off the 1.3 layout alone
@@ -141,7 +142,7 @@ commits, so the commands below name commits:
 
 | Release | Commit | What `make signoff` there does | Record |
 |---|---|---|---|
-| 1.4 | tag `v1.4` | this release, as above | run 027 |
+| 1.4 | 5d5168e | this release, as above | run 027 |
 | 1.3 | 7f6b3f3 | builds and signs off the 1.3 layout with its spare cells (here also `make signoff-1.3`); its `build/flow/11_finish.def` has the sha256 in `eco/start.sha256` | run 026 |
 | 1.2 | 6a2b2de | builds 1.1, applies ECO 1 (channel mask) to its routed layout and signs off the ECO's configuration; its views under `build/eco/views/` | run 025 |
 | 1.1 | 8b2e383 | builds and signs off the 1.1 layout (register-bank clock gating) | run 024 |
