@@ -33,7 +33,7 @@ holds the sign-off figures of run 027 under `ferrite_mvt_eco2` and of run 026 un
 |---|---|---|---|
 | Power on the sustained workload | at most 72 mW (release 1.1 goal, 20% below 1.0) | 51.78 mW (1.3: 51.77 mW, 1.0: 90.7 mW) | run 027 |
 | Outline | rectangle near 2:1, 48% starting utilization, unchanged since RTL freeze | core 3124.78 x 1561.28 um (2.00:1), die 3145.02 x 1583.04 um (4.979 mm2), 48.6% utilization | run 027 |
-| Cells | about 38,000 | 37,924 after the 1.3 synthesis and 1,036 spares, of which ECO 2 uses 26; none added | run 027 |
+| Cells | about 38,000 | 37,924 in the layout's synthesis (37,960 in that of the patched RTL) and 1,036 spares, of which ECO 2 uses 26; none added | run 027 |
 | Layers | signals on met1 to met4, grid on met4 and met5 | no signal net above met4, no supply net above met5 | run 027 |
 | Setup and hold, ss and ff with OCV, both modes | no negative slack | 48 of 48: setup 2.735 ns (func, ss), hold 0.144 ns (ff), as in 1.3; new paths at least 3.157 ns setup and 0.204 ns hold | run 027, `make eco2-paths` |
 | Recovery and removal, both corners and modes | no negative slack | pass on every reset tree, removal 0.116 ns at ff; the five new reset pins at least 0.471 ns | run 027 |
@@ -49,7 +49,7 @@ holds the sign-off figures of run 027 under `ferrite_mvt_eco2` and of run 026 un
 | SRAM input slew | within the views' 0.5 ns default | 0.355 ns worst at ss | `make sram-slew`, run 027 |
 | DRC with density, LVS, routing, antenna | clean | clean, density included | run 027 |
 | Metal-only fix | no cell added, removed, moved or resized; base layers, ports, pins, clock tree, via4 and met5 kept; at most 60 nets routed again | 0, 0, 0, 0; kept (frozen check); 52 nets | run 027 |
-| Equivalence with 1.3 | the patched RTL equal to 1.3's under the stated assumption | proved, with a failing case | `make equiv-release`, run 027 |
+| Equivalence with 1.3 | the patched design equal to 1.3's RTL under the stated assumption | the patched synthesis proved, with a failing case | `make equiv-release`, run 027 |
 | Abstract | 1.3's pins, shapes, size and obstructions | equal, pin by pin; the file's pin order differs | `doc/integration.rst`, run 027 |
 | Spare cells | every logic cell within 150 um of a spare of each kind | 1.3: two cells beyond (215.8 um); after the fix 282.2 um, 4,593 cells beyond for `buf` | `make spare-report`, runs 026 and 027 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 027 and the release run |
