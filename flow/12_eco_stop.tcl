@@ -101,17 +101,7 @@ puts [exec python3 -B scripts/eco_splice.py $eco_dir/${stage}_edits.def $eco_dir
 
 # FINISHED LAYOUT
 ord::clear
-define_corners ss ff
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs { read_lef $lef }
-read_liberty -corner ss $slow_lib
-read_liberty -corner ff $fast_lib
-foreach lib $sram_libs {
-    read_liberty -corner ss $lib
-    read_liberty -corner ff $lib
-}
-set_dont_use $layout_dont_use
+read_corner_kit
 read_def $eco_dir/${stage}_spliced.def
 global_connect
 

@@ -2,7 +2,13 @@
 # Setup binds at ss and hold at either corner. The SRAMs have a typical view only, which both
 # corners read.
 proc open_corners {name} {
-    global tech_lef cell_lef sram_lefs slow_lib fast_lib sram_libs layout_dont_use build_dir
+    global build_dir
+    read_corner_kit
+    read_db $build_dir/$name.odb
+}
+
+proc read_corner_kit {} {
+    global tech_lef cell_lef sram_lefs slow_lib fast_lib sram_libs layout_dont_use
     define_corners ss ff
     read_lef $tech_lef
     read_lef $cell_lef
@@ -14,7 +20,6 @@ proc open_corners {name} {
         read_liberty -corner ff $lib
     }
     set_dont_use $layout_dont_use
-    read_db $build_dir/$name.odb
 }
 
 # TIMING AFTER THE TREE

@@ -6,12 +6,7 @@ source flow/open.tcl
 set eco_dir $::env(ECO_BUILD)
 set stage $::env(ECO_ROUTE_STAGE)
 
-define_corners ss
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs { read_lef $lef }
-read_liberty -corner ss $slow_lib
-foreach lib $sram_libs { read_liberty -corner ss $lib }
+read_kit
 read_def $eco_dir/${stage}_edits.def
 
 set list [open $eco_dir/${stage}_touched.txt]
