@@ -22,7 +22,9 @@ rebuilt 1.3, made the fix and gave SIGNOFF PASS on `ferrite_mvt_eco2` with 30 ch
 passed, and every own check passed but the spare report's distance target, which stays open. The
 release run of commit 5d5168e, tagged `v1.4`, gave SIGNOFF PASS with 31 checks passed and its
 record check within bars on all 20 figures. Commits after 72c175f add the sign-off record, the
-layout picture and documents. The figures below come from run 027 unless a row names another.
+layout picture and documents, and share code between the pictures and between the ECO stage and
+the corner reads (commits a2c0230 and 6563e19), after which the 1.3 and ECO DEFs and both pictures
+were rebuilt byte-identical. The figures below come from run 027 unless a row names another.
 
 ## Targets
 
