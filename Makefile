@@ -16,7 +16,7 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan.tcl constraints/func.sd
 
 .PHONY: all spares pin-positions clock-report-free-fails synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
 	signoff clock-report clock-report-fails clock-report-gates-fails sram-slew sram-slew-fails layout-picture \
-	early check-floorplan check-floorplan-fails equiv equiv-release equiv-release-fails picture congestion clean-flow FORCE
+	early check-floorplan check-floorplan-fails check-pin-order-fails equiv picture congestion clean-flow FORCE
 
 all: place
 
@@ -67,7 +67,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	@grep -h -E '^(floorplan|scan|[0-9]_[a-z_]+):' $(BUILD)/logs/$(1).log || true
 endef
 
-$(eval $(call stage_rules,1_floorplan,$(BUILD)/synth/$(TOP).v $(SRAM_LIBS) $(SRAM_LEFS) flow/pins.tcl))
+$(eval $(call stage_rules,1_floorplan,$(BUILD)/synth/$(TOP).v $(SRAM_LIBS) $(SRAM_LEFS) flow/pins_1.4.tcl flow/pin_order.tcl))
 $(eval $(call stage_rules,2_tapcell,$(BUILD)/1_floorplan.odb))
 $(eval $(call stage_rules,3_pdn,$(BUILD)/2_tapcell.odb))
 $(eval $(call stage_rules,4_scan_swap,$(BUILD)/3_pdn.odb))
@@ -76,11 +76,12 @@ $(eval $(call stage_rules,5_spares,$(BUILD)/5_global_place.odb))
 $(eval $(call stage_rules,6_scan_stitch,$(BUILD)/5_spares.odb))
 $(eval $(call stage_rules,7_place_repair,$(BUILD)/6_scan_stitch.odb))
 
-# The pin positions of release 1.2, written from its LEF abstract, which a checkout of 6a2b2de builds
-RELEASE_LEF ?= ../ferrite-1.2/build/eco/views/$(TOP).lef
+# The pin shapes of release 1.4, written from its LEF abstract, which a checkout of 5d5168e builds;
+# the floorplan keeps each pin's edge, order, layer and size
+RELEASE_LEF ?= ../ferrite-1.4/build/eco2/views/$(TOP).lef
 
 pin-positions:
-	python3 scripts/pin_positions.py $(RELEASE_LEF) flow/pins.tcl "release 1.2 (commit 6a2b2de)"
+	python3 scripts/pin_positions.py $(RELEASE_LEF) flow/pins_1.4.tcl "release 1.4 (commit 5d5168e)"
 
 floorplan: $(BUILD)/1_floorplan.odb
 tapcell: $(BUILD)/2_tapcell.odb
@@ -161,30 +162,19 @@ views: $(VIEW_FILES)
 include scripts/handoff/handoff.mk
 
 # SIGN-OFF
-# From a clean checkout this rebuilds release 1.3 to its GDS, makes ECO 2 on it, and signs off the
-# ECO's layout with the own checks on it and the release equivalence. signoff-1.3 signs off the 1.3
-# layout alone. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# From a clean checkout this builds release 2.0 to its GDS and views, signs it off and runs every
+# own check on it. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_CONFIG := signoff/$(TOP)_compact.toml
 SIGNOFF_ARGS ?=
 OWN_CHECKS := clock-report clock-report-fails clock-report-gates-fails clock-report-free-fails sram-slew sram-slew-fails \
-	check-floorplan xcheck assert-bench assert-bench-fails handoff-checks spare-report spare-report-fails
+	check-floorplan check-floorplan-fails check-pin-order-fails xcheck assert-bench assert-bench-fails handoff-checks \
+	spare-report spare-report-fails mutant-108-proof mutant-108-proof-fails
 
-signoff-1.3: $(BUILD)/11_finish.gds views
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
+signoff: $(BUILD)/11_finish.gds views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
 		tail -60 $(BUILD)/logs/signoff.log; \
-		$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) || status=1; \
+		$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) FLOOR_SOURCE=$(FINAL) || status=1; \
 		$(MAKE) --no-print-directory scan-flush NETLIST=$(FINAL).v || status=1; \
-		exit $$status
-
-include scripts/eco2.mk
-
-signoff: $(ECO_FINAL).gds $(ECO_BUILD)/design.json $(ECO_BUILD)/synth/$(TOP).v
-	$(MAKE) --no-print-directory views $(ECO_CHECKS)
-	@mkdir -p $(ECO_BUILD)/logs
-	signoff run signoff/$(TOP)_eco2.toml $(SIGNOFF_ARGS) > $(ECO_BUILD)/logs/signoff.log 2>&1; status=$$?; \
-		tail -60 $(ECO_BUILD)/logs/signoff.log; \
-		$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) spare-report-used-fails eco2-start-fails $(ECO_CHECKS) || status=1; \
-		$(MAKE) --no-print-directory equiv-release equiv-release-fails || status=1; \
-		$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_FINAL).v CHECKS_BUILD=$(ECO_BUILD)/checks || status=1; \
 		exit $$status
 
 # Spare flip-flops hang on free-running leaves, never on a bank gate
@@ -239,7 +229,7 @@ sram-slew-fails: $(FINAL).odb
 
 # CHECKS
 early: $(BUILD)/7_place_repair.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/7_place_repair.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_place_repair.def
 
 FLOOR_SOURCE ?= $(BUILD)/7_place_repair
 
@@ -251,20 +241,14 @@ check-floorplan-fails: $(BUILD)/7_place_repair.odb
 	! FLOOR_DEF=$(BUILD)/7_place_repair.def FLOOR_CASE=tests/cases/macro_facing_edge.tcl \
 		$(LAYOUT_CHECK_RUN) scripts/check_floorplan.tcl
 
+# Two neighbouring hit pins traded on the north edge must fail the pin order check
+check-pin-order-fails: $(FLOOR_SOURCE).odb
+	! FLOOR_DEF=$(FLOOR_SOURCE).def FLOOR_CASE=tests/cases/pin_swap.tcl \
+		$(LAYOUT_CHECK_RUN) scripts/check_floorplan.tcl > $(dir $(FLOOR_SOURCE))logs/pin_order_fails.log 2>&1
+	@grep -E '^pin-order +FAIL' $(dir $(FLOOR_SOURCE))logs/pin_order_fails.log
+
 equiv: $(BUILD)/7_place_repair.odb
 	BUILD=$(BUILD) TOP=$(TOP) RTL_FILES="$(DESIGN_RTL)" THREADS=$(THREADS) $(EQ_RUN) $(BUILD)/7_place_repair.v
-
-# The synthesis of the patched RTL of release 1.4 against the RTL of release 1.3 (commit 7f6b3f3),
-# from a chip reset with scan_en low, no write that sets IRQ_ENABLE bit 3 and IRQ_STATUS bit 3 unread
-RELEASE_RTL ?= 7f6b3f3
-
-equiv-release: $(ECO_BUILD)/synth/$(TOP).v $(SRAM_LIBS)
-	BUILD=$(BUILD) ECO_SYNTH=$(ECO_BUILD)/synth TOP=$(TOP) THREADS=$(THREADS) $(EQ_RELEASE_RUN) $(RELEASE_RTL)
-
-# IRQ_ENABLE bit 3 tied high must make it report a difference (exit 1), not only fail to run
-equiv-release-fails: $(ECO_BUILD)/synth/$(TOP).v $(SRAM_LIBS)
-	BUILD=$(BUILD) ECO_SYNTH=$(ECO_BUILD)/synth TOP=$(TOP) THREADS=$(THREADS) \
-		EQ_CASE=tests/cases/stop_enable_tied_high.py $(EQ_RELEASE_RUN) $(RELEASE_RTL); test $$? -eq 1
 
 picture: $(BUILD)/7_place_repair.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/7_place_repair.def PICTURE=$(BUILD)/place.png \
@@ -280,6 +264,7 @@ include model/murphi/model.mk
 include scripts/ci.mk
 include scripts/checks.mk
 include scripts/spare.mk
+include scripts/mutant_proof.mk
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.sum $(BUILD)/synth $(BUILD)/logs

@@ -81,7 +81,8 @@
       "+test=link",
       "+test=fit_accuracy",
       "+test=crossing",
-      "+test=channel_mask"
+      "+test=channel_mask",
+      "+test=stop_irq"
     ]
   },
   "spec": "doc/specification.rst",

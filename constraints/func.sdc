@@ -151,6 +151,12 @@ set fit_config [get_cells {u_apb.cfg_level* u_apb.cfg_shape* u_apb.cfg_fit_lead*
 set_max_delay 12.5 -ignore_clock_latency -from $fit_config -to [get_clocks core_clk]
 # No hold relation between unrelated clocks
 set_false_path -hold -from $fit_config -to [get_clocks core_clk]
+set stop_sync [get_pins u_tables.u_sync_stopped.meta_q*/D]
+# The stop controller's stopped (acq_clk) into the stop interrupt's two-stage synchronizer on the
+# ungated core branch. One core period keeps irq within 5 core_clk cycles of stopped rising.
+set_max_delay 12.5 -ignore_clock_latency -to $stop_sync
+# No hold relation between unrelated clocks
+set_false_path -hold -to $stop_sync
 
 # CROSSINGS INTO LINK_CLK
 set link_sync [get_pins u_clk_rst.u_sync_link_reset.meta_q*/D]

@@ -16,6 +16,8 @@ package ferrite_model_pkg;
     int          shape [16];
     int          fit_lead;
     bit [15:0]   channel_mask;        // CHANNEL_MASK as written over APB
+    bit          stop_status;         // IRQ_STATUS bit 3
+    bit          stop_enable;         // IRQ_ENABLE bit 3
 
     int          step_t0 [4];         // t0 after each iteration of the last integer fit
 
@@ -29,6 +31,8 @@ package ferrite_model_pkg;
       shape = '{default: 0};
       fit_lead = 4;
       channel_mask = '0;
+      stop_status = 1'b0;
+      stop_enable = 1'b0;
       step_t0 = '{default: 0};
       template_known = '{default: 1'b0};
     endfunction
@@ -38,6 +42,35 @@ package ferrite_model_pkg;
     // passed the synchronizers
     function bit hit_masked(int port, int chan);
       return channel_mask[4 * port + chan];
+    endfunction
+
+    // ACQUISITION STOP INTERRUPT
+    // Bit 3 of IRQ_STATUS is set when a stop begins and cleared by writing 1. A stop that begins
+    // on the clearing edge wins, so begun is applied after the clear.
+    function void stop_interrupt(bit begun, bit clear);
+      stop_status = begun | (stop_status & ~clear);
+    endfunction
+
+    function void stop_begins();
+      stop_interrupt(1'b1, 1'b0);
+    endfunction
+
+    function void irq_status_written(logic [31:0] data);
+      stop_interrupt(1'b0, data[3]);
+    endfunction
+
+    function void irq_enable_written(logic [31:0] data);
+      stop_enable = data[3];
+    endfunction
+
+    // Chip and core domain resets clear both bits and never set them
+    function void core_cleared();
+      stop_status = 1'b0;
+      stop_enable = 1'b0;
+    endfunction
+
+    function bit stop_irq();
+      return stop_status & stop_enable;
     endfunction
 
     // ARITHMETIC

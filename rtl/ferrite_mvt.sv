@@ -485,7 +485,8 @@ module ferrite_mvt
     .acq_rst_n      (acq_rst_n),
     .link_rst_n     (link_rst_n),
     .rec_not_empty  (rec_rd_valid),
-    .irq            (irq),
+    .acq_stopped    (acq_stopped),
+    .irq_out        (irq),
     .status_core    (status_core)
   );
 

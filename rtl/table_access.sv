@@ -37,7 +37,8 @@ module table_access
   input  logic                     acq_rst_n,
   input  logic                     link_rst_n,
   input  logic                     rec_not_empty,
-  output logic                     irq,
+  input  logic                     acq_stopped,     // stop controller's stopped, acq_clk domain
+  output logic                     irq_out,
   output logic [6:0]               status_core
 );
 
@@ -66,6 +67,8 @@ module table_access
   logic [8:0]  word_addr;
   logic [2:0]  irq_status;
   logic [2:0]  irq_enable;
+  logic        stop_status;                  // IRQ_STATUS bit 3
+  logic        stop_enable;                  // IRQ_ENABLE bit 3
   logic [N_LANES-1:0] lane_req;
   logic        comb_req;
   logic        ready;                        // out of reset since the last edge
@@ -142,8 +145,8 @@ module table_access
         table_start = combiner_table | lane_broadcast | lane_present;
         decode_err = ~table_start;
       end
-      ADDR_IRQ_STATUS:      decode_rdata[2:0] = irq_status;
-      ADDR_IRQ_ENABLE:      decode_rdata[2:0] = irq_enable;
+      ADDR_IRQ_STATUS:      decode_rdata[3:0] = {stop_status, irq_status};
+      ADDR_IRQ_ENABLE:      decode_rdata[3:0] = {stop_enable, irq_enable};
       ADDR_EVENTS_WHOLE:    decode_rdata = event_count[0];
       ADDR_EVENTS_OVERFLOW: decode_rdata = event_count[1];
       ADDR_EVENTS_CUT:      decode_rdata = event_count[2];
@@ -261,6 +264,7 @@ module table_access
   // INTERRUPT
   // irq is taken from the next register values so that it settles on the same edge as
   // IRQ_STATUS, since the core clock gate may close right after that edge.
+  logic       irq;                           // bits 2:0 into irq, from the next register values
   logic       status_write;
   logic       enable_write;
   logic [2:0] irq_clear;
@@ -284,6 +288,51 @@ module table_access
       irq <= |(irq_status_next & irq_enable_next);
     end
   end
+
+  // ACQUISITION STOP INTERRUPT
+  // IRQ_STATUS bit 3 is set on the rising edge of the stop controller's stopped as this domain
+  // sees it, and IRQ_ENABLE bit 3 gates it into irq. Both are on the ungated root, so that a stop
+  // raises irq while the core gate is closed. The synchronizer and the previous value are in the
+  // chip reset class, so that releasing a core domain reset during a stop does not count it again;
+  // stopped resets to 0, so no reset sets the bit.
+  logic stopped_sync;
+  logic stopped_prev;
+  logic stop_begin;
+  logic stop_clear;
+
+  synchronizer #(.WIDTH(1), .RESET_VALUE(1'b0)) u_sync_stopped (
+    .clk   (clk_free),
+    .rst_n (chip_rst_n),
+    .d     (acq_stopped),
+    .q     (stopped_sync)
+  );
+
+  always_ff @(posedge clk_free or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      stopped_prev <= 1'b0;
+    end else begin
+      stopped_prev <= stopped_sync;
+    end
+  end
+
+  // A write reaches these registers on the edge that answers it, while the core gate is open, so
+  // the write strobes are high for one ungated edge. A new stop on the clearing edge wins.
+  assign stop_begin = stopped_sync & ~stopped_prev;
+  assign stop_clear = status_write & req_wdata[3];
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_status <= 1'b0;
+      stop_enable <= 1'b0;
+    end else begin
+      stop_status <= stop_begin | (stop_status & ~stop_clear);
+      if (enable_write) begin
+        stop_enable <= req_wdata[3];
+      end
+    end
+  end
+
+  assign irq_out = irq | (stop_status & stop_enable);
 
   // STATUS
   logic [1:0] resets_sync;                   // link, acq reset, active low

@@ -88,7 +88,8 @@ xcheck-fails: $(RTL_FILES) scripts/xcheck/xcheck_tb.sv scripts/xcheck/drop_reset
 # the RTL are checked here, on every test of the bench at seed 1
 ASSERT_DIR := $(CHECKS_BUILD)/assert
 ASSERT_FAIL_DIR := $(CHECKS_BUILD)/assert_fails
-ASSERT_TESTS := workload stop_restart domain_reset chip_reset overflow tables time_sync link fit_accuracy crossing channel_mask
+ASSERT_TESTS := workload stop_restart domain_reset chip_reset overflow tables time_sync link fit_accuracy crossing channel_mask \
+	stop_irq
 BENCH_FILES := model/ferrite_model.sv tb/ferrite_tb_pkg.sv tb/ferrite_tb.sv
 
 .PHONY: assert-bench assert-bench-fails

@@ -6,7 +6,7 @@ SPARE_USED ?=
 SPARE_RUN = SPARE_USED=$(SPARE_USED) $(LAYOUT_CHECK_RUN) -threads $(THREADS) scripts/spare_report.tcl
 SPARE_LINES := '^[a-z-]+ +(PASS|FAIL|NOTE) |^spare report:'
 
-.PHONY: spare-report spare-report-fails spare-report-used-fails spare-picture eco-picture
+.PHONY: spare-report spare-report-fails spare-picture
 
 spare-report: $(FINAL).def scripts/spare_report.tcl $(SPARE_USED)
 	@mkdir -p $(SPARE_BUILD)
@@ -24,22 +24,6 @@ spare-report-fails: $(FINAL).def scripts/spare_report.tcl tests/cases/spare_in_c
 		$(SPARE_RUN) > $(SPARE_BUILD)/spare_kind_missing.log 2>&1
 	@grep -E '^distance +FAIL +xnor2 ' $(SPARE_BUILD)/spare_kind_missing.log
 
-# A spare inverter of a group that the fix leaves alone, tied to a logic net, must fail the check of
-# the spares in use
-spare-report-used-fails: $(FINAL).def scripts/spare_report.tcl tests/cases/spare_used_changed.tcl $(SPARE_USED)
-	@test -n "$(SPARE_USED)" || { echo "spare-report-used-fails: SPARE_USED names no metal fix"; exit 1; }
-	@mkdir -p $(SPARE_BUILD)
-	! SPARE_DEF=$(FINAL).def SPARE_REPORT=$(SPARE_BUILD)/spare_used_changed.txt SPARE_CASE=tests/cases/spare_used_changed.tcl \
-		$(SPARE_RUN) > $(SPARE_BUILD)/spare_used_changed.log 2>&1
-	@grep -E '^used +FAIL .* 1 spares changed but not listed spare_5_inv_0' $(SPARE_BUILD)/spare_used_changed.log
-
 spare-picture: $(FINAL).def flow/spare_picture.py
 	@mkdir -p $(SPARE_BUILD)
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/spare_picture.py $(FINAL).def $(SPARE_BUILD)/layout.png "$(LAYOUT_LEFS)"
-
-ECO_PICTURE ?= $(SPARE_BUILD)/eco.png
-
-eco-picture: $(FINAL).def flow/eco_picture.py $(SPARE_USED)
-	@test -n "$(SPARE_USED)" || { echo "eco-picture: SPARE_USED names no metal fix"; exit 1; }
-	@mkdir -p $(dir $(ECO_PICTURE))
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/eco_picture.py $(FINAL).def $(ECO_PICTURE) "$(LAYOUT_LEFS)" $(SPARE_USED)

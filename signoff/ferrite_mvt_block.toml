@@ -26,8 +26,8 @@ reason = "Gray FIFO pointers, the APB request and answer toggles, the domain res
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_stop.stopped"]
-to = ["u_apb.u_sync_acq_status.meta_q"]
-reason = "STATUS bit 3, acquisition stopped, into a two-stage synchronizer on apb_clk"
+to = ["u_apb.u_sync_acq_status.meta_q", "u_tables.u_sync_stopped.meta_q"]
+reason = "STATUS bit 3, acquisition stopped, into a two-stage synchronizer on apb_clk, and the start of a stop for IRQ_STATUS bit 3 into a two-stage synchronizer on the ungated core branch, whose first stage is bounded by one core period in constraints/func.sdc"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,5 +1,6 @@
-# Ferrite-MVT multi-threshold event digitizer, ECO 2 in metal on the release 1.3 layout of block ferrite_mvt:
-# the block's limits, unchanged. The ECO's frozen table and own targets stay in signoff/ferrite_mvt_eco2.toml.
+# Ferrite-MVT multi-threshold event digitizer, release 2.0, the compact derivative of block ferrite_mvt:
+# the block's limits of release 1.4, unchanged, and the derivative's outline. Everything that follows
+# the implementation stays in signoff/ferrite_mvt_compact.toml.
 
 kind = "block"
 kit = "sky130hd"
@@ -123,10 +124,10 @@ max = 4.0
 figure = "bench_max_ready_cycles"  # a domain's own cycles from its clock restart or reset release to accepting data
 max = 8.0
 
-# Outline at RTL freeze: core sized for 48% starting utilization at 2:1, with its margins
+# Outline of the compact derivative: a rectangle near 2:1, about 28% below release 1.4's 4.979 mm2
 [[goal]]
 figure = "die_area_um2"
-max = 4990000.0
+max = 3600000.0
 
 # Release 1.1: power on the sustained workload, 20% below release 1.0 (90.7 mW)
 [[goal]]

@@ -1,4 +1,4 @@
-include = ["signoff/ferrite_mvt.limits.toml", "signoff/power_sources.toml", "signoff/ferrite_mvt_block.toml"]
+include = ["signoff/ferrite_mvt_compact.limits.toml", "signoff/power_sources.toml", "signoff/ferrite_mvt_block.toml"]
 design = "design.json"
 
 [files]
