@@ -23,25 +23,3 @@ eq_run() {
     esac
     return $status
 }
-
-# A release's RTL as the golden reference and a copy of the netlist in a synthesis folder as the
-# candidate, with EQ_CASE's fault planted in the copy; sets golden_files
-eq_release_pair() {
-    local work=$1 release=$2 root=$3 synth=$4
-    if ! git -C "$root" rev-parse --quiet --verify "$release^{commit}" > /dev/null; then
-        echo "equivalence: no commit $release in this repository"
-        return 2
-    fi
-    rm -rf "$work"
-    mkdir -p "$work/golden/src" "$work/candidate"
-    eq_libraries "$work"
-
-    git -C "$root" archive "$release" rtl design.json | tar -x -C "$work/golden/src"
-    golden_files=$(cd "$work/golden/src" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-    (cd "$work/golden/src" && gatesyn ref --top "$TOP" $lib_args --findings "$work/golden/findings.txt" \
-        -o "$work/golden/ref.v" $golden_files) > "$work/golden.log" 2>&1
-
-    cp "$synth/$TOP.v" "$work/candidate/netlist.v"
-    cp -r "$synth/stages" "$work/candidate/hints"
-    if [ -n "${EQ_CASE:-}" ]; then python3 "$root/$EQ_CASE" "$work/candidate/netlist.v"; fi
-}
