@@ -692,35 +692,83 @@ domain.
 Floorplan
 ---------
 
-The seven macros take 1.80 mm2 (five 683.1 x 416.5 um and two 479.8 x 397.5 um). Synthesis gives
-about 0.49 mm2 of cells (0.489 mm2 for the RTL of commit a4e8b45). Taps fill 1.6% of every row (one
-0.46 um tap in each 28 um), so a starting utilization of 48% (cells, taps and macros over the core)
-needs
+This is the floorplan of release 2.0, the compact derivative. Release 1.4 (commit 5d5168e) keeps
+the outline that the requirements set, a core sized for 48% starting utilization (3124.78 x
+1561.28 um, die 4.979 mm2). Release 2.0 takes the same function, clocks, modes, ports and budgets
+into a die of at most 3.60 mm2, for die cost, so its outline is set by the die instead. That packs
+the core to about 68% starting utilization, denser than 48% and so a harder floorplan. The 68%
+applies to 2.0 alone.
 
-    core = (0.489 + 0.984 x 1.804) / (0.48 - 0.016) = 4.88 mm2,
+The seven macros take 1.80 mm2 (five 683.1 x 416.5 um and two 479.8 x 397.5 um). The topology is
+that of 1.4 closed up. The two macro rows lie against the north and south core edges, each macro's
+data edge faces the corridor between the rows, and paired macros face each other's address edge
+across a 60 um channel. The south row sets the width and the rows with the corridor set the height:
 
-which at 2:1 is 3124 x 1562 um, with the long edge north facing the TDC bank. On the placement
-grid the core is 3124.78 x 1561.28 um, fixed at RTL freeze so that later netlists keep it; the die
-adds 10.12 um at the sides and 10.88 um at top and bottom, 3145.02 x 1583.04 um or 4.979 mm2. An
-earlier netlist, 127 cells larger, gave 3145.48 x 1585.76 um.
+    width  = 2 x 683.1 + 2 x 479.8 + 2 x 60.26 (channels) + 213 (south gap) = 2658.92 um
+    height = 416.5 + 416.5 + 483 (corridor) = 1316.0 um
 
-* A 201 um acquisition band runs along the north edge, under the hit ports.
-* The upper row holds the three model tables, data edge south, its top edge 0.8 um above a
-  multiple of 6.9 um so that the router's tracks line up with the macro pins. The record FIFO sits
-  in the 680 um gap beside the third table, between the band and the dispatcher.
-* The lower row holds the two crystal map halves, the gain and the walk table, flush on the south
-  edge, data edge north. Its central window, 679 um wide between the crystal map and gain tables,
-  holds all 113 south pins, the APB registers and the reset synchronizers.
-* The corridor between the rows is 530 um. The lanes sit beside their tables and the combiner
-  above the lower row's centre, within about 1.2 mm of its four tables.
-* Address edges face each other in pairs across 60.26 um channels (131 sites), never the core
-  edge. Every macro keeps a 10 um routing-only strip on its other sides for the port-1 tie nets.
+On the placement grid (0.46 um sites, 2.72 um rows) the core is 2659.72 x 1316.48 um, 3.501 mm2.
+The die adds 10.12 um at the sides and 10.88 um at top and bottom, 2679.96 x 1338.24 um or
+3.586 mm2, with width over height 2.003. Macros, placed cells and taps fill 67.0% of the core on
+the first placement, and the clock trees and routing repair bring it to about 68%.
 
-The layout scripts place the macros by query from these rules (``flow/1_floorplan.tcl``), and
-``scripts/check_floorplan.tcl`` holds the placed design to them. The pins were placed within the
-edge stretches of the port table for release 1.1; from release 1.3 each pin stands where release
-1.2 has it (``flow/pins.tcl``), since a new netlist would move them along their edges and the top
-must see the same abstract.
+* The south row holds the two crystal map halves at the west end and the gain and walk tables at
+  the east end, flush on the south edge, data edge north. The south gap between the crystal map
+  and the gain table is 213.44 um. It holds all 113 south pins, the APB registers and the reset
+  synchronizers.
+* The north row holds the three model tables, data edge south, its top edge 1.42 um above a
+  multiple of 6.9 um so that the router's tracks line up with the macro pins (1.14 um below the
+  core edge). Lanes 0 and 1 pair their address edges at the west end, and lane 2 stands flush at
+  the east end with its address edge facing the north gap, which is 550.16 um wide. The gap holds
+  the hit ports, the channel records, the time base, the event builder and the record FIFO.
+* The corridor between the data edges is 482.26 um, 462 um of rows inside the halos. The lanes sit
+  beside their tables, the combiner over the south gap and the output FIFO and link towards the
+  east edge, where the link pins enter.
+* Every macro keeps a 10 um routing-only strip on its other sides for the port-1 tie nets, and the
+  three channels carry soft placement blockages.
+
+The width over height follows from the gap and corridor widths, which are the floorplan's
+constraints. The corridor carries every net between the rows, since the macros block met1 to met4,
+and the first placement routed globally with no overflow and at most 27% of any layer's capacity
+in use (run 028).
+
+Pins
+~~~~
+
+Every port stays on its 1.4 edge, in 1.4's order along that edge, with 1.4's layers and sizes
+(``flow/pins_1.4.tcl``, written from 1.4's abstract). Pin centres stand on routing tracks two
+tracks apart (0.92 um on met2 at the north and south edges, 1.36 um on met3 at the east edge). In
+1.4's order at that pitch ``rst_n`` would touch ``apb_clk`` and ``test_clk`` would touch
+``core_clk``, so every clock pin and ``rst_n`` keeps five tracks from each neighbour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Place
+   * - North
+     - 47: ``hit0`` to ``hit3``, ``acq_clk``, ``acq_stop_req``, ``acq_stop_ack``
+     - five stretches in 1.4's order (``hit0``, ``hit1``, the clock and stop handshake, ``hit2``,
+       ``hit3``), each centred in one fifth of the north gap between the halos (106 um a fifth)
+   * - South
+     - 113: APB, ``irq``, ``status``, ``rst_n``, ``time_sync``, ``core_clk``, ``apb_clk``, test pins
+     - one stretch centred in the south gap, about 128 um long
+   * - East
+     - 11: ``link_clk``, ``link_ready``, ``link_valid``, ``link_data``
+     - one stretch centred where the corridor meets the east edge
+
+The hit ports could instead stay spread over the whole north edge above a thin acquisition band, as
+in 1.4. A band of 40 um takes the same height from the corridor, since the die cannot grow. Both
+were placed and routed globally (run 028): the band gave no overflow either, but the worst hit
+port path had 3.05 ns of setup slack on placement wires against 3.75 ns in the gap (``hit0`` runs
+1 mm along the band to its capture register), the corridor lost 41 um, and the spare groups did not
+fit the band without giving up their margins. The hit ports therefore enter in the north gap, and
+the top routes them there (integration notes, "Release 2.0").
+
+The layout scripts place the macros and pins by query from these rules (``flow/1_floorplan.tcl``),
+and ``scripts/check_floorplan.tcl`` holds the placed design to them, pin order and pin spacing
+included.
 
 Channel mask
 ------------
@@ -807,55 +855,59 @@ Groups and spacing
 ~~~~~~~~~~~~~~~~~~
 
 A group is two rows of cells, at most 26 um wide, so that each of its kinds is within 13 um of
-the group's centre. Groups sit in the standard-cell area: the core (3124.78 x 1561.28 um, 4.879 mm2)
-less the seven macros with their 10 um halos and the three channel blockages between macro pairs,
-1.965 mm2 in all, which leaves 2.914 mm2. No group sits in a channel or a halo, where the core
-reset tree and the SRAM port-1 tie nets run, and no group centre comes within 20 um of one, so
-that legalization cannot push a cell in. A group centre keeps 13 um, half a group's width, from the
-core edge, where the port buffers sit in the outermost rows.
+the group's centre. Groups sit in the standard-cell area: the core (2659.72 x 1316.48 um, 3.501
+mm2) less the seven macros with their 10 um halos and the three channel blockages between macro
+pairs, 1.957 mm2 in all, which leaves about 1.54 mm2 (2.914 mm2 in release 1.4). No group sits in a
+channel or a halo, where the core reset tree and the SRAM port-1 tie nets run, and no group centre
+comes within 20 um of one, so that legalization cannot push a cell in. A group centre keeps 13 um,
+half a group's width, from the core edge, where the port buffers sit in the outermost rows.
 
-The groups start on a staggered lattice: rows 188 um apart, points 216 um apart in a row from
-108 um east of the core's west edge, every other row shifted by 108 um. No place inside the
-lattice is farther than 125.0 um from the nearest lattice point (the circumradius of the lattice's
-triangle of 216, 216.8 and 216.8 um). The rows are counted from the north edge, where the hit
-ports enter and their nets run along the acquisition band: the top row lies 125 um below it, so
-the edge is within reach above each point, and the bottom row lies 120.3 um above the south edge.
-Of the lattice's 112 points in the core, 70 lie in allowed places on this floorplan; a point is
-taken when a logic cell lies within 125 um of it. The logic does not fill the standard-cell area
-evenly: at the placement density of 0.55 it covers about a third of the die around the centre,
-and cells that connect to the SRAMs sit along the macro edges. Between two points of the top row
-the north edge is up to 165 um from the lattice, and the row ends fall short of the west and east
-edges. Wherever a logic cell is still farther than 125 um from every group centre, along the macro
-edges and at the core's edges and corners, a group is added at the allowed place nearest the
-cell that misses its reach most, until none does.
+1.4's lattice (216 x 188 um, rows counted from the north edge) gives only 31 to 35 points in this
+area, and only two of its rows cross the corridor, which leaves one macro data edge about 200 um
+from both. The lattice of 2.0 is built around the corridor instead. Its rows are 165 um apart,
+and the middle one runs along the corridor's centre line, so that three rows span the corridor
+and the outer two lie 66 um from the halo of each data edge. Points are 200 um apart in a row, from
+100 um east of the core's west edge, every other row shifted by 100 um. No place between the rows
+is farther than 112.8 um from a lattice point (the circumradius of the triangle of 200, 192.9 and
+192.9 um), and a place on the halo edge of the corridor, midway between two points, is 119.9 um
+from them. The same rows continue into the north and south gaps, 162.67 um above the core's south
+edge for the first.
+
+Every lattice point in an allowed place takes a group, whether or not logic lies near it at global
+placement. The macro buses cross the whole corridor, and in 1.4 the load buffers that repair put
+on them at its empty west end fell out of reach. Wherever a logic cell is still farther than 125 um
+from every group centre (at the core's edges, in the gaps' outer corners), a group is added at the
+allowed place nearest the cell that misses its reach most, until none does.
 
 Placement repair later puts a buffer at every signal pin, which does not exist yet when the groups
 are placed, so the stage counts each signal pin as a logic cell at the nearest place in the core.
 Repair also puts repeaters on the port nets near the edge, so cells and pins within 30 um of the
 core edge take a reach of 110 um. The stage leaves out the few cells that global placement put
-inside a halo or a channel, since legalization moves them to its edge. Repeaters that repair puts
-on long port nets further in cannot be foreseen, and some of them can end beyond the target
-(``README.md``, open items).
+inside a halo or a channel, since legalization moves them to its edge.
 
 A logic cell is any standard cell but taps, ties, antenna diodes, fill, spares and the cells of the
 clock trees (the buffers, inverters, muxes and gates between a clock port and the clock pins),
 which a metal fix never changes. Distances are straight lines between cell centres, measured on
 the finished layout, where repair and hold buffers count too. A fix's wire runs along x and y, so
 it can be up to 1.41 times the distance. Repair buffers on the SRAM address nets sit inside the
-channels, which the address edges face and where no spare may sit, up to 400 um from the channel
-mouth. They are listed by the spare report with their distance and are not held to the target.
+channels, which the address edges face and where no spare may sit. They are listed by the spare
+report with their distance and are not held to the target.
 
-Targets, set from the floorplan before the first layout with spares, and held by the spare report:
+Targets of release 2.0, set from the floorplan before its first layout with spares, and held by
+the spare report:
 
-* between 55 and 80 groups: the lattice's 70 allowed points, less those with no logic near, and
-  the groups added at the edges, the total held by the area below;
+* between 45 and 60 groups: 46 allowed lattice points on this floorplan and the groups added at
+  the edges and in the gaps' corners (9 on the first placement);
 * in each group the table's count of every kind, so ``inv``, ``nand2`` and ``nor2`` twice the
   group count and every other kind once;
-* every logic cell outside the channels within 150 um of the nearest spare of each kind (125 um to
+* every logic cell outside the channels within 150 um of the nearest spare of each kind (120 um to
   a group centre, 13 um within the group, the rest for legalization and for repair buffers placed
   after the spare stage);
-* at most 80 x 131.4 = 10,512 um2 of spare cells, 1.9% of 1.1's 559,574 um2 of cells;
+* at most 60 x 131.4 = 7,884 um2 of spare cells, 1.5% of the cell area;
 * no spare cell in a channel blockage or a macro halo.
+
+The distance target was missed in releases 1.3 and 1.4 (215.8 um on a load buffer that repair put
+in the empty west corridor).
 
 Domains, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -920,14 +972,12 @@ and scan stay as they are. A kind that a group has run out of is taken from the 
 Acquisition stop interrupt (release 1.4)
 ----------------------------------------
 
-Release 1.4 is ECO 2, made in the metal layers of the signed-off 1.3 layout with 1.3's spare
-cells. The TDC bank stops ``acq_clk`` for recalibration, and hits are refused for the whole stop.
-Dead-time correction needs each stop, and a poll of ``STATUS`` bit 3 over APB misses short ones, so
-the start of a stop now raises an interrupt. The committed RTL, scripts and bench stay those of
-1.3, so that ``make`` rebuilds the 1.3 database. The change is the patch ``eco/stop_irq.patch``
-(RTL, model, bench and the block's file list), which ``make`` applies to a copy in
-``build/eco2/src``, and the metal fix ``eco/stop_irq.metal``, which the stage
-``flow/12_eco_stop.tcl`` makes on the finished 1.3 database.
+Release 1.4 added an interrupt at the start of each acquisition stop. The TDC bank stops
+``acq_clk`` for recalibration, and hits are refused for the whole stop. Dead-time correction needs
+each stop, and a poll of ``STATUS`` bit 3 over APB misses short ones. 1.4 made the change as ECO 2,
+in the metal layers of the signed-off 1.3 layout with 1.3's spare cells (commit 5d5168e keeps its
+patch, metal fix and stage). From release 2.0 it is part of the RTL, and the five registers below
+are ordinary cells of the layout.
 
 Function
 ~~~~~~~~
@@ -946,7 +996,7 @@ crosses into the core domain through a two-stage synchronizer, and a third flip-
 previous synchronized value for the edge. The three are on the ungated core branch and in the chip
 reset class, so that releasing a core domain reset during a stop does not count that stop again.
 Bit 3 and its enable are on the ungated branch too, in the core domain reset class like bits 2:0.
-``stopped`` resets to 0, so neither reset sets the bit. In the patched RTL the five registers sit
+``stopped`` resets to 0, so neither reset sets the bit. In the RTL the five registers sit
 in ``table_access`` on ``clk_free`` (``u_sync_stopped``, ``stopped_prev``, ``stop_status``,
 ``stop_enable``), and ``irq`` is the 1.3 ``irq`` register ORed with ``stop_status & stop_enable``.
 A write reaches the new registers on the edge that answers it, while the request keeps the core
@@ -970,103 +1020,80 @@ missed in three cases, which software must allow for:
 - a stop that begins and ends while ``core_clk`` is stopped;
 - a stop that begins while the core domain is in reset, since the edge is taken at the release.
 
-The metal fix
-~~~~~~~~~~~~~
+In 1.4 the five registers were spare ``sdfrtp`` flip-flops of 1.3's groups, rewired in metal
+(``eco/stop_irq.metal`` at commit 5d5168e). The synchronizer's first stage keeps its bound of one
+core period with no hold check (``constraints/func.sdc``) and its place in the sign-off's crossing
+entry for ``u_stop.stopped``, both moved there from the ECO's own configuration.
 
-The fix is the gate-level patch ``eco/stop_irq.metal``, made from the synthesis of the patched
-RTL: it names each spare that it takes, by instance and group, and every connection that it cuts
-or makes. No cell is added, removed, moved or resized. Taps, filler cells, the clock tree, the grid
-and met5 stay as they are. A used spare's inputs are cut from its group's tie nets, and a used
-flip-flop's ``RESET_B`` moves from the tie to the reset net of its class, taken from a leaf of that
-reset tree near the flip-flop: ``net10607``, the core domain's leaf of the chip reset, which
-``u_clk_rst.u_core_chip_rst`` releases on ``core_clk``, for the three synchronizer flip-flops, and
-``net10768`` and ``net10766``, leaves of the core domain reset, for the two bits. Its clock, scan input and scan enable stay, so the chains keep 1.3's
-order and lengths. Only the changed nets are routed again, on met1 to met4, while every other net
-keeps its wires. Metal fill on met1 to met4 within the fill rules' 3 um of a new wire or via is
-removed, and no other fill changes. The masks that may change are ``mcon``, met1, ``via``, met2,
-``via2``, met3, ``via3`` and met4. Antenna misses are mended by a change of layer, since no diode can be added.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 26 44
+Release 2.0 targets
+-------------------
 
-   * - Function
-     - Spares (group)
-     - Connection
-   * - Synchronizer, first stage
-     - ``dfr`` (44)
-     - D from ``u_stop.stopped``, beside it, chip reset
-   * - Synchronizer, second stage
-     - ``dfr`` (37)
-     - Between the acquisition band and the interrupt registers, chip reset
-   * - Previous value and edge
-     - ``dfr``, ``inv``, ``nand2`` (24)
-     - Chip reset
-   * - Write data bit 3 and the selects of 0x10C and 0x110
-     - ``buf`` (12), ``buf`` and ``inv`` (23), ``inv`` (12)
-     - Repeaters beside the request register and the decode, whose nets are weak for the distance
-   * - ``IRQ_STATUS`` bit 3
-     - ``dfr``, ``nor2`` and ``nand2`` x2 (23), ``nand2`` and ``buf`` (24)
-     - Write strobe, set/clear term and a buffer for its readers, core domain reset
-   * - ``IRQ_ENABLE`` bit 3
-     - ``dfr`` and ``buf`` (11), ``nor2`` and ``mux2`` (23)
-     - Write strobe and hold multiplexer, core domain reset
-   * - Read data bit 3 at 0x10C and 0x110
-     - ``nand2`` x2, ``oai21``, ``nor2``, ``inv`` (12)
-     - ORed into the answer data of ``cack_rdata[3]``
-   * - ``irq``
-     - ``aoi21``, ``inv`` (0)
-     - Beside the port buffer at the die edge, fed from the ``irq`` register's buffer, which also
-       drives a scan input and keeps it
+The targets below are the block's, held by the sign-off with the locked limits of release 1.4 and
+the derivative's die goal (``signoff/ferrite_mvt_compact.limits.toml``), and by our own checks. They
+were set from the floorplan and a trial tree on the first placement, before the layout was routed.
 
-Group 12 is clocked by ``apb_clk``, so only its gates are taken. All five flip-flops are
-``sdfrtp``, since each belongs to a reset class. The nets of the 1.3 decode that lie on its slowest
-paths (the ``IRQ_STATUS`` and ``IRQ_ENABLE`` write strobes of bits 2:0 among them) are not tapped,
-since a new load there costs the ``irq`` register's path up to 0.3 ns. The write strobes of bit 3
-are rebuilt from ``_03872_``, which is low on a decoded write and has 3 ns to spare, and from the
-selects of 0x10C (``_27244_``, outside the table state) and 0x110 (``net3346``). Each weak net is
-taken once, by the nearest spare that repeats it.
-
-Hold. The five flip-flops are the earliest core sinks (2.941 ns against up to 3.336 ns at ss in
-1.3), so paths from them into the gated branch lose hold, the read path into ``cack_rdata[3]``
-above all. Where such a path misses 1.3's hold figure, spare inverter pairs and buffers are put
-into it, since no delay cell can be added. Paths from the request registers into them gain hold.
-
-Targets
-~~~~~~~
-
-These are set before the fix is routed and are held by the ECO's sign-off
-(``signoff/ferrite_mvt_eco2.toml``) and the spare report.
+Core insertion. A smaller die does not make the core tree shallower: its depth follows its 6,283
+sinks and 2,209 gate leaves, and its root stays at the ``core_clk`` pin in the south gap. We plan
+at 1.4's 2.95 to 3.35 ns and take the plan figure from a trial tree on the first placement (run
+028). On placement wires it read 3.411 to 3.705 ns, where 1.4's tree read 3.241 to 3.563 ns against
+2.941 to 3.336 ns once routed and extracted. The same offset puts 2.0's routed tree at about 3.11
+to 3.48 ns, and the first routed layout gave 3.157 to 3.503 ns, 3 ps over the limit. Its latest
+path has the same eight stages as 1.4's, each a little slower, since the denser logic puts up to
+31 leaves on one driver. The tree builder also put the root buffer of the gated tree 200 um from
+the root gate, which then drove that wire in 0.42 ns. With the root buffer beside the gate
+(``flow/8_cts.tcl``, "Gated core root") the same placement gave 3.068 to 3.426 ns, and that figure,
+74 ps below the limit, is the plan. Smaller upper clusters (24 leaves) and trees of 16-drive cells
+only were tried on the same placement and read 3.561 and 3.531 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 30 30
 
-   * - Figure
-     - Target
-   * - Cells added, removed, moved and resized
-     - 0
-   * - Spares used
-     - 5 ``dfr`` (groups 44, 37, 24, 23, 11), 6 ``nand2`` (12, 23, 24), 3 ``inv`` (12, 24),
-       1 each of ``oai21``, ``nor2``, ``aoi21`` (12) and ``mux2`` (11), and at most 8 more
-       ``inv`` or ``buf`` for hold and slew. Run 027's trials missed load limits and cost the
-       ``irq`` register's path, so the fix as made differs (run record): 2 more ``nor2`` (23) for
-       the rebuilt write strobes, ``aoi21`` and an ``inv`` in group 0, ``mux2`` in group 23, and
-       2 ``inv`` and 4 ``buf`` among the 8
-   * - Nets changed (routed again)
-     - at most 60
-   * - Layers changed
-     - met1 to met4 with ``mcon``, ``via``, ``via2`` and ``via3``; nothing below ``mcon``,
-       and ``via4``, met5 and the grid unchanged
-   * - Setup, every new path
-     - at least 2.735 ns (1.3's worst)
-   * - Hold, every new path
-     - at least 0.144 ns (1.3's worst), or the reason
-   * - Removal, the five flip-flops
-     - at least 0.116 ns (1.3's worst), or the reason
-   * - Recovery and removal, every reset pin
-     - met at ss and ff in both modes, as in 1.3
-   * - Slew, load and fanout on every changed net
-     - within the block's limits
-   * - Clock skew and insertion
-     - 1.3's figures, since no clock net changes
+   * - Target
+     - Limit
+     - Check
+   * - Die area; width over height
+     - at most 3.60 mm2; 1.9 to 2.1
+     - sign-off ``goals``; ``make check-floorplan``
+   * - Starting utilization (macros, cells and taps over the core)
+     - 66.5% to 78% on the placed and the finished design
+     - ``make check-floorplan``
+   * - Corridor; north gap; south gap
+     - 482.26 um; 550.16 um; 213.44 um, as placed by ``flow/1_floorplan.tcl``
+     - ``make check-floorplan`` (orientations, channels, halos)
+   * - Pins
+     - 1.4's edge, order, layer and size; two tracks apart, clock and reset pins five
+     - ``make check-floorplan`` (pin sides, order, spacing) and its failing case
+       ``make check-pin-order-fails``
+   * - Core clock
+     - insertion at most 3.5 ns (plan 3.07 to 3.43 ns), skew at most 0.6 ns
+     - ``make clock-report``
+   * - Acquisition clock
+     - insertion at most 3.0 ns, skew at most 0.6 ns
+     - ``make clock-report``
+   * - Link and APB clocks
+     - skew at most 0.6 ns
+     - ``make clock-report``
+   * - Bank gates; spare flip-flops
+     - one leaf cluster each (12 sinks within 60 um); on free leaves
+     - ``make clock-report``
+   * - SRAM input slew
+     - at most 0.5 ns at every corner and mode
+     - ``make sram-slew``
+   * - Spare cells
+     - 45 to 60 groups, at most 7,884 um2, every logic cell within 150 um of each kind
+     - ``make spare-report``
+   * - Scan
+     - eight chains, each on one tree, none ending on a first synchronizer stage; every chain
+       flushed on the final netlist
+     - ``make check-floorplan``, ``make scan-flush``
+   * - Reset states
+     - no control output unknown after each reset
+     - ``make xcheck``
+   * - Setup, hold, recovery and removal at ss and ff in both modes; power; static drop
+     - no negative slack; at most 72 mW; at most 3% per rail
+     - sign-off ``slack``, ``goals``, ``ir``
+   * - Views
+     - port timing, pins and grid of the views equal to the block's
+     - ``make handoff-checks``
