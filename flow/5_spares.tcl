@@ -91,28 +91,17 @@ foreach bterm [[block] getBTerms] {
 }
 puts "5_spares: [llength $logic] logic cells and pins, $left_out more cells inside a halo or channel"
 
-proc near_logic {x y} {
-    global logic spare_reach
-    foreach point $logic {
-        lassign $point cx cy
-        if {hypot($cx - $x, $cy - $y) <= $spare_reach} { return 1 }
-    }
-    return 0
-}
-
-# Lattice points in allowed places, each with a logic cell within reach
+# Every lattice point in an allowed place, whether or not logic lies near it now, since repair,
+# the trees and the macro buses fill the corridor after this stage
 lassign $spare_pitch pitch_x pitch_y
 lassign $core_box x0 y0 x1 y1
 set groups {}
 set lattice 0
-set in_place 0
 set row 0
 for {set y [expr {$y0 + $spare_first_row}]} {$y < $y1} {set y [expr {$y + $pitch_y}]} {
     for {set x [expr {$x0 + $pitch_x / 2 * (1 + $row % 2)}]} {$x < $x1} {set x [expr {$x + $pitch_x}]} {
         incr lattice
-        if {![allowed $x $y]} continue
-        incr in_place
-        if {[near_logic $x $y]} { lappend groups [list $x $y] }
+        if {[allowed $x $y]} { lappend groups [list $x $y] }
     }
     incr row
 }
@@ -149,8 +138,8 @@ while {1} {
         expr {min($distance, hypot([lindex $point 0] - $gx, [lindex $point 1] - $gy))}
     }]
 }
-puts [format "5_spares: %d groups, %d from %d lattice points (%d in allowed places), %d added; farthest logic cell %.1f um from a group centre" \
-    [llength $groups] $from_lattice $lattice $in_place [expr {[llength $groups] - $from_lattice}] \
+puts [format "5_spares: %d groups, %d from %d lattice points, %d added; farthest logic cell %.1f um from a group centre" \
+    [llength $groups] $from_lattice $lattice [expr {[llength $groups] - $from_lattice}] \
     [tcl::mathfunc::max {*}$distances]]
 
 # DOMAINS

@@ -32,12 +32,17 @@ set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_mux_cell sky130_fd_sc_hd__mux2_4
 
 # FLOORPLAN
-set start_utilization 0.48
-set core_size {3124.78 1561.28} ;# from 48% of the RTL-freeze netlist at 2:1
-set aspect_ratio 2.0 ;# width over height, long edge north
+# The derivative's die of at most 3.6 mm2 sets the outline (specification, "Outline"): the south
+# row with its two channels and the south gap gives the width, the two rows and the corridor the
+# height. Macros, cells and taps fill about 68% of that core.
+set start_utilization 0.68
+set utilization_window {0.665 0.78} ;# placed design, before the tree and routing add their cells
+set aspect_window {1.9 2.1} ;# width over height, long edge north
 set core_margin_x 10.12
 set core_margin_y 10.88
-set acq_band_height 200.0 ;# records of the four quads under the north pins
+set corridor_height 483.0 ;# between the data edges of the two rows
+set south_gap 213.0 ;# between CMAP1 and GAIN, for the south pins and the control logic
+set acq_band_height 0.0 ;# the north row is flush with the north edge and the hit ports enter in its gap
 set address_channel 60.0 ;# least width of a channel faced by an address edge
 set macro_halo 10.0 ;# routing-only strip for the port-1 tie nets
 set min_row_width 14.0 ;# shorter row pieces get no tap
@@ -51,10 +56,17 @@ set lane_table_pattern {*u_lane*u_table.u_macro}
 set lower_row_patterns {*u_cmap0.u_macro *u_cmap1.u_macro *u_gain.u_macro *u_walk.u_macro}
 set pin_layer_vertical met2
 set pin_layer_horizontal met3
-# Edges follow the port table; the north edge has five equal stretches, west to east
+# Edges follow the port table; the north pins form five stretches, west to east, one to each fifth
+# of the north gap
 set pins_north {hit0_* hit1_* {acq_clk acq_stop_req acq_stop_ack} hit2_* hit3_*}
 set pins_east {link_clk link_ready link_valid link_data*}
 set pins_south {apb_* irq status* rst_n time_sync core_clk apb_clk test_clk test_mode scan_en scan_in* scan_out*}
+# Pins keep release 1.4's order along their edge, at two routing tracks a pin. Clock and reset pins
+# keep five tracks from their neighbours, since in 1.4's order at two tracks rst_n would touch
+# apb_clk and test_clk would touch core_clk.
+set pin_tracks 2
+set spaced_pins {acq_clk core_clk link_clk apb_clk test_clk rst_n}
+set spaced_pin_tracks 5
 set signal_layers met1-met4
 set clock_layers met3-met4
 
@@ -115,10 +127,11 @@ set spare_rows {
 }
 # Inputs held high; every other input of a gate and the flops' D are held low
 set spare_high_pins {nand2 {A B} aoi21 {A1 A2 B1} buf {A} dfr {RESET_B}}
-# Staggered lattice: rows 188 um apart, groups 216 um apart in a row, every other row shifted by
-# half, so that no point is farther than 125 um from the nearest lattice point
-set spare_pitch {216.0 188.0}
-set spare_first_row 120.3 ;# um above the core's south edge, so that the top row is 125 um below the north edge
+# Staggered lattice: rows 165 um apart, so that three rows span the corridor and each reaches a
+# macro data edge, groups 200 um apart in a row, every other row shifted by half. The middle row
+# runs along the corridor's centre line; every allowed lattice point takes a group.
+set spare_pitch {200.0 165.0}
+set spare_first_row 162.67 ;# um above the core's south edge, the corridor's centre less three rows
 set spare_reach 125.0 ;# um from a logic cell to its nearest group centre
 set spare_edge_band 30.0 ;# um from the core edge, where the port buffers and their repair sit
 set spare_edge_reach 110.0 ;# um, the reach there

@@ -31,14 +31,18 @@ foreach inst [[block] getInsts] {
 }
 
 # OUTLINE
-# Scan flip-flops, port buffers and repair add to the 48% of the floorplan; a routable block stays
-# well under 68%
+# Macros, cells and taps start at about 68% of the derivative's core; scan flip-flops, port buffers,
+# repair and the trees add to that, and a routable block stays under 78%
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {$area / $core_area}]
-result utilization [expr {$utilization >= $start_utilization - 0.005 && $utilization <= $start_utilization + 0.10}] \
-    [format "%.1f%% of a %.0f x %.0f um core" [expr {100 * $utilization}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
-set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
-result aspect [expr {abs($aspect - $aspect_ratio) <= 0.05 * $aspect_ratio}] [format "width over height %.3f" $aspect]
+lassign $utilization_window low high
+result utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "%.1f%% of a %.0f x %.0f um core (window %.1f%% to %.1f%%)" [expr {100 * $utilization}] \
+        [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] [expr {100 * $low}] [expr {100 * $high}]]
+set die [[block] getDieArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+lassign $aspect_window low high
+result aspect [expr {$aspect >= $low && $aspect <= $high}] [format "die width over height %.3f (window %.2f to %.2f)" $aspect $low $high]
 
 # KEEP-OUTS
 # No cell and no row within the halo of a macro, and every row piece long enough for a tap
@@ -121,7 +125,6 @@ foreach macro $macros {
 }
 
 # PINS
-set die [[block] getDieArea]
 foreach {side patterns} [list top [concat {*}$pins_north] right $pins_east bottom $pins_south] {
     set wrong {}
     foreach pattern $patterns {
@@ -136,6 +139,61 @@ foreach {side patterns} [list top [concat {*}$pins_north] right $pins_east botto
     }
     result pins [expr {![llength $wrong]}] "[llength $wrong] ports off the $side edge [lrange $wrong 0 4]"
 }
+
+# PIN ORDER
+# On every edge the pins follow release 1.4's order, with its layers and sizes, and clock and reset
+# pins keep their room from their neighbours
+source flow/pin_order.tcl
+set edge_side {north top south bottom east right west left}
+set order_faults {}
+set spacing_faults {}
+dict for {edge pins} [release_pin_edges] {
+    set placed {}
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            set box [lindex [$bpin getBoxes] 0]
+            set side [dict get $edge_side $edge]
+            set on [dict get [dict create \
+                top [expr {[$box yMax] == [$die yMax]}] bottom [expr {[$box yMin] == [$die yMin]}] \
+                left [expr {[$box xMin] == [$die xMin]}] right [expr {[$box xMax] == [$die xMax]}]] $side]
+            if {!$on} continue
+            set along [expr {$edge in {north south} ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
+            set width [expr {$edge in {north south} ? [$box dx] : [$box dy]}]
+            set depth [expr {$edge in {north south} ? [$box dy] : [$box dx]}]
+            lappend placed [list [microns [expr {$along / 2.0}]] [$bterm getName] [[$box getTechLayer] getName] \
+                [microns $width] [microns $depth]]
+        }
+    }
+    set placed [lsort -real -index 0 $placed]
+    set names [lmap pin $placed { lindex $pin 1 }]
+    set release_names [lmap pin $pins { lindex $pin 0 }]
+    if {$names ne $release_names} {
+        set at 0
+        while {[lindex $names $at] eq [lindex $release_names $at]} { incr at }
+        lappend order_faults "$edge: [lindex $names $at] where 1.4 has [lindex $release_names $at]"
+    }
+    foreach pin $placed {
+        lassign $pin along name layer width depth
+        set release [lsearch -inline -index 0 $pins $name]
+        if {$release ne "" && ([lindex $release 1] ne $layer || abs([lindex $release 2] - $width) > 0.001 ||
+            abs([lindex $release 3] - $depth) > 0.001)} {
+            lappend order_faults "$name: $layer $width x $depth where 1.4 has [lrange $release 1 3]"
+        }
+    }
+    puts [format "pin order %s: %d pins, %d in 1.4" $edge [llength $placed] [llength $pins]]
+    if {![llength $placed]} continue
+    set grid [[block] findTrackGrid [[[ord::get_db] getTech] findLayer [lindex $placed 0 2]]]
+    set pitch [microns [lindex [expr {$edge in {north south} ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] 2]]
+    foreach left [lrange $placed 0 end-1] right [lrange $placed 1 end] {
+        set gap [expr {[lindex $right 0] - [lindex $left 0]}]
+        set spaced [expr {[lindex $left 1] in $spaced_pins || [lindex $right 1] in $spaced_pins}]
+        set least [expr {($spaced ? $spaced_pin_tracks : $pin_tracks) * $pitch - 0.001}]
+        if {$gap < $least} { lappend spacing_faults [format "%s and %s %.2f um apart" [lindex $left 1] [lindex $right 1] $gap] }
+    }
+}
+result pin-order [expr {![llength $order_faults]}] "[llength $order_faults] departures from release 1.4 [lrange $order_faults 0 2]"
+result pin-spacing [expr {![llength $spacing_faults]}] "[llength $spacing_faults] pairs closer than their tracks [lrange $spacing_faults 0 2]"
 
 # LAYERS
 set top_level [[[[ord::get_db] getTech] findLayer met4] getRoutingLevel]

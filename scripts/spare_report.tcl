@@ -3,8 +3,8 @@ source flow/open.tcl
 source flow/scan.tcl
 
 # LIMITS
-set group_range {55 80}
-set area_limit 10512.0 ;# um2, 80 groups of 131.4 um2
+set group_range {45 60}
+set area_limit 7884.0 ;# um2, 60 groups of 131.4 um2
 set reach_limit 150.0 ;# um from a logic cell to the nearest spare of each kind
 set spare_domains {acq_clk core_clk link_clk apb_clk}
 
