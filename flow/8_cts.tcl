@@ -258,6 +258,21 @@ foreach port {acq_clk core_clk link_clk apb_clk} {
     odb::dbNet_destroy $root_net
     puts "cts: root buffer of $port taken out"
 }
+
+# GATED CORE ROOT
+# The tree builder put the gated core tree's root buffer about 200 um from the root gate, so the
+# gate (sdlclkp_4) drove that wire in 0.42 ns where the free gate takes 0.30 ns. The root buffer
+# stands beside the gate instead, and its clkbuf_16 drives the whole trunk.
+set core_gate [[block] findInst u_clk_rst.u_core_gate.u_cell]
+set root_loads [lmap iterm [[[$core_gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { $iterm getInst } else continue
+}]
+if {[llength $root_loads] != 1 || ![string match *__clkbuf_* [[[lindex $root_loads 0] getMaster] getName]]} {
+    error "cts: the core root gate drives [llength $root_loads] cells, not one root buffer"
+}
+set gate_box [$core_gate getBBox]
+[lindex $root_loads 0] setLocation [$gate_box xMax] [$gate_box yMin]
+puts "cts: root buffer [[lindex $root_loads 0] getName] beside the core root gate"
 set_propagated_clock [all_clocks]
 detailed_placement
 
