@@ -99,7 +99,17 @@ set groups {}
 set lattice 0
 set row 0
 for {set y [expr {$y0 + $spare_first_row}]} {$y < $y1} {set y [expr {$y + $pitch_y}]} {
+    set points {}
     for {set x [expr {$x0 + $pitch_x / 2 * (1 + $row % 2)}]} {$x < $x1} {set x [expr {$x + $pitch_x}]} {
+        lappend points $x
+    }
+    # A row that ends more than half a pitch from a core edge takes one more point at that edge,
+    # where the macro buses enter the corridor's ends
+    set west [expr {$x0 + $spare_edge_margin}]
+    set east [expr {$x1 - $spare_edge_margin}]
+    if {[lindex $points 0] - $west > $pitch_x / 2} { set points [linsert $points 0 $west] }
+    if {$east - [lindex $points end] > $pitch_x / 2} { lappend points $east }
+    foreach x $points {
         incr lattice
         if {[allowed $x $y]} { lappend groups [list $x $y] }
     }

@@ -36,7 +36,7 @@ set clock_mux_cell sky130_fd_sc_hd__mux2_4
 # row with its two channels and the south gap gives the width, the two rows and the corridor the
 # height. Macros, cells and taps fill about 68% of that core.
 set start_utilization 0.68
-set utilization_window {0.665 0.78} ;# placed design, before the tree and routing add their cells
+set utilization_window {0.665 0.70} ;# placed and finished design: 67.0% and 68.8% on the first layout
 set aspect_window {1.9 2.1} ;# width over height, long edge north
 set core_margin_x 10.12
 set core_margin_y 10.88

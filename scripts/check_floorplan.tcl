@@ -31,8 +31,8 @@ foreach inst [[block] getInsts] {
 }
 
 # OUTLINE
-# Macros, cells and taps start at about 68% of the derivative's core; scan flip-flops, port buffers,
-# repair and the trees add to that, and a routable block stays under 78%
+# Macros, cells and taps start at about 67% of the derivative's core and the trees and routing repair
+# add under two points; a layout that takes far more cells than planned fails the upper bound
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {$area / $core_area}]
 lassign $utilization_window low high
