@@ -122,8 +122,11 @@ finish: $(BUILD)/11_finish.gds
 FINAL ?= $(BUILD)/11_finish
 FINAL_LOGS = $(dir $(FINAL))logs
 VIEWS ?= build/views
+# Every view names its release, since 1.4 and 2.0 both hand off a block named ferrite_mvt
+RELEASE := 2.0
+RELEASE_NAME := $(TOP) release $(RELEASE), the compact derivative
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_RUN = VIEWS_DIR=$(VIEWS) VIEW_DB=$(FINAL).odb VIEW_SDC_EXTRA="$(VIEW_SDC_EXTRA)" $(PNR_RUN) flow/views.tcl
+VIEW_RUN = VIEWS_DIR=$(VIEWS) VIEW_DB=$(FINAL).odb VIEW_RELEASE="$(RELEASE_NAME)" VIEW_SDC_EXTRA="$(VIEW_SDC_EXTRA)" $(PNR_RUN) flow/views.tcl
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef \
 		$(VIEWS)/$(TOP)_func_$(corner).lib $(VIEWS)/$(TOP)_shift_$(corner).lib) \
@@ -153,9 +156,9 @@ $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_ss_100C_1v60.spef constraints/%.sdc
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v &: $(FINAL).odb flow/views.tcl
 	$(call view_run,abstract,VIEW=abstract)
 
-$(VIEWS)/$(TOP).gds: $(FINAL).gds
+$(VIEWS)/$(TOP).gds: $(FINAL).gds flow/view_gds.py
 	@mkdir -p $(VIEWS)
-	cp $< $@
+	$(PYTHON_EXE) flow/view_gds.py $< $@ "$(RELEASE_NAME)"
 
 views: $(VIEW_FILES)
 
@@ -209,7 +212,7 @@ layout-picture: $(BUILD)/10_eco.odb
 # SRAM INPUT SLEW
 # Worst slew at every SRAM input, in both modes at each corner, on the extraction of the last
 # sign-off run
-SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/$(TOP)_compact/parasitics
 SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 sram-slew: $(FINAL).odb

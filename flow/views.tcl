@@ -6,6 +6,17 @@ set view $::env(VIEW)
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss_100C_1v60"}]
 set corner_rc {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 
+# The release's name goes on the first line of every view, in the file's own comment form
+proc name_release {path open {close ""}} {
+    set file [open $path r]
+    set text [read $file]
+    close $file
+    set file [open $path w]
+    puts $file [string trimright "$open $::env(VIEW_RELEASE) $close"]
+    puts -nonewline $file $text
+    close $file
+}
+
 # KIT
 # One corner a session: with several loaded, every timing view takes the slow clock-to-output
 read_lef $tech_lef
@@ -21,6 +32,7 @@ set spef $views_dir/${design_top}_$corner.spef
 if {$view eq "func"} {
     extract_parasitics -ext_model_file $rcx_rules_dir/rules.openrcx.sky130A.[dict get $corner_rc $corner].calibre
     write_spef $spef
+    name_release $spef //
 }
 if {$view in {func shift sdc}} {
     read_spef $spef
@@ -37,6 +49,7 @@ if {$view in {func shift}} {
     run_hooks views
     write_timing_model -library_name ${design_top}_${mode}_$corner -cell_name $design_top \
         $views_dir/${design_top}_${mode}_$corner.lib
+    name_release $views_dir/${design_top}_${mode}_$corner.lib /* */
 }
 
 # CONSTRAINTS BY MODE
@@ -50,6 +63,7 @@ if {$view eq "sdc"} {
     }
     set_propagated_clock [all_clocks]
     write_sdc $views_dir/${design_top}_$mode.sdc
+    name_release $views_dir/${design_top}_$mode.sdc #
 }
 
 # ABSTRACT AND NETLISTS
@@ -57,6 +71,7 @@ if {$view eq "abstract"} {
     # The clock ports come from the router as plain signals
     foreach port {acq_clk core_clk link_clk apb_clk test_clk} { [[block] findBTerm $port] setSigType CLOCK }
     write_abstract_lef -bloat_occupied_layers $views_dir/$design_top.lef
+    name_release $views_dir/$design_top.lef #
 
     # Fill and taps hold no logic, so the netlist for the top leaves them out. The netlist with
     # supplies keeps every cell for the top's LVS.
@@ -66,4 +81,6 @@ if {$view eq "abstract"} {
     }]]
     write_verilog -remove_cells $physical $views_dir/$design_top.v
     write_verilog -include_pwr_gnd $views_dir/${design_top}_pg.v
+    name_release $views_dir/$design_top.v //
+    name_release $views_dir/${design_top}_pg.v //
 }

@@ -8,10 +8,10 @@ TIMING_DIR := $(HANDOFF_BUILD)/timing
 HANDOFF_SOURCES := signoff/power_sources.toml
 
 .PHONY: view-differences handoff-checks handoff-timing handoff-timing-fails handoff-pins handoff-pins-fails handoff-grid \
-	handoff-grid-fails power-sources power-sources-check power-sources-check-fails
+	handoff-grid-fails power-sources power-sources-check power-sources-check-fails view-release view-release-fails
 
 handoff-checks: handoff-timing handoff-timing-fails handoff-pins handoff-pins-fails handoff-grid handoff-grid-fails \
-	power-sources-check power-sources-check-fails
+	power-sources-check power-sources-check-fails view-release view-release-fails
 
 # PORT TIMING
 # The view's Liberty under a top that only wires its ports, against the routed netlist with its
@@ -79,14 +79,31 @@ handoff-pins-fails: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(FINAL).odb scripts
 handoff-grid: $(VIEWS)/$(TOP).lef $(HANDOFF_SOURCES)
 	python3 -B scripts/handoff/check_grid.py --lef $(VIEWS)/$(TOP).lef --sources $(HANDOFF_SOURCES)
 
-# The VDD strap end at y = 1561.28 um moved 5.44 um north on met5 in a copy of the LEF
+# The VDD strap end at y = 1315.68 um moved 5.44 um north on met5 in a copy of the LEF
 handoff-grid-fails: $(VIEWS)/$(TOP).lef $(HANDOFF_SOURCES) scripts/handoff/break_view.py
 	@mkdir -p $(HANDOFF_BUILD)/grid_fault
 	python3 -B scripts/handoff/break_view.py lef-supply $(VIEWS)/$(TOP).lef $(HANDOFF_BUILD)/grid_fault/$(TOP).lef \
-		--net VDD --layer met5 --y 1561.28 --dy 5.44
+		--net VDD --layer met5 --y 1315.68 --dy 5.44
 	! python3 -B scripts/handoff/check_grid.py --lef $(HANDOFF_BUILD)/grid_fault/$(TOP).lef --sources $(HANDOFF_SOURCES) \
 		> $(HANDOFF_BUILD)/grid_fault/check.log
-	@grep -E '1561.28|^GRID CHECK' $(HANDOFF_BUILD)/grid_fault/check.log
+	@grep -E '1315.68|^GRID CHECK' $(HANDOFF_BUILD)/grid_fault/check.log
+
+# RELEASE NAME
+# Every view names its release on its first line, and the GDS in its library name
+view-release: $(VIEW_FILES)
+	@status=0; for view in $(filter-out %.gds,$(VIEW_FILES)); do \
+		head -1 $$view | grep -qF "$(RELEASE_NAME)" || { echo "view release: $$view does not name $(RELEASE)"; status=1; }; \
+	done; \
+	grep -qaF "$(RELEASE_NAME)" $(VIEWS)/$(TOP).gds || { echo "view release: $(VIEWS)/$(TOP).gds does not name $(RELEASE)"; status=1; }; \
+	[ $$status -eq 0 ] && echo "view release: $(words $(VIEW_FILES)) views name $(RELEASE_NAME)"; exit $$status
+
+# A LEF without its first line must fail it
+view-release-fails: $(VIEW_FILES)
+	@mkdir -p $(HANDOFF_BUILD)/release_fault
+	tail -n +2 $(VIEWS)/$(TOP).lef > $(HANDOFF_BUILD)/release_fault/$(TOP).lef
+	! $(MAKE) --no-print-directory view-release VIEW_FILES="$(HANDOFF_BUILD)/release_fault/$(TOP).lef $(VIEWS)/$(TOP).gds" \
+		> $(HANDOFF_BUILD)/release_fault/check.log 2>&1
+	@grep -E '^view release: .* does not name' $(HANDOFF_BUILD)/release_fault/check.log
 
 # FEED POINTS
 # The sign-off's feed points come from the strap ends of the grid stage. The check fails when the
