@@ -15,7 +15,9 @@ plan, and C1 to C11 came from a reading of the specification's "Spare cells" sec
 requirements alone. Release 1.4 adds ``IRQ_STATUS`` bit 3 for the start of an acquisition stop
 as ECO 2, made in metal with 1.3's spares: K1 to K6 are the faults found in its plan, and D1 and on
 came from a reading of the specification's "Acquisition stop interrupt (release 1.4)" text against
-the requirements alone. Rows marked "not taken" stay open in the README with their reasons.
+the requirements alone. Release 2.0 is the compact derivative in a die of at most 3.6 mm2: F1 to F5
+are the faults found in its plan, and V1 to V8 came from a reading of the specification's 2.0 text
+(its floorplan, pins, spare spacing and targets) against the requirements alone. Rows marked "not taken" stay open in the README with their reasons.
 The last column names the bench run (``test=...`` in ``design.json``), flow run or check that
 covers the case.
 
@@ -650,3 +652,105 @@ covers the case.
      - The interface says that stops before a clear read as one, and how to probe without a stray
        interrupt.
      - Interface text only; no bench run probes with a stop pending (not taken)
+   * - F1
+     - The macros, cells and taps fill about 68.6% of the derivative's core, so the floorplan
+       check's 1.4 window (47.5% to 58%) fails at once while the plan claims every target kept.
+     - serious
+     - The specification names the departure: 2.0's outline is set by its die (at most 3.6 mm2,
+       width over height 1.9 to 2.1), about 68% starting utilization for 2.0 alone, and 1.4 keeps
+       the 48% outline. The locked die goal replaces 1.4's. The floorplan check takes the
+       derivative's window.
+     - ``make check-floorplan`` and its failing cases, sign-off ``goals``, the README's targets,
+       run 028
+   * - F2
+     - The stop interrupt's synchronizer kept its bound and crossing entry in the ECO's files, on a
+       spare flip-flop's name, so 2.0 would time it as a synchronous path and fail ``crossings``.
+     - serious
+     - The bound of one core period with no hold check moves into ``func.sdc`` on
+       ``u_tables.u_sync_stopped``, and its first stage joins the ``u_stop.stopped`` crossing entry,
+       each with its reason; ``func_eco2.sdc`` leaves.
+     - Sign-off ``crossings``, ``sdc``, ``exceptions``; ``test=stop_irq`` (5-cycle bound), run 028
+   * - F3
+     - A 3.0 ns core insertion had no means: the tree's depth follows its sinks, and five of 1.3's
+       twelve layouts went over 3.5 ns.
+     - serious
+     - Plan at 1.4's figures with 3.5 ns the only target, the plan figure taken from a trial tree on
+       the first placement (3.157 to 3.503 ns routed), and margin only from a named change measured
+       there: the root buffer beside the core root gate, 3.068 to 3.426 ns.
+     - ``make clock-report`` on the trial tree and the final layout, run 028
+   * - F4
+     - 1.3's lattice gives 31 to 35 points in 2.0's 1.56 mm2, with one data edge 200 um from both
+       rows through the corridor, and the corridor's empty west end out of reach.
+     - serious
+     - Lattice derived again: rows 165 um apart with the middle one on the corridor's centre line,
+       points 200 um apart, every allowed point kept, 45 to 60 groups.
+     - ``make spare-report`` (groups, distance) and its failing cases, run 028
+   * - F5
+     - Points of detail: (a) hit ports in the north gap move the top's route; (b) every reset
+       synchronizer in the south gap; (c) clock buffers in channels; (d) the north row off the macro
+       grid; (e) the aspect taken as the constraint; (f) two abstracts named ``ferrite_mvt``;
+       (g) clock and reset pins as neighbours; (h) four lanes.
+     - minor
+     - (a) The gap and a 40 um band were both placed and routed globally, and the gap was kept for
+       its hit path slack, corridor width and spare room; the integration notes give the top's
+       route. (b) Synchronizers stay beside their trees as in 1.4. (c) Channels keep their rule.
+       (d) The north row stays on the 6.9 um grid. (e) Gap and corridor widths are the stated
+       constraints. (f) Every view names release 2.0. (g) Clock and reset pins keep five tracks from
+       their neighbours. (h) Three lanes.
+     - ``make check-floorplan`` (pins, order, spacing), ``make handoff-checks`` with
+       ``view-release``, integration notes, run 028
+   * - V1
+     - The derivative's 67% to 69% is not the requirements' 48% starting utilization, and the
+       die goal has no figure in the requirements.
+     - serious
+     - None beyond F1: the plan sets the derivative's outline by its die for die cost, and release
+       1.4, rebuilt from its commit, keeps the requirements' outline (not taken).
+     - README targets table (48% against 1.4's 48.6% and 2.0's figure)
+   * - V2
+     - With the hit ports in the north gap, the top carries ``hit0`` about 1 mm further from the
+       TDC bank, inside the same 3.5 ns input delay, so the gap's better slack is wire moved out of
+       the block.
+     - serious
+     - The gap stays (run 028: corridor width and spare room as well as slack), and the integration
+       notes give the top the route lengths and the slack that the hit paths keep inside the block.
+     - Sign-off ``slack`` on the hit ports at 3.5 ns, integration notes "Release 2.0"
+   * - V3
+     - Lattice rows end 200 um from the west edge and 160 um from the east edge, so a load buffer
+       put at the corridor's west end after the spare stage lies 186 um from a group.
+     - serious
+     - A row that ends more than half a pitch from a core edge takes one more point 13 um inside it
+       (three points on this floorplan).
+     - ``make spare-report`` distance lines, run 028
+   * - V4
+     - Insertion was given without the 5% late derate, and 3.426 ns x 1.05 is over 3.5 ns.
+     - serious
+     - Not taken for the derate: insertion is the tree's own delay at ss, as in every release, and
+       the derates are margins of the sign-off's timing checks. The text now states that every
+       figure is routed and extracted.
+     - ``make clock-report``, sign-off ``slack`` with 5% derates, run 028
+   * - V5
+     - The width sum, the corridor and the south pin stretch did not follow from the text's inputs.
+     - minor
+     - Sum corrected to 2659.32 um, the gap and corridor named as the floorplan stage prints them,
+       the south stretch measured on the layout (111.3 um).
+     - Specification text, the floorplan stage's lines in run 028
+   * - V6
+     - A window of 66.5% to 78% passes a layout with 71% more cell area than planned.
+     - minor
+     - The window is 66.5% to 70% on the placed and finished design. The spare report keeps its
+       count window and does not list lattice points one by one (not taken).
+     - ``make check-floorplan``, ``make spare-report``
+   * - V7
+     - 6.9 um is not a multiple of the met3 track pitch, so the north row's grid rule does not by
+       itself put the tracks on the macro pins.
+     - minor
+     - None in the text: the rule was found by routing the SRAM edges (run 008), and the 2.0 layout
+       is judged by routing and DRC.
+     - Sign-off ``routing`` and ``drc``, run 028
+   * - V8
+     - Reset synchronizers in the south gap would put acquisition sinks 0.9 mm from the
+       ``acq_clk`` root, and no acquisition insertion figure was planned.
+     - minor
+     - The text now says that the synchronizers stand beside their trees, as placement puts them,
+       and gives the acquisition insertion on the first layout (2.408 to 2.660 ns).
+     - ``make clock-report``, sign-off ``slack`` (recovery and removal, ``time_sync``), run 028

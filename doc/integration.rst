@@ -1,16 +1,19 @@
 Integration notes
 =================
 
-``ferrite_mvt`` is placed in the ASIC top as one hard block of 3145.02 x 1583.04 um with its long
-north edge facing the TDC bank. It has its own power grid on met4 and met5, and is fed at the ends
-of its straps on all four edges. These notes are for the team that places it. The ports,
-registers and record format are in ``interface.rst``.
+``ferrite_mvt`` is placed in the ASIC top as one hard block with its long north edge facing the
+TDC bank. Release 2.0, the compact derivative that this repository builds, is 2679.96 x 1338.24 um
+(3.586 mm2). Release 1.4, rebuilt from commit 5d5168e, is 3145.02 x 1583.04 um with the same
+ports. The block has its own power grid on met4 and met5, and is fed at the ends of its straps on
+all four edges. These notes are for the team that places it. The ports, registers and record format
+are in ``interface.rst``.
 
 Outline and pins
 ----------------
 
 The block is placed unrotated, with its origin at the lower left corner. The abstract declares no
 symmetry. Every signal pin sits on the die edge, on the layer that the floorplan gives that edge.
+The places below are those of release 2.0, pin centres in um from the west or south corner.
 
 .. list-table::
    :header-rows: 1
@@ -19,24 +22,24 @@ symmetry. Every signal pin sits on the die edge, on the layer that the floorplan
    * - Edge
      - Layer
      - Pin (um)
-     - Ports, with their place along the edge (um from the west or south corner)
+     - Ports, with their place along the edge
    * - North
      - met2
      - 0.14 x 0.485
-     - ``hit0_*`` 619.4 to 628.6, ``hit1_*`` 1248.7 to 1257.9, ``acq_clk`` 1744.55,
-       ``acq_stop_req`` 1784.11, ``acq_stop_ack`` 1792.39, ``hit2_*`` 1888.1 to 1897.3,
-       ``hit3_*`` 2516.4 to 2525.6
+     - ``hit0_*`` 1494.77 to 1503.97, ``hit1_*`` 1601.03 to 1610.23, ``acq_clk`` 1710.05,
+       ``acq_stop_req`` 1712.35, ``acq_stop_ack`` 1713.27, ``hit2_*`` 1813.09 to 1822.29,
+       ``hit3_*`` 1919.35 to 1928.55
    * - East
      - met3
      - 0.3 x 0.8
-     - ``link_clk`` 568.82, ``link_valid`` 586.50, ``link_ready`` 594.66, ``link_data[7:0]``
-       620.50 to 638.18
+     - ``link_clk`` 660.62, ``link_valid`` 664.02, ``link_ready`` 665.38, ``link_data[7:0]``
+       666.74 to 676.26
    * - South
      - met2
      - 0.14 x 0.485
-     - 113 pins between 1447.4 and 2103.4: ``apb_*``, ``irq``, ``status[7:0]``, ``apb_clk``
-       1741.79, ``core_clk`` 1742.71, ``rst_n`` 1743.63, ``test_clk`` 1745.47, ``test_mode``,
-       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` and ``time_sync`` 1946.95
+     - 113 pins between 1487.41 and 1598.73: ``apb_*``, ``irq`` 1575.73, ``status[7:0]``,
+       ``rst_n`` 1578.03, ``apb_clk`` 1580.33, ``test_mode``, ``test_clk`` 1584.93, ``core_clk``
+       1587.23, ``time_sync`` 1593.21, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
    * - West
      - 
      - 
@@ -603,6 +606,80 @@ A negative figure leaves the top less time. The small moves at other ports (``ap
 ``apb_penable``, ``apb_prdata``) come from the new wires beside their nets. The port budget of
 ``irq`` holds with 3.157 ns to spare at ss on the new paths (``make eco2-paths`` on the sign-off's
 extraction), and the sign-off passes every port budget.
+
+Release 2.0 (compact derivative)
+--------------------------------
+
+Release 2.0 is release 1.4's function, clocks, modes, ports and budgets in a die of 2679.96 x
+1338.24 um (3.586 mm2, 1.4: 4.979 mm2), for die cost. Its outline, abstract and pin places are new,
+so the top is floorplanned again for it. Every view names its release on its first line (the GDS
+in its library name), since both releases hand off a block named ``ferrite_mvt``; ``make
+view-release`` checks this.
+
+* Outline. The two macro rows lie against the north and south edges, with a 482 um corridor
+  between them, a 550 um gap in the north row between lanes 1 and 2, and a 213 um gap in the south
+  row between the crystal map and the gain table. The top sees a fully obstructed rectangle.
+* Pins. Every port is on its 1.4 edge, in 1.4's order along that edge, with 1.4's layer and size
+  (``make check-floorplan`` compares the order on every edge). The places are new (table above).
+  The north pins stand in the north gap, the south pins in the south gap and the link pins where
+  the corridor meets the east edge.
+* Hit ports. In 1.4 the four hit ports were spread along the north edge (``hit0`` at 619 um,
+  ``hit3`` at 2526 um of 3145 um). In 2.0 they stand in five stretches within 434 um of the north
+  gap, ``hit0`` at 1495 um and ``hit3`` at 1929 um of 2680 um. The top therefore routes the bank's
+  outputs along the block's north edge to the gap, up to about 1 mm for ``hit0``. The block's
+  budget stays an input delay of 3.5 ns at the pin against the mean ``acq_clk`` arrival, and
+  inside the block the hit paths keep about 3.7 ns of setup slack at ss with that delay (placement
+  estimate, run 028). A spread band of pins was tried and left the block's own paths 0.7 ns worse
+  with the same route length moved inside (run 028).
+* Clock and reset pins. ``rst_n``, ``apb_clk``, ``test_clk`` and ``core_clk`` keep five met2
+  tracks (2.3 um) from their neighbours in the south stretch, ``acq_clk`` in the north one and
+  ``link_clk`` five met3 tracks (3.4 um) in the east one. Each clock enters a clock mux beside its
+  pin. ``test_clk`` drives a ``clkbuf_16`` beside its pin.
+* Power. The grid keeps 1.3's straps and pitches: met4 vertical at 54.28 um, met5 horizontal at
+  27.2 um across the macros. The feed points are the strap ends (``signoff/power_sources.toml``,
+  225 points): met5 ends on the west and east edges, 48 a net on each, and met4 ends on the north
+  and south edges only where no macro stands, in the gaps and the west channels (11 and 6 for
+  VDD). The block's static drop is the figure in the README at these points.
+
+The timing views move at every port, since the block is placed and routed afresh. The table gives
+the worst check of each port group in func at ss against 1.4's views (``make view-differences``
+with ``BASE_TIMING`` at 1.4's tables). The figure is the change of slack at zero external delay, so
+a negative figure leaves the top less time. At ff every change is a third of this or less.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports and check
+     - Change at ss (func)
+     - Cause
+   * - ``apb_pwrite``, ``apb_paddr``, ``apb_psel``, ``apb_pwdata``, ``apb_penable``, input hold
+     - -0.44 to -1.22 ns
+     - The APB registers sit close to their pins in the south gap, so the data arrives sooner
+       against the same ``apb_clk`` insertion
+   * - ``apb_penable``, ``apb_psel``, ``apb_pwrite``, input setup
+     - -0.70 to -0.90 ns
+     - The decode is placed afresh
+   * - ``link_ready``, input setup
+     - -2.00 ns
+     - The link logic moved from the west of the old east corridor to the new east edge
+   * - ``link_valid``, ``link_data``, early clock to output
+     - -1.09, -0.55 ns
+     - As above
+   * - ``irq``, late clock to output
+     - +1.32 ns
+     - The interrupt registers sit near the south pins
+   * - ``hit*``, input setup and hold
+     - +0.67 ns setup, -0.25 ns hold
+     - The capture registers sit in the north gap beside the pins
+   * - ``scan_out``, late clock to output
+     - -0.69 ns
+     - The chains are stitched again
+   * - Every other port check
+     - within 0.41 ns
+     - Placement and the trees' arrivals
+
+Every one of these stays inside the block's budgets, since the sign-off passes every port budget.
 
 Not checked by the block's sign-off
 -----------------------------------

@@ -704,18 +704,21 @@ that of 1.4 closed up. The two macro rows lie against the north and south core e
 data edge faces the corridor between the rows, and paired macros face each other's address edge
 across a 60 um channel. The south row sets the width and the rows with the corridor set the height:
 
-    width  = 2 x 683.1 + 2 x 479.8 + 2 x 60.26 (channels) + 213 (south gap) = 2658.92 um
+    width  = 2 x 683.1 + 2 x 479.8 + 2 x 60.26 (channels) + 213 (south gap) = 2659.32 um
     height = 416.5 + 416.5 + 483 (corridor) = 1316.0 um
 
 On the placement grid (0.46 um sites, 2.72 um rows) the core is 2659.72 x 1316.48 um, 3.501 mm2.
+The gap and corridor figures below are those that the floorplan stage prints for the placed
+macros, whose places are snapped to the site grid.
 The die adds 10.12 um at the sides and 10.88 um at top and bottom, 2679.96 x 1338.24 um or
 3.586 mm2, with width over height 2.003. Macros, placed cells and taps fill 67.0% of the core on
 the first placement, and the clock trees and routing repair bring it to about 68%.
 
 * The south row holds the two crystal map halves at the west end and the gain and walk tables at
   the east end, flush on the south edge, data edge north. The south gap between the crystal map
-  and the gain table is 213.44 um. It holds all 113 south pins, the APB registers and the reset
-  synchronizers.
+  and the gain table is 213.44 um. It holds all 113 south pins, the clock muxes and root gates of
+  ``core_clk`` and ``apb_clk`` at their pins, and the APB registers. The reset synchronizers stand
+  where placement puts them beside their trees, as in 1.4.
 * The north row holds the three model tables, data edge south, its top edge 1.42 um above a
   multiple of 6.9 um so that the router's tracks line up with the macro pins (1.14 um below the
   core edge). Lanes 0 and 1 pair their address edges at the west end, and lane 2 stands flush at
@@ -753,7 +756,7 @@ tracks apart (0.92 um on met2 at the north and south edges, 1.36 um on met3 at t
        ``hit3``), each centred in one fifth of the north gap between the halos (106 um a fifth)
    * - South
      - 113: APB, ``irq``, ``status``, ``rst_n``, ``time_sync``, ``core_clk``, ``apb_clk``, test pins
-     - one stretch centred in the south gap, about 128 um long
+     - one stretch centred in the south gap, 111.3 um from the first pin centre to the last
    * - East
      - 11: ``link_clk``, ``link_ready``, ``link_valid``, ``link_data``
      - one stretch centred where the corridor meets the east edge
@@ -873,8 +876,10 @@ is farther than 112.8 um from a lattice point (the circumradius of the triangle 
 from them. The same rows continue into the north and south gaps, 162.67 um above the core's south
 edge for the first.
 
-Every lattice point in an allowed place takes a group, whether or not logic lies near it at global
-placement. The macro buses cross the whole corridor, and in 1.4 the load buffers that repair put
+A row that ends more than half a pitch from the west or east core edge takes one more point at
+that edge, 13 um inside it, so that the corridor's ends are reached (the two outer rows at the west
+end and the middle row at the east end). Every lattice point in an allowed place takes a group,
+whether or not logic lies near it at global placement. The macro buses cross the whole corridor, and in 1.4 the load buffers that repair put
 on them at its empty west end fell out of reach. Wherever a logic cell is still farther than 125 um
 from every group centre (at the core's edges, in the gaps' outer corners), a group is added at the
 allowed place nearest the cell that misses its reach most, until none does.
@@ -896,8 +901,9 @@ report with their distance and are not held to the target.
 Targets of release 2.0, set from the floorplan before its first layout with spares, and held by
 the spare report:
 
-* between 45 and 60 groups: 46 allowed lattice points on this floorplan and the groups added at
-  the edges and in the gaps' corners (9 on the first placement);
+* between 45 and 60 groups: 49 allowed lattice points on this floorplan, three of them at the
+  corridor's ends, and the groups added at the edges and in the gaps' corners (9 on the first
+  placement);
 * in each group the table's count of every kind, so ``inv``, ``nand2`` and ``nor2`` twice the
   group count and every other kind once;
 * every logic cell outside the channels within 150 um of the nearest spare of each kind (120 um to
@@ -1044,7 +1050,12 @@ path has the same eight stages as 1.4's, each a little slower, since the denser 
 the root gate, which then drove that wire in 0.42 ns. With the root buffer beside the gate
 (``flow/8_cts.tcl``, "Gated core root") the same placement gave 3.068 to 3.426 ns, and that figure,
 74 ps below the limit, is the plan. Smaller upper clusters (24 leaves) and trees of 16-drive cells
-only were tried on the same placement and read 3.561 and 3.531 ns.
+only were tried on the same placement and read 3.561 and 3.531 ns. Every figure in this paragraph
+but the first trial's is read by ``make clock-report`` on the routed layout with extracted wires,
+at ss with no derate, as in every release: insertion is the tree's own delay at the corner, and
+the sign-off's 5% derates are margins of its timing checks. The acquisition tree, whose root is the
+``acq_clk`` pin in the north gap, read 2.408 to 2.660 ns on the same layout against its 3.0 ns
+limit.
 
 .. list-table::
    :header-rows: 1
@@ -1057,11 +1068,12 @@ only were tried on the same placement and read 3.561 and 3.531 ns.
      - at most 3.60 mm2; 1.9 to 2.1
      - sign-off ``goals``; ``make check-floorplan``
    * - Starting utilization (macros, cells and taps over the core)
-     - 66.5% to 78% on the placed and the finished design
+     - 66.5% to 70% on the placed and the finished design (67.0% and 68.8% on the first layout)
      - ``make check-floorplan``
    * - Corridor; north gap; south gap
-     - 482.26 um; 550.16 um; 213.44 um, as placed by ``flow/1_floorplan.tcl``
-     - ``make check-floorplan`` (orientations, channels, halos)
+     - 482.26 um; 550.16 um; 213.44 um, as placed by ``flow/1_floorplan.tcl``, which stops on a
+       corridor or gap narrower than two channels
+     - the floorplan stage; ``make check-floorplan`` holds orientations, channels and halos
    * - Pins
      - 1.4's edge, order, layer and size; two tracks apart, clock and reset pins five
      - ``make check-floorplan`` (pin sides, order, spacing) and its failing case
