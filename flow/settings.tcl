@@ -32,10 +32,9 @@ set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_mux_cell sky130_fd_sc_hd__mux2_4
 
 # FLOORPLAN
-# The derivative's die of at most 3.6 mm2 sets the outline (specification, "Outline"): the south
+# The derivative's die of at most 3.6 mm2 sets the outline (specification, "Floorplan"): the south
 # row with its two channels and the south gap gives the width, the two rows and the corridor the
 # height. Macros, cells and taps fill about 68% of that core.
-set start_utilization 0.68
 set utilization_window {0.665 0.70} ;# placed and finished design: 67.0% and 68.8% on the first layout
 set aspect_window {1.9 2.1} ;# width over height, long edge north
 set core_margin_x 10.12
