@@ -1,11 +1,11 @@
-Scan flush, reset, assertion and release checks
-===============================================
+Scan flush, reset, assertion and proof checks
+=============================================
 
 Four of the project's own checks sit outside the sign-off command. The scan flush shifts patterns
 through every chain of the stitched netlist. The four-state reset check simulates the RTL from an
 unknown state and looks for unknown control outputs after each reset. The assertion bench runs the
-bench with the RTL's assertions on, and the release check proves the patched synthesis against the
-RTL of release 1.3. Each has a target that must fail on a broken input.
+bench with the RTL's assertions on, and the mutant proof shows that a surviving mutant of the
+sign-off changes nothing. Each has a target that must fail on a broken input.
 
 Scan flush
 ----------
@@ -196,22 +196,22 @@ Assertion bench
 
 The sign-off builds the bench without assertions, and an SRAM clock gate that passes every edge
 changes only power, so no port shows it. ``make assert-bench`` builds the bench with
-``--assert`` and runs every run at seed 1 (the eleven locked ones, and ``stop_irq`` on the patched
-sources of release 1.4). The SRAM wrappers assert that each
+``--assert`` and runs every run at seed 1 (the twelve locked ones, ``stop_irq`` among them). The SRAM wrappers assert that each
 macro's clock rises exactly at the edges where its select is sampled low, and the lanes and the
 combiner assert that a read-data register loads only after its macro sampled a read. A run fails
 on any failed assertion or a missing ``BENCH PASS``. ``make assert-bench-fails`` holds every SRAM
 gate open in a copy of the RTL and must fail ``test=workload``.
 
-Equivalence with release 1.3
-----------------------------
+Mutant 108
+----------
 
-``make equiv-release`` proves the synthesis of the patched RTL of release 1.4 equal to the RTL of
-release 1.3 (commit 7f6b3f3, taken from the repository) from a chip reset, with ``scan_en`` low,
-no write that sets ``IRQ_ENABLE`` bit 3 and ``IRQ_STATUS`` bit 3 held low in the answer data
-(``tools/README.rst`` tells how the checker is given that assumption). ``make equiv-release-fails``
-ties the data input of ``IRQ_ENABLE`` bit 3 high in a copy of the netlist, which must end in a
-difference.
+The sign-off's mutant check leaves mutant 108 alive: the OR that sets lane 0's ``buf_primed`` with
+one input stuck at 0. ``make mutant-108-proof`` proves by k-induction, from a reset, that
+``buf_primed`` is set only while ``buf_full`` is set, on ``fit_lane`` as written and on a copy with
+the mutant's edit, so the mutant changes nothing that functional operation can reach
+(``scripts/mutant_proof/``). A proof passes only when the prover reports a successful induction.
+``make mutant-108-proof-fails`` runs it on a lane that sets the flag with the buffer empty, which
+must end in a counterexample from reset on the invariant itself, not in an error or a time-out.
 
 Spare cells
 -----------
@@ -230,20 +230,13 @@ entries, which sit on their bank gates, and must fail.
 
 ``make view-differences`` lists each port check of the views against those of another release's
 views (``BASE_TIMING``). It judges no difference, since a new layout moves port timing, but fails
-when a comparison gives no verdict. ``doc/integration.rst`` has its result for 1.3 against 1.2.
+when a comparison gives no verdict. ``doc/integration.rst`` has its result for 2.0 against 1.4.
+
+``make check-floorplan`` also holds the pins to release 1.4's order on every edge, with 1.4's
+layers and sizes, read from ``flow/pins_1.4.tcl``, and keeps clock and reset pins five tracks from
+their neighbours. ``make check-pin-order-fails`` swaps two neighbouring hit pins, which must fail.
+``make view-release`` checks that every hand-off view names its release, and
+``make view-release-fails`` drops the name from a copy of the LEF.
 
 The floorplan check reads the wires of a routed layout through OpenDB's wire decoder, so that it
 runs on a finished DEF as well as on the placed design, and holds every signal wire to met4.
-
-ECO 2
------
-
-The stage of ECO 2 refuses a start DEF whose sha256 is not the one in ``eco/start.sha256``, and
-stops when a connection of the fix names a net other than the one that the pin is on.
-``make eco2-start-fails`` gives it a copy of the 1.3 DEF one comment line longer, which must be
-refused before any edit. With ``SPARE_USED=eco/stop_irq.metal`` the spare report lists the spares
-that the fix takes, holds every other spare to its ties and open outputs, and measures the reach
-over the spares left. ``make spare-report-used-fails`` rewires an unlisted spare inverter, which
-must fail. ``make eco2-paths`` reports the worst setup, hold, recovery and removal of every path
-into, out of and through the fix's cells, on the sign-off's extraction, and judges nothing.
-

@@ -491,7 +491,7 @@ changes.
 
 The abstract has the size, the 173 pins with their shapes and layers, and the obstructions of the
 1.2 abstract (``build/eco/views/ferrite_mvt.lef`` of commit 6a2b2de), which we compared pin by pin.
-The floorplan draws every pin from that abstract (``flow/pins.tcl``). The pins' antenna figures
+The floorplan draws every pin from that abstract (``flow/pins.tcl`` at commit 7f6b3f3). The pins' antenna figures
 differ, since the wiring behind each pin is new, and the file lists the pins in another order. The
 grid and its feed points are unchanged.
 
@@ -604,7 +604,7 @@ the new registers on the ungated core branch through two spare gates beside the 
 
 A negative figure leaves the top less time. The small moves at other ports (``apb_paddr``,
 ``apb_penable``, ``apb_prdata``) come from the new wires beside their nets. The port budget of
-``irq`` holds with 3.157 ns to spare at ss on the new paths (``make eco2-paths`` on the sign-off's
+``irq`` holds with 3.157 ns to spare at ss on the new paths (``make eco2-paths`` at commit 5d5168e, on the sign-off's
 extraction), and the sign-off passes every port budget.
 
 Release 2.0 (compact derivative)

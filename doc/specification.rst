@@ -918,10 +918,10 @@ in the empty west corridor).
 Domains, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A group's two flip-flops take the clock domain that most of its 32 nearest flip-flops have, so a
-fix that uses one is clocked like the logic around it. A domain that wins no group (``link_clk``
-on the 1.3 layout, with 35 flip-flops) takes the group nearest the centre of its flip-flops, so
-every domain has spare flip-flops beside its own logic.
+A group's two flip-flops take the clock domain that most of its 32 nearest flip-flops have, so a fix
+that uses one is clocked like the logic around it. A domain that wins no group (``link_clk`` on the
+1.3 layout, with 35 flip-flops, and both ``link_clk`` and ``apb_clk`` on 2.0's) takes the group
+nearest the centre of its flip-flops, so every domain has spare flip-flops beside its own logic.
 
 The flip-flops hang on a free-running net of their domain before the clock trees are built:
 ``acq_clk``, ``link_clk`` and ``apb_clk`` behind their clock muxes, and ``core_clk`` on the
@@ -958,8 +958,8 @@ builder.
 Spares add no functional path and change no function. A gate output drives nothing, and a
 flip-flop's Q feeds only the next scan input, which scan enable selects in shift alone. Sign-off's
 equivalence compares the finished netlist in functional mode, where the spare flip-flops are not
-observed. They add leakage, two flip-flop clock pins a group (148 for the 74 groups of 1.3) and their leaf
-buffers, about 1 mW.
+observed. They add leakage, two flip-flop clock pins a group (116 for the 58 groups of 2.0) and
+their leaf buffers, about 1 mW.
 
 A metal fix
 ~~~~~~~~~~~

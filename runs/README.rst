@@ -386,3 +386,51 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 574,968 (sign-off, no fill or taps; no cell added)
+   * - 028_compact, trial A, first 2.0 placement, hit ports in the north gap
+     - global route (``make congestion``)
+     - 2.620 (flow, placement)
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 542,648 (placement repair)
+   * - 028_compact, trial B, hit ports over a 40 um band
+     - global route (``make congestion``)
+     - 2.711 (flow, placement); hit ports 3.05 against 3.75
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 542,290 (placement repair)
+   * - 028_compact, trial A routed
+     - sign-off, full (``ferrite_mvt_compact``)
+     - 2.704 (flow); core insertion 3.503, 3 ps over
+     - 0
+     - 0.120 (flow, ff)
+     - 0
+     - 0
+     - 598,370 (flow, with taps)
+   * - 028_compact, trials C to E, three core trees on trial A's placement
+     - routed, clock report
+     - 2.599 to 2.737 (flow)
+     - 0
+     - 0.109 to 0.122 (flow, ff)
+     - 0
+     - not run
+     - 596,597 to 600,611 (flow, with taps)
+   * - 028_compact, trial F, lattice end points
+     - sign-off, full (``ferrite_mvt_compact``)
+     - 2.702 (sign-off)
+     - 0
+     - 0.120 (sign-off, removal; hold 0.145)
+     - 0
+     - 0
+     - 578,084 (sign-off, no fill or taps)
+   * - 028_compact, release 2.0, commit 4b60fec, clean checkout, ``--record``
+     - sign-off, full (``ferrite_mvt_compact``)
+     - 2.702 (sign-off)
+     - 0
+     - 0.120 (sign-off, removal; hold 0.145)
+     - 0
+     - 0
+     - 578,084 (sign-off, no fill or taps)
