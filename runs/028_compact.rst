@@ -29,6 +29,12 @@ finished DEF has sha256 ``6e9c0601...54e7``, the same as that of the last trial 
 from the working tree at 8 threads, so the flow repeats at a pinned thread count. A rebuild from
 synthesis after commit 26dc239 (settings comments) gave the same DEF again.
 
+The release run, ``signoff run signoff/ferrite_mvt_compact.toml --release`` on commit bae32ac
+(tagged ``v2.0``) in the same checkout, after a rebuild that gave the same DEF, ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ferrite_mvt_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Every own check passed, each failing case failed, and make exited 0:
 
 ::

@@ -434,3 +434,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 578,084 (sign-off, no fill or taps)
+   * - 028, release run, commit bae32ac (``v2.0``)
+     - sign-off, full, release bars (``ferrite_mvt_compact``)
+     - 2.702 (sign-off)
+     - 0
+     - 0.120 (sign-off, removal; hold 0.145)
+     - 0
+     - 0
+     - 578,084 (sign-off, no fill or taps)

@@ -21,8 +21,12 @@ hit ports, and the south gap holds the APB and the south pins.
 
 **Release 2.0 is signed off.** `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
 4b60fec, with `build/` empty (run 028), gave SIGNOFF PASS on `ferrite_mvt_compact` with 29 checks
-passed, and every own check passed with each failing case failing. The figures below come from
-run 028 for 2.0 and from run 027 for 1.4, unless a row names another.
+passed, and every own check passed with each failing case failing. The release run of commit
+bae32ac, tagged `v2.0`, gave SIGNOFF PASS with 30 checks passed and its record check within bars on
+all 20 figures. Commits after 4b60fec change comments in the settings (after which a rebuild from
+synthesis gave the same finished DEF, sha256 6e9c0601...), documents, the pending list and the
+record. The figures below come from run 028 for 2.0 and from run 027 for 1.4, unless a row names
+another.
 
 ## Targets
 
@@ -110,7 +114,7 @@ Open:
 `build/views/`, signs it off with `signoff/ferrite_mvt_compact.toml` (the locked
 `signoff/ferrite_mvt_compact.limits.toml`, the feed points and the block settings) and runs every
 own check. The run record is run 028 (`runs/028_compact.rst`), with every layout that failed on the
-way. The views name release 2.0 on their first line, and the GDS in its library name:
+way. Version 2.0 is commit bae32ac, tagged `v2.0`. The views name release 2.0 on their first line, and the GDS in its library name:
 
 | View | Files |
 |---|---|
