@@ -16,7 +16,7 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan.tcl constraints/func.sd
 
 .PHONY: all spares pin-positions clock-report-free-fails synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
 	signoff clock-report clock-report-fails clock-report-gates-fails sram-slew sram-slew-fails layout-picture \
-	early check-floorplan check-floorplan-fails check-pin-order-fails equiv picture congestion clean-flow FORCE
+	early check-floorplan check-floorplan-fails check-floorplan-window-fails check-pin-order-fails equiv picture congestion clean-flow FORCE
 
 all: place
 
@@ -170,7 +170,7 @@ include scripts/handoff/handoff.mk
 SIGNOFF_CONFIG := signoff/$(TOP)_compact.toml
 SIGNOFF_ARGS ?=
 OWN_CHECKS := clock-report clock-report-fails clock-report-gates-fails clock-report-free-fails sram-slew sram-slew-fails \
-	check-floorplan check-floorplan-fails check-pin-order-fails xcheck assert-bench assert-bench-fails handoff-checks \
+	check-floorplan check-floorplan-fails check-floorplan-window-fails check-pin-order-fails xcheck assert-bench assert-bench-fails handoff-checks \
 	spare-report spare-report-fails mutant-108-proof mutant-108-proof-fails
 
 signoff: $(BUILD)/11_finish.gds views
@@ -243,6 +243,12 @@ check-floorplan: $(FLOOR_SOURCE).odb
 check-floorplan-fails: $(BUILD)/7_place_repair.odb
 	! FLOOR_DEF=$(BUILD)/7_place_repair.def FLOOR_CASE=tests/cases/macro_facing_edge.tcl \
 		$(LAYOUT_CHECK_RUN) scripts/check_floorplan.tcl
+
+# A layout without its plain data flip-flops must fall below the utilization window
+check-floorplan-window-fails: $(FLOOR_SOURCE).odb
+	! FLOOR_DEF=$(FLOOR_SOURCE).def FLOOR_CASE=tests/cases/flops_missing.tcl \
+		$(LAYOUT_CHECK_RUN) scripts/check_floorplan.tcl > $(dir $(FLOOR_SOURCE))logs/window_fails.log 2>&1
+	@grep -E '^utilization +FAIL' $(dir $(FLOOR_SOURCE))logs/window_fails.log
 
 # Two neighbouring hit pins traded on the north edge must fail the pin order check
 check-pin-order-fails: $(FLOOR_SOURCE).odb

@@ -235,6 +235,9 @@ when a comparison gives no verdict. ``doc/integration.rst`` has its result for 2
 ``make check-floorplan`` also holds the pins to release 1.4's order on every edge, with 1.4's
 layers and sizes, read from ``flow/pins_1.4.tcl``, and keeps clock and reset pins five tracks from
 their neighbours. ``make check-pin-order-fails`` swaps two neighbouring hit pins, which must fail.
+Its utilization window is the derivative's, 66.5% to 70%, and ``make check-floorplan-window-fails``
+takes every plain data flip-flop out of a copy of the layout, which falls to 60.2% on the placed
+design and must fail.
 ``make view-release`` checks that every hand-off view names its release, and
 ``make view-release-fails`` drops the name from a copy of the LEF.
 

@@ -13,5 +13,5 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 
 ci-layout: place
-	$(MAKE) early check-floorplan check-floorplan-fails check-pin-order-fails power-sources-check power-sources-check-fails \
+	$(MAKE) early check-floorplan check-floorplan-fails check-floorplan-window-fails check-pin-order-fails power-sources-check power-sources-check-fails \
 		equiv assert-bench assert-bench-fails

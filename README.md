@@ -165,7 +165,7 @@ Other targets:
 | `make route`, `make finish`, `make views` | clock trees, routing, the post-route ECO, fill and GDS; the hand-off views under `build/views/` |
 | `make signoff` | from a clean checkout: the layout, its views, the sign-off and every own check |
 | `make clock-report`, `make sram-slew`, `make scan-flush`, `make xcheck` | own checks of skew, insertion and leaves, SRAM input slew, scan chains, reset states |
-| `make check-floorplan`, `make check-pin-order-fails` | floorplan, pin and scan targets; two swapped hit pins, which must fail |
+| `make check-floorplan`, `make check-floorplan-window-fails`, `make check-pin-order-fails` | floorplan, pin and scan targets; a layout without its plain data flip-flops and two swapped hit pins, which must fail |
 | `make spare-report`, `make spare-picture` | the spare cells against their targets; the layout picture |
 | `make congestion`, `make picture` | global route and picture of the placed design |
 | `make assert-bench` | the bench with the RTL's assertions on |
