@@ -24,8 +24,9 @@ hit ports, and the south gap holds the APB and the south pins.
 passed, and every own check passed with each failing case failing. The release run of commit
 bae32ac, tagged `v2.0`, gave SIGNOFF PASS with 30 checks passed and its record check within bars on
 all 20 figures. Commits after 4b60fec change comments in the settings (after which a rebuild from
-synthesis gave the same finished DEF, sha256 6e9c0601...), documents, the pending list and the
-record. The figures below come from run 028 for 2.0 and from run 027 for 1.4, unless a row names
+synthesis gave the same finished DEF, sha256 6e9c0601...), documents, the pending list, the
+record, and add a failing case for the floorplan check's utilization window (commit 89cab9d),
+which no layout input reads. The figures below come from run 028 for 2.0 and from run 027 for 1.4, unless a row names
 another.
 
 ## Targets
