@@ -125,16 +125,23 @@ foreach macro $macros {
 }
 
 # PINS
+proc on_die_edge {box side} {
+    global die
+    switch $side {
+        top { expr {[$box yMax] == [$die yMax]} }
+        bottom { expr {[$box yMin] == [$die yMin]} }
+        left { expr {[$box xMin] == [$die xMin]} }
+        right { expr {[$box xMax] == [$die xMax]} }
+    }
+}
+
 foreach {side patterns} [list top [concat {*}$pins_north] right $pins_east bottom $pins_south] {
     set wrong {}
     foreach pattern $patterns {
         foreach bterm [[block] getBTerms] {
             if {![string match $pattern [$bterm getName]]} continue
             set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-            set on [dict create \
-                top [expr {[$box yMax] == [$die yMax]}] bottom [expr {[$box yMin] == [$die yMin]}] \
-                left [expr {[$box xMin] == [$die xMin]}] right [expr {[$box xMax] == [$die xMax]}]]
-            if {![dict get $on $side]} { lappend wrong [$bterm getName] }
+            if {![on_die_edge $box $side]} { lappend wrong [$bterm getName] }
         }
     }
     result pins [expr {![llength $wrong]}] "[llength $wrong] ports off the $side edge [lrange $wrong 0 4]"
@@ -153,11 +160,7 @@ dict for {edge pins} [release_pin_edges] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         foreach bpin [$bterm getBPins] {
             set box [lindex [$bpin getBoxes] 0]
-            set side [dict get $edge_side $edge]
-            set on [dict get [dict create \
-                top [expr {[$box yMax] == [$die yMax]}] bottom [expr {[$box yMin] == [$die yMin]}] \
-                left [expr {[$box xMin] == [$die xMin]}] right [expr {[$box xMax] == [$die xMax]}]] $side]
-            if {!$on} continue
+            if {![on_die_edge $box [dict get $edge_side $edge]]} continue
             set along [expr {$edge in {north south} ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
             set width [expr {$edge in {north south} ? [$box dx] : [$box dy]}]
             set depth [expr {$edge in {north south} ? [$box dy] : [$box dx]}]
