@@ -25,8 +25,8 @@ passed, and every own check passed with each failing case failing. The release r
 bae32ac, tagged `v2.0`, gave SIGNOFF PASS with 30 checks passed and its record check within bars on
 all 20 figures. Commits after 4b60fec change comments in the settings (after which a rebuild from
 synthesis gave the same finished DEF, sha256 6e9c0601...), documents, the pending list, the
-record, and add a failing case for the floorplan check's utilization window (commit 89cab9d),
-which no layout input reads. The figures below come from run 028 for 2.0 and from run 027 for 1.4, unless a row names
+record, add a failing case for the floorplan check's utilization window (commit 89cab9d) and
+share one edge test in that check (commit 0e20e35), which no layout input reads. The figures below come from run 028 for 2.0 and from run 027 for 1.4, unless a row names
 another.
 
 ## Targets
