@@ -21,7 +21,8 @@ set_design_rules -same_polarity
 
 # DESIGN
 read_rtl -top $design_top {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # The always-enabled gate of the ungated core branch would become a wire
 set_dont_touch [get_cells -filter "ref_name == $clock_gate_cell" *.u_cell]

@@ -20,3 +20,6 @@ tool-check:
 
 # EQUIVALENCE WITH A RELEASE
 EQ_RELEASE_RUN = tools/eqcheck_release.sh
+
+# Synthesis warnings on constraint lines that it could not run or that time nothing
+SYNTH_SDC_WARNING = SDC-[0-9]+
