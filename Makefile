@@ -1,4 +1,11 @@
-BUILD ?= build/flow
+# SPEED GRADE
+# 2.0 is release 2.0's 80 MHz core, built in build/flow; 2.1 the 100 MHz core, built in build/speed
+GRADE ?= 2.0
+$(if $(filter-out 2.0 2.1,$(GRADE)),$(error GRADE is 2.0 or 2.1, not $(GRADE)))
+export SPEED_GRADE := $(GRADE)
+GRADE_BUILD := $(if $(filter 2.0,$(GRADE)),build/flow,build/speed)
+
+BUILD ?= $(GRADE_BUILD)
 THREADS ?= 8
 TOP := ferrite_mvt
 export FLOW_BUILD := $(BUILD)
@@ -12,9 +19,9 @@ SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x25
 
 SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/kit/$(master).lef)
-FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan.tcl constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/scan.tcl constraints/func.sdc constraints/periods.sdc $(BUILD)/grade
 
-.PHONY: all spares pin-positions clock-report-free-fails synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
+.PHONY: all global-route synth-sdc-fails spares pin-positions clock-report-free-fails synth floorplan tapcell pdn scan_swap global_place scan_stitch place cts route eco finish views \
 	signoff clock-report clock-report-fails clock-report-gates-fails sram-slew sram-slew-fails layout-picture \
 	early check-floorplan check-floorplan-fails check-floorplan-window-fails check-pin-order-fails equiv picture congestion clean-flow FORCE
 
@@ -26,6 +33,12 @@ define content_sum
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
+
+# The speed grade is an input of every stage, as a file whose content is the grade
+$(BUILD)/grade: FORCE
+	@mkdir -p $(dir $@)
+	@echo $(GRADE) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 # RUN-TIME VIEWS
 # The SRAM views set 0.04 ns on address and mask pins, which no cell meets at the slow corner,
@@ -44,16 +57,27 @@ $(BUILD)/kit/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 # SYNTHESIS
-$(BUILD)/synth/inputs.sum: $(DESIGN_RTL) $(SRAM_LIBS) $(SRAM_LEFS) flow/settings.tcl constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/synth/inputs.sum: $(DESIGN_RTL) $(SRAM_LIBS) $(SRAM_LEFS) flow/settings.tcl constraints/func.sdc constraints/periods.sdc \
+		$(BUILD)/grade tools/synth.tcl tools/tools.mk FORCE
 	$(content_sum)
 
+# Synthesis only warns on a constraint that it can't run, so any such warning stops the build here
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sum
 	@mkdir -p $(BUILD)/logs $(BUILD)/synth
 	SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(DESIGN_RTL)" THREADS=$(THREADS) \
 		$(SYNTH_RUN) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	@! grep -E '$(SYNTH_SDC_WARNING)' $(BUILD)/logs/synth.log || { rm -f $@; exit 1; }
 	@tail -3 $(BUILD)/synth/results.txt
 
 synth: $(BUILD)/synth/$(TOP).v
+
+# Constraints with a misspelt period variable must stop synthesis
+SDC_FAULT := build/checks/sdc_fault
+synth-sdc-fails:
+	@mkdir -p $(SDC_FAULT)
+	sed 's/-period $$core_period/-period $$core_periods/' constraints/func.sdc > $(SDC_FAULT)/func.sdc
+	! $(MAKE) --no-print-directory synth BUILD=$(SDC_FAULT) SYNTH_SDC=$(SDC_FAULT)/func.sdc > $(SDC_FAULT).log 2>&1
+	@grep -m 3 -E '$(SYNTH_SDC_WARNING)' $(SDC_FAULT)/logs/synth.log
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with a DEF beside it
@@ -110,6 +134,15 @@ $(BUILD)/11_finish.gds: $(BUILD)/11_finish.odb flow/merge_gds.py
 		"$(LAYOUT_LEFS)" "$(CELL_GDS)" > $(BUILD)/logs/merge_gds.log 2>&1 || { tail -20 $(BUILD)/logs/merge_gds.log; exit 1; }
 	@tail -1 $(BUILD)/logs/merge_gds.log
 
+# The route stage up to its repaired global routes, saved as 9_global_route, for a trial
+$(BUILD)/9_global_route.odb: $(BUILD)/9_route.sum
+	@mkdir -p $(BUILD)/logs
+	ROUTE_STOP=global $(PNR_RUN) flow/9_route.tcl > $(BUILD)/logs/9_global_route.log 2>&1 \
+		|| { tail -30 $(BUILD)/logs/9_global_route.log; exit 1; }
+	@grep -h -E '^9_[a-z_]+:' $(BUILD)/logs/9_global_route.log || true
+
+global-route: $(BUILD)/9_global_route.odb
+
 cts: $(BUILD)/8_cts.odb
 route: $(BUILD)/9_route.odb
 eco: $(BUILD)/10_eco.odb
@@ -121,10 +154,10 @@ finish: $(BUILD)/11_finish.gds
 # finished database that the views and the own checks read.
 FINAL ?= $(BUILD)/11_finish
 FINAL_LOGS = $(dir $(FINAL))logs
-VIEWS ?= build/views
-# Every view names its release, since 1.4 and 2.0 both hand off a block named ferrite_mvt
-RELEASE := 2.0
-RELEASE_NAME := $(TOP) release $(RELEASE), the compact derivative
+VIEWS ?= $(if $(filter 2.0,$(GRADE)),build/views,build/speed/views)
+# Every view names its release, since 1.4, 2.0 and 2.1 all hand off a block named ferrite_mvt
+RELEASE := $(GRADE)
+RELEASE_NAME := $(TOP) release $(RELEASE), $(if $(filter 2.0,$(GRADE)),the compact derivative,the 100 MHz core speed grade of the compact derivative)
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_RUN = VIEWS_DIR=$(VIEWS) VIEW_DB=$(FINAL).odb VIEW_RELEASE="$(RELEASE_NAME)" VIEW_SDC_EXTRA="$(VIEW_SDC_EXTRA)" $(PNR_RUN) flow/views.tcl
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v \
@@ -140,7 +173,7 @@ endef
 # VIEW_SDC_EXTRA adds a mode's further constraints, named constraints/MODE_*.sdc, as an ECO has them
 VIEW_SDC_EXTRA ?=
 
-$(VIEWS)/%_view.sdc: constraints/%.sdc $(VIEW_SDC_EXTRA)
+$(VIEWS)/%_view.sdc: constraints/%.sdc constraints/periods.sdc $(VIEW_SDC_EXTRA)
 	@mkdir -p $(VIEWS)
 	cat $< $(filter constraints/$*_%.sdc,$(VIEW_SDC_EXTRA)) | grep -v '^set_driving_cell' > $@
 
@@ -150,7 +183,7 @@ $(VIEWS)/$(TOP)_%.spef $(VIEWS)/$(TOP)_func_%.lib: $(FINAL).odb $(VIEWS)/func_vi
 $(VIEWS)/$(TOP)_shift_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS)/shift_view.sdc
 	$(call view_run,shift_$*,VIEW=shift VIEW_CORNER=$*)
 
-$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_ss_100C_1v60.spef constraints/%.sdc
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_ss_100C_1v60.spef constraints/%.sdc constraints/periods.sdc
 	$(call view_run,sdc_$*,VIEW=sdc VIEW_MODE=$*)
 
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v &: $(FINAL).odb flow/views.tcl
@@ -166,15 +199,17 @@ include scripts/handoff/handoff.mk
 
 # SIGN-OFF
 # From a clean checkout this builds release 2.0 to its GDS and views, signs it off and runs every
-# own check on it. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_CONFIG := signoff/$(TOP)_compact.toml
+# own check on it; GRADE=2.1 does the same for the 100 MHz grade. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_NAME := $(TOP)_$(if $(filter 2.0,$(GRADE)),compact,speed)
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_ARGS ?=
 OWN_CHECKS := clock-report clock-report-fails clock-report-gates-fails clock-report-free-fails sram-slew sram-slew-fails \
 	check-floorplan check-floorplan-fails check-floorplan-window-fails check-pin-order-fails xcheck assert-bench assert-bench-fails handoff-checks \
 	spare-report spare-report-fails mutant-108-proof mutant-108-proof-fails
 
 signoff: $(BUILD)/11_finish.gds views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
 		tail -60 $(BUILD)/logs/signoff.log; \
 		$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) FLOOR_SOURCE=$(FINAL) || status=1; \
 		$(MAKE) --no-print-directory scan-flush NETLIST=$(FINAL).v || status=1; \
@@ -212,7 +247,7 @@ layout-picture: $(BUILD)/10_eco.odb
 # SRAM INPUT SLEW
 # Worst slew at every SRAM input, in both modes at each corner, on the extraction of the last
 # sign-off run
-SIGNOFF_PARASITICS ?= build/signoff/$(TOP)_compact/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 sram-slew: $(FINAL).odb
@@ -232,7 +267,7 @@ sram-slew-fails: $(FINAL).odb
 
 # CHECKS
 early: $(BUILD)/7_place_repair.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_place_repair.def
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(BUILD)/7_place_repair.def
 
 FLOOR_SOURCE ?= $(BUILD)/7_place_repair
 

@@ -1,6 +1,7 @@
 # CLOCKS
-create_clock -name test_clk -period 50.0 [get_ports test_clk]
-set_clock_uncertainty -setup 1.500 [get_clocks test_clk]
+source constraints/periods.sdc
+create_clock -name test_clk -period $test_period [get_ports test_clk]
+set_clock_uncertainty -setup [period_share $test_period 3] [get_clocks test_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks test_clk]
 
 # MODE

@@ -26,6 +26,14 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_congestion_repair.rpt
 
+# A trial can stop here and be judged on its repaired global routes (make global-route)
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+    estimate_parasitics -global_routing
+    report_tree_stage 9_global_route_repair
+    save_stage 9_global_route
+    exit
+}
+
 # ANTENNAS
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 check_placement -verbose

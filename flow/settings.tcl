@@ -1,5 +1,8 @@
 # DESIGN
 set design_top ferrite_mvt
+# 2.0 runs core_clk at 80 MHz and 2.1 at 100 MHz (constraints/periods.sdc); settings sized for the
+# core period below give a value for each
+set speed_grade $::env(SPEED_GRADE)
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 
 # KIT
@@ -153,9 +156,11 @@ array set port_inverter_cells {small sky130_fd_sc_hd__inv_4 large sky130_fd_sc_h
 set test_clock_port_cell sky130_fd_sc_hd__clkbuf_16
 # Setup kept in hand at each repair on estimated wires and in the ECO stage. Against sign-off,
 # single endpoints read up to 0.47 ns better on the trees' placement estimates, 0.37 ns on global
-# routes and 0.30 ns on extracted wires in shift (run 021). Release 1.2 had 2.24 ns on its worst
-# register path, and repair aims above it with that error in hand, so no layout gives it away.
-set setup_margin 2.45
+# routes and 0.30 ns on extracted wires in shift (run 021). At 80 MHz, release 1.2 had 2.24 ns on
+# its worst register path, and repair aims above it with that error in hand, so no layout gives it
+# away. At 100 MHz the margin is that error alone, so that repair does not work on paths that
+# already pass (specification, "Release 2.1").
+set setup_margin [dict get {2.0 2.45 2.1 0.5} $speed_grade]
 
 # CLOCK TREES
 # With buffers alone the core tree took eight clkbuf_16 stages of 0.31 to 0.47 ns each at ss and

@@ -1,7 +1,7 @@
 # SCAN FLUSH AND FOUR-STATE RESET CHECK
 CHECKS_BUILD ?= build/checks
 CHECK_THREADS ?= 4
-NETLIST ?= build/flow/7_place_repair.v
+NETLIST ?= $(BUILD)/7_place_repair.v
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 CELL_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog

@@ -1,7 +1,7 @@
 # HAND-OFF CHECKS
 # Each compares a view with the block it came from, and has a target that must fail on a view
 # with one planted fault
-HANDOFF_BUILD ?= build/handoff
+HANDOFF_BUILD ?= $(if $(filter 2.0,$(GRADE)),build/handoff,build/speed/handoff)
 HANDOFF_TOLERANCE_PS := 50
 VIEW_MODES := func shift
 TIMING_DIR := $(HANDOFF_BUILD)/timing
@@ -21,13 +21,13 @@ $(TIMING_DIR)/wrapper.v: $(VIEWS)/$(TOP).v scripts/handoff/compare_timing.py
 	python3 -B scripts/handoff/compare_timing.py wrapper $< $@
 
 define port_timing
-$(TIMING_DIR)/block_$(1)_$(2).tsv: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_$(2).spef scripts/handoff/port_timing.tcl
+$(TIMING_DIR)/block_$(1)_$(2).tsv: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_$(2).spef scripts/handoff/port_timing.tcl constraints/periods.sdc
 	@mkdir -p $$(@D)
 	PORT_SIDE=block MODE=$(1) CORNER=$(2) NETLIST=$(VIEWS)/$(TOP).v SPEF=$(VIEWS)/$(TOP)_$(2).spef \
 		SRAM_LIBS="$(SRAM_LIBS)" OUT=$$@ sta -no_splash -exit scripts/handoff/port_timing.tcl \
 		> $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
 
-$(TIMING_DIR)/view_$(1)_$(2).tsv: $(VIEWS)/$(TOP)_$(1)_$(2).lib $(TIMING_DIR)/wrapper.v scripts/handoff/port_timing.tcl
+$(TIMING_DIR)/view_$(1)_$(2).tsv: $(VIEWS)/$(TOP)_$(1)_$(2).lib $(TIMING_DIR)/wrapper.v scripts/handoff/port_timing.tcl constraints/periods.sdc
 	@mkdir -p $$(@D)
 	PORT_SIDE=view MODE=$(1) CORNER=$(2) VIEW_LIB=$$< WRAPPER=$(TIMING_DIR)/wrapper.v OUT=$$@ \
 		sta -no_splash -exit scripts/handoff/port_timing.tcl > $$(basename $$@).log 2>&1 \

@@ -21,8 +21,9 @@ if {$side eq "block"} {
 # CLOCKS AND MODE
 # Both sides get the same surroundings (the specification's drivers and loads, the 5% derate, no
 # uncertainty), so that slack differs only where the view differs from the block
+source constraints/periods.sdc
 if {$mode eq "func"} {
-    set periods {acq_clk 10.0 core_clk 12.5 link_clk 40.0 apb_clk 50.0}
+    set periods [list acq_clk $acq_period core_clk $core_period link_clk $link_period apb_clk $apb_period]
     set case {test_mode 0 scan_en 0}
     set port_clocks {
         acq_clk {hit* acq_stop_req acq_stop_ack time_sync scan_in[4] scan_in[5] scan_out[4] scan_out[5] rst_n}
@@ -31,7 +32,7 @@ if {$mode eq "func"} {
         apb_clk {apb_* scan_in[6] scan_out[6] rst_n}
     }
 } else {
-    set periods {test_clk 50.0}
+    set periods [list test_clk $test_period]
     set case {test_mode 1 scan_en 1 hit* 0 acq_stop_req 0 time_sync 0}
     set port_clocks {test_clk {*}}
 }
