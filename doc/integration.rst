@@ -177,7 +177,7 @@ asynchronous.
      - Stops only between ``acq_stop_ack`` rising and ``acq_stop_req`` falling
    * - ``core_clk``
      - chip system clock
-     - 80 MHz
+     - 80 MHz (100 MHz in release 2.1)
      - May stop at any time, and is gated at the block's own root when idle
    * - ``link_clk``
      - serializer
@@ -749,6 +749,10 @@ record FIFO and three lanes (``scripts/loss_estimate.py``, 20,000 events per rat
    * - 290,000
      - 26.4%
      - 213,000
+
+With ``core_clk`` at 100 MHz (release 2.1) a fit takes 80% of the time and the rated throughput is
+362,000 events/s. The same simulation (``scripts/loss_estimate.py --grade 2.1``) gave 3.5% lost at
+100,000 events/s, 11.2% at 200,000, 19.6% at 290,000 and 26.4% at 362,000.
 
 Lost events are never silent: each leaves inside an overflow marker, and ``EVENTS_OVERFLOW`` counts
 them.

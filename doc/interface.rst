@@ -61,7 +61,7 @@ the hit port number, 0 to 3.
    * - ``core_clk``
      - in
      - 
-     - System clock, 80 MHz. May stop at any time.
+     - System clock, 80 MHz (100 MHz in release 2.1). May stop at any time.
    * - ``irq``
      - out
      - core_clk

@@ -5,8 +5,8 @@ Ferrite-MVT specification
 reports when each channel's pulse crosses four thresholds on its rising and falling edges. The
 block groups these crossings into events, fits a bi-exponential template to each channel's eight
 crossings, combines the channels of an event into energy, crystal and time, and sends 12-byte event
-records to the serializer. It is built in sky130 (sky130_fd_sc_hd) with a core clock of 80 MHz,
-about 38,000 cells and seven SRAM macros.
+records to the serializer. It is built in sky130 (sky130_fd_sc_hd) with a core clock of 80 MHz
+(100 MHz in the 2.1 speed grade), about 38,000 cells and seven SRAM macros.
 
 Ports, registers, the record format and the outcome of requests that meet are in
 ``interface.rst``. This document gives the units, the internal formats, the fit arithmetic, the
@@ -1109,3 +1109,200 @@ limit.
    * - Views
      - port timing, pins and grid of the views equal to the block's
      - ``make handoff-checks``
+
+Release 2.1: the 100 MHz core speed grade
+-----------------------------------------
+
+Release 2.1 is a faster bin of the compact derivative. It keeps release 2.0's RTL, function,
+outline, pins, grid, modes, port names and port budgets, and runs ``core_clk`` at 100 MHz in place
+of 80 MHz. At 46 cycles a fit the lanes then complete 2.17 M fits/s, or about 362,000 six-channel
+events/s against 290,000 at 80 MHz. The abstract stays 2.0's, so a top's floorplan holds, and the
+timing views change. Release 2.0 stays buildable from commit bae32ac, and from main with
+``GRADE=2.0``, which is the default.
+
+Clocks
+~~~~~~
+
+``constraints/periods.sdc`` holds the period of every clock for each speed grade, and the flow and
+the sign-off name the grade in ``SPEED_GRADE`` (``make GRADE=2.1`` builds in ``build/speed``). Both
+grades read one constraint text.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, 2.0
+     - Period, 2.1
+     - Setup uncertainty, 2.1
+   * - ``core_clk``
+     - 12.5 ns
+     - 10.0 ns
+     - 0.30 ns
+   * - ``acq_clk``
+     - 10.0 ns
+     - 10.0 ns
+     - 0.30 ns
+   * - ``link_clk``
+     - 40.0 ns
+     - 40.0 ns
+     - 1.20 ns
+   * - ``apb_clk``, ``test_clk``
+     - 50.0 ns
+     - 50.0 ns
+     - 1.50 ns
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps, as in 2.0.
+
+Budgets at the core's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output delay of ``irq`` and ``status*`` stays 5.0 ns, which is now half the period. The
+constraints count it from the mean arrival of ``core_clk`` at its registers, so the launch
+flip-flop has
+
+    10.0 - 0.30 (uncertainty) - 5.0 (output delay) = 4.70 ns
+
+from that mean arrival for its clock-to-output delay, the gate into ``irq``, the port buffer and
+the wire, less its own offset from the mean. The launch registers must stay within the sign-off's
+300 ps of the mean arrival (the ``clocks`` check), as in 2.0, so no change to the tree can serve
+these ports: an early branch would fail that check and shorten the output hold path at ff. Hold
+against the 0.0 ns minimum output delay stays checked at ff.
+
+Bounds that follow the core period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bound in ``constraints/func.sdc`` is written from the periods. The bounds below change with
+the grade, as read by the timer from the two grades' constraints and written out (run 029). Every
+other bound has the same value in both grades: the bounds into ``acq_clk`` synchronizers are one
+``acq_clk`` period, which is the shorter of their two periods in both grades, the channel mask
+bound is half an ``acq_clk`` period, and ``shift.sdc`` is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Constraint
+     - 2.0
+     - 2.1
+   * - ``rst_n`` into the ``core_clk`` reset synchronizers
+     - 12.5 ns
+     - 10.0 ns
+   * - Domain reset, APB request toggle, output FIFO read pointer and other domains' resets into
+       ``core_clk`` synchronizers (one core period, also the Gray pointer's shorter period)
+     - 12.5 ns
+     - 10.0 ns
+   * - Record FIFO entries to ``core_clk``
+     - 12.5 ns
+     - 10.0 ns
+   * - APB request words to ``core_clk``
+     - 12.5 ns
+     - 10.0 ns
+   * - ``LEVEL``, ``SHAPE_SELECT`` and ``FIT_LEAD`` to ``core_clk``
+     - 12.5 ns
+     - 10.0 ns
+   * - ``u_stop.stopped`` into the stop interrupt synchronizer
+     - 12.5 ns
+     - 10.0 ns
+   * - Output FIFO write pointer into its ``link_clk`` synchronizer (shorter of 12.5 or 10.0 and 40 ns)
+     - 12.5 ns
+     - 10.0 ns
+   * - ``scan_in[0:3]`` and ``scan_out[0:3]`` delays, 30% of the ``core_clk`` period
+     - 3.75 ns
+     - 3.00 ns
+
+The reasons of the bounds do not change. The record FIFO entries are read at the earliest two core
+periods after their pointer reaches the synchronizer, and the stop interrupt bound keeps ``irq``
+within 5 core cycles of ``stopped`` rising, at either period. Outside the constraints the hand-off
+port timing script (``scripts/handoff/port_timing.tcl``) and the loss estimate
+(``scripts/loss_estimate.py``) read their periods from ``constraints/periods.sdc``.
+
+Repair margin
+~~~~~~~~~~~~~
+
+The flow repairs setup with a margin held in hand over its own timing (``setup_margin`` in
+``flow/settings.tcl``). At 80 MHz the margin is 2.45 ns, chosen above release 1.2's worst register
+path of 2.24 ns, so that no layout gives away slack that an earlier release had. At 10 ns the same
+margin would repair every core path that already passes as if the period were 7.55 ns, and the
+cell area, power and hold figures would measure that over-repair. 2.1 therefore keeps only the
+error of the flow's timing against the sign-off's. In run 021 single end points read up to 0.47 ns
+better on the trees' placement estimates than at sign-off, 0.37 ns on global routes and 0.30 ns on
+extracted wires, so
+
+    setup_margin (2.1) = 0.47 ns, rounded up = 0.5 ns
+
+The trial from synthesis (run 029) measures the gap again, and the margin is raised if it reads
+more. The route stage's own margin on extracted wires, ``routed_setup_margin``, stays 0.2 ns in
+both grades, because it is sized from the router's extraction against the sign-off's (at most
+0.15 ns above at an end point, run 021), which does not follow the period. 2.0's rebuild keeps
+2.45 ns and gives its finished DEF byte for byte (sha256 6e9c0601...54e7).
+
+Paths to watch
+~~~~~~~~~~~~~~
+
+2.0 has at least 2.70 ns of setup slack on its register paths at ss. The period loses 2.5 ns and
+the smaller uncertainty gives back 0.075 ns, so about 0.28 ns would be left on the worst of them,
+an estimate before any 2.1 layout. The clock-gating checks are reported apart from the register
+paths. The worst of them, the enable of the core root gate ``u_clk_rst.u_core_gate``, had 2.605 ns
+at 12.5 ns in run 024. Its enable is launched at leaf latency and checked near the root, so the
+whole cut falls on it and about 0.18 ns would be left. We rank the means for it in this order: place the gate controller and the idle flags'
+drivers beside the gate, clone the gate lower in the tree, and last an RTL change that keeps the
+wake within 4 core cycles and the closing condition exact. The RTL stays 2.0's unless a path is
+found that no layout change closes. An RTL change would then name that path as its reason, keep 34
+cycles an iteration with each accumulate in one cycle and the bench's cycle targets, and be proved
+equal to 2.0's RTL wherever it keeps cycle behaviour.
+
+Repair upsizes and buffers, so cell area and utilization rise. The trial repaired with 2.1's margin
+gives the figure, and the floorplan check takes the grade's utilization window from it. 2.0 meets
+the spare distance at 147.9 um against 150 um, its worst cell a repair buffer, and repair runs
+after the spare stage, so the distance is judged on the repaired trial. Where it is missed, the
+lattice is derived again from that placement, with 45 to 60 groups.
+
+Bench
+~~~~~
+
+The testbench takes ``+core_period_ns`` (default 12.5) for ``core_clk`` as ``+period_ns`` sets
+``acq_clk``, and every wait and count that follows the core period reads it. 2.0's runs give the
+same lines as before. The 2.1 design file (``design_speed.json``) runs every run at 10.0 ns but the
+stop interrupt run, which takes 10.03 ns. At equal periods the phase between ``acq_clk`` and
+``core_clk`` is fixed in a run except across stops, and that run's withdrawn stop requests would
+all see one phase, so its core period is set a little off 10 ns to make the phase drift.
+
+Release 2.1 targets
+~~~~~~~~~~~~~~~~~~~
+
+2.1 is held to every target of release 2.0 with ``core_clk`` at 10 ns (the table under "Release
+2.0 targets"), by the sign-off with the locked limits ``signoff/ferrite_mvt_speed.limits.toml`` and
+by our own checks, and to the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Limit
+     - Check
+   * - Setup, hold, recovery, removal and gating at ss and ff in both modes, ``core_clk`` at 10 ns
+     - no negative slack
+     - sign-off ``slack``
+   * - ``irq`` and ``status*``
+     - 4.70 ns from the mean arrival for the launch flip-flop's path; launch registers within
+       300 ps of the mean
+     - sign-off ``slack`` and ``clocks``
+   * - Fit throughput
+     - at most 46 ``core_clk`` cycles a fit on the sustained workload, 2.17 M fits/s at 100 MHz
+     - sign-off ``goals`` (``bench_fit_cycles``)
+   * - Wake; ready
+     - at most 4 ``core_clk`` cycles; at most 8 of a domain's own cycles
+     - sign-off ``goals``
+   * - Power on the sustained workload at 100 MHz
+     - at most 72 mW (SRAMs at a flat 4 mW each, an estimate)
+     - sign-off ``power`` and ``goals``
+   * - Core and acquisition insertion; skew
+     - at most 3.5 and 3.0 ns; at most 0.6 ns in every domain
+     - ``make clock-report``
+   * - Starting utilization
+     - the window that the repaired trial gives
+     - ``make check-floorplan``
+   * - Spare cells
+     - 45 to 60 groups, every logic cell within 150 um of each kind, on the repaired layout
+     - ``make spare-report``
