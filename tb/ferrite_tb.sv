@@ -1460,7 +1460,7 @@ module ferrite_tb;
 
   task automatic wait_core_ready(logic value, string what);
     realtime deadline;
-    deadline = $realtime + 5000.0;
+    deadline = $realtime + 400 * core_period;
     while (status[0] !== value && $realtime < deadline)
       @(negedge core_clk);
     if (status[0] !== value)
@@ -2485,7 +2485,7 @@ module ferrite_tb;
       miss("status[4] or irq low after overflow markers were sent");
     reg_check(ADDR_IRQ_STATUS, 32'h5, 32'h7, "IRQ_STATUS after overflow");
     reg_write(ADDR_IRQ_STATUS, 32'h1);
-    #(200.0);
+    #(16 * core_period);
     if (status[4] !== 1'b0 || irq !== 1'b0)
       miss("status[4] or irq high after IRQ_STATUS bit 0 was cleared");
     reg_check(ADDR_EVENTS_OVERFLOW, 32'd5, '1, "EVENTS_OVERFLOW");
@@ -3119,7 +3119,7 @@ module ferrite_tb;
 
   task automatic check_gate_closes(string what);
     realtime deadline;
-    deadline = $realtime + 3000.0;
+    deadline = $realtime + 240 * core_period;
     while (status_seen[6] !== 1'b0 && $realtime < deadline)
       @(negedge core_clk);
     if (status_seen[6] !== 1'b0)
@@ -4009,14 +4009,25 @@ module ferrite_tb;
   // The core domain has seen the stop, or has had five core_clk edges to see it
   task automatic stop_seen(int begun, string what);
     realtime deadline;
-    deadline = $realtime + 3000.0;
+    deadline = $realtime + 240 * core_period;
     while ((stops_begun <= begun || stop_pending) && $realtime < deadline)
       #(5.0);
     if (stops_begun <= begun)
       miss({what, ": no rise of acq_stop_ack"});
     else if (stop_pending)
-      miss({what, ": fewer than five core_clk edges in 3 us after acq_stop_ack rose"});
+      miss($sformatf("%s: fewer than five core_clk edges in %0g us after acq_stop_ack rose", what,
+                     240 * core_period / 1000.0));
   endtask
+
+  // Time in which the phase between acq_clk and core_clk goes once round, 50 ns at 10 and 12.5 ns
+  // and about 3.3 us at 10 and 10.03 ns. Equal periods keep one phase, and one period is returned.
+  function automatic real phase_turn_ns();
+    real drift;
+    drift = core_period > acq_period ? core_period - acq_period : acq_period - core_period;
+    if (drift < 0.001)
+      return core_period;
+    return acq_period * core_period / drift;
+  endfunction
 
   task automatic stop_clear(string what);
     stop_write(ADDR_IRQ_STATUS, 32'h8);
@@ -4160,11 +4171,11 @@ module ferrite_tb;
     stop_enable_set(1'b1);
     stop_clear("enable writes, cleared");
 
-    // Requests withdrawn at once, which raise acq_stop_ack for one cycle. acq_clk and core_clk
-    // repeat their phases every 50 ns, so the request goes out at a random time in that pattern.
+    // Requests withdrawn at once, which raise acq_stop_ack for one cycle. Each goes out at a random
+    // time within one turn of the phase between acq_clk and core_clk.
     for (int k = 0; k < 10; k++) begin
       check_gate_closes("before a withdrawn request");
-      #(rng_stop.uniform(0.0, 50.0));
+      #(rng_stop.uniform(0.0, phase_turn_ns()));
       stop_case = "withdrawn request";
       begun = stops_begun;
       acq_quick_stop(k % 4 == 3 ? 1 : 0);
@@ -4354,6 +4365,10 @@ module ferrite_tb;
       if (period < 9.9 || period > 10.1)
         $display("note: +period_ns=%0.3f taken as the acq_clk period", period);
       acq_period = period;
+    end
+    if ($value$plusargs("core_period_ns=%f", period)) begin
+      $display("note: +core_period_ns=%0.3f taken as the core_clk period", period);
+      core_period = period;
     end
     rng = new(longint'(seed) * 1000 + test_name.len());
     rng_link = new(longint'(seed) * 7919 + 17);
