@@ -4,6 +4,8 @@ GRADE ?= 2.0
 $(if $(filter-out 2.0 2.1,$(GRADE)),$(error GRADE is 2.0 or 2.1, not $(GRADE)))
 export SPEED_GRADE := $(GRADE)
 GRADE_BUILD := $(if $(filter 2.0,$(GRADE)),build/flow,build/speed)
+# Views and the own checks' folders of the grade
+GRADE_ROOT := $(if $(filter 2.0,$(GRADE)),build,build/speed)
 
 BUILD ?= $(GRADE_BUILD)
 THREADS ?= 8
@@ -154,7 +156,7 @@ finish: $(BUILD)/11_finish.gds
 # finished database that the views and the own checks read.
 FINAL ?= $(BUILD)/11_finish
 FINAL_LOGS = $(dir $(FINAL))logs
-VIEWS ?= $(if $(filter 2.0,$(GRADE)),build/views,build/speed/views)
+VIEWS ?= $(GRADE_ROOT)/views
 # Every view names its release, since 1.4, 2.0 and 2.1 all hand off a block named ferrite_mvt
 RELEASE := $(GRADE)
 RELEASE_NAME := $(TOP) release $(RELEASE), $(if $(filter 2.0,$(GRADE)),the compact derivative,the 100 MHz core speed grade of the compact derivative)
@@ -307,8 +309,10 @@ congestion: $(BUILD)/7_place_repair.odb
 include model/murphi/model.mk
 include scripts/ci.mk
 include scripts/checks.mk
+include scripts/phase_probe.mk
 include scripts/spare.mk
 include scripts/mutant_proof.mk
+include scripts/speed_study.mk
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.sum $(BUILD)/synth $(BUILD)/logs

@@ -1,5 +1,5 @@
 # SCAN FLUSH AND FOUR-STATE RESET CHECK
-CHECKS_BUILD ?= build/checks
+CHECKS_BUILD ?= $(GRADE_ROOT)/checks
 CHECK_THREADS ?= 4
 NETLIST ?= $(BUILD)/7_place_repair.v
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -1,6 +1,6 @@
 # SPARE CELLS
 # The report and the picture read the finished DEF alone, so that they never start the layout
-SPARE_BUILD ?= build/spare
+SPARE_BUILD ?= $(GRADE_ROOT)/spare
 # A metal fix (eco/*.metal) whose spares the report holds to the fix and leaves out of the reach
 SPARE_USED ?=
 SPARE_RUN = SPARE_USED=$(SPARE_USED) $(LAYOUT_CHECK_RUN) -threads $(THREADS) scripts/spare_report.tcl

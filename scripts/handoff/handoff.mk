@@ -1,7 +1,7 @@
 # HAND-OFF CHECKS
 # Each compares a view with the block it came from, and has a target that must fail on a view
 # with one planted fault
-HANDOFF_BUILD ?= $(if $(filter 2.0,$(GRADE)),build/handoff,build/speed/handoff)
+HANDOFF_BUILD ?= $(GRADE_ROOT)/handoff
 HANDOFF_TOLERANCE_PS := 50
 VIEW_MODES := func shift
 TIMING_DIR := $(HANDOFF_BUILD)/timing
