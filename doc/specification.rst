@@ -1226,15 +1226,20 @@ margin would repair every core path that already passes as if the period were 7.
 cell area, power and hold figures would measure that over-repair. 2.1 therefore keeps only the
 error of the flow's timing against the sign-off's. In run 021 single end points read up to 0.47 ns
 better on the trees' placement estimates than at sign-off, 0.37 ns on global routes and 0.30 ns on
-extracted wires, so
+extracted wires in ``shift``, so
 
     setup_margin (2.1) = 0.47 ns, rounded up = 0.5 ns
 
 The trial from synthesis (run 029) measures the gap again, and the margin is raised if it reads
-more. The route stage's own margin on extracted wires, ``routed_setup_margin``, stays 0.2 ns in
-both grades, because it is sized from the router's extraction against the sign-off's (at most
-0.15 ns above at an end point, run 021), which does not follow the period. 2.0's rebuild keeps
-2.45 ns and gives its finished DEF byte for byte (sha256 6e9c0601...54e7).
+more. On the first trial's finished layout, timed end point by end point against the sign-off,
+the placement estimates read up to 0.52 ns better, so the margin is 0.55 ns. The second trial,
+built with 0.55 ns, read 0.32 ns. The route stage's own margin on extracted wires,
+``routed_setup_margin``, stays 0.2 ns in both grades, because it is sized from the router's
+extraction against the sign-off's, which does not follow the period. Run 021 read it at most
+0.15 ns above the sign-off at an end point, and the route stage's extraction of the trial's final
+layout read at most 0.014 ns above it in ``func``. 2.0's rebuild keeps 2.45 ns and gives its
+finished DEF byte for byte (sha256 6e9c06011bbec5a2619af0628f5719d562813fbadbbb242f28c2db99efb254e7,
+compared by the sign-off's record and by ``sha256sum`` in run 029).
 
 Paths to watch
 ~~~~~~~~~~~~~~

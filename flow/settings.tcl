@@ -160,7 +160,7 @@ set test_clock_port_cell sky130_fd_sc_hd__clkbuf_16
 # its worst register path, and repair aims above it with that error in hand, so no layout gives it
 # away. At 100 MHz the margin is that error alone, so that repair does not work on paths that
 # already pass (specification, "Release 2.1").
-set setup_margin [dict get {2.0 2.45 2.1 0.5} $speed_grade]
+set setup_margin [dict get {2.0 2.45 2.1 0.55} $speed_grade]
 
 # CLOCK TREES
 # With buffers alone the core tree took eight clkbuf_16 stages of 0.31 to 0.47 ns each at ss and
