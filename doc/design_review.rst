@@ -17,7 +17,11 @@ as ECO 2, made in metal with 1.3's spares: K1 to K6 are the faults found in its 
 came from a reading of the specification's "Acquisition stop interrupt (release 1.4)" text against
 the requirements alone. Release 2.0 is the compact derivative in a die of at most 3.6 mm2: F1 to F5
 are the faults found in its plan, and V1 to V8 came from a reading of the specification's 2.0 text
-(its floorplan, pins, spare spacing and targets) against the requirements alone. Rows marked "not taken" stay open in the README with their reasons.
+(its floorplan, pins, spare spacing and targets) against the requirements alone. Release 2.1 is
+the 100 MHz core speed grade of the compact derivative: 2.1-S1 to 2.1-S5 are the faults found in
+its plan (the prefix keeps them apart from S1 to S12 above), and W1 to W8 came from a reading of
+the specification's "Release 2.1" section against the requirements alone. Rows marked "not taken"
+stay open in the README with their reasons.
 The last column names the bench run (``test=...`` in ``design.json``), flow run or check that
 covers the case.
 
@@ -754,3 +758,110 @@ covers the case.
      - The text now says that the synchronizers stand beside their trees, as placement puts them,
        and gives the acquisition insertion on the first layout (2.408 to 2.660 ns).
      - ``make clock-report``, sign-off ``slack`` (recovery and removal, ``time_sync``), run 028
+   * - 2.1-S1
+     - The repair margin of 2.45 ns is an 80 MHz figure. At 10 ns it repairs every core path that
+       passes as if the period were 7.55 ns, and the trial's area, power and hold would measure
+       that over-repair.
+     - serious
+     - The margin is a setting of the speed grade (``flow/settings.tcl``): 2.45 ns at 2.0, and at
+       2.1 the flow's error against the sign-off. That read 0.47 ns in run 021 and 0.52 ns on the
+       first trial (placement estimates, end point by end point), so 2.1 takes 0.55 ns. 2.0's
+       rebuild gives its DEF byte for byte.
+     - Run 029: the two trials' repair logs and cell areas against 2.0's, ``scripts/timing_gap.py``
+       on the finished trials, the 2.0 rebuild's DEF
+   * - 2.1-S2
+     - The budget of ``irq`` and ``status*`` was counted from the clock pin, with the launch
+       registers moved onto an early branch, which would fail the clocks check and shorten the
+       output hold path.
+     - serious
+     - 4.70 ns from the mean arrival of ``core_clk`` at its registers, the launch registers within
+       300 ps of it, no tree change (specification, "Budgets at the core's ports").
+     - Sign-off ``slack`` (output setup 1.82 ns on 2.0's layout at 10 ns, 1.50 ns on the trial) and
+       ``clocks`` (19 of 19 on both), run 029
+   * - 2.1-S3
+     - The slack premise of 2.70 ns left out the gating check of the core root gate, estimated at
+       0.18 ns after the 2.5 ns cut from run 024's 2.605 ns.
+     - serious
+     - The gating checks are a class of the study, with the root gate on its own row. The root
+       gate read 0.88 ns on 2.0's layout at 10 ns (3.31 ns at 12.5 ns, more than run 024's 1.1
+       layout had) and 1.54 ns on the trial, so it needs none of the ranked means.
+     - Run 029, gating rows; wake figure 4 cycles at 10 ns (``test=crossing``)
+   * - 2.1-S4
+     - The spare distance, met at 147.9 um in 2.0 with a repair buffer as the worst cell, would be
+       lost to more repair.
+     - serious
+     - Judged on the repaired trial: 121.2 um, met. The trial's spare stage added 13 groups to the
+       49 lattice points (2.0: 9), so 62 groups and 8,145 um2 exceed the 60 groups and 7,884 um2
+       of the spare targets. Open: the lattice is derived again from the 2.1 placement.
+     - ``make spare-report`` on the trial, run 029
+   * - 2.1-S5
+     - Points of detail: (a) period figures outside the constraints, (b) one phase between equal
+       clocks in the stop interrupt run, (c) documents that say 80 MHz and SRAM estimates, (d) the
+       locked pending list.
+     - minor
+     - (a) The hand-off port timing script and the loss estimate read ``constraints/periods.sdc``,
+       and the chain-end delays are 30% of their chain's period in the constraints. (b)
+       ``test=stop_irq`` runs at 10.03 ns. (c) The interface, integration and specification name
+       100 MHz for 2.1; SRAM figures stay estimates. (d) Not taken: the lock's pending list of the
+       one row ``*`` is not replaced by 2.0's three mutant rows, because the lock holds the
+       bench's text and ``tb/pending`` stays the project's own record of its misses, as in every
+       release since 1.1.
+     - (a) The 2.0 rebuild's DEF and the constraints of both grades as written by the timer (run
+       029); (b) ``make phase-probe`` and its failing case; (c) the documents; (d) ``signoff lock``
+   * - W1
+     - The utilization window and the spare limits would be taken from the trial that they judge,
+       and 2.1 keeps a starting utilization far above the requirements' 48%.
+     - serious
+     - The trial placed at 66.8% and finished at 68.8%, inside 2.0's window of 66.5% to 70%, so 2.1
+       keeps 2.0's window as a fixed limit and the spare targets stay 2.0's. The 48% is the open
+       item of the compact derivative (F1, V1), not taken again here.
+     - ``make check-floorplan`` on the trial, run 029
+   * - W2
+     - The route stage's margin of 0.2 ns lies below run 021's 0.30 ns on extracted wires.
+     - serious
+     - The 0.30 ns was read in ``shift`` and the route stage repairs ``func``. On the trial's
+       finished layout, the route stage's own extraction read at most 0.014 ns above the
+       sign-off's in ``func``, so 0.2 ns stands; the specification names the stage of each figure.
+     - ``scripts/timing_gap.py``, run 029
+   * - W3
+     - The offered rate of the sustained workload at 100 MHz is not given, so 46 cycles a fit
+       might be read on a lane that waits.
+     - serious
+     - The workload's bursts are 552 core cycles at either period, so the offered rate scales with
+       the core clock (362,000 events/s at 100 MHz) and the power run is the same run at 10 ns.
+       Not taken: a goal on delivered events/s, since the locked goals count fit cycles.
+     - ``test=workload`` at 10 ns (45.33 cycles a fit), sign-off ``power``, run 029
+   * - W4
+     - Static drop at 100 MHz is not worked out again.
+     - serious
+     - The trial's full sign-off judges ``ir`` at the 10 ns workload's power. 2.0 dropped 2.62 mV
+       at 52.3 mW against 48 mV, so no grid change is expected.
+     - Sign-off ``ir`` on the trial, run 029
+   * - W5
+     - Recovery of the core reset tree and the ``irq`` paths have no estimate at 10 ns.
+     - serious
+     - Both are classes of the study: recovery 6.0 ns on 2.0's layout (core reset tree) and
+       5.28 ns on the trial, ``irq`` and ``status*`` 1.84 and 1.50 ns.
+     - Run 029
+   * - W6
+     - The ``irq`` budget counts from the registers' mean arrival, which holds only if the top
+       balances its capture flops to it, and the port load is not stated.
+     - serious
+     - Not taken in this text: the port budgets count from the mean arrival in every release, the
+       integration notes tell the top so, and the locked limits declare 100 fF on every output.
+       The 2.1 views and their port timing against 2.0's follow with the release.
+     - ``make handoff-checks`` on the trial's views, run 029
+   * - W7
+     - The hand-off of the faster part is not defined, and "abstract" is ambiguous.
+     - serious
+     - 2.1 is its own layout in 2.0's outline, with the LEF abstract (outline, pins, obstructions)
+       of 2.0; every view names release 2.1 (``make GRADE=2.1 views``). The full DEF hash of the
+       2.0 rebuild is given.
+     - ``make view-release`` on the trial's views, run 029
+   * - W8
+     - Equal periods fix the crossing phase in every run but ``test=stop_irq``.
+     - minor
+     - Not taken: ``test=crossing`` at 10.03 ns passed with seeds 1 to 4 but read a wake of 3
+       cycles, where at 10.0 ns its fixed phase gives the 4-cycle wake that the goal must see.
+       The other runs stay at the constraints' period, as the bench and power checks need.
+     - ``test=crossing`` at both periods, run 029
