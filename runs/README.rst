@@ -442,3 +442,27 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 578,084 (sign-off, no fill or taps)
+   * - 029_speed_study, (a) release 2.0's layout at 10 ns
+     - sign-off, slack, clocks, electrical, power (``ferrite_mvt_speed``, ``-D build=build/flow``)
+     - 0.483 (sign-off)
+     - 0
+     - 0.120 (sign-off, removal; hold 0.145)
+     - 0
+     - not run
+     - 578,084 (sign-off, no fill or taps)
+   * - 029_speed_study, trial 1, margin 0.5 ns
+     - sign-off, slack, clocks, electrical (``ferrite_mvt_speed``)
+     - 0.980 (sign-off)
+     - 0
+     - 0.134 (sign-off)
+     - 0
+     - not run
+     - 596,929 (flow, with taps)
+   * - 029_speed_study, trial 2, margin 0.55 ns, commit c6353f8
+     - sign-off, full (``ferrite_mvt_speed``), record not written
+     - 1.144 (sign-off)
+     - 0
+     - 0.134 (sign-off, removal; hold 0.150)
+     - 0
+     - 0
+     - 577,585 (sign-off, no fill or taps)
