@@ -31,6 +31,20 @@ the output FIFO's write pointer into ``link_clk`` and the ``core_clk`` synchroni
 constraints and settings (``make finish BUILD=build/rebuild20``) gave the same netlist and the
 same finished DEF, sha256 ``6e9c06011bbec5a2619af0628f5719d562813fbadbbb242f28c2db99efb254e7``.
 
+Release 2.0 from the period settings
+------------------------------------
+
+``make signoff`` on a clean checkout of commit c27617f with ``build/`` empty (THREADS=8) built
+release 2.0 from the new constraints and settings, gave the same finished DEF (sha256
+``6e9c0601...54e7``) and ended::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ferrite_mvt_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed and each failing case failed, with the same figures as run 028 (core
+insertion 2.988 to 3.293 ns, SRAM slew 0.349 ns, 58 spare groups, 147.9 um), and make exited 0.
+
 Setup by class
 --------------
 

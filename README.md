@@ -10,7 +10,9 @@ shift).
 
 This repository builds release 2.0, the compact derivative: the function, clocks, modes, ports and
 budgets of release 1.4 in a die of 3.586 mm2 (1.4: 4.979 mm2), for die cost. Release 1.4 keeps
-the outline that the requirements set and is rebuilt from its commit (below).
+the outline that the requirements set and is rebuilt from its commit (below). Release 2.1, the
+100 MHz core speed grade of the compact derivative, is in progress (below, "Release 2.1"):
+`make GRADE=2.1` builds its trial, and `make` with no grade stays release 2.0.
 
 ![Routed layout of release 2.0 with its spare groups](doc/layout.png)
 
@@ -26,8 +28,12 @@ bae32ac, tagged `v2.0`, gave SIGNOFF PASS with 30 checks passed and its record c
 all 20 figures. Commits after 4b60fec change comments in the settings (after which a rebuild from
 synthesis gave the same finished DEF, sha256 6e9c0601...), documents, the pending list, the
 record, add a failing case for the floorplan check's utilization window (commit 89cab9d) and
-share one edge test in that check (commit 0e20e35), which no layout input reads. The figures below come from run 028 for 2.0 and from run 027 for 1.4, unless a row names
-another.
+share one edge test in that check (commit 0e20e35), which no layout input reads. From commit
+696340a the constraints take every period figure from `constraints/periods.sdc` and the flow's
+settings follow the speed grade; `make signoff` on a clean checkout of commit c27617f built release
+2.0 from them with the same finished DEF (sha256 6e9c0601...54e7) and gave SIGNOFF PASS with 30
+checks passed, record 20 of 20, and every own check passed (run 029). The figures below come from
+run 028 for 2.0 and from run 027 for 1.4, unless a row names another.
 
 ## Targets
 
@@ -130,6 +136,49 @@ way. Version 2.0 is commit bae32ac, tagged `v2.0`. The views name release 2.0 on
 against the DEF and GDS, the grid as the top sees it, the release names); `doc/integration.rst`
 tells the top how to place, clock, reset, scan and feed the block, and what moved from 1.4.
 
+## Release 2.1 (in progress)
+
+Release 2.1 runs `core_clk` at 10 ns (100 MHz) with release 2.0's RTL, outline, pins and port
+budgets, held by the locked `signoff/ferrite_mvt_speed.limits.toml` through
+`signoff/ferrite_mvt_speed.toml` and `design_speed.json` (specification, "Release 2.1"). The
+speed grade is a make variable, `GRADE` (2.0 or 2.1), that picks the clock periods in
+`constraints/periods.sdc`, the repair margin (2.45 ns at 2.0, 0.55 ns at 2.1), the build folder
+(`build/flow` or `build/speed`), the views and the sign-off configuration.
+
+![Finished trial layout of release 2.1 with its spare groups](doc/layout_2.1_trial.png)
+
+The picture is the finished trial of run 029 (`make GRADE=2.1 spare-picture`), drawn as 2.0's
+above, with its 62 spare groups. Run 029 (`runs/029_speed_study.rst`) is the study:
+
+| Figure | Required | 2.0's layout at 10 ns (run 029) | 2.1 trial (run 029) |
+|---|---|---|---|
+| Setup, ss with OCV, worst register path | no negative slack | 0.483 ns | 1.144 ns |
+| Core root gate enable; other clock gates | no negative slack | 0.881 ns; 0.671 ns | 1.539 ns; 1.555 ns |
+| `irq` and `status*` (4.70 ns from the mean arrival) | no negative slack | 1.842 ns | 1.496 ns |
+| Hold and removal at ff | no negative slack | 0.145 ns, 0.120 ns | 0.150 ns, 0.134 ns |
+| Core insertion and skew | at most 3.5 ns and 0.6 ns | as 2.0 | 2.788 to 3.137 ns, 0.350 ns |
+| Utilization, placed and finished | 2.0's window, 66.5% to 70% | as 2.0 | 66.8%, 68.8% |
+| Power at 100 MHz | at most 72 mW | 54.15 mW (estimate) | 53.61 mW |
+| Static drop | within 3% | not run | 0.155% (2.79 mV) |
+| Spare cells | 45 to 60 groups, at most 7,884 um2, 150 um | as 2.0 | 62 groups, 8,145 um2 (missed), 121.2 um |
+| Sign-off | SIGNOFF PASS | slack, clocks, electrical, power pass | 29 checks pass, record not yet written |
+
+Closed for 2.1: the bench's core period as a plusarg (`+core_period_ns`), with 2.0's runs printing
+the same lines and every run passing at 10 ns on the RTL and both netlists of 2.0; CI runs the
+bench at both periods with the phase probe of the drifting stop interrupt run; the constraints
+and settings from the periods, with 2.0 rebuilt byte for byte; `ferrite_mvt_speed` passing lock,
+design and bench; the study of run 029, whose verdict is that no path class needs anything for
+100 MHz; review rows 2.1-S1 to 2.1-S5 and W1 to W8 (`doc/design_review.rst`).
+
+Open for 2.1: the spare lattice is to be derived again for the 2.1 placement, where the spare
+stage adds 13 groups and the group count and area miss their limits; the bench is to be locked
+again for 2.1; the trial's figures are not recorded, so its sign-off ends with the record check
+open; views, port timing against 2.0's and the release follow. At 10.03 ns every withdrawn stop
+request of `test=stop_irq` leaves `IRQ_STATUS` bit 3 set, so the outcome where it stays clear is
+reached only at 12.5 ns (`tb/README.rst`). Review rows not taken: W6 (the port budgets count from
+the mean arrival, as in every release), W8 (other runs stay at the constraints' period) and the
+goal on delivered events/s of W3.
+
 ## Rebuilding 1.4, 1.3, 1.2, 1.1 and 1.0
 
 Each release stays buildable from its commit, in a separate checkout with its own empty `build/`
@@ -155,7 +204,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs, side by side, the sign-off's function checks (lock, design, bench with its twelve runs,
-coverage, mutants) and the flow through placement repair with the early sign-off of the placed
+coverage, mutants), the 2.1 configuration's lock, design and bench at 10 ns with the phase probe
+and its failing case, and the flow through placement repair with the early sign-off of the placed
 design, the floorplan, scan and pin order check with its failing cases, the feed points against the
 grid, the equivalence of the placed netlist with the RTL and the bench with the RTL's assertions.
 Other targets:
@@ -165,6 +215,11 @@ Other targets:
 | `make place` | synthesis to placement repair, the spare stage among them, each stage redone only when its inputs change |
 | `make route`, `make finish`, `make views` | clock trees, routing, the post-route ECO, fill and GDS; the hand-off views under `build/views/` |
 | `make signoff` | from a clean checkout: the layout, its views, the sign-off and every own check |
+| `make GRADE=2.1 ...` | any target at the 100 MHz grade, built in `build/speed` and signed off with `ferrite_mvt_speed` |
+| `make global-route` | the route stage up to its repaired global routes, for a trial |
+| `make speed-study-routed`, `make speed-study-global` | worst slack by path class on a routed layout (the sign-off's extraction, `STUDY_SIGNOFF`) or on global routes |
+| `make phase-probe`, `make phase-probe-fails` | the phases that the drifting stop interrupt run reaches; at equal periods, which must fail |
+| `make synth-sdc-fails` | synthesis on constraints with a misspelt period, which must stop |
 | `make clock-report`, `make sram-slew`, `make scan-flush`, `make xcheck` | own checks of skew, insertion and leaves, SRAM input slew, scan chains, reset states |
 | `make check-floorplan`, `make check-floorplan-window-fails`, `make check-pin-order-fails` | floorplan, pin and scan targets; a layout without its plain data flip-flops and two swapped hit pins, which must fail |
 | `make spare-report`, `make spare-picture` | the spare cells against their targets; the layout picture |
@@ -191,12 +246,12 @@ Netgen and SymbiYosys do the rest. The sky130A PDK is read from `$PDK_ROOT`.
 |---|---|
 | `rtl/` | SystemVerilog of release 1.4, one module per file |
 | `model/` | reference model and Murphi models |
-| `tb/` | self-checking testbench (locked from release 1.4) and the pending list |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `tb/` | self-checking testbench (release 1.4's, with the core period as a setting for 2.1) and the pending list |
+| `constraints/` | `func.sdc` and `shift.sdc`, and the clock periods of each speed grade in `periods.sdc` |
 | `flow/` | one script per layout stage, the spare stage among them, 1.4's pin shapes, the views and the pictures |
 | `tools/` | tool commands, synthesis script, hooks |
 | `scripts/` | own checks, hand-off checks, feed-point generator, mutant proof and CI rules |
-| `signoff/` | sign-off configuration, locked limits, generated feed points |
+| `signoff/` | sign-off configurations of 2.0 and 2.1, locked limits, generated feed points; the design files are `design.json` (2.0) and `design_speed.json` (2.1) |
 | `doc/` | specification, interface, integration notes, design review, checks |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | the inputs of the own checks' failing cases |
