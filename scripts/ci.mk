@@ -19,4 +19,4 @@ ci-speed:
 
 ci-layout: place
 	$(MAKE) early check-floorplan check-floorplan-fails check-floorplan-window-fails check-pin-order-fails power-sources-check power-sources-check-fails \
-		equiv assert-bench assert-bench-fails
+		equiv assert-bench assert-bench-fails synth-sdc-fails
