@@ -1116,8 +1116,9 @@ Release 2.1: the 100 MHz core speed grade
 Release 2.1 is a faster bin of the compact derivative. It keeps release 2.0's RTL, function,
 outline, pins, grid, modes, port names and port budgets, and runs ``core_clk`` at 100 MHz in place
 of 80 MHz. At 46 cycles a fit the lanes then complete 2.17 M fits/s, or about 362,000 six-channel
-events/s against 290,000 at 80 MHz. The abstract stays 2.0's, so a top's floorplan holds, and the
-timing views change. Release 2.0 stays buildable from commit bae32ac, and from main with
+events/s against 290,000 at 80 MHz. 2.1 is a layout of its own in 2.0's outline. Its LEF abstract
+(outline, pins, obstructions) stays 2.0's, so a top's floorplan holds, and the timing views
+change. Release 2.0 stays buildable from commit bae32ac, and from main with
 ``GRADE=2.0``, which is the default.
 
 Clocks
@@ -1257,7 +1258,8 @@ cycles an iteration with each accumulate in one cycle and the bench's cycle targ
 equal to 2.0's RTL wherever it keeps cycle behaviour.
 
 Repair upsizes and buffers, so cell area and utilization rise. The trial repaired with 2.1's margin
-gives the figure, and the floorplan check takes the grade's utilization window from it. 2.0 meets
+gives the figure. It placed at 66.8% and finished at 68.8% (run 029), inside 2.0's window of 66.5%
+to 70%, so both grades keep that window as a fixed limit. 2.0 meets
 the spare distance at 147.9 um against 150 um, its worst cell a repair buffer, and repair runs
 after the spare stage, so the distance is judged on the repaired trial. Where it is missed, the
 lattice is derived again from that placement, with 45 to 60 groups.
@@ -1271,6 +1273,11 @@ same lines as before. The 2.1 design file (``design_speed.json``) runs every run
 stop interrupt run, which takes 10.03 ns. At equal periods the phase between ``acq_clk`` and
 ``core_clk`` is fixed in a run except across stops, and that run's withdrawn stop requests would
 all see one phase, so its core period is set a little off 10 ns to make the phase drift.
+
+The sustained workload sends two events every 552 core cycles at either period, so its offered
+rate follows the core clock (362,000 events/s at 100 MHz) and the lanes never wait on the hits.
+The power and drop figures of 2.1 come from that run at 10 ns. 2.0 dropped 2.62 mV of the 48 mV
+that 3% allows at 52.3 mW, so 2.1 keeps 2.0's grid.
 
 Release 2.1 targets
 ~~~~~~~~~~~~~~~~~~~
@@ -1306,7 +1313,7 @@ by our own checks, and to the figures below.
      - at most 3.5 and 3.0 ns; at most 0.6 ns in every domain
      - ``make clock-report``
    * - Starting utilization
-     - the window that the repaired trial gives
+     - 66.5% to 70% on the placed and finished design, as 2.0
      - ``make check-floorplan``
    * - Spare cells
      - 45 to 60 groups, every logic cell within 150 um of each kind, on the repaired layout
