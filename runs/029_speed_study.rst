@@ -370,11 +370,20 @@ Full sign-off of the trial
 
 Every other check passed (lock, design, size, structure, grid, bench, antenna, placement,
 crossings, parasitics, electrical, macros, corners, equiv, coverage, rtl, constrained, sdc,
-exceptions, routing). The record check fails because no 2.1 figures were recorded yet. Figures:
+exceptions, routing). The record check failed because no 2.1 figures were recorded yet.
+``make GRADE=2.1 signoff SIGNOFF_ARGS=--record`` on the clean checkout of commit c27617f then
+built the same trial from synthesis (finished DEF sha256
+``2b92e85e2206a30b961b07c7a229b94a5750b2b55ad0ac24736d4177e6fc5654`` in both) and ended::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ferrite_mvt_speed: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures, equal to the first run's, stand in ``runs/signoff.csv`` under ``ferrite_mvt_speed``.
+As a trial's, they are the figures that 2.1's closure is compared with. Figures:
 power 53.61 mW at 100 MHz, static drop 0.155% (2.79 mV) on VDD, 45.33 cycles a fit, wake at most
 4 and ready at most 7 cycles, cell area 577,585 um2 (sign-off, no fill or taps), clock slew 147.2
-ps at tt (limit 150). Every own check passed and each failing case failed, except the spare
-report (groups and area above). The views name release 2.1 and match the block's port timing at
+ps at tt (limit 150). In both runs every own check passed and each failing case failed, except
+the spare report (groups and area above), so make exited 2. The views name release 2.1 and match the block's port timing at
 every corner and mode within 50 ps.
 
 Power of 2.0's layout at 10 ns (a)

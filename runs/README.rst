@@ -458,8 +458,8 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - not run
      - 596,929 (flow, with taps)
-   * - 029_speed_study, trial 2, margin 0.55 ns, commit c6353f8
-     - sign-off, full (``ferrite_mvt_speed``), record not written
+   * - 029_speed_study, trial 2, margin 0.55 ns, commit c6353f8; again on a clean checkout of c27617f with ``--record``
+     - sign-off, full (``ferrite_mvt_speed``); SIGNOFF PASS with the record written
      - 1.144 (sign-off)
      - 0
      - 0.134 (sign-off, removal; hold 0.150)

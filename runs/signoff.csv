@@ -71,3 +71,21 @@ ferrite_mvt_eco2,setup_slack_ns,2.73516
 ferrite_mvt_eco2,synth_cells,37960
 ferrite_mvt_eco2,timed_endpoints,47454
 ferrite_mvt_eco2,wire_length_um,2.54416e+06
+ferrite_mvt_speed,bench_fit_cycles,45.33
+ferrite_mvt_speed,bench_ready_cycles,4
+ferrite_mvt_speed,bench_wake_cycles,3
+ferrite_mvt_speed,bench_workload_from_ns,138242
+ferrite_mvt_speed,bench_workload_to_ns,273178
+ferrite_mvt_speed,cell_area_um2,577585
+ferrite_mvt_speed,core_area_um2,3.50147e+06
+ferrite_mvt_speed,die_area_um2,3.58643e+06
+ferrite_mvt_speed,excepted_endpoints,916
+ferrite_mvt_speed,exceptions,38
+ferrite_mvt_speed,hold_slack_ns,0.134317
+ferrite_mvt_speed,max_delays_ns,105
+ferrite_mvt_speed,period_ns,10
+ferrite_mvt_speed,power_mw,53.6059
+ferrite_mvt_speed,setup_slack_ns,1.14373
+ferrite_mvt_speed,synth_cells,39286
+ferrite_mvt_speed,timed_endpoints,47554
+ferrite_mvt_speed,wire_length_um,2.48276e+06

@@ -161,7 +161,7 @@ above, with its 62 spare groups. Run 029 (`runs/029_speed_study.rst`) is the stu
 | Power at 100 MHz | at most 72 mW | 54.15 mW (estimate) | 53.61 mW |
 | Static drop | within 3% | not run | 0.155% (2.79 mV) |
 | Spare cells | 45 to 60 groups, at most 7,884 um2, 150 um | as 2.0 | 62 groups, 8,145 um2 (missed), 121.2 um |
-| Sign-off | SIGNOFF PASS | slack, clocks, electrical, power pass | 29 checks pass, record not yet written |
+| Sign-off | SIGNOFF PASS | slack, clocks, electrical, power pass | SIGNOFF PASS with 29 checks, figures recorded (a trial, not a release) |
 
 Closed for 2.1: the bench's core period as a plusarg (`+core_period_ns`), with 2.0's runs printing
 the same lines and every run passing at 10 ns on the RTL and both netlists of 2.0; CI runs the
@@ -172,8 +172,9 @@ design and bench; the study of run 029, whose verdict is that no path class need
 
 Open for 2.1: the spare lattice is to be derived again for the 2.1 placement, where the spare
 stage adds 13 groups and the group count and area miss their limits; the bench is to be locked
-again for 2.1; the trial's figures are not recorded, so its sign-off ends with the record check
-open; views, port timing against 2.0's and the release follow. At 10.03 ns every withdrawn stop
+again for 2.1; views, port timing against 2.0's and the release follow. The trial's figures in
+`runs/signoff.csv` (`ferrite_mvt_speed`) come from a clean checkout of commit c27617f, which
+rebuilt the trial byte for byte and gave SIGNOFF PASS with 29 checks (run 029). At 10.03 ns every withdrawn stop
 request of `test=stop_irq` leaves `IRQ_STATUS` bit 3 set, so the outcome where it stays clear is
 reached only at 12.5 ns (`tb/README.rst`). Review rows not taken: W6 (the port budgets count from
 the mean arrival, as in every release), W8 (other runs stay at the constraints' period) and the
