@@ -189,7 +189,8 @@ and the ECO stage repairs it in ``shift`` as in every release.
 Worst paths of the routed trial
 -------------------------------
 
-Place on the floorplan is that of the start and end cells (um from the core's south-west corner).
+Place on the floorplan is that of the start and end cells, at their centres in um from the die's
+south-west corner; an SRAM pin is placed at its macro's centre.
 
 .. list-table::
    :header-rows: 1
@@ -230,11 +231,11 @@ Place on the floorplan is that of the start and end cells (um from the core's so
    * - SRAM reads
      - ``u_comb.u_walk.u_macro/dout0[26]`` to ``u_comb.dout_q[122]``
      - 3
-     - south channel (2430, 210) to corridor (1300, 456)
+     - walk table macro in the south row (2430, 210) to corridor (1300, 456)
    * - SRAM writes
      - ``u_tables.req_wdata[19]`` to ``u_lane[0].u_table.u_macro/din0[19]``
      - 8
-     - corridor (1351, 450) to north channel (352, 1118)
+     - corridor (1351, 450) to lane 0's table macro (352, 1118)
    * - Crossing bounds
      - ``u_apb.cfg_fit_lead[0]`` to ``u_lane[2].u_fit.t0[16]``
      - 20

@@ -75,9 +75,13 @@ proc pin_place {pin} {
         set box [[lindex [$bterm getBPins] 0] getBBox]
         return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] port]
     }
-    set box [[db_inst $pin] getBBox]
+    set inst [db_inst $pin]
+    set box [$inst getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[[$inst getMaster] isBlock]} {
+        return [list $x $y [expr {[lindex [place_of $x $y] 0] eq "north" ? "north row macro" : "south row macro"}]]
+    }
     return [list $x $y [place_of $x $y]]
 }
 
