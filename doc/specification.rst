@@ -1240,7 +1240,7 @@ extraction against the sign-off's, which does not follow the period. Run 021 rea
 0.15 ns above the sign-off at an end point, and the route stage's extraction of the trial's final
 layout read at most 0.014 ns above it in ``func``. 2.0's rebuild keeps 2.45 ns and gives its
 finished DEF byte for byte (sha256 6e9c06011bbec5a2619af0628f5719d562813fbadbbb242f28c2db99efb254e7,
-compared by the sign-off's record and by ``sha256sum`` in run 029).
+compared with ``sha256sum`` in run 029).
 
 Paths to watch
 ~~~~~~~~~~~~~~
@@ -1250,19 +1250,27 @@ the smaller uncertainty gives back 0.075 ns, so about 0.28 ns would be left on t
 an estimate before any 2.1 layout. The clock-gating checks are reported apart from the register
 paths. The worst of them, the enable of the core root gate ``u_clk_rst.u_core_gate``, had 2.605 ns
 at 12.5 ns in run 024. Its enable is launched at leaf latency and checked near the root, so the
-whole cut falls on it and about 0.18 ns would be left. We rank the means for it in this order: place the gate controller and the idle flags'
-drivers beside the gate, clone the gate lower in the tree, and last an RTL change that keeps the
-wake within 4 core cycles and the closing condition exact. The RTL stays 2.0's unless a path is
+whole cut falls on it and about 0.18 ns would be left. We rank the means for it in this order:
+place the gate controller and the idle flags' drivers beside the gate, clone the gate lower in the
+tree, and last an RTL change that keeps the wake within 4 core cycles and the closing condition
+exact. The RTL stays 2.0's unless a path is
 found that no layout change closes. An RTL change would then name that path as its reason, keep 34
 cycles an iteration with each accumulate in one cycle and the bench's cycle targets, and be proved
 equal to 2.0's RTL wherever it keeps cycle behaviour.
 
 Repair upsizes and buffers, so cell area and utilization rise. The trial repaired with 2.1's margin
 gives the figure. It placed at 66.8% and finished at 68.8% (run 029), inside 2.0's window of 66.5%
-to 70%, so both grades keep that window as a fixed limit. 2.0 meets
-the spare distance at 147.9 um against 150 um, its worst cell a repair buffer, and repair runs
-after the spare stage, so the distance is judged on the repaired trial. Where it is missed, the
-lattice is derived again from that placement, with 45 to 60 groups.
+to 70%, so both grades keep that window as a fixed limit. 2.0 meets the spare distance at
+147.9 um against 150 um, its worst cell a repair buffer, and repair runs after the spare stage, so
+the distance is judged on the repaired trial. Where it is missed, the lattice is derived again
+from that placement, with 45 to 60 groups.
+
+Run 029 measured these paths. Both estimates above were low: the 2.70 ns of 2.0 is an
+``acq_clk`` path, and 2.0's worst core register path had 2.91 ns at 12.5 ns and keeps 0.48 ns at
+10 ns. The root gate had 3.31 ns at 12.5 ns on 2.0's layout, more than on run 024's, and keeps
+0.88 ns at 10 ns, so none of the ranked means is needed. The trial keeps 1.14 ns on every path
+and meets the spare distance at 121.2 um, but its spare stage adds groups beyond the limits of
+60 groups and 7,884 um2, so the lattice is derived again for 2.1.
 
 Bench
 ~~~~~
