@@ -196,11 +196,19 @@ The channel records hold one event. A window whose first hit comes at edges ``E0
 before its last record is written) stores no hits and is lost as an overflow when it closes. So a
 second event must start at edge ``E0+W+c+1`` or later to be kept.
 
-Lost events are counted into one pending marker (the first lost event number, the number of events
-up to 65,535, and the cut flag), which is written as one entry as soon as an entry is free and no
-event's records are being written. When a marker is pending and an event closes with an entry
-free, the marker is written at edge ``E0+W+1`` and the event's records then need ``c+1`` free
-entries. The lanes never fit records of an event that cannot leave whole.
+Lost events are counted into the pending marker, a run of consecutive numbers that leaves as
+markers of 65,535 events each and a last marker with the rest. One marker is written as soon as an
+entry is free and no event's records are being written. An event lost while a marker is pending
+joins it, also after some of its markers have been written, so a run of any length leaves in order
+with every number once. When a marker is pending and an event closes with an entry free, a marker
+is written at edge ``E0+W+1``, and the event's records are written only if that marker ends the run
+and ``c+1`` entries are free. The lanes never fit records of an event that cannot leave whole.
+
+A marker has bit 7 when one of its events was cut (by a stop or an acquisition domain reset). Where the cut events of one run fall
+into more than one of its markers, every marker between the first and the last of those also has
+bit 7. The run's length is kept modulo 65,536 markers of 65,535 events (4,294,901,760 events, 43 s
+at one lost event per ``acq_clk`` cycle). A longer run is reported short by that figure, and the
+numbers that follow stay in order.
 
 Delivery rule
 -------------

@@ -60,9 +60,13 @@ module event_builder
   // CHIP RESET CLASS
   logic [EVNUM_W-1:0] next_number;
   logic               marker_pending;
-  logic [EVNUM_W-1:0] marker_first;
-  logic [15:0]        marker_count;
-  logic               marker_cut;
+  logic [EVNUM_W-1:0] marker_first;           // first number of the head marker
+  logic [15:0]        marker_head;            // index of the head marker in its run
+  logic [15:0]        marker_open;            // index of the marker that lost events join
+  logic [15:0]        marker_count;           // events in the open marker
+  logic               marker_cut;             // a cut event joined this run
+  logic [15:0]        marker_cut_first;       // markers holding the first and last cut events
+  logic [15:0]        marker_cut_last;
 
   // CHANNEL OCCUPANCY
   logic [N_CHAN-1:0] occupied;
@@ -75,10 +79,12 @@ module event_builder
 
   // WRITE DECISION
   // A pending marker goes into the FIFO in the decision cycle when an entry is free, and the
-  // records must then fit behind it. No marker is written during a stop, so an event that the
+  // records must then fit behind it. They may follow only the run's last marker, so an event
+  // that meets a longer run joins it. No marker is written during a stop, so an event that the
   // stop closes while a marker is pending joins that marker to keep the numbers in order.
   // An event decided in the stop_close cycle that is not written joins the marker flagged cut,
   // since with a marker pending or a stream to start it is the stop that keeps it out.
+  logic marker_last;
   logic deciding;
   logic writing;
   logic fits;
@@ -88,7 +94,10 @@ module event_builder
 
   assign deciding = (wr_state == WRITER_DECIDE);
   assign writing = (wr_state == WRITER_WRITE) | (wr_state == WRITER_STREAM);
-  assign fits = ~(stopping & marker_pending) & (({1'b0, rec_count} + 6'(marker_pending)) <= {2'b00, fifo_free});
+  assign marker_last = (marker_open == marker_head);
+  assign fits = ~(stopping & marker_pending)
+              & (~marker_pending | marker_last)
+              & (({1'b0, rec_count} + 6'(marker_pending)) <= {2'b00, fifo_free});
   assign stream_room = ~marker_pending & (fifo_free == 4'(REC_FIFO_DEPTH)) & (rec_count > 5'(REC_FIFO_DEPTH));
   assign stream = stream_room & ~wr_cut & ~stop_close;
   assign drop = ~fits & ~stream;
@@ -321,29 +330,46 @@ module event_builder
   end
 
   // PENDING MARKER
-  // The count stops at 65535. Numbers lost beyond that are reported by the combiner as a gap.
-  logic marker_start;
-  logic marker_extend;
+  // A run of lost events leaves as markers of 65535 events, the open one last. The head marker
+  // is written while later ones still fill, so only the indices of the head, the open marker and
+  // the first and last markers holding a cut event are kept. Every marker from the first to the
+  // last of those is flagged cut.
+  logic        marker_done;
+  logic        marker_advance;
+  logic        marker_start;
+  logic        marker_extend;
+  logic        marker_roll;
+  logic [15:0] lost_marker;
 
-  assign marker_start = lost & (marker_write | ~marker_pending);
-  assign marker_extend = lost & ~marker_start & (marker_count != 16'hFFFF);
+  assign marker_done = marker_write & marker_last;
+  assign marker_advance = marker_write & ~marker_last;
+  assign marker_start = lost & (marker_done | ~marker_pending);
+  assign marker_extend = lost & ~marker_start;
+  assign marker_roll = marker_extend & (marker_count == 16'hFFFF);
+  assign lost_marker = marker_roll ? marker_open + 16'd1 : marker_open;
 
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       marker_pending <= 1'b0;
     end else if (marker_start) begin
       marker_pending <= 1'b1;
-    end else if (marker_write) begin
+    end else if (marker_done) begin
       marker_pending <= 1'b0;
     end
   end
 
+  logic marker_first_cut;
   logic marker_number_clk;
   logic marker_count_clk;
+  logic marker_open_clk;
+  logic marker_cut_clk;
+  logic marker_cut_first_clk;
+
+  assign marker_first_cut = marker_extend & lost_cut & ~marker_cut;
 
   clk_gate u_marker_number_gate (
     .clk     (clk),
-    .en      (marker_start),
+    .en      (marker_start | marker_advance),
     .test_en (scan_en),
     .gclk    (marker_number_clk)
   );
@@ -355,26 +381,69 @@ module event_builder
     .gclk    (marker_count_clk)
   );
 
+  clk_gate u_marker_open_gate (
+    .clk     (clk),
+    .en      (marker_start | marker_roll),
+    .test_en (scan_en),
+    .gclk    (marker_open_clk)
+  );
+
+  clk_gate u_marker_cut_gate (
+    .clk     (clk),
+    .en      (marker_start | (marker_extend & lost_cut)),
+    .test_en (scan_en),
+    .gclk    (marker_cut_clk)
+  );
+
+  clk_gate u_marker_cut_first_gate (
+    .clk     (clk),
+    .en      (marker_start | marker_first_cut),
+    .test_en (scan_en),
+    .gclk    (marker_cut_first_clk)
+  );
+
+  // The next head starts 65535 numbers on, which is one back modulo 2^16.
   always_ff @(posedge marker_number_clk) begin
-    marker_first <= lost_number;
+    if (marker_start) begin
+      marker_first <= lost_number;
+      marker_head <= 16'd0;
+    end else begin
+      marker_first <= marker_first - EVNUM_W'(1);
+      marker_head <= marker_head + 16'd1;
+    end
   end
 
   always_ff @(posedge marker_count_clk) begin
-    if (marker_start) begin
+    if (marker_start | marker_roll) begin
       marker_count <= 16'd1;
-      marker_cut <= lost_cut;
     end else begin
       marker_count <= marker_count + 16'd1;
-      marker_cut <= marker_cut | lost_cut;
     end
   end
+
+  always_ff @(posedge marker_open_clk) begin
+    marker_open <= marker_start ? 16'd0 : lost_marker;
+  end
+
+  always_ff @(posedge marker_cut_clk) begin
+    marker_cut <= marker_start ? lost_cut : 1'b1;
+    marker_cut_last <= marker_start ? 16'd0 : lost_marker;
+  end
+
+  always_ff @(posedge marker_cut_first_clk) begin
+    marker_cut_first <= marker_start ? 16'd0 : lost_marker;
+  end
+
+  logic marker_head_cut;
+
+  assign marker_head_cut = marker_cut & (marker_head >= marker_cut_first) & (marker_head <= marker_cut_last);
 
   // FIFO ENTRY
   always_comb begin
     fifo_wr_data.marker = marker_write;
-    fifo_wr_data.cut = marker_write ? marker_cut : wr_cut;
+    fifo_wr_data.cut = marker_write ? marker_head_cut : wr_cut;
     fifo_wr_data.event_num = marker_write ? marker_first : wr_number;
-    fifo_wr_data.count = marker_write ? marker_count : 16'(rec_count);
+    fifo_wr_data.count = marker_write ? (marker_last ? marker_count : 16'hFFFF) : 16'(rec_count);
     fifo_wr_data.rec_index = wr_index;
     fifo_wr_data.chan = select_chan;
     fifo_wr_data.mask = select_mask;
