@@ -100,9 +100,14 @@ cycles an offset fits in 13 bits.
 The builder has four states: idle, collecting, writing and streaming. While it writes or streams,
 a new window may open; that window stores no hits and its event joins the pending marker at close.
 The free-entry count is taken from the write pointer and the synchronized read pointer, and counts
-writes in flight, so a decision never overfills the FIFO. The pending marker holds the first lost
-event number, a count and the cut flag; it is written when at least one entry is free and no event
-is being written.
+writes in flight, so a decision never overfills the FIFO. The pending marker holds a run of lost
+numbers as markers of 65,535 events: the first number of the head marker, the index of the head
+marker and of the open marker that new losses join, the open marker's count, and the indices of the
+first and last markers that hold a cut event. The head marker is written when at least one entry is
+free and no event is being written. It leaves with a count of 65,535 while the open marker is a
+later one, and then the next head starts 65,535 numbers on. An event's records may follow only the
+run's last marker, so an event decided while more than one marker is left joins the run. The
+indices are 16 bits, which gives the modulo of the run's length in the interface.
 
 The stop controller registers ``acq_stop_req`` at the port. A request is taken at edge ``S`` when
 it is sampled high there while the controller is neither waiting nor acknowledging. From that
@@ -402,14 +407,29 @@ Banks
      - ``closing & ~doomed``
    * - ``event_builder``
      - ``u_marker_number_gate``
-     - ``marker_first``
-     - 16
-     - ``marker_start``
+     - ``marker_first``, ``marker_head``
+     - 32
+     - ``marker_start | marker_advance``
    * - ``event_builder``
      - ``u_marker_count_gate``
-     - ``marker_count``, ``marker_cut``
-     - 17
+     - ``marker_count``
+     - 16
      - ``marker_start | marker_extend``
+   * - ``event_builder``
+     - ``u_marker_open_gate``
+     - ``marker_open``
+     - 16
+     - ``marker_start | marker_roll``
+   * - ``event_builder``
+     - ``u_marker_cut_gate``
+     - ``marker_cut``, ``marker_cut_last``
+     - 17
+     - ``marker_start | (marker_extend & lost_cut)``
+   * - ``event_builder``
+     - ``u_marker_cut_first_gate``
+     - ``marker_cut_first``
+     - 16
+     - ``marker_start | (marker_extend & lost_cut & ~marker_cut)``
    * - ``rec_fifo``
      - ``g_entry[i].u_entry_gate``
      - ``entries[i]``, one gate an entry
@@ -881,8 +901,10 @@ that edge, 13 um inside it, so that the corridor's ends are reached (the two out
 end and the middle row at the east end). Every lattice point in an allowed place takes a group,
 whether or not logic lies near it at global placement. The macro buses cross the whole corridor, and in 1.4 the load buffers that repair put
 on them at its empty west end fell out of reach. Wherever a logic cell is still farther than 125 um
-from every group centre (at the core's edges, in the gaps' outer corners), a group is added at the
-allowed place nearest the cell that misses its reach most, until none does.
+from every group centre (at the core's edges, in the gaps' outer corners), a group is added for the
+cell that misses its reach most, at the allowed place within that reach which brings the most such
+cells into reach (the nearest to the cell of those), until none is left. Allowed places are tried
+5 um apart.
 
 Placement repair later puts a buffer at every signal pin, which does not exist yet when the groups
 are placed, so the stage counts each signal pin as a logic cell at the nearest place in the core.
