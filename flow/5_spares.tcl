@@ -39,19 +39,6 @@ proc allowed {x y} {
     return 1
 }
 
-# The nearest allowed place, searched on rings 4 um apart and every 10 degrees
-proc nearest_allowed {x y} {
-    for {set r 0} {$r < 400} {incr r 4} {
-        for {set a 0} {$a < 360} {incr a 10} {
-            set px [expr {$x + $r * cos($a * acos(-1) / 180.0)}]
-            set py [expr {$y + $r * sin($a * acos(-1) / 180.0)}]
-            if {[allowed $px $py]} { return [list $px $py] }
-            if {$r == 0} break
-        }
-    }
-    return {}
-}
-
 proc in_keep_out {x y} {
     global keep_out
     foreach box $keep_out {
@@ -118,8 +105,9 @@ for {set y [expr {$y0 + $spare_first_row}]} {$y < $y1} {set y [expr {$y + $pitch
 set from_lattice [llength $groups]
 
 # Where a logic cell is still farther than the reach from every group, a group goes to the allowed
-# place nearest to the cell that misses it most, until none does. Repair adds buffers on the port
-# nets after this stage, so cells and pins in the outermost rows take a shorter reach.
+# place within reach of the cell that misses it most that brings the most such cells into reach,
+# the nearest of those to the cell, until none is left. Repair adds buffers on the port nets after
+# this stage, so cells and pins in the outermost rows take a shorter reach.
 set reaches [lmap point $logic {
     lassign $point cx cy
     expr {min($cx - $x0, $x1 - $cx, $cy - $y0, $y1 - $cy) < $spare_edge_band ? $spare_edge_reach : $spare_reach}
@@ -138,10 +126,35 @@ while {1} {
     if {[info exists tried($at)]} { error "5_spares: a group beside the cell at [lindex $logic $at] leaves it out of reach" }
     set tried($at) 1
     lassign [lindex $logic $at] cx cy
-    set place [nearest_allowed $cx $cy]
-    if {![llength $place]} { error "5_spares: no allowed place near ($cx, $cy)" }
-    puts [format "5_spares: a cell at (%.1f, %.1f) is %.1f um from every group; group added at (%.1f, %.1f)" \
-        $cx $cy [lindex $distances $at] {*}$place]
+    set missing {}
+    foreach point $logic over $excess reach $reaches {
+        if {$over > 0} { lappend missing [list {*}$point $reach] }
+    }
+    set place {}
+    set most 0
+    set reach [lindex $reaches $at]
+    for {set dx [expr {-$reach}]} {$dx <= $reach} {set dx [expr {$dx + $spare_search_step}]} {
+        for {set dy [expr {-$reach}]} {$dy <= $reach} {set dy [expr {$dy + $spare_search_step}]} {
+            set offset [expr {hypot($dx, $dy)}]
+            if {$offset > $reach} continue
+            set px [expr {$cx + $dx}]
+            set py [expr {$cy + $dy}]
+            if {![allowed $px $py]} continue
+            set served 0
+            foreach cell $missing {
+                lassign $cell mx my mreach
+                if {hypot($mx - $px, $my - $py) <= $mreach} { incr served }
+            }
+            if {$served > $most || ($served == $most && $offset < $nearest)} {
+                set place [list $px $py]
+                set most $served
+                set nearest $offset
+            }
+        }
+    }
+    if {![llength $place]} { error "5_spares: no allowed place within reach of ($cx, $cy)" }
+    puts [format "5_spares: a cell at (%.1f, %.1f) is %.1f um from every group; group added at (%.1f, %.1f) for %d cells" \
+        $cx $cy [lindex $distances $at] {*}$place $most]
     lappend groups $place
     lassign $place gx gy
     set distances [lmap point $logic distance $distances {

@@ -138,6 +138,7 @@ set spare_reach 125.0 ;# um from a logic cell to its nearest group centre
 set spare_edge_band 30.0 ;# um from the core edge, where the port buffers and their repair sit
 set spare_edge_reach 110.0 ;# um, the reach there
 set spare_margin 20.0 ;# um from a group centre to a macro halo or a channel
+set spare_search_step 5.0 ;# um between the places tried for an added group
 set spare_edge_margin 13.0 ;# um from a group centre to the core edge, half a group's width
 set spare_domain_flops 32 ;# nearest flip-flops whose clock domain a group's flops take
 # The root net on which each domain's spare flops hang, a free-running net above every bank gate
