@@ -5,15 +5,25 @@ const
   NUM_EVENTS: 3;        -- at most MAX_RECORDS
   MAX_RECORDS: 3;       -- one past DEPTH, so that an event can stream
   WAKE_EDGES: 4;        -- core root edges by which the gate must pass an edge
+  MARKER_SIZE: 1;       -- events a marker covers at most (65,535 in the block)
 
   -- Cleared by the model-bad target only: the close decision then counts
   -- free entries from the pointers alone.
   COUNT_IN_FLIGHT: true;
 
+  -- Cleared by the model-bad target only: an event's records may then follow
+  -- any marker of a run, not only its last.
+  AFTER_LAST_MARKER: true;
+
+  -- Cleared by the run-order models, which take a fourth event instead, so
+  -- that a run of two lost events can have a later event behind it.
+  DOMAIN_RESETS: true;
+
 type
   ptr_t: 0..2*DEPTH-1;
   event_t: 0..NUM_EVENTS;
   amount_t: 0..MAX_RECORDS;
+  run_t: 0..NUM_EVENTS;
   free_t: -MAX_RECORDS-1..DEPTH;
   wait_t: 0..WAKE_EDGES;
 
@@ -55,7 +65,7 @@ var
 
   marker_valid: boolean;
   marker_first: event_t;
-  marker_count: amount_t;
+  marker_count: run_t;
 
   stop_ack: boolean;
 
@@ -173,10 +183,11 @@ end;
 
 -- Decision at window close, from the state before the edge. A marker that
 -- leaves at this edge goes ahead of the event, which then needs one more
--- free entry. The event joins the marker as it is after this edge's issue.
+-- free entry, and must be the run's last. The event joins the marker as it
+-- is after this edge's issue.
 procedure close_event(count: amount_t; cut: boolean; free: free_t; to_marker: boolean; marker_pending: boolean; marker_issued: boolean);
 begin
-  if to_marker | (marker_pending & !marker_issued) then
+  if to_marker | (marker_pending & !marker_issued) | (AFTER_LAST_MARKER & marker_issued & marker_valid) then
     join_marker(window_number);
   elsif (marker_issued & count + 1 <= free) | (!marker_pending & count <= free) then
     issue_active := true;
@@ -260,9 +271,15 @@ ruleset hit: hit_t; count: 1..MAX_RECORDS do
         next_stage_valid := true;
         next_stage.kind := MARKER;
         next_stage.number := marker_first;
-        next_stage.count := marker_count;
         next_stage.cut := true;
-        clear_marker();
+        if marker_count > MARKER_SIZE then
+          next_stage.count := MARKER_SIZE;
+          marker_first := marker_first + MARKER_SIZE;
+          marker_count := marker_count - MARKER_SIZE;
+        else
+          next_stage.count := marker_count;
+          clear_marker();
+        end;
         marker_issued := true;
       end;
 
@@ -490,8 +507,8 @@ begin
   read_resync := false;
   wait_edges := 0;
   stops_left := true;
-  acq_resets_left := true;
-  core_resets_left := true;
+  acq_resets_left := DOMAIN_RESETS;
+  core_resets_left := DOMAIN_RESETS;
 end;
 
 -- PROPERTIES

@@ -11,9 +11,11 @@ MODEL_DEADLOCK_crossing_two := stuck
 MODEL_DEADLOCK_crossing_bad := stuck
 MODEL_DEADLOCK_builder_cycle := off
 MODEL_DEADLOCK_builder_cycle_bad := off
+MODEL_DEADLOCK_builder_cycle_runs := off
+MODEL_DEADLOCK_builder_cycle_order_bad := off
 
-MODELS := crossing crossing_two builder_cycle
-BAD_MODELS := crossing_bad builder_cycle_bad
+MODELS := crossing crossing_two builder_cycle builder_cycle_runs
+BAD_MODELS := crossing_bad builder_cycle_bad builder_cycle_order_bad
 
 .PHONY: model model-bad
 .SECONDARY: $(foreach name,$(MODELS) $(BAD_MODELS),$(MODEL_BUILD)/$(name).c)
@@ -52,6 +54,16 @@ $(MODEL_BUILD)/builder_cycle_bad.m: $(MODEL_DIR)/builder_cycle.m
 	@mkdir -p $(@D)
 	sed 's/COUNT_IN_FLIGHT: true;/COUNT_IN_FLIGHT: false;/' $< > $@
 
+RUN_ORDER_EDIT := s/NUM_EVENTS: 3;/NUM_EVENTS: 4;/; s/DOMAIN_RESETS: true;/DOMAIN_RESETS: false;/
+
+$(MODEL_BUILD)/builder_cycle_runs.m: $(MODEL_DIR)/builder_cycle.m
+	@mkdir -p $(@D)
+	sed '$(RUN_ORDER_EDIT)' $< > $@
+
+$(MODEL_BUILD)/builder_cycle_order_bad.m: $(MODEL_DIR)/builder_cycle.m
+	@mkdir -p $(@D)
+	sed '$(RUN_ORDER_EDIT); s/AFTER_LAST_MARKER: true;/AFTER_LAST_MARKER: false;/' $< > $@
+
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
 	@mkdir -p $(@D)
 	rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_$*) --colour off $< -o $@
@@ -64,3 +76,6 @@ $(MODEL_BUILD)/crossing_two.c: $(MODEL_BUILD)/crossing_two.m
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $< -o $@ -lpthread
+
+$(MODEL_BUILD)/builder_cycle_runs.c: $(MODEL_BUILD)/builder_cycle_runs.m
+	rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_builder_cycle_runs) --colour off $< -o $@
