@@ -316,3 +316,4 @@ include scripts/speed_study.mk
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.sum $(BUILD)/synth $(BUILD)/logs
+include scripts/fit_lead/fit_lead.mk

@@ -466,3 +466,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 577,585 (sign-off, no fill or taps)
+   * - 030_fit_lead_range
+     - reference model only (``make fit-lead-range``), no flow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
