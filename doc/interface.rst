@@ -147,7 +147,8 @@ ungated root, so they follow their cause whenever ``core_clk`` runs.
    * - 6
      - Core clock gate enable, from the ungated root clock
    * - 7
-     - Heartbeat: toggles on every edge of the gated core clock
+     - Heartbeat: toggles on every edge of the gated core clock, held at 0 while the core domain is in
+       reset
 
 Time
 ----
@@ -272,12 +273,12 @@ rises within the recovery time of the first edge. The first transfer that is alw
 its setup phase sampled at the fourth edge. A transfer whose setup phase falls in reset is never
 answered. ``STATUS`` bits
 follow their domains through two-stage synchronizers, so they change within 3 ``apb_clk`` cycles of
-their cause. The counters count records as they enter the output FIFO, so a record sent again
-after a link reset is not counted again. A write to a read-only field has no
-effect. An access to an address not listed completes with ``apb_pslverr``. Registers at 0x000 to
+their cause. The counters, ``IRQ_STATUS`` bits 2:0 and ``status[4]`` and ``status[5]`` take records as they
+enter the output FIFO, so a record sent again after a link reset counts and sets nothing again. A
+write to a read-only register or field has no effect and completes without ``apb_pslverr``. An access to an address not listed completes with ``apb_pslverr``. Registers at 0x000 to
 0x0FF are held in the APB domain and complete with no wait state. Registers at 0x100 to 0x1FF are
 served by the core domain: the access waits (``apb_pready`` low) until the core domain has done it,
-which takes at most 16 ``apb_clk`` cycles when ``core_clk`` runs. Such an access while
+which takes at most 16 ``apb_clk`` cycles from the setup phase when ``core_clk`` runs. Such an access while
 ``DOMAIN_RESET`` bit 1 is set completes at once with ``apb_pslverr`` and has no effect. An access
 while the core domain is still leaving a reset waits until it is out, so the first access after a
 reset completes normally.
@@ -325,13 +326,15 @@ reset completes normally.
      - ``FIT_LEAD``
      - RW
      - 4
-     - Bits 7:0, start of the fit before the first crossing, in codes
+     - Bits 7:0, start of the fit before the first crossing, in codes. 4 and 0 serve pulse shapes
+       rising in 1 ns or more, 0 to 13 shapes rising in 6 ns or more (specification, "Fit lane").
    * - 0x01C
      - ``STATUS``
      - RO
      - 
      - Bit 0 acquisition in reset, bit 1 core in reset, bit 2 link in reset, bit 3 acquisition
-       stopped, bit 4 timestamp stale
+       stopped (high from the acknowledge of a stop until it falls, and not during an acquisition
+       domain reset), bit 4 timestamp stale
    * - 0x040
      - ``CHANNEL_MASK``
      - RW
@@ -349,7 +352,8 @@ reset completes normally.
      - RW
      - 0
      - Bits 8:0, word address; it advances by one after each ``TABLE_DATA`` access and wraps at the
-       table's size
+       table's size. With a 256-word table selected, bit 8 is ignored and the address wraps from 255
+       to 0.
    * - 0x108
      - ``TABLE_DATA``
      - RW
@@ -391,9 +395,17 @@ answers an access to 0x040 with ``apb_pslverr``, which is how software finds out
 exists. ``CHANNEL_MASK`` is cleared by ``rst_n`` only and may be written at any time (section
 "Channel mask").
 
-``WINDOW``, ``LEVEL_*``, ``SHAPE_SELECT`` and ``FIT_LEAD`` are read by other domains
-without synchronization: change them only while no event is open and every lane is idle, otherwise
-the events in flight may use the old or the new value. The registers at 0x100 to 0x1FF are cleared
+``WINDOW``, ``LEVEL_*``, ``SHAPE_SELECT`` and ``FIT_LEAD`` reach the window-close compare and the
+lanes with no synchronizer, bounded only by one period, so an edge can take a mix of old and new
+bits (``WINDOW`` from 32 to 31 changes six bits, and an open window can then close at an age that
+neither value gives). They may be written only while no window is open and every lane is idle, and
+a write at any other time is forbidden. Software cannot see an open window, so it clears the block
+first: it sets every bit of ``CHANNEL_MASK``, waits ``W+24`` ``acq_clk`` cycles after that write
+completes (``W`` the old ``WINDOW``) and then until ``status[6]`` is low, writes the registers, and
+restores ``CHANNEL_MASK``. The ``W+24`` cycles cover the mask's fourth edge, the last window, its
+decision and eight record writes (edge ``W+12``), and the core's two synchronizer edges and gate
+enable register, after which ``status[6]`` stays high until every lane, the combiner and the
+framer are idle. The registers at 0x100 to 0x1FF are cleared
 by ``rst_n`` and by a core domain reset.
 
 Tables
@@ -515,12 +527,14 @@ the table below, and raises ``acq_stop_ack`` within 16 ``acq_clk`` cycles of ``S
 is open and no write is in progress. The TDC bank may then stop ``acq_clk``. After the clock
 restarts, ``acq_stop_req`` falls. Let ``L`` be the first edge, at or after the one at which
 ``acq_stop_ack`` rose, at which ``acq_stop_req`` is sampled low. ``acq_stop_ack`` falls at edge
-``L+1``, and hits are accepted again from edge ``L+2``. The timestamp is stale until the next
-``time_sync``; events opened at or before ``S`` keep the stale flag they had.
+``L+1``, and hits are accepted again from edge ``L+2``. The timestamp is stale until a
+``time_sync`` sampled after the edge at which ``acq_stop_ack`` rises. One sampled from ``S`` up to
+that edge does not count, and one sampled while the acknowledge is high and ``acq_clk`` runs does.
+Events opened at or before ``S`` keep the stale flag they had.
 
 A request that has been taken is always carried through. If ``acq_stop_req`` falls again before
 ``acq_stop_ack`` rises and stays low, the events are ended in the same way, ``acq_stop_ack`` is high
-for exactly one cycle, and the timestamp becomes stale.
+for exactly one cycle, and the timestamp becomes stale in the same way.
 
 From release 1.4, ``IRQ_STATUS`` bit 3 is set when a stop begins, when ``acq_stop_ack`` rises in
 answer to a request as the core domain sees it, and raises ``irq`` within 5 ``core_clk`` cycles
@@ -592,8 +606,9 @@ never moves them.
      - Hits are ignored, from the edge at which the reset request reaches the domain (one edge
        before ``acq_stop_ack`` rises). ``acq_stop_ack`` is high. The timestamp is cleared and counts
        from 0 at the first edge out of reset. ``CHANNEL_MASK`` stays in force.
-     - The open event and unwritten records are destroyed. Their event numbers are reported inside a
-       cut marker. A pending marker is kept.
+     - The open event and unwritten records are destroyed. A record write at the edge at which the
+       reset request reaches the domain still lands, and the event's later writes do not. Their event
+       numbers are reported inside a cut marker. A pending marker is kept.
    * - Core
      - No record is read from the record FIFO, no record enters the output FIFO, ``status[0]`` is low,
        APB accesses to 0x100 to 0x1FF complete with ``apb_pslverr``. The core clock gate stays open.

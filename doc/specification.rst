@@ -110,7 +110,9 @@ run's last marker, so an event decided while more than one marker is left joins 
 indices are 16 bits, which gives the modulo of the run's length in the interface.
 
 The stop controller registers ``acq_stop_req`` at the port. A request is taken at edge ``S`` when
-it is sampled high there while the controller is neither waiting nor acknowledging. From that
+it is sampled high there, the controller is not waiting, and ``acq_stop_ack`` is low after that
+edge. This includes the edge at which the acknowledge falls, so a request sampled high there is
+taken at once (``S = L+1`` in the interface). From that
 edge on the hit registers accept nothing, so the hits sampled at ``S`` are the last that reach the
 builder. The controller gives the builder ``stop_close`` for the one cycle after ``S`` and then
 waits, still holding the hit registers off, until the builder is idle. It raises ``acq_stop_ack``
@@ -131,7 +133,8 @@ the stop closes while a marker is pending joins that marker, which keeps the mar
 later number.
 
 At the first edge of ``hold`` before an acquisition domain reset, the open window and any unfinished
-write are ended and the FIFO pointers freeze. If a marker is pending, the destroyed event's number
+write are ended and the FIFO pointers freeze. A record write at the edge at which the reset request
+reaches the domain still lands, and the event's later writes do not. If a marker is pending, the destroyed event's number
 is added to it with the cut flag, which keeps the marker's numbers consecutive; otherwise the
 combiner reports the number as a gap.
 
@@ -187,7 +190,8 @@ Dispatcher
 
 The dispatcher reads entries in order. For the first record of an event (``rec_index`` 0) it sends
 an event header (number, count, timestamp, cut, stale) to the combiner, then hands the record to
-the first free lane in lane order. Markers go to the combiner in order with the headers. After a
+the lowest-numbered lane whose input buffer is empty, whether or not it is fitting (a three-record
+event from idle goes to lanes 0, 1, 0). Markers go to the combiner in order with the headers. After a
 core domain reset it drops records until one with ``rec_index`` 0 or a marker. If an event starts,
 or a marker arrives, before all records of the previous event were read, it sends the combiner a
 close of the previous event with the number of records actually handed out, and that event is cut.
@@ -238,14 +242,21 @@ Inputs: the record's mask and offsets ``off[s]`` for slot ``s = 2*thr + edge``, 
 
 A record always holds at least one crossing. The step is clamped to four codes because a larger
 first step from a start several codes early can pass every rising crossing; the falling crossings
-alone then give ``D <= 0`` and the fit stays there. With the clamp at 64 sixteenths a start up to
-16 codes early still converges within the four iterations.
+alone then give ``D <= 0`` and the fit stays there. The step is also 0 whenever ``V' <= 0`` after
+the shift. The floor of step 3 gives that when ``Sdd`` is small against the largest sum, although
+``V`` is positive, so a start far enough from the pulse stays where it is. On pulses that cross all
+four default levels, the reference model's integer fit lands within one code of its floating-point
+fit at ``FIT_LEAD`` 0 and 4 on templates rising in 1 to 8 ns (decay 25 to 40 ns), and at 0 to 13
+on templates rising in 6 ns or more. Faster rises fail at other leads: a rise of 2 ns at leads of 2
+or 3 modulo 4 and from 12, a rise of 1 ns at every lead but 0 and 4 (run 030). On pulses that
+cross only the lower levels the 8 ns template misses by more than a code in 3 to 4% of cases at
+every lead.
 
 The result is ``t0`` after the fourth update and ``amp`` from step 8.
 
 With ``f = F/4096`` and ``f' = D/4096`` per code, steps 4 to 6 give the Gauss-Newton step with the
 amplitude eliminated, ``dt = Sff (Sf'y Sff - Syf Sf'f) / (Syf (Sff Sf'f' - Sf'f^2))``, since the
-common shifts cancel between ``N`` and ``D``. Holding the amplitude fixed during the time step (the
+common shifts cancel between ``N`` and ``D``, as long as ``V'`` stays positive. Holding the amplitude fixed during the time step (the
 earlier form ``(Sf'y Sff - Syf Sf'f) / (Syf Sf'f')``) converges too slowly on records without
 trailing crossings: with a linear rise, crossings at 1 to 4 ns and a start 1 ns late, its error
 after four iterations is still 0.37 ns, against under 1 ps for the form above.
