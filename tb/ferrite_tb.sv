@@ -38,6 +38,8 @@ module ferrite_tb;
   localparam int STOP_ACK_CYCLES   = 16;
   localparam int DETAIL_LIMIT      = 12;
   localparam int LONG_MARKER_EVENTS = 600;
+  localparam int LONG_RUN_HITS     = 100_000;
+  localparam int CUT_RUN_HITS      = 140_000;
   localparam int LEADS [6]          = '{0, 1, 9, 16, 24, 40};
 
   // PORTS
@@ -312,17 +314,28 @@ module ferrite_tb;
   bench_random rng_mask;                   // write times
   bench_random rng_probe;                  // probe slots and codes
 
+  // HIT FLOOD
+  int          flood_left = 0;             // hits still to present, one at every edge
+  int          flood_chan = 0;
+  bench_event  flood_lost;                 // stands in for every event of the flood
+  bench_event  flood_cut;                  // stands in for those that a stop request cuts
+  longint      flood_edges [$];            // open edges and indices of the last two
+  int          flood_indices [$];
+  event        flood_finished;
+
   // Inputs change on the falling edge, half a period from the edge that samples them.
   always @(negedge acq_clk) begin
     logic [3:0] valid;
     bit         sync_next;
     int         code;
+    int         port;
 
     valid = '0;
     sync_next = sync_request;
     sync_request = 1'b0;
     follow_stop();
     follow_quick_stop();
+    flood_follow_stop();
     mask_follow();
 
     // Next event
@@ -429,6 +442,19 @@ module ferrite_tb;
           -> drive_finished;
         end
       end
+    end else if (flood_left > 0) begin
+      port = flood_chan / 4;
+      valid[port] = 1'b1;
+      hit_chan[port] <= 2'(flood_chan & 3);
+      hit_thr[port] <= 2'((flood_left >> 1) & 3);
+      hit_edge[port] <= 1'(flood_left & 1);
+      hit_fine[port] <= 5'(flood_left);
+      if (accept_next)
+        open_flood_event();
+      flood_chan = (flood_chan + 1) % 16;
+      flood_left--;
+      if (flood_left == 0)
+        -> flood_finished;
     end else if (ignored_hits && acq_stop_ack === 1'b1) begin
       for (int port = 0; port < 4; port++) begin
         valid[port] = rng_acq.chance(60);
@@ -569,10 +595,34 @@ module ferrite_tb;
     if (events.size() == 0)
       return;
     last = events[events.size() - 1];
+    if (last.stand_in)
+      return;
     if (acq_edges <= last.open_edge + last.window + 2) begin
       last.allow_cut_record = 1'b1;
       last.allow_cut_marker = 1'b1;
     end
+  endfunction
+
+  // Flood events share one object, so the scoreboard numbers them by their place in the queue.
+  function automatic void open_flood_event();
+    flood_edges.push_back(acq_edges + 1);
+    flood_indices.push_back(events.size());
+    if (flood_edges.size() > 2) begin
+      void'(flood_edges.pop_front());
+      void'(flood_indices.pop_front());
+    end
+    events.push_back(flood_lost);
+    quiet_edge = acq_edges + 6;
+  endfunction
+
+  // With WINDOW = 1 a request taken at S cuts the event opened at S, and the event opened at S-1,
+  // whose window has just closed, may then only join the marker with bit 7.
+  function automatic void flood_follow_stop();
+    if (!stop_taken || stop_edge != acq_edges)
+      return;
+    foreach (flood_edges[k])
+      if (flood_edges[k] >= stop_edge - 1)
+        events[flood_indices[k]] = flood_cut;
   endfunction
 
   // CHANNEL MASK AT THE PORTS
@@ -857,6 +907,7 @@ module ferrite_tb;
   logic [7:0]  resend_bytes [12];
   int          resend_count = 0;
   bit [95:0]   received [$];
+  int          received_index [$];         // first event of each record, counted since rst_n
 
   always @(negedge link_clk) begin
     bit ready_next;
@@ -909,6 +960,7 @@ module ferrite_tb;
     for (int i = 0; i < 12; i++)
       frame[95 - 8*i -: 8] = rx_bytes[i];
     received.push_back(frame);
+    received_index.push_back(next_index);
     check_resend(frame);
     check_record(frame, rx_first_ns);
   endfunction
@@ -983,12 +1035,14 @@ module ferrite_tb;
     end
   endfunction
 
+  // Events are numbered by their place in the queue, which also numbers the stand-ins.
   function automatic void check_record(bit [95:0] got, realtime first_ns);
     bit         resend_marker;
     bit [7:0]   flags;
     int         number;
     int         count;
     bench_event ev;
+    bench_event shown;
     bit [95:0]  wanted;
     bit         matched;
     bit         cut_seen;
@@ -1004,9 +1058,11 @@ module ferrite_tb;
       return;
     end
     ev = events[next_index];
-    if (number != (ev.number & 16'hffff)) begin
-      report_record($sformatf("event number %0d out of order, expected %0d", number,
-                              ev.number & 16'hffff), ev, got, expected_frame(ev, 1'b0, ev.records));
+    shown = ev.stand_in ? null : ev;
+    if (number != (next_index & 16'hffff)) begin
+      report_record($sformatf("event number %0d out of order, expected %0d (event %0d)", number,
+                              next_index & 16'hffff, next_index), shown, got,
+                    ev.stand_in ? '0 : expected_frame(ev, 1'b0, ev.records));
       next_index++;
       return;
     end
@@ -1015,35 +1071,38 @@ module ferrite_tb;
     if (flags[5]) begin
       count = int'(got[63:48]);
       count_markers++;
-      wanted = model.marker_frame(ev.number, count, flags[6], flags[7]);
+      wanted = model.marker_frame(next_index, count, flags[6], flags[7]);
       if (got != wanted || count == 0 || (!flags[6] && !flags[7]))
-        report_record($sformatf("marker for event %0d malformed", number), null, got, wanted);
+        report_record($sformatf("marker for event %0d malformed", next_index), null, got, wanted);
       if (next_index + count > events.size()) begin
         report_record($sformatf("marker covers %0d events from %0d, only %0d were opened",
-                                count, number, events.size()), null, got, wanted);
+                                count, next_index, events.size()), null, got, wanted);
         count = events.size() - next_index;
       end
       cut_seen = 1'b0;
       overflow_seen = 1'b0;
       for (int i = 0; i < count; i++) begin
         ev = events[next_index + i];
+        shown = ev.stand_in ? null : ev;
         cut_seen |= ev.allow_cut_marker;
         overflow_seen |= ev.allow_overflow;
         if (!((flags[6] && ev.allow_overflow) || (flags[7] && ev.allow_cut_marker)))
-          report_record($sformatf("event %0d left inside a marker (flags %02h) without cause",
-                                  ev.number, flags), ev, got, expected_frame(ev, 1'b0, ev.records));
+          report_record($sformatf("event %0d left inside the marker from %0d (flags %02h) without cause",
+                                  next_index + i, next_index, flags), shown, got,
+                        ev.stand_in ? '0 : expected_frame(ev, 1'b0, ev.records));
         else if (ev.marker_cut && !flags[7])
-          report_record($sformatf("event %0d met a stop request but left inside a marker without bit 7",
-                                  ev.number), ev, got, expected_frame(ev, 1'b0, ev.records));
+          report_record($sformatf("event %0d met a stop request but left inside the marker from %0d without bit 7",
+                                  next_index + i, next_index), shown, got,
+                        ev.stand_in ? '0 : expected_frame(ev, 1'b0, ev.records));
         ev.delivered = 1'b1;
         ev.first_byte_ns = first_ns;
       end
       if (flags[6] && !overflow_seen)
         report_record($sformatf("marker for event %0d has bit 6, but no event it covers found the FIFO full",
-                                number), null, got, wanted);
+                                next_index), null, got, wanted);
       if (flags[7] && !cut_seen && !resend_marker)
         report_record($sformatf("marker for event %0d has bit 7, but no event it covers was cut",
-                                number), null, got, wanted);
+                                next_index), null, got, wanted);
       if (flags[6])
         count_overflow += count;
       if (flags[7])
@@ -1053,6 +1112,12 @@ module ferrite_tb;
     end
 
     // Event record
+    if (ev.stand_in) begin
+      report_record($sformatf("event %0d left as a record, but it could only be lost", next_index),
+                    null, got, '0);
+      next_index++;
+      return;
+    end
     ev.delivered = 1'b1;
     ev.first_byte_ns = first_ns;
     next_index++;
@@ -2406,6 +2471,148 @@ module ferrite_tb;
     ev.allow_overflow = 1'b1;
   endfunction
 
+  // A run of lost events leaves as markers of 65,535 events and a last one with the rest, all with
+  // bit 6. Bit 7 is set on every marker from the first to the last that holds a cut event. The
+  // run checked is the one that holds event first_lost.
+  task automatic check_lost_run(int first_lost, int last_lost, int cuts [$], string what);
+    int        record;
+    int        run_first;
+    int        run_end;
+    int        markers;
+    int        cut_low;
+    int        cut_high;
+    int        number;
+    int        count;
+    bit [95:0] wanted;
+    string     counts;
+
+    record = 0;
+    while (record + 1 < received_index.size() && received_index[record + 1] <= first_lost)
+      record++;
+    if (record >= received.size() || received_index[record] > first_lost || !received[record][93]) begin
+      miss($sformatf("%s: no marker covers event %0d", what, first_lost));
+      return;
+    end
+    run_first = received_index[record];
+    run_end = record;
+    counts = "";
+    while (run_end < received.size() && received[run_end][93]) begin
+      counts = {counts, $sformatf(" %0d (flags %02h)", int'(received[run_end][63:48]),
+                                  received[run_end][95:88])};
+      run_end++;
+    end
+    $display("%s: events %0d to %0d left in %0d markers:%s", what, run_first,
+             run_end < received.size() ? received_index[run_end] - 1 : next_index - 1,
+             run_end - record, counts);
+
+    markers = (last_lost - run_first) / 65535 + 1;
+    cut_low = markers;
+    cut_high = -1;
+    foreach (cuts[k]) begin
+      if ((cuts[k] - run_first) / 65535 < cut_low)
+        cut_low = (cuts[k] - run_first) / 65535;
+      if ((cuts[k] - run_first) / 65535 > cut_high)
+        cut_high = (cuts[k] - run_first) / 65535;
+    end
+    if (run_end - record != markers)
+      miss($sformatf("%s: events %0d to %0d left in %0d markers, %0d expected", what, run_first,
+                     last_lost, run_end - record, markers));
+    for (int k = 0; k < markers && record + k < run_end; k++) begin
+      number = run_first + 65535 * k;
+      count = last_lost - number + 1 > 65535 ? 65535 : last_lost - number + 1;
+      wanted = model.marker_frame(number, count, 1'b1, k >= cut_low && k <= cut_high);
+      if (received[record + k] != wanted)
+        miss($sformatf("%s: marker %0d of the run from event %0d\n    got      %024h\n    expected %024h",
+                       what, k + 1, run_first, received[record + k], wanted));
+    end
+  endtask
+
+  // The link is down while single-hit events fill the output FIFO, the combiner, the lanes and
+  // the record FIFO, and then while a hit comes at every acq_clk edge, each opening a window of
+  // one edge that is lost. Stop requests go out after the given numbers of flood hits, the first
+  // with acq_clk left running and the others with it stopped for a while.
+  task automatic link_outage(bench_event fill [$], bench_event later [$], int hits,
+                             int stop_after [$], string what);
+    int      first_fill;
+    int      first_flood;
+    int      last_flood;
+    int      whole;
+    int      cuts [$];
+    int      stops_done;
+    realtime deadline;
+
+    reg_write(ADDR_IRQ_STATUS, 32'h7);
+
+    // A flood event that no stop cuts may still share a marker with cut ones, whose bit 7 the
+    // run check then holds to the rule.
+    flood_lost = new(window_cycles);
+    flood_lost.stand_in = 1'b1;
+    flood_lost.allow_whole = 1'b0;
+    flood_lost.allow_overflow = 1'b1;
+    flood_lost.allow_cut_marker = stop_after.size() > 0;
+    flood_cut = new(window_cycles);
+    flood_cut.stand_in = 1'b1;
+    flood_cut.allow_whole = 1'b0;
+    flood_cut.allow_overflow = 1'b1;
+    flood_cut.allow_cut_marker = 1'b1;
+    flood_cut.marker_cut = 1'b1;
+
+    // Storage filled
+    link_run = 1'b0;
+    first_fill = events.size();
+    foreach (fill[k]) begin
+      fill[k].allow_overflow = 1'b1;
+      drive(fill[k]);
+      wait_acq_edge(fill[k].open_edge + 40);
+    end
+    wait_acq_edge(fill[fill.size() - 1].open_edge + 3000);
+
+    // Flood
+    first_flood = events.size();
+    flood_left = hits;
+    stops_done = 0;
+    while (flood_left > 0) begin
+      if (stops_done < stop_after.size() && hits - flood_left >= stop_after[stops_done]) begin
+        if (stops_done == 0) begin
+          acq_hold();
+          repeat (20)
+            @(posedge acq_clk);
+          acq_release();
+        end else begin
+          acq_stop_cycle(rng.uniform(100.0, 500.0));
+        end
+        stops_done++;
+      end else begin
+        @(flood_finished or posedge acq_clk);
+      end
+    end
+    last_flood = events.size() - 1;
+    for (int k = first_flood; k <= last_flood; k++)
+      if (events[k] == flood_cut)
+        cuts.push_back(k);
+
+    // Link back, and a few events once the run has left
+    link_run = 1'b1;
+    deadline = $realtime + 30000.0;
+    while (next_index <= last_flood && $realtime < deadline)
+      #(100.0);
+    foreach (later[k]) begin
+      drive(later[k]);
+      wait_acq_edge(later[k].open_edge + 40);
+    end
+    drain(30000.0);
+
+    whole = 0;
+    foreach (received[r])
+      if (received_index[r] >= first_fill && received_index[r] < first_flood && !received[r][93])
+        whole++;
+    $display("%s: %0d of %0d events whole with the link down, %0d flood hits opening %0d windows, %0d of them cut",
+             what, whole, fill.size(), hits, last_flood - first_flood + 1, cuts.size());
+    check_lost_run(first_flood, last_flood, cuts, what);
+    reg_check(ADDR_IRQ_STATUS, {30'd0, cuts.size() > 0, 1'b1}, 32'h3, {what, ": IRQ_STATUS"});
+    check_counters(what);
+  endtask
+
   task automatic run_overflow();
     bench_event  a, b, c, d, e, f, g, h, i_event, j_event;
     bench_event  big [3];
@@ -2416,6 +2623,9 @@ module ferrite_tb;
     int          counts [$];
     int          gap;
     bench_event  short_events [$];
+    bench_event  fill [2][$];
+    bench_event  later [2][$];
+    int          stop_after [$];
 
     shape_select = {rng.next()} & 32'h5555_5555;
     configure();
@@ -2552,6 +2762,26 @@ module ferrite_tb;
     end
     expect_sequence(first_record, kinds, numbers, counts);
     reg_check(ADDR_EVENTS_OVERFLOW, 32'd7 + LONG_MARKER_EVENTS, '1, "EVENTS_OVERFLOW after the long marker");
+
+    // Runs past one marker, with the link down
+    for (int k = 0; k < 66; k++) begin
+      bench_event single;
+      int         chan;
+      int         slot;
+      chan = rng.range(0, 15);
+      slot = rng.range(0, 7);
+      single = new(window_cycles);
+      single.place(0, chan, slot, rng.range(0, 31));
+      note_event_needs(single);
+      if (k % 33 < 30)
+        fill[k / 33].push_back(single);
+      else
+        later[k / 33].push_back(single);
+    end
+    load_needs();
+    stop_after = '{2000, CUT_RUN_HITS - 4000};
+    link_outage(fill[0], later[0], LONG_RUN_HITS, '{}, "link outage 1");
+    link_outage(fill[1], later[1], CUT_RUN_HITS, stop_after, "link outage 2");
     window_cycles = 32;
     reg_write(ADDR_WINDOW, window_cycles);
     check_counters("overflow");
@@ -4433,6 +4663,7 @@ module ferrite_tb;
   initial begin
     wait (bench_ready);
     if (test_name == "overflow") begin
+      run_limit_ns = 4.0e6;
       run_overflow();
       finish_run();
     end

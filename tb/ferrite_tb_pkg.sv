@@ -128,6 +128,7 @@ package ferrite_tb_pkg;
     bit          overlap;            // opens while the previous event's records are written
     bit          has_alternate;      // a second outcome is allowed (table written during the fit)
     bit [95:0]   alternate;
+    bit          stand_in;           // one object for many events that can only be lost
 
     realtime     first_byte_ns;
     bit          delivered;
@@ -157,6 +158,7 @@ package ferrite_tb_pkg;
       overlap = 1'b0;
       has_alternate = 1'b0;
       alternate = '0;
+      stand_in = 1'b0;
       first_byte_ns = 0;
       delivered = 1'b0;
       foreach (amp[c]) begin
