@@ -240,6 +240,40 @@ module ferrite_tb;
       miss($sformatf("%s: ready after %0d cycles, limit %0d", what, cycles, READY_CYCLES));
   endfunction
 
+  // Clock stops made by the stop tasks, for the messages of lost events
+  string   stopped_clocks [$];
+  realtime stopped_from_ns [$];
+  real     stopped_for_ns [$];
+
+  function automatic void log_clock_stop(string clock_name, real length_ns);
+    stopped_clocks.push_back(clock_name);
+    stopped_from_ns.push_back($realtime);
+    stopped_for_ns.push_back(length_ns);
+  endfunction
+
+  // Stops that overlap the 5 us before E0 or the first 1 us after it, timed from E0
+  function automatic string stops_around(realtime open_ns);
+    string text;
+    real   period;
+    int    ordinal [string];
+    text = "";
+    foreach (stopped_clocks[k]) begin
+      ordinal[stopped_clocks[k]]++;
+      if (stopped_from_ns[k] + stopped_for_ns[k] < open_ns - 5000.0 ||
+          stopped_from_ns[k] > open_ns + 1000.0)
+        continue;
+      period = stopped_clocks[k] == "acq_clk" ? acq_period :
+               stopped_clocks[k] == "core_clk" ? core_period : link_period;
+      text = {text, $sformatf("\n    %s stop %0d, %0.1f ns (%0.1f cycles), from %0.1f to %0.1f ns after E0",
+                              stopped_clocks[k], ordinal[stopped_clocks[k]], stopped_for_ns[k],
+                              stopped_for_ns[k] / period, stopped_from_ns[k] - open_ns,
+                              stopped_from_ns[k] + stopped_for_ns[k] - open_ns)};
+    end
+    if (text == "")
+      return "\n    none from 5000 ns before E0 to 1000 ns after";
+    return text;
+  endfunction
+
   function automatic void note_wake(int cycles);
     wake_samples++;
     if (cycles > wake_max)
@@ -580,6 +614,7 @@ module ferrite_tb;
   function automatic void open_event(bench_event opened, bit sync_next);
     opened.number = events.size();
     opened.open_edge = acq_edges + 1;
+    opened.open_ns = $realtime + acq_period / 2.0;
     opened.timestamp = sync_next ? 0 : timestamp_now + 1;
     opened.timestamp_known = sync_next || timestamp_known;
     opened.stale = sync_next ? 1'b0 : stale_state;
@@ -1001,6 +1036,7 @@ module ferrite_tb;
   int count_markers = 0;
   int count_overflow = 0;
   int count_cut = 0;
+  int unflagged_losses = 0;                // events in markers without bit 7 that needed it
 
   function automatic bit [95:0] expected_frame(bench_event ev, bit cut, int count);
     return model.event_frame(ev.number, ev.timestamp_known ? ev.timestamp : 0, ev.stale, cut,
@@ -1043,6 +1079,8 @@ module ferrite_tb;
     int         count;
     bench_event ev;
     bench_event shown;
+    string      text;
+    string      stops;
     bit [95:0]  wanted;
     bit         matched;
     bit         cut_seen;
@@ -1090,10 +1128,20 @@ module ferrite_tb;
           report_record($sformatf("event %0d left inside the marker from %0d (flags %02h) without cause",
                                   next_index + i, next_index, flags), shown, got,
                         ev.stand_in ? '0 : expected_frame(ev, 1'b0, ev.records));
-        else if (ev.marker_cut && !flags[7])
-          report_record($sformatf("event %0d met a stop request but left inside the marker from %0d without bit 7",
-                                  next_index + i, next_index), shown, got,
+        else if (ev.marker_cut && !flags[7]) begin
+          unflagged_losses++;
+          if (ev.allow_cut_marker)
+            text = "met a stop request but left";
+          else
+            text = "was lost to overflow";
+          stops = "";
+          if (!ev.stand_in)
+            stops = {", clock stops around it:", stops_around(ev.open_ns)};
+          report_record($sformatf("event %0d %s inside the marker of events %0d to %0d with flags %02h, without bit 7%s",
+                                  next_index + i, text, next_index, next_index + count - 1, flags,
+                                  stops), shown, got,
                         ev.stand_in ? '0 : expected_frame(ev, 1'b0, ev.records));
+        end
         ev.delivered = 1'b1;
         ev.first_byte_ns = first_ns;
       end
@@ -1675,6 +1723,7 @@ module ferrite_tb;
   task automatic acq_stop_cycle(real length_ns);
     acq_hold();
     #(rng_stop.uniform(0.0, acq_period));
+    log_clock_stop("acq_clk", length_ns);
     acq_run = 1'b0;
     #(length_ns);
     acq_run = 1'b1;
@@ -1684,6 +1733,7 @@ module ferrite_tb;
   endtask
 
   task automatic core_stop_cycle(real length_ns);
+    log_clock_stop("core_clk", length_ns);
     core_run = 1'b0;
     core_stops++;
     #(length_ns);
@@ -1695,6 +1745,7 @@ module ferrite_tb;
   task automatic link_stop_cycle(real length_ns);
     logic       valid_before;
     logic [7:0] data_before;
+    log_clock_stop("link_clk", length_ns);
     link_run = 1'b0;
     link_stops++;
     #(0.5);
@@ -1824,8 +1875,13 @@ module ferrite_tb;
     for (int b = 0; b < bursts; b++) begin
       first.push_back(plan_event(rng.channels(6), 6, 1500.0, 9000.0));
       second.push_back(plan_event(rng.channels(6), 6, 1500.0, 9000.0));
+
+      // Every event must arrive once or be flagged cut, so one lost to overflow must share a
+      // marker that has bit 7.
       first[b].allow_overflow = 1'b1;
       second[b].allow_overflow = 1'b1;
+      first[b].marker_cut = 1'b1;
+      second[b].marker_cut = 1'b1;
       note_row_prefix_needs(first[b]);
       note_row_prefix_needs(second[b]);
     end
@@ -1881,6 +1937,7 @@ module ferrite_tb;
     if (quick_taken < 5)
       miss($sformatf("only %0d stop requests withdrawn before acq_stop_ack rose", quick_taken));
     $display("events whose first hits came after a stop request was taken: %0d", refused_events);
+    $display("events lost inside markers with bit 6 alone: %0d", unflagged_losses);
     $display("wake measured %0d times, readiness %0d times", wake_samples, ready_samples);
     $display("FIGURE wake_cycles %0d", wake_max);
     $display("FIGURE ready_cycles %0d", ready_max);

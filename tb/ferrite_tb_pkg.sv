@@ -114,6 +114,7 @@ package ferrite_tb_pkg;
     real         start [16];         // pulse start in codes from the open edge
 
     longint      open_edge;          // E0, counted in acq_clk edges since time zero
+    realtime     open_ns;            // time of E0
     longint      timestamp;
     bit          timestamp_known;
     bit          stale;
@@ -145,6 +146,7 @@ package ferrite_tb_pkg;
       finished = 1'b0;
       number = -1;
       open_edge = -1;
+      open_ns = 0;
       timestamp = 0;
       timestamp_known = 1'b0;
       stale = 1'b0;
