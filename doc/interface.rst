@@ -205,19 +205,19 @@ with every number once. When a marker is pending and an event closes with an ent
 is written at edge ``E0+W+1``, and the event's records are written only if that marker ends the run
 and ``c+1`` entries are free. The lanes never fit records of an event that cannot leave whole.
 
-A marker has bit 7 when one of its events was cut (by a stop or an acquisition domain reset). Where the cut events of one run fall
-into more than one of its markers, every marker between the first and the last of those also has
-bit 7. The run's length is kept modulo 65,536 markers of 65,535 events (4,294,901,760 events, 43 s
-at one lost event per ``acq_clk`` cycle). A longer run is reported short by that figure, and the
-numbers that follow stay in order.
+A marker has bit 7 when one of its events was cut (by a stop or an acquisition domain reset). A
+marker also has bit 7 when, as it is written, its run already holds cut events both in an earlier
+marker and in a later one. The run's length is kept modulo 65,536 markers of 65,535 events
+(4,294,901,760 events, 43 s at one lost event per ``acq_clk`` cycle). A longer run is reported short
+by that figure, and the numbers that follow stay in order.
 
 Delivery rule
 -------------
 
 Every event number leaves the block exactly once, on the link, in increasing order (modulo 2^16):
-either in its own event record, or inside one marker record that covers a range of numbers. A lost
-event is reported when a later event number reaches the combiner, so the last events before a quiet
-period are reported when traffic resumes.
+either in its own event record, or inside one marker record that covers a range of numbers. A number
+destroyed by a domain reset is reported when a later event number reaches the combiner, so the last
+such numbers before a quiet period are reported when traffic resumes.
 
 Event record on the link
 ------------------------

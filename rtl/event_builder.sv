@@ -332,8 +332,8 @@ module event_builder
   // PENDING MARKER
   // A run of lost events leaves as markers of 65535 events, the open one last. The head marker
   // is written while later ones still fill, so only the indices of the head, the open marker and
-  // the first and last markers holding a cut event are kept. Every marker from the first to the
-  // last of those is flagged cut.
+  // the first and last markers holding a cut event are kept. A marker written while its index
+  // lies from the first to the last of those is flagged cut.
   logic        marker_done;
   logic        marker_advance;
   logic        marker_start;
