@@ -355,6 +355,14 @@ synchronizer stage and the gate's enable: two ungated edges to synchronize, the 
 while the clock is low, and the next edge passes, so the first gated edge comes within 4
 ``core_clk`` edges of the write.
 
+The bench's stop and restart run (``test=stop_restart``) stops each clock 30 times in 40,000 core
+cycles of the sustained workload, at random times, for lengths drawn uniformly: ``acq_clk`` 100 to
+2,000 ns (10 to 200 cycles) through the stop handshake, ``core_clk`` 50 to 1,000 ns (4 to 80
+cycles at 12.5 ns, 5 to 100 at 10 ns) and ``link_clk`` 100 to 2,000 ns (2.5 to 50 cycles). A
+``core_clk`` stop that keeps the first event of a burst in the record FIFO until the second is
+decided loses the second to overflow with bit 6 alone, not flagged as cut, so the block misses the
+requirement's stop and restart test. In run 031 such losses followed stops of 39 to 78 cycles.
+
 Register-bank clock gating
 --------------------------
 
