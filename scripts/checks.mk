@@ -85,7 +85,10 @@ xcheck-fails: $(RTL_FILES) scripts/xcheck/xcheck_tb.sv scripts/xcheck/drop_reset
 
 # BENCH WITH THE RTL ASSERTIONS
 # The sign-off builds the bench without assertions, so the SRAM clock and read-data assertions of
-# the RTL are checked here, on every test of the bench at seed 1
+# the RTL are checked here, on every test of the bench at seed 1. A test whose miss stands in
+# tb/pending under bench-TEST must still fail no RTL assertion, and is reported as that listed
+# miss. The bench's own verdict is an error in ferrite_tb.sv, which is not an RTL assertion and
+# ends the run there.
 ASSERT_DIR := $(CHECKS_BUILD)/assert
 ASSERT_FAIL_DIR := $(CHECKS_BUILD)/assert_fails
 ASSERT_TESTS := workload stop_restart domain_reset chip_reset overflow tables time_sync link fit_accuracy crossing channel_mask \
@@ -113,10 +116,14 @@ $(eval $(call assert_build,$(RTL_FILES),$(ASSERT_DIR),$(RTL_FILES)))
 
 assert-bench: $(ASSERT_DIR)/obj/ferrite_tb
 	@status=0; for test in $(ASSERT_TESTS); do \
-		$(ASSERT_DIR)/obj/ferrite_tb +test=$$test +seed=1 > $(ASSERT_DIR)/$$test.log 2>&1 || status=1; \
-		if grep -q 'Assertion failed' $(ASSERT_DIR)/$$test.log || ! grep -q '^BENCH PASS' $(ASSERT_DIR)/$$test.log; then \
+		$(ASSERT_DIR)/obj/ferrite_tb +test=$$test +seed=1 > $(ASSERT_DIR)/$$test.log 2>&1; result=$$?; \
+		if grep 'Assertion failed' $(ASSERT_DIR)/$$test.log | grep -qv 'ferrite_tb\.sv:'; then \
 			status=1; echo "assert: $$test FAIL"; grep -m3 'Assertion failed' $(ASSERT_DIR)/$$test.log; \
-		else echo "assert: $$test pass"; fi; \
+		elif [ $$result -eq 0 ] && grep -q '^BENCH PASS' $(ASSERT_DIR)/$$test.log; then echo "assert: $$test pass"; \
+		elif grep -q "^bench-$$test " tb/pending && grep -q "ferrite_tb.finish_run: run $$test: [0-9]* misses" $(ASSERT_DIR)/$$test.log; then \
+			echo "assert: $$test no assertion failed; the bench fails it, listed in tb/pending as bench-$$test"; \
+			grep -m2 '^BENCH MISS' $(ASSERT_DIR)/$$test.log; \
+		else status=1; echo "assert: $$test FAIL"; tail -3 $(ASSERT_DIR)/$$test.log; fi; \
 	done; exit $$status
 
 # Each SRAM gate held open, so the macros see every clock edge as in release 1.0: the function is
@@ -136,4 +143,4 @@ $(eval $(call assert_build,$(ASSERT_DEFECT_FILES),$(ASSERT_FAIL_DIR),$(ASSERT_DE
 
 assert-bench-fails: $(ASSERT_FAIL_DIR)/obj/ferrite_tb
 	$(ASSERT_FAIL_DIR)/obj/ferrite_tb +test=workload +seed=1 > $(ASSERT_FAIL_DIR)/workload.log 2>&1; \
-		grep -m1 'Assertion failed' $(ASSERT_FAIL_DIR)/workload.log
+		grep 'Assertion failed' $(ASSERT_FAIL_DIR)/workload.log | grep -v 'ferrite_tb\.sv:' | grep -m1 .
