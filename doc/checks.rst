@@ -199,7 +199,9 @@ changes only power, so no port shows it. ``make assert-bench`` builds the bench 
 ``--assert`` and runs every run at seed 1 (the twelve locked ones, ``stop_irq`` among them). The SRAM wrappers assert that each
 macro's clock rises exactly at the edges where its select is sampled low, and the lanes and the
 combiner assert that a read-data register loads only after its macro sampled a read. A run fails
-on any failed assertion or a missing ``BENCH PASS``. ``make assert-bench-fails`` holds every SRAM
+on any failed RTL assertion or a missing ``BENCH PASS``. A run whose miss stands in
+``tb/pending`` as ``bench-TEST`` (``bench-stop_restart``) is reported as that listed miss when no
+RTL assertion fails in it and the bench's own verdict names its misses. ``make assert-bench-fails`` holds every SRAM
 gate open in a copy of the RTL and must fail ``test=workload``.
 
 Mutant 108

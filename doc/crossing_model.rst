@@ -16,9 +16,12 @@ checked by rumur:
   edge or one ``core_clk`` root edge, and updates all registers of its domain from the values
   before the edge. It has the two-flop synchronizers, the write stage, the held cycle ahead of a
   domain reset and the core gate. Past the read pointer the core is reduced to two free inputs
-  (ready to read, idle).
+  (ready to read, idle). A marker covers at most one event, so a run of lost events leaves as
+  several markers as it does past 65,535 in the block. ``builder_cycle_runs`` is the same model
+  with a fourth event and no domain resets, so that a run of two lost events can have a later
+  event behind it.
 
-``make model`` builds and runs them outside CI, and ``make model-bad`` runs two copies that are
+``make model`` builds and runs them outside CI, and ``make model-bad`` runs three copies that are
 wrong on purpose and must fail. The make rules are in ``model/murphi/model.mk``, the checkers
 are compiled with ``-O2 -mcx16`` and run on four threads, and the build folder is
 ``build/murphi``.
@@ -70,7 +73,10 @@ Sizes
      - 1 to 3, so that an event can stream
    * - Event numbers per trace
      - modulo 2^16
-     - 3 (2 in the liveness run)
+     - 3 (2 in the liveness run, 4 in ``builder_cycle_runs``)
+   * - Events a marker covers
+     - up to 65,535
+     - 1 in the cycle model, any number in the message model
    * - Lanes
      - 3
      - 2
@@ -119,9 +125,14 @@ Run on four threads on a machine that was busy with other jobs, so the times var
      - 23 s
      - no error
    * - ``builder_cycle``
-     - 3,316,104
-     - 32,722,851
-     - 151 s
+     - 3,308,677
+     - 32,654,102
+     - 94 s
+     - no error
+   * - ``builder_cycle_runs`` (four events, no domain resets)
+     - 59,295
+     - 551,243
+     - 1 s
      - no error
 
 About 40 s of the cycle model's time is the search, and the rest is the liveness proof. The
@@ -135,6 +146,10 @@ largest state takes 25 bytes, and the message model peaks at about 1.1 GB.
 * ``builder_cycle_bad`` takes the free-entry count from the pointers alone. An event of three
   records streams into the empty FIFO, issues its third record while the second is still in the
   write stage, and fails "write overwrites an unread entry".
+* ``builder_cycle_order_bad`` is ``builder_cycle_runs`` with an event's records allowed behind any
+  marker of a run. Two lost events leave as two markers, an event closes as the first is issued,
+  its record goes behind it, and the read side fails "entry repeats or reorders an event number"
+  within 8,883 states.
 
 The cycle model also bounds the wake. A closed gate blocks at most two root edges after the
 ``acq_clk`` edge that writes a record, and passes the third, which is within the specified 4.
@@ -179,6 +194,12 @@ carry the rule in the right-hand column, and each finding is a case in
        first record, and no later event comes. The three numbers stay unreported.
      - None. The delivery rule reports them when traffic resumes.
      - 7
+   * - A run of two lost events leaves as two markers. An event closes with room as the first
+       marker is issued, its record goes behind that marker, and the second marker's number leaves
+       after the event's.
+     - An event's records may follow only the run's last marker. An event decided while more than
+       one is left joins the run.
+     - 9
 
 Two more traces support rules that the specification already has. When an event that fits is
 written while a marker is pending (the marker was held through a stop), the combiner reports the
