@@ -64,9 +64,10 @@ module event_builder
   logic [15:0]        marker_head;            // index of the head marker in its run
   logic [15:0]        marker_open;            // index of the marker that lost events join
   logic [15:0]        marker_count;           // events in the open marker
-  logic               marker_cut;             // a cut event joined this run
   logic [15:0]        marker_cut_first;       // markers holding the first and last cut events
   logic [15:0]        marker_cut_last;
+  logic               marker_cut_reached;     // the marker at marker_cut_first has been written
+  logic               marker_cut_open;        // the marker at marker_cut_last has not
 
   // CHANNEL OCCUPANCY
   logic [N_CHAN-1:0] occupied;
@@ -332,8 +333,9 @@ module event_builder
   // PENDING MARKER
   // A run of lost events leaves as markers of 65535 events, the open one last. The head marker
   // is written while later ones still fill, so only the indices of the head, the open marker and
-  // the first and last markers holding a cut event are kept. A marker written while its index
-  // lies from the first to the last of those is flagged cut.
+  // the first and last markers holding a cut event are kept. A marker written from the first to
+  // the last of those is flagged cut. Indices are only compared for equality, which holds while
+  // fewer than 65536 markers are unwritten at once.
   logic        marker_done;
   logic        marker_advance;
   logic        marker_start;
@@ -359,13 +361,15 @@ module event_builder
   end
 
   logic marker_first_cut;
+  logic marker_cut_join;
   logic marker_number_clk;
   logic marker_count_clk;
   logic marker_open_clk;
   logic marker_cut_clk;
   logic marker_cut_first_clk;
 
-  assign marker_first_cut = marker_extend & lost_cut & ~marker_cut;
+  assign marker_cut_join = marker_extend & lost_cut;
+  assign marker_first_cut = marker_cut_join & ~marker_cut_open & ~marker_cut_reached;
 
   clk_gate u_marker_number_gate (
     .clk     (clk),
@@ -390,7 +394,7 @@ module event_builder
 
   clk_gate u_marker_cut_gate (
     .clk     (clk),
-    .en      (marker_start | (marker_extend & lost_cut)),
+    .en      (marker_start | marker_cut_join),
     .test_en (scan_en),
     .gclk    (marker_cut_clk)
   );
@@ -426,7 +430,6 @@ module event_builder
   end
 
   always_ff @(posedge marker_cut_clk) begin
-    marker_cut <= marker_start ? lost_cut : 1'b1;
     marker_cut_last <= marker_start ? 16'd0 : lost_marker;
   end
 
@@ -434,9 +437,26 @@ module event_builder
     marker_cut_first <= marker_start ? 16'd0 : lost_marker;
   end
 
+  // A new cut keeps the range open past a head that leaves in the same cycle.
+  always_ff @(posedge clk) begin
+    if (marker_start) begin
+      marker_cut_open <= lost_cut;
+      marker_cut_reached <= 1'b0;
+    end else begin
+      if (marker_cut_join) begin
+        marker_cut_open <= 1'b1;
+      end else if (marker_advance & (marker_head == marker_cut_last)) begin
+        marker_cut_open <= 1'b0;
+      end
+      if (marker_advance & marker_cut_open & (marker_head == marker_cut_first)) begin
+        marker_cut_reached <= 1'b1;
+      end
+    end
+  end
+
   logic marker_head_cut;
 
-  assign marker_head_cut = marker_cut & (marker_head >= marker_cut_first) & (marker_head <= marker_cut_last);
+  assign marker_head_cut = marker_cut_open & (marker_cut_reached | (marker_head == marker_cut_first));
 
   // FIFO ENTRY
   always_comb begin
