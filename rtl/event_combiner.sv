@@ -671,10 +671,19 @@ module event_combiner
   end
 
   // FRAME BUILD
-  // A gap before the head's first number leaves as a cut marker ahead of the head itself.
+  // A gap before the head's first number leaves as cut markers of at most 65535 numbers ahead of
+  // the head itself.
   logic [15:0]          emit_next;
   logic [15:0]          gap;
   logic                 gap_pending;
+  logic [17:0]          held_numbers;     // numbers covered by the slots
+  logic [17:0]          lost_numbers;     // destroyed by a core reset, not yet sent
+  logic [17:0]          held_in;
+  logic [17:0]          held_out;
+  logic [17:0]          gap_numbers;
+  logic [15:0]          gap_rest;
+  logic [15:0]          gap_count;
+  logic [15:0]          frame_count;
   logic [15:0]          after_head;
   logic                 frame_valid;
   logic                 frame_load;
@@ -698,7 +707,10 @@ module event_combiner
     .carry_out ()
   );
 
-  assign gap_pending = head_used & (gap != 16'd0) & ~gap[15];
+  assign gap_rest = gap - lost_numbers[15:0];
+  assign gap_numbers = lost_numbers + {2'b00, gap_rest};
+  assign gap_count = (gap_numbers[17:16] != 2'b00) ? 16'hFFFF : gap_numbers[15:0];
+  assign gap_pending = head_used & (gap_numbers != 18'd0);
   assign frame_load = run & ~frame_valid & head_used & (gap_pending | head_marker | result_valid);
   assign event_flags = {head_cut, 2'b00, no_crystal, head_stale, 3'b000};
 
@@ -713,8 +725,8 @@ module event_combiner
 
   always_ff @(posedge frame_clk) begin
     if (gap_pending) begin
-      frame <= {8'b1010_0000, emit_next, 8'd0, gap, 48'd0};
-      frame_next <= head_num;
+      frame <= {8'b1010_0000, emit_next, 8'd0, gap_count, 48'd0};
+      frame_next <= emit_next + gap_count;
       frame_pop <= 1'b0;
     end else if (head_marker) begin
       frame <= {head_cut, 7'b110_0000, head_num, 8'd0, head_count, 48'd0};
@@ -742,6 +754,32 @@ module event_combiner
   assign ev_valid = frame_valid & run;
   assign ev_frame = frame;
   assign frame_take = frame_valid & ev_ready & run;
+
+  // LOST NUMBERS
+  // A core domain reset destroys the slots and the frame, and the next head shows their numbers
+  // as a gap. Modulo 2^16 that gap cannot tell a destroyed marker of a long run from none, so the
+  // numbers held in the slots are counted in the chip reset class and moved to the lost count by
+  // the hold. The gap is the lost count plus the rest of the difference modulo 2^16, which holds
+  // the at most 65535 numbers of an entry that the dispatcher held.
+
+  assign held_in = msg_insert ? ((msg.kind == MSG_MARKER) ? {2'b00, msg.count} : 18'd1) : 18'd0;
+  assign held_out = (frame_take & frame_pop) ? (head_marker ? {2'b00, head_count} : 18'd1) : 18'd0;
+  assign frame_count = frame[63:48];
+
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      held_numbers <= 18'd0;
+      lost_numbers <= 18'd0;
+    end else if (hold) begin
+      held_numbers <= 18'd0;
+      lost_numbers <= lost_numbers + held_numbers;
+    end else begin
+      held_numbers <= held_numbers + held_in - held_out;
+      if (frame_take & ~frame_pop) begin
+        lost_numbers <= (lost_numbers > {2'b00, frame_count}) ? lost_numbers - {2'b00, frame_count} : 18'd0;
+      end
+    end
+  end
 
   // The next number to send survives a core domain reset, so numbers destroyed by it show up
   // as a gap when the next event reaches the head.
