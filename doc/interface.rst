@@ -207,9 +207,9 @@ and ``c+1`` entries are free. The lanes never fit records of an event that canno
 
 A marker has bit 7 when one of its events was cut (by a stop or an acquisition domain reset). A
 marker also has bit 7 when, as it is written, its run already holds cut events both in an earlier
-marker and in a later one. The run's length is kept modulo 65,536 markers of 65,535 events
-(4,294,901,760 events, 43 s at one lost event per ``acq_clk`` cycle). A longer run is reported short
-by that figure, and the numbers that follow stay in order.
+marker and in a later one. The markers of a run that are not yet written are counted modulo
+65,536 (4,294,901,760 events, 43 s at one lost event per ``acq_clk`` cycle). A run with that many
+unwritten at once is reported short by that figure, and the numbers that follow stay in order.
 
 Delivery rule
 -------------
@@ -243,8 +243,10 @@ A record is 12 bytes, sent from byte 0 to byte 11. Multi-byte fields are big-end
      - Event time in units of 1/16 code (19.53 ps), 48 bits, modulo 2^48 (marker: 0)
 
 A marker (bit 5) carries no fit. A marker from the acquisition side has bit 6 set: the events it
-covers found no room in the record FIFO. It also has bit 7 set when one of them was cut by a stop.
-A marker for a gap in the event numbers (events destroyed by a domain reset) has bit 7 alone. An event record
+covers found no room in the record FIFO. It also has bit 7 by the rule in "Events" (an event of it
+was cut, or it lies between markers of its run that hold cut events). A marker for a gap in the
+event numbers (events destroyed by a domain reset) has bit 7 alone and covers at most 65,535
+numbers, so a longer gap leaves as several. An event record
 with bit 7 set holds the fits of the records that arrived, and is sent when its event lost records to
 an acquisition stop, a domain reset or a truncated write.
 
@@ -374,17 +376,18 @@ reset completes normally.
      - ``EVENTS_WHOLE``
      - RO
      - 0
-     - Events sent whole (event records without bit 7)
+     - Events sent whole (event records without bit 7), modulo 2^32
    * - 0x118
      - ``EVENTS_OVERFLOW``
      - RO
      - 0
-     - Events covered by markers with bit 6
+     - Events covered by markers with bit 6, modulo 2^32
    * - 0x11C
      - ``EVENTS_CUT``
      - RO
      - 0
-     - Events sent with bit 7, as event records or inside markers
+     - Events sent with bit 7, as event records or inside markers (every event of a marker with
+       bit 7), modulo 2^32
 
 A ``TABLE_DATA`` access with a lane table selected whose lane does not exist completes with
 ``apb_pslverr``; a broadcast write goes to every lane that exists, with no error, and a read ignores
@@ -612,8 +615,8 @@ never moves them.
    * - Core
      - No record is read from the record FIFO, no record enters the output FIFO, ``status[0]`` is low,
        APB accesses to 0x100 to 0x1FF complete with ``apb_pslverr``. The core clock gate stays open.
-     - Records in the lanes and events in the combiner are destroyed and reported inside a cut
-       marker. After the reset, records of an event whose start was not read are dropped and
+     - Records in the lanes and events and markers in the combiner are destroyed, and their numbers
+       are reported inside cut markers, also past 65,535 numbers. After the reset, records of an event whose start was not read are dropped and
        reported the same way. Counters and ``IRQ_STATUS`` are cleared.
    * - Link
      - ``link_valid`` is low.

@@ -103,11 +103,12 @@ The free-entry count is taken from the write pointer and the synchronized read p
 writes in flight, so a decision never overfills the FIFO. The pending marker holds a run of lost
 numbers as markers of 65,535 events: the first number of the head marker, the index of the head
 marker and of the open marker that new losses join, the open marker's count, and the indices of the
-first and last markers that hold a cut event. The head marker is written when at least one entry is
+first and last markers that hold a cut event, with a flag for each (the first has been written,
+the last has not). The head marker is written when at least one entry is
 free and no event is being written. It leaves with a count of 65,535 while the open marker is a
 later one, and then the next head starts 65,535 numbers on. An event's records may follow only the
 run's last marker, so an event decided while more than one marker is left joins the run. The
-indices are 16 bits, which gives the modulo of the run's length in the interface.
+indices are 16 bits and are only compared for equality, which gives the modulo in the interface.
 
 The stop controller registers ``acq_stop_req`` at the port. A request is taken at edge ``S`` when
 it is sampled high there, the controller is not waiting, and ``acq_stop_ack`` is low after that
@@ -323,9 +324,14 @@ channels:
 * ``time = (512*timestamp + t0[ref] + offset + walk) mod 2^48``.
 
 Events leave in event-number order. The combiner keeps ``emit_next``, the next number to send, in a
-register cleared only by ``rst_n``. Before it sends an event or marker with first number ``m``, a
-gap ``m - emit_next`` (modulo 2^16, taken as a gap when below 2^15) is sent first as a marker with
-bit 7 covering ``emit_next`` to ``m-1``. Numbers destroyed by a domain reset are reported so.
+register cleared only by ``rst_n``. Before it sends an event or marker with first number ``m``, the
+numbers from ``emit_next`` up to it are sent first as markers with bit 7 of at most 65,535 numbers
+each. Numbers destroyed by a domain reset are reported so. A core domain reset can destroy markers
+of a long run in the combiner, more than 2^16 numbers, so the count is not taken modulo 2^16
+alone. The combiner counts the numbers that its slots cover, in the chip reset class, and the hold
+before a core reset moves that count to a lost count. The gap is the lost count plus
+``m - emit_next - lost`` modulo 2^16, which adds the numbers of an entry that the dispatcher held
+(at most 65,535). The lost count falls by each gap marker sent.
 ``emit_next`` moves only when a record enters the output FIFO, and the combiner hands the framer a
 record only when the framer is empty, so a core reset cannot destroy a record whose number has
 already been passed.
@@ -441,14 +447,14 @@ Banks
      - ``marker_start | marker_roll``
    * - ``event_builder``
      - ``u_marker_cut_gate``
-     - ``marker_cut``, ``marker_cut_last``
-     - 17
-     - ``marker_start | (marker_extend & lost_cut)``
+     - ``marker_cut_last``
+     - 16
+     - ``marker_start | marker_cut_join``
    * - ``event_builder``
      - ``u_marker_cut_first_gate``
      - ``marker_cut_first``
      - 16
-     - ``marker_start | (marker_extend & lost_cut & ~marker_cut)``
+     - ``marker_start | (marker_cut_join & ~marker_cut_open & ~marker_cut_reached)``
    * - ``rec_fifo``
      - ``g_entry[i].u_entry_gate``
      - ``entries[i]``, one gate an entry
