@@ -39,7 +39,9 @@ module ferrite_tb;
   localparam int DETAIL_LIMIT      = 12;
   localparam int LONG_MARKER_EVENTS = 600;
   localparam int LONG_RUN_HITS     = 100_000;
-  localparam int CUT_RUN_HITS      = 140_000;
+  localparam int CUT_RUN_HITS      = 197_000;
+  localparam int HELD_RUN_EVENTS   = 5;
+  localparam real HELD_DRAIN_NS    = 20_000.0;
   localparam int LEADS [6]          = '{0, 1, 9, 16, 24, 40};
 
   // PORTS
@@ -2587,16 +2589,29 @@ module ferrite_tb;
   // The link is down while single-hit events fill the output FIFO, the combiner, the lanes and
   // the record FIFO, and then while a hit comes at every acq_clk edge, each opening a window of
   // one edge that is lost. Stop requests go out after the given numbers of flood hits, the first
-  // with acq_clk left running and the others with it stopped for a while.
+  // with acq_clk left running and the others with it stopped for a while. With held events, the
+  // run is then held by a stop request while the link drains, and the events are presented at
+  // the first edges that accept hits again.
   task automatic link_outage(bench_event fill [$], bench_event later [$], int hits,
-                             int stop_after [$], string what);
+                             int stop_after [$], bench_event held [$], string what);
     int      first_fill;
     int      first_flood;
     int      last_flood;
+    int      last_lost;
     int      whole;
     int      cuts [$];
     int      stops_done;
     realtime deadline;
+    realtime link_back_ns;
+    realtime quiet_ns;
+    int      sent;
+    int      sent_before;
+    int      held_records;
+    int      held_index;
+    int      first_record;
+    string   kinds [$];
+    int      numbers [$];
+    int      counts [$];
 
     reg_write(ADDR_IRQ_STATUS, 32'h7);
 
@@ -2644,14 +2659,66 @@ module ferrite_tb;
       end
     end
     last_flood = events.size() - 1;
+    last_lost = last_flood;
     for (int k = first_flood; k <= last_flood; k++)
       if (events[k] == flood_cut)
         cuts.push_back(k);
 
+    // Run held by a stop while the link drains. The request waits for the last flood window to
+    // close, so that it cuts nothing.
+    if (held.size() > 0) begin
+      if (last_flood - first_flood + 1 <= 3 * 65535)
+        miss($sformatf("bench error: %s lost %0d flood events, too few for four markers", what,
+                       last_flood - first_flood + 1));
+      repeat (4)
+        @(posedge acq_clk);
+      acq_hold();
+      link_run = 1'b1;
+      link_back_ns = $realtime;
+      quiet_ns = $realtime;
+      sent_before = received.size();
+      sent = sent_before;
+      while ($realtime < link_back_ns + HELD_DRAIN_NS) begin
+        #(100.0);
+        if (received.size() != sent) begin
+          sent = received.size();
+          quiet_ns = $realtime;
+        end
+      end
+
+      // The event opened at L+2 is decided while the third marker of the run is written, so it
+      // joins the fourth. The next one is written behind the fourth, and the two windows that
+      // open while it is decided and written store nothing and are lost.
+      expect_overflow(held[0]);
+      expect_overflow(held[2]);
+      expect_overflow(held[3]);
+
+      // Queued ahead of the release, so that the driver presents them from L+2 on
+      foreach (held[k]) begin
+        held[k].overlap = 1'b1;
+        drives_asked++;
+        drive_queue.push_back(held[k]);
+      end
+      acq_release();
+      held_records = received.size();
+      held_index = next_index;
+      if (held_index > first_flood)
+        miss($sformatf("%s: events up to %0d left while acq_stop_ack was high, the run starts at or before %0d",
+                       what, held_index - 1, first_flood));
+      while (drives_done < drives_asked)
+        @(drive_finished);
+      if (held[0].open_edge != stop_low_edge + 2)
+        miss($sformatf("bench error: %s: first held event opened at edge %0d, L is %0d", what,
+                       held[0].open_edge, stop_low_edge));
+      last_lost = held[0].number;
+      $display("%s: run held by a stop, %0d records sent in %0.0f ns after link_clk restarted, events %0d to %0d opened from L+2",
+               what, sent - sent_before, quiet_ns - link_back_ns, held[0].number, held[held.size() - 1].number);
+    end
+
     // Link back, and a few events once the run has left
     link_run = 1'b1;
     deadline = $realtime + 30000.0;
-    while (next_index <= last_flood && $realtime < deadline)
+    while (next_index < events.size() && $realtime < deadline)
       #(100.0);
     foreach (later[k]) begin
       drive(later[k]);
@@ -2665,7 +2732,20 @@ module ferrite_tb;
         whole++;
     $display("%s: %0d of %0d events whole with the link down, %0d flood hits opening %0d windows, %0d of them cut",
              what, whole, fill.size(), hits, last_flood - first_flood + 1, cuts.size());
-    check_lost_run(first_flood, last_flood, cuts, what);
+    check_lost_run(first_flood, last_lost, cuts, what);
+
+    // Head marker first after the release, then the held events behind the run
+    if (held.size() > 0) begin
+      if (held_records >= received.size() || !received[held_records][93] ||
+          held_index + int'(received[held_records][63:48]) <= first_flood)
+        miss($sformatf("%s: the first record after acq_stop_ack fell is not the head marker of the run, with %0.0f ns for the link to drain",
+                       what, HELD_DRAIN_NS));
+      first_record = held_records + (held[0].number - held_index) / 65535 + 1;
+      kinds = '{"event", "marker", "event"};
+      numbers = '{held[1].number & 16'hffff, held[2].number & 16'hffff, held[4].number & 16'hffff};
+      counts = '{1, 2, 1};
+      expect_sequence(first_record, kinds, numbers, counts);
+    end
     reg_check(ADDR_IRQ_STATUS, {30'd0, cuts.size() > 0, 1'b1}, 32'h3, {what, ": IRQ_STATUS"});
     check_counters(what);
   endtask
@@ -2682,6 +2762,7 @@ module ferrite_tb;
     bench_event  short_events [$];
     bench_event  fill [2][$];
     bench_event  later [2][$];
+    bench_event  held [$];
     int          stop_after [$];
 
     shape_select = {rng.next()} & 32'h5555_5555;
@@ -2821,7 +2902,7 @@ module ferrite_tb;
     reg_check(ADDR_EVENTS_OVERFLOW, 32'd7 + LONG_MARKER_EVENTS, '1, "EVENTS_OVERFLOW after the long marker");
 
     // Runs past one marker, with the link down
-    for (int k = 0; k < 66; k++) begin
+    for (int k = 0; k < 66 + HELD_RUN_EVENTS; k++) begin
       bench_event single;
       int         chan;
       int         slot;
@@ -2830,15 +2911,17 @@ module ferrite_tb;
       single = new(window_cycles);
       single.place(0, chan, slot, rng.range(0, 31));
       note_event_needs(single);
-      if (k % 33 < 30)
+      if (k >= 66)
+        held.push_back(single);
+      else if (k % 33 < 30)
         fill[k / 33].push_back(single);
       else
         later[k / 33].push_back(single);
     end
     load_needs();
     stop_after = '{2000, CUT_RUN_HITS - 4000};
-    link_outage(fill[0], later[0], LONG_RUN_HITS, '{}, "link outage 1");
-    link_outage(fill[1], later[1], CUT_RUN_HITS, stop_after, "link outage 2");
+    link_outage(fill[0], later[0], LONG_RUN_HITS, '{}, '{}, "link outage 1");
+    link_outage(fill[1], later[1], CUT_RUN_HITS, stop_after, held, "link outage 2");
     window_cycles = 32;
     reg_write(ADDR_WINDOW, window_cycles);
     check_counters("overflow");
