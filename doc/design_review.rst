@@ -144,7 +144,7 @@ covers the case.
      - serious
      - One pending marker holds a run of lost numbers of any length, which leaves as markers of
        65,535 events; ``acq_stop_ack`` may rise while it is pending.
-     - ``test=overflow`` (link outages of 100,000 and 140,000 lost events), ``test=stop_restart``
+     - ``test=overflow`` (link outages of 100,000 and 197,000 lost events), ``test=stop_restart``
    * - R5
      - The plan's time step holds the amplitude fixed: from 1 ns late on a linear rise, four steps
        leave 0.37 ns of error.

@@ -201,9 +201,9 @@ Lost events are counted into the pending marker, a run of consecutive numbers th
 markers of 65,535 events each and a last marker with the rest. One marker is written as soon as an
 entry is free and no event's records are being written. An event lost while a marker is pending
 joins it, also after some of its markers have been written, so a run of any length leaves in order
-with every number once. When a marker is pending and an event closes with an entry free, a marker
-is written at edge ``E0+W+1``, and the event's records are written only if that marker ends the run
-and ``c+1`` entries are free. The lanes never fit records of an event that cannot leave whole.
+with every number once. When a marker is still pending as an event is decided (edge ``E0+W+1``)
+with an entry free, one marker is written at that edge, and the event's records are written only if
+that marker ends the run and ``c+1`` entries are free. The lanes never fit records of an event that cannot leave whole.
 
 A marker has bit 7 when one of its events was cut (by a stop or an acquisition domain reset). A
 marker also has bit 7 when, as it is written, its run already holds cut events both in an earlier
