@@ -20,8 +20,10 @@ are the faults found in its plan, and V1 to V8 came from a reading of the specif
 (its floorplan, pins, spare spacing and targets) against the requirements alone. Release 2.1 is
 the 100 MHz core speed grade of the compact derivative: 2.1-S1 to 2.1-S5 are the faults found in
 its plan (the prefix keeps them apart from S1 to S12 above), and W1 to W8 came from a reading of
-the specification's "Release 2.1" section against the requirements alone. Rows marked "not taken"
-stay open in the README with their reasons.
+the specification's "Release 2.1" section against the requirements alone. Release 2.0 was laid
+out again with runs of lost events of any length: H1 to H5 came from a reading of the changed text
+of the interface and the specification against the requirements and the plan. Rows marked "not
+taken" stay open in the README with their reasons.
 The last column names the bench run (``test=...`` in ``design.json``), flow run or check that
 covers the case.
 
@@ -865,3 +867,45 @@ covers the case.
        cycles, where at 10.0 ns its fixed phase gives the 4-cycle wake that the goal must see.
        The other runs stay at the constraints' period, as the bench and power checks need.
      - ``test=crossing`` at both periods, run 029
+   * - H1
+     - The link is down 1 s at 290,000 events/s and the run leaves as five markers. With the link
+       back, the first (65,535 numbers) waits in the combiner behind a full output FIFO, and a core
+       domain reset destroys it. The gap to the next marker is 65,535 modulo 2^16, which the 2^15
+       rule took as none, so 65,535 numbers never left.
+     - serious
+     - The combiner counts the numbers its slots cover in the chip reset class, the hold moves the
+       count to a lost count, and the gap is the lost count plus the rest modulo 2^16, sent as
+       markers of at most 65,535 with bit 7 alone (specification, "Event combiner").
+     - ``test=domain_reset`` (a core reset with a full marker in the combiner), run 031
+   * - H2
+     - A ``core_clk`` stop that keeps a burst's first event in the record FIFO until the second is
+       decided loses the second with bit 6 alone (in run 031 after stops of 39 to 78 cycles), so
+       the stop and restart test fails whatever the marker rule.
+     - serious
+     - Not taken: flagging such a loss needs the acquisition side to see ``core_clk`` (a beat from
+       the ungated core root through a synchronizer), which takes ports of ``event_builder`` and
+       changes in ``clk_rst_ctrl`` and the top, and keeping the event needs more record storage
+       than the eight entries the requirements set. The miss stands in ``tb/pending``.
+     - ``test=stop_restart``, run 031
+   * - H3
+     - The link section gave bit 7 of a marker as "one of them was cut", the "Events" section also
+       flags markers between cut ones, and ``EVENTS_CUT`` grows by a whole marker for each.
+     - minor
+     - The link section points to the rule in "Events", and the ``EVENTS_CUT`` row says that
+       every event of a marker with bit 7 counts.
+     - ``test=overflow`` (second link outage, bit 7 on the marker between two cut ones)
+   * - H4
+     - The marker indices were compared as plain unsigned numbers. A run of 68,698 markers in all,
+       never more than 27,031 of them unwritten, wraps the open index past the cut indices, and
+       both cut markers leave without bit 7.
+     - minor
+     - The cut range is two indices with two flags (the first written, the last not yet), compared
+       for equality only, which holds while fewer than 65,536 markers are unwritten at once; the
+       interface states that modulo.
+     - Not simulated: the case needs more than 4 x 10^9 lost events
+   * - H5
+     - ``EVENTS_OVERFLOW`` and ``EVENTS_CUT`` did not say whether they wrap or saturate, and one
+       run can now pass 2^32 events.
+     - minor
+     - The register table says that the counters count modulo 2^32.
+     - Register table of the interface
