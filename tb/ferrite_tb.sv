@@ -42,6 +42,8 @@ module ferrite_tb;
   localparam int CUT_RUN_HITS      = 197_000;
   localparam int HELD_RUN_EVENTS   = 5;
   localparam real HELD_DRAIN_NS    = 20_000.0;
+  localparam int RESET_RUN_HITS    = 65_600;
+  localparam int STORED_EVENTS     = 15;     // one-record events held with the link down
   localparam int LEADS [6]          = '{0, 1, 9, 16, 24, 40};
 
   // PORTS
@@ -2114,6 +2116,202 @@ module ferrite_tb;
       miss("core clock gate open after the idle domain resets");
   endtask
 
+  // A core reset that meets the first marker of a long run of lost events in the combiner. With
+  // the link down the block holds STORED_EVENTS one-record events: four in the output FIFO, two in
+  // the combiner (the first of them in the framer), one in the dispatcher and eight in the record
+  // FIFO. Once all but five have left, the run's first marker is second in the combiner, behind
+  // the framer and a full output FIFO.
+  task automatic core_reset_in_long_run();
+    bench_event fill [$];
+    bench_event later [$];
+    bench_event destroyed;
+    int         first_flood;
+    int         last_flood;
+    int         first_record;
+    int         reset_record;
+    int         covering;
+    int         lost;
+    int         numbers [$];
+    int         counts [$];
+    bit         cut_flags [$];
+    int         count;
+    int         whole;
+    int         overflow;
+    int         cut;
+    bit [95:0]  frame;
+    bit [95:0]  wanted;
+    string      text;
+    realtime    deadline;
+
+    window_cycles = 1;
+    reg_write(ADDR_WINDOW, window_cycles);
+    for (int k = 0; k < STORED_EVENTS + 3; k++) begin
+      bench_event single;
+      single = new(window_cycles);
+      single.place(0, rng.range(0, 15), rng.range(0, 7), rng.range(0, 31));
+      note_event_needs(single);
+      if (k < STORED_EVENTS)
+        fill.push_back(single);
+      else
+        later.push_back(single);
+    end
+    load_needs();
+
+    // The event in the framer is destroyed with the marker.
+    fill[STORED_EVENTS - 1].allow_whole = 1'b0;
+    fill[STORED_EVENTS - 1].allow_cut_marker = 1'b1;
+    flood_lost = new(window_cycles);
+    flood_lost.stand_in = 1'b1;
+    flood_lost.allow_whole = 1'b0;
+    flood_lost.allow_overflow = 1'b1;
+    destroyed = new(window_cycles);
+    destroyed.stand_in = 1'b1;
+    destroyed.allow_whole = 1'b0;
+    destroyed.allow_cut_marker = 1'b1;
+
+    // Storage filled with the link down
+    link_run = 1'b0;
+    first_record = received.size();
+    foreach (fill[k]) begin
+      drive(fill[k]);
+      wait_acq_edge(fill[k].open_edge + 100);
+    end
+
+    // The core can take nothing while the storage is full. Its clock is stopped during the flood,
+    // which more than halves the process time that the flood adds.
+    core_run = 1'b0;
+    core_stops++;
+    first_flood = events.size();
+    flood_left = RESET_RUN_HITS;
+    while (flood_left > 0)
+      @(flood_finished or posedge acq_clk);
+    last_flood = events.size() - 1;
+    for (int k = first_flood; k < first_flood + 65535; k++)
+      events[k] = destroyed;
+    core_run = 1'b1;
+
+    // One record out frees an entry for the run's first marker. A stop then keeps the second
+    // marker in the builder until after the reset, since the dispatcher would otherwise hold it.
+    link_run = 1'b1;
+    deadline = $realtime + 20000.0;
+    while (received.size() < first_record + 1 && $realtime < deadline)
+      @(negedge link_clk);
+    link_run = 1'b0;
+    #(2000.0);
+    acq_hold();
+
+    // Link down again with the first marker in the combiner
+    link_run = 1'b1;
+    deadline = $realtime + 40000.0;
+    while (received.size() < first_record + STORED_EVENTS - 5 && $realtime < deadline)
+      @(negedge link_clk);
+    link_run = 1'b0;
+    reset_record = received.size();
+    if (reset_record != first_record + STORED_EVENTS - 5)
+      miss($sformatf("core reset in a long run: %0d records left before the reset, %0d expected",
+                     reset_record - first_record, STORED_EVENTS - 5));
+    #(8000.0);
+
+    // Core reset
+    core_reset_level = 1;
+    reg_write(ADDR_DOMAIN_RESET, 32'h2);
+    wait_core_ready(1'b0, "core reset in a long run");
+    reg_write(ADDR_DOMAIN_RESET, 32'h0);
+    core_reset_level = 0;
+    core_ready_cycles("core reset release in a long run");
+    irq_enable = '0;
+
+    // Rest of the run and later events
+    link_run = 1'b1;
+    acq_release();
+    deadline = $realtime + 30000.0;
+    while (next_index <= last_flood && $realtime < deadline)
+      #(100.0);
+    foreach (later[k]) begin
+      drive(later[k]);
+      wait_acq_edge(later[k].open_edge + 40);
+    end
+    drain(30000.0);
+
+    // Expected records from the reset on: the events then in the output FIFO, gap markers for the
+    // event in the framer and the first marker, the rest of the run and the later events
+    for (int k = STORED_EVENTS - 5; k < STORED_EVENTS - 1; k++) begin
+      numbers.push_back(fill[k].number);
+      counts.push_back(0);
+      cut_flags.push_back(1'b0);
+    end
+    lost = 1 + 65535;
+    for (int first = fill[STORED_EVENTS - 1].number; lost > 0; first += 65535) begin
+      numbers.push_back(first);
+      counts.push_back(lost > 65535 ? 65535 : lost);
+      cut_flags.push_back(1'b1);
+      lost -= 65535;
+    end
+    numbers.push_back(first_flood + 65535);
+    counts.push_back(RESET_RUN_HITS - 65535);
+    cut_flags.push_back(1'b0);
+    foreach (later[k]) begin
+      numbers.push_back(later[k].number);
+      counts.push_back(0);
+      cut_flags.push_back(1'b0);
+    end
+
+    text = "";
+    for (int r = reset_record; r < received.size(); r++)
+      if (received[r][93])
+        text = {text, $sformatf(" %0d+%0d (flags %02h)", int'(received[r][87:72]),
+                                int'(received[r][63:48]), received[r][95:88])};
+    $display("core reset in a long run: events %0d to %0d lost, %0d records sent before the reset, markers after it:%s",
+             first_flood, last_flood, reset_record - first_record, text);
+    foreach (numbers[i]) begin
+      if (reset_record + i >= received.size()) begin
+        miss($sformatf("core reset in a long run: record %0d of event %0d not received", i, numbers[i]));
+        continue;
+      end
+      frame = received[reset_record + i];
+      if (counts[i] == 0) begin
+        if (frame[95:93] != 3'b000 || int'(frame[87:72]) != (numbers[i] & 16'hffff))
+          miss($sformatf("core reset in a long run: record %0d is %024h, whole event %0d expected",
+                         i, frame, numbers[i]));
+      end else begin
+        wanted = model.marker_frame(numbers[i], counts[i], !cut_flags[i], cut_flags[i]);
+        if (frame != wanted)
+          miss($sformatf("core reset in a long run: marker %0d\n    got      %024h\n    expected %024h",
+                         i, frame, wanted));
+      end
+    end
+
+    // The first marker was destroyed, not sent
+    covering = -1;
+    foreach (received[r])
+      if (received_index[r] <= first_flood)
+        covering = r;
+    if (covering < 0 || received[covering][95:93] != 3'b101)
+      miss($sformatf("core reset in a long run: event %0d, first of the run, did not leave inside a gap marker",
+                     first_flood));
+
+    // Counters as the link carried after the reset. The four records then in the output FIFO
+    // were counted before it.
+    whole = 0;
+    overflow = 0;
+    cut = 0;
+    for (int r = reset_record + 4; r < received.size(); r++) begin
+      frame = received[r];
+      count = frame[93] ? int'(frame[63:48]) : 1;
+      if (!frame[93] && !frame[95])
+        whole++;
+      if (frame[93] && frame[94])
+        overflow += count;
+      if (frame[95])
+        cut += count;
+    end
+    reg_check(ADDR_EVENTS_WHOLE, whole, '1, "core reset in a long run: EVENTS_WHOLE");
+    reg_check(ADDR_EVENTS_OVERFLOW, overflow, '1, "core reset in a long run: EVENTS_OVERFLOW");
+    reg_check(ADDR_EVENTS_CUT, cut, '1, "core reset in a long run: EVENTS_CUT");
+    reg_check(ADDR_IRQ_STATUS, {29'd0, whole > 0, cut > 0, overflow > 0}, 32'h7,
+              "core reset in a long run: IRQ_STATUS");
+  endtask
+
   task automatic run_domain_reset();
     bench_event acq_plan [$];
     bench_event core_plan [$];
@@ -2172,6 +2370,9 @@ module ferrite_tb;
 
     // Acquisition and link resets with the core gate closed
     idle_domain_resets();
+
+    // Core reset in a long run of lost events
+    core_reset_in_long_run();
     summary("domain_reset");
     $display("%0d hits presented while the acquisition domain was in reset", ignored_count);
     $display("FIGURE ready_cycles %0d", ready_max);
