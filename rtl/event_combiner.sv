@@ -676,11 +676,13 @@ module event_combiner
   logic [15:0]          emit_next;
   logic [15:0]          gap;
   logic                 gap_pending;
-  logic [17:0]          held_numbers;     // numbers covered by the slots
-  logic [17:0]          lost_numbers;     // destroyed by a core reset, not yet sent
-  logic [17:0]          held_in;
-  logic [17:0]          held_out;
-  logic [17:0]          gap_numbers;
+  logic [23:0]          held_numbers;     // numbers covered by the slots
+  logic [23:0]          lost_numbers;     // destroyed by a core reset, not yet sent
+  logic [23:0]          held_in;
+  logic [23:0]          msg_numbers;      // new numbers in the message on offer
+  logic                 hold_q;
+  logic [23:0]          held_out;
+  logic [23:0]          gap_numbers;
   logic [15:0]          gap_rest;
   logic [15:0]          gap_count;
   logic [15:0]          frame_count;
@@ -708,9 +710,9 @@ module event_combiner
   );
 
   assign gap_rest = gap - lost_numbers[15:0];
-  assign gap_numbers = lost_numbers + {2'b00, gap_rest};
-  assign gap_count = (gap_numbers[17:16] != 2'b00) ? 16'hFFFF : gap_numbers[15:0];
-  assign gap_pending = head_used & (gap_numbers != 18'd0);
+  assign gap_numbers = lost_numbers + {8'd0, gap_rest};
+  assign gap_count = (gap_numbers[23:16] != 8'd0) ? 16'hFFFF : gap_numbers[15:0];
+  assign gap_pending = head_used & (gap_numbers != 24'd0);
   assign frame_load = run & ~frame_valid & head_used & (gap_pending | head_marker | result_valid);
   assign event_flags = {head_cut, 2'b00, no_crystal, head_stale, 3'b000};
 
@@ -756,27 +758,36 @@ module event_combiner
   assign frame_take = frame_valid & ev_ready & run;
 
   // LOST NUMBERS
-  // A core domain reset destroys the slots and the frame, and the next head shows their numbers
-  // as a gap. Modulo 2^16 that gap cannot tell a destroyed marker of a long run from none, so the
-  // numbers held in the slots are counted in the chip reset class and moved to the lost count by
-  // the hold. The gap is the lost count plus the rest of the difference modulo 2^16, which holds
-  // the at most 65535 numbers of an entry that the dispatcher held.
+  // A core domain reset destroys the slots, the frame and the dispatcher's message and entry, and
+  // the next head shows their numbers as a gap. Modulo 2^16 that gap cannot tell a destroyed
+  // marker of a long run from none, so the numbers held in the slots are counted in the chip
+  // reset class, and the first cycle of the hold moves them, with those of a message on offer, to
+  // the lost count. The gap is the lost count plus the rest of the difference modulo 2^16, which
+  // holds the at most 65535 numbers of the dispatcher's entry.
 
-  assign held_in = msg_insert ? ((msg.kind == MSG_MARKER) ? {2'b00, msg.count} : 18'd1) : 18'd0;
-  assign held_out = (frame_take & frame_pop) ? (head_marker ? {2'b00, head_count} : 18'd1) : 18'd0;
+  assign msg_numbers = ~msg_valid ? 24'd0
+                     : (msg.kind == MSG_MARKER) ? {8'd0, msg.count}
+                     : (msg.kind == MSG_HEADER) ? 24'd1 : 24'd0;
+  assign held_in = msg_insert ? msg_numbers : 24'd0;
+  assign held_out = (frame_take & frame_pop) ? (head_marker ? {8'd0, head_count} : 24'd1) : 24'd0;
   assign frame_count = frame[63:48];
 
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
-      held_numbers <= 18'd0;
-      lost_numbers <= 18'd0;
+      hold_q <= 1'b0;
+      held_numbers <= 24'd0;
+      lost_numbers <= 24'd0;
     end else if (hold) begin
-      held_numbers <= 18'd0;
-      lost_numbers <= lost_numbers + held_numbers;
+      hold_q <= 1'b1;
+      held_numbers <= 24'd0;
+      if (!hold_q) begin
+        lost_numbers <= lost_numbers + held_numbers + msg_numbers;
+      end
     end else begin
+      hold_q <= 1'b0;
       held_numbers <= held_numbers + held_in - held_out;
       if (frame_take & ~frame_pop) begin
-        lost_numbers <= (lost_numbers > {2'b00, frame_count}) ? lost_numbers - {2'b00, frame_count} : 18'd0;
+        lost_numbers <= (lost_numbers > {8'd0, frame_count}) ? lost_numbers - {8'd0, frame_count} : 24'd0;
       end
     end
   end
