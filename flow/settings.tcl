@@ -179,9 +179,11 @@ set spare_leaf_reach 100.0 ;# um from a spare flip-flop to a leaf buffer of othe
 set cts_gate_cluster_size 12 ;# a gate drives less than a clkbuf_8 leaf: 16 sinks gave 157 ps of clock slew at tt
 # The tree builder groups the leaf cells in turn. Groups of 16 within 60 um gave the core tree nine
 # levels and 2.85 ns to the leaves; 64 within 200 um gave seven, but drivers of 27 leaves and
-# 0.33 ns slew into the gates, and 3.49 ns of core insertion; 32 within 120 um gave 3.35 ns.
-set cts_upper_cluster_size 32
-set cts_upper_cluster_diameter 120.0
+# 0.33 ns slew into the gates, and 3.49 ns of core insertion; 32 within 120 um gave 3.35 ns, and
+# 3.71 ns once the gated core tree passed 6,200 sinks and took an eighth level. 48 within 170 um
+# gave 3.32 ns on that placement, where 40 within 150 um built the same tree as 32 (run 031).
+set cts_upper_cluster_size 48
+set cts_upper_cluster_diameter 170.0
 set free_branch_buffer sky130_fd_sc_hd__clkbuf_8
 set free_branch_step 0.2 ;# ns, about one clkbuf_8 stage at ss
 # Trees are built from the clock muxes and the core root gates down to the leaf cells
