@@ -43,6 +43,7 @@ module ferrite_tb;
   localparam int HELD_RUN_EVENTS   = 5;
   localparam real HELD_DRAIN_NS    = 20_000.0;
   localparam int RESET_RUN_HITS    = 65_600;
+  localparam int RESET_PAIR_HITS   = 131_070;  // two full markers
   localparam int STORED_EVENTS     = 15;     // one-record events held with the link down
   localparam int LEADS [6]          = '{0, 1, 9, 16, 24, 40};
 
@@ -2116,15 +2117,19 @@ module ferrite_tb;
       miss("core clock gate open after the idle domain resets");
   endtask
 
-  // A core reset that meets the first marker of a long run of lost events in the combiner. With
-  // the link down the block holds STORED_EVENTS one-record events: four in the output FIFO, two in
-  // the combiner (the first of them in the framer), one in the dispatcher and eight in the record
-  // FIFO. Once all but five have left, the run's first marker is second in the combiner, behind
-  // the framer and a full output FIFO.
-  task automatic core_reset_in_long_run();
+  // A core reset that meets markers of a long run of lost events in the core. With the link down
+  // the block holds STORED_EVENTS one-record events: four in the output FIFO, two in the combiner
+  // (the first of them in the framer), one in the dispatcher and eight in the record FIFO, and
+  // every record that leaves moves the rest one place on. After ten records the run's first marker
+  // is second in the combiner, and a stop request keeps the second in the builder. After nine, with
+  // no stop, two events fill the combiner and the run's two markers wait in the dispatcher, the
+  // first in its message register and the second in its entry register.
+  task automatic core_reset_in_long_run(int sent, int run_hits, bit held, string what);
     bench_event fill [$];
     bench_event later [$];
     bench_event destroyed;
+    int         stored_lost;
+    int         run_lost;
     int         first_flood;
     int         last_flood;
     int         first_record;
@@ -2143,6 +2148,9 @@ module ferrite_tb;
     string      text;
     realtime    deadline;
 
+    stored_lost = STORED_EVENTS - 4 - sent;
+    run_lost = held ? 65535 : run_hits;
+
     window_cycles = 1;
     reg_write(ADDR_WINDOW, window_cycles);
     for (int k = 0; k < STORED_EVENTS + 3; k++) begin
@@ -2157,9 +2165,11 @@ module ferrite_tb;
     end
     load_needs();
 
-    // The event in the framer is destroyed with the marker.
-    fill[STORED_EVENTS - 1].allow_whole = 1'b0;
-    fill[STORED_EVENTS - 1].allow_cut_marker = 1'b1;
+    // Events destroyed with the markers
+    for (int k = STORED_EVENTS - stored_lost; k < STORED_EVENTS; k++) begin
+      fill[k].allow_whole = 1'b0;
+      fill[k].allow_cut_marker = 1'b1;
+    end
     flood_lost = new(window_cycles);
     flood_lost.stand_in = 1'b1;
     flood_lost.allow_whole = 1'b0;
@@ -2182,51 +2192,55 @@ module ferrite_tb;
     core_run = 1'b0;
     core_stops++;
     first_flood = events.size();
-    flood_left = RESET_RUN_HITS;
+    flood_left = run_hits;
     while (flood_left > 0)
       @(flood_finished or posedge acq_clk);
     last_flood = events.size() - 1;
-    for (int k = first_flood; k < first_flood + 65535; k++)
+    for (int k = first_flood; k < first_flood + run_lost; k++)
       events[k] = destroyed;
     core_run = 1'b1;
 
     // One record out frees an entry for the run's first marker. A stop then keeps the second
     // marker in the builder until after the reset, since the dispatcher would otherwise hold it.
-    link_run = 1'b1;
-    deadline = $realtime + 20000.0;
-    while (received.size() < first_record + 1 && $realtime < deadline)
-      @(negedge link_clk);
-    link_run = 1'b0;
-    #(2000.0);
-    acq_hold();
+    if (held) begin
+      link_run = 1'b1;
+      deadline = $realtime + 20000.0;
+      while (received.size() < first_record + 1 && $realtime < deadline)
+        @(negedge link_clk);
+      link_run = 1'b0;
+      #(2000.0);
+      acq_hold();
+    end
 
-    // Link down again with the first marker in the combiner
+    // Link down again with the markers in the core
     link_run = 1'b1;
     deadline = $realtime + 40000.0;
-    while (received.size() < first_record + STORED_EVENTS - 5 && $realtime < deadline)
+    while (received.size() < first_record + sent && $realtime < deadline)
       @(negedge link_clk);
     link_run = 1'b0;
     reset_record = received.size();
-    if (reset_record != first_record + STORED_EVENTS - 5)
-      miss($sformatf("core reset in a long run: %0d records left before the reset, %0d expected",
-                     reset_record - first_record, STORED_EVENTS - 5));
+    if (reset_record != first_record + sent)
+      miss($sformatf("%s: %0d records left before the reset, %0d expected", what,
+                     reset_record - first_record, sent));
     #(8000.0);
 
     // Core reset
     core_reset_level = 1;
     reg_write(ADDR_DOMAIN_RESET, 32'h2);
-    wait_core_ready(1'b0, "core reset in a long run");
+    wait_core_ready(1'b0, what);
     reg_write(ADDR_DOMAIN_RESET, 32'h0);
     core_reset_level = 0;
-    core_ready_cycles("core reset release in a long run");
+    core_ready_cycles({what, ", release"});
     irq_enable = '0;
 
     // Rest of the run and later events
     link_run = 1'b1;
-    acq_release();
-    deadline = $realtime + 30000.0;
-    while (next_index <= last_flood && $realtime < deadline)
-      #(100.0);
+    if (held) begin
+      acq_release();
+      deadline = $realtime + 30000.0;
+      while (next_index <= last_flood && $realtime < deadline)
+        #(100.0);
+    end
     foreach (later[k]) begin
       drive(later[k]);
       wait_acq_edge(later[k].open_edge + 40);
@@ -2234,22 +2248,24 @@ module ferrite_tb;
     drain(30000.0);
 
     // Expected records from the reset on: the events then in the output FIFO, gap markers for the
-    // event in the framer and the first marker, the rest of the run and the later events
-    for (int k = STORED_EVENTS - 5; k < STORED_EVENTS - 1; k++) begin
+    // destroyed events and markers, the rest of the run and the later events
+    for (int k = STORED_EVENTS - stored_lost - 4; k < STORED_EVENTS - stored_lost; k++) begin
       numbers.push_back(fill[k].number);
       counts.push_back(0);
       cut_flags.push_back(1'b0);
     end
-    lost = 1 + 65535;
-    for (int first = fill[STORED_EVENTS - 1].number; lost > 0; first += 65535) begin
+    lost = stored_lost + run_lost;
+    for (int first = fill[STORED_EVENTS - stored_lost].number; lost > 0; first += 65535) begin
       numbers.push_back(first);
       counts.push_back(lost > 65535 ? 65535 : lost);
       cut_flags.push_back(1'b1);
       lost -= 65535;
     end
-    numbers.push_back(first_flood + 65535);
-    counts.push_back(RESET_RUN_HITS - 65535);
-    cut_flags.push_back(1'b0);
+    if (run_hits > run_lost) begin
+      numbers.push_back(first_flood + run_lost);
+      counts.push_back(run_hits - run_lost);
+      cut_flags.push_back(1'b0);
+    end
     foreach (later[k]) begin
       numbers.push_back(later[k].number);
       counts.push_back(0);
@@ -2261,34 +2277,39 @@ module ferrite_tb;
       if (received[r][93])
         text = {text, $sformatf(" %0d+%0d (flags %02h)", int'(received[r][87:72]),
                                 int'(received[r][63:48]), received[r][95:88])};
-    $display("core reset in a long run: events %0d to %0d lost, %0d records sent before the reset, markers after it:%s",
-             first_flood, last_flood, reset_record - first_record, text);
+    $display("%s: events %0d to %0d lost, %0d records sent before the reset, markers after it:%s",
+             what, first_flood, last_flood, reset_record - first_record, text);
     foreach (numbers[i]) begin
       if (reset_record + i >= received.size()) begin
-        miss($sformatf("core reset in a long run: record %0d of event %0d not received", i, numbers[i]));
+        miss($sformatf("%s: record %0d of event %0d not received", what, i, numbers[i]));
         continue;
       end
       frame = received[reset_record + i];
       if (counts[i] == 0) begin
         if (frame[95:93] != 3'b000 || int'(frame[87:72]) != (numbers[i] & 16'hffff))
-          miss($sformatf("core reset in a long run: record %0d is %024h, whole event %0d expected",
-                         i, frame, numbers[i]));
+          miss($sformatf("%s: record %0d is %024h, whole event %0d expected", what, i, frame,
+                         numbers[i]));
       end else begin
         wanted = model.marker_frame(numbers[i], counts[i], !cut_flags[i], cut_flags[i]);
         if (frame != wanted)
-          miss($sformatf("core reset in a long run: marker %0d\n    got      %024h\n    expected %024h",
-                         i, frame, wanted));
+          miss($sformatf("%s: marker %0d\n    got      %024h\n    expected %024h", what, i,
+                         frame, wanted));
       end
     end
+    if (received.size() != reset_record + numbers.size())
+      miss($sformatf("%s: %0d records after the reset, %0d expected", what,
+                     received.size() - reset_record, numbers.size()));
 
-    // The first marker was destroyed, not sent
-    covering = -1;
-    foreach (received[r])
-      if (received_index[r] <= first_flood)
-        covering = r;
-    if (covering < 0 || received[covering][95:93] != 3'b101)
-      miss($sformatf("core reset in a long run: event %0d, first of the run, did not leave inside a gap marker",
-                     first_flood));
+    // The destroyed markers were not sent
+    for (int first = first_flood; first < first_flood + run_lost; first += 65535) begin
+      covering = -1;
+      foreach (received[r])
+        if (received_index[r] <= first)
+          covering = r;
+      if (covering < 0 || received[covering][95:93] != 3'b101)
+        miss($sformatf("%s: event %0d, first of a destroyed marker, did not leave inside a gap marker",
+                       what, first));
+    end
 
     // Counters as the link carried after the reset. The four records then in the output FIFO
     // were counted before it.
@@ -2305,11 +2326,11 @@ module ferrite_tb;
       if (frame[95])
         cut += count;
     end
-    reg_check(ADDR_EVENTS_WHOLE, whole, '1, "core reset in a long run: EVENTS_WHOLE");
-    reg_check(ADDR_EVENTS_OVERFLOW, overflow, '1, "core reset in a long run: EVENTS_OVERFLOW");
-    reg_check(ADDR_EVENTS_CUT, cut, '1, "core reset in a long run: EVENTS_CUT");
+    reg_check(ADDR_EVENTS_WHOLE, whole, '1, {what, ": EVENTS_WHOLE"});
+    reg_check(ADDR_EVENTS_OVERFLOW, overflow, '1, {what, ": EVENTS_OVERFLOW"});
+    reg_check(ADDR_EVENTS_CUT, cut, '1, {what, ": EVENTS_CUT"});
     reg_check(ADDR_IRQ_STATUS, {29'd0, whole > 0, cut > 0, overflow > 0}, 32'h7,
-              "core reset in a long run: IRQ_STATUS");
+              {what, ": IRQ_STATUS"});
   endtask
 
   task automatic run_domain_reset();
@@ -2371,8 +2392,10 @@ module ferrite_tb;
     // Acquisition and link resets with the core gate closed
     idle_domain_resets();
 
-    // Core reset in a long run of lost events
-    core_reset_in_long_run();
+    // Core resets in a long run of lost events
+    core_reset_in_long_run(STORED_EVENTS - 5, RESET_RUN_HITS, 1'b1, "core reset in a long run");
+    core_reset_in_long_run(STORED_EVENTS - 6, RESET_PAIR_HITS, 1'b0,
+                           "core reset with two markers in the dispatcher");
     summary("domain_reset");
     $display("%0d hits presented while the acquisition domain was in reset", ignored_count);
     $display("FIGURE ready_cycles %0d", ready_max);
@@ -4988,6 +5011,7 @@ module ferrite_tb;
   initial begin
     wait (bench_ready);
     if (test_name == "domain_reset") begin
+      run_limit_ns = 4.0e6;
       run_domain_reset();
       finish_run();
     end
