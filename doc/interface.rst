@@ -246,7 +246,7 @@ A marker (bit 5) carries no fit. A marker from the acquisition side has bit 6 se
 covers found no room in the record FIFO. It also has bit 7 by the rule in "Events" (an event of it
 was cut, or it lies between markers of its run that hold cut events). A marker for a gap in the
 event numbers (events destroyed by a domain reset) has bit 7 alone and covers at most 65,535
-numbers, so a longer gap leaves as several. An event record
+numbers, so a longer gap leaves as markers of 65,535 and a last one with the rest. An event record
 with bit 7 set holds the fits of the records that arrived, and is sent when its event lost records to
 an acquisition stop, a domain reset or a truncated write.
 
@@ -615,8 +615,9 @@ never moves them.
    * - Core
      - No record is read from the record FIFO, no record enters the output FIFO, ``status[0]`` is low,
        APB accesses to 0x100 to 0x1FF complete with ``apb_pslverr``. The core clock gate stays open.
-     - Records in the lanes and events and markers in the combiner are destroyed, and their numbers
-       are reported inside cut markers, also past 65,535 numbers. After the reset, records of an event whose start was not read are dropped and
+     - Entries read into the dispatcher, records in the lanes, and events and markers in the
+       combiner are destroyed, and their numbers are reported inside cut markers, also past 65,535
+       numbers. After the reset, records of an event whose start was not read are dropped and
        reported the same way. Counters and ``IRQ_STATUS`` are cleared.
    * - Link
      - ``link_valid`` is low.

@@ -328,11 +328,12 @@ register cleared only by ``rst_n``. Before it sends an event or marker with firs
 numbers from ``emit_next`` up to it are sent first as markers with bit 7 of at most 65,535 numbers
 each. Numbers destroyed by a domain reset are reported so. A core domain reset can destroy markers
 of a long run in the combiner, more than 2^16 numbers, so the count is not taken modulo 2^16
-alone. The combiner counts the numbers that its slots cover, in the chip reset class, and the
-first cycle of the hold before a core reset moves that count, with the numbers of a message that
-the dispatcher offers, to a 24-bit lost count. The gap is the lost count plus
-``m - emit_next - lost`` modulo 2^16, which adds the numbers of the dispatcher's entry (at most
-65,535). The lost count falls by each gap marker sent.
+alone. The combiner counts the numbers that its slots cover, in the chip reset class, and the hold
+cycle before a core reset moves that count, with the numbers of a message that the dispatcher
+offers, to a 24-bit lost count. The gap is the lost count plus ``m - emit_next - lost`` modulo
+2^16, which adds the numbers of the dispatcher's entry (at most 65,535). Nothing else is destroyed
+unseen, since the records that the dispatcher drops after the reset belong to events already
+counted. The lost count falls by each gap marker sent.
 ``emit_next`` moves only when a record enters the output FIFO, and the combiner hands the framer a
 record only when the framer is empty, so a core reset cannot destroy a record whose number has
 already been passed.
