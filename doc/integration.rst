@@ -755,4 +755,11 @@ With ``core_clk`` at 100 MHz (release 2.1) a fit takes 80% of the time and the r
 100,000 events/s, 11.2% at 200,000, 19.6% at 290,000 and 26.4% at 362,000.
 
 Lost events are never silent: each leaves inside an overflow marker, and ``EVENTS_OVERFLOW`` counts
-them.
+them. A long outage of the link leaves as consecutive markers of 65,535 events and a last one with
+the rest (one second at 290,000 events/s gives five), so the receiver adds their counts, and the
+three event counters wrap at 2^32.
+
+A ``core_clk`` stop holds the record FIFO: under the sustained workload a stop that keeps a burst's
+first event in the FIFO until the second is decided loses the second to overflow, with bit 6 alone
+and not flagged as cut by a stop (in run 031 after stops of 39 to 78 cycles). A top that stops
+``core_clk`` while events arrive should count such losses as dead time of the stop.
