@@ -474,3 +474,35 @@ noted in the run records. Hold is the worst of ss and ff.
      - n/a
      - n/a
      - n/a
+   * - 031_lost_event_runs, layout A, working tree at 1ff622e (builder runs, new spare rule)
+     - sign-off, full (``ferrite_mvt_compact``); 25 passed, bench, coverage, mutants open, gatesim and record failed
+     - 2.527 (sign-off)
+     - 0
+     - 0.124 (sign-off)
+     - 0
+     - 0
+     - 582,510 (sign-off, no fill or taps)
+   * - 031_lost_event_runs, layout B, working tree at 1463400 (cut flags, lost count)
+     - sign-off, full; as layout A, and the clock report failed (core insertion 3.501 ns)
+     - 2.223 (sign-off)
+     - 0
+     - 0.114 (sign-off)
+     - 0
+     - 0
+     - 583,050 (sign-off, no fill or taps)
+   * - 031_lost_event_runs, layout C, working tree at 0b9cbd0 (message counted)
+     - finished; clock report failed (core insertion 3.706 ns, eighth tree level)
+     - 2.079 (route stage)
+     - 0
+     - 0.102 (route stage, ff)
+     - 0
+     - not run
+     - 606,268 (flow, with taps, route stage)
+   * - 031_lost_event_runs, clean checkout of c41c3e4 with ``--record`` (upper clusters 48 within 170 um)
+     - sign-off, full (``ferrite_mvt_compact``); SIGNOFF OPEN, 25 passed, bench, gatesim, coverage, mutants open on the stop and restart miss
+     - 2.344 (sign-off)
+     - 0
+     - 0.110 (sign-off, removal; hold 0.146)
+     - 0
+     - 0
+     - 595,507 (sign-off, no fill or taps)

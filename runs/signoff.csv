@@ -18,23 +18,23 @@ ferrite_mvt,synth_cells,37924
 ferrite_mvt,timed_endpoints,47434
 ferrite_mvt,wire_length_um,2.53779e+06
 ferrite_mvt_compact,bench_fit_cycles,45.33
-ferrite_mvt_compact,bench_ready_cycles,4
-ferrite_mvt_compact,bench_wake_cycles,3
+ferrite_mvt_compact,bench_ready_cycles,7
+ferrite_mvt_compact,bench_wake_cycles,4
 ferrite_mvt_compact,bench_workload_from_ns,138242
 ferrite_mvt_compact,bench_workload_to_ns,306378
-ferrite_mvt_compact,cell_area_um2,578084
+ferrite_mvt_compact,cell_area_um2,595507
 ferrite_mvt_compact,core_area_um2,3.50147e+06
 ferrite_mvt_compact,die_area_um2,3.58643e+06
-ferrite_mvt_compact,excepted_endpoints,912
+ferrite_mvt_compact,excepted_endpoints,1114
 ferrite_mvt_compact,exceptions,38
-ferrite_mvt_compact,hold_slack_ns,0.119653
+ferrite_mvt_compact,hold_slack_ns,0.109695
 ferrite_mvt_compact,max_delays_ns,117.5
 ferrite_mvt_compact,period_ns,10
-ferrite_mvt_compact,power_mw,52.2563
-ferrite_mvt_compact,setup_slack_ns,2.70243
-ferrite_mvt_compact,synth_cells,38038
-ferrite_mvt_compact,timed_endpoints,47536
-ferrite_mvt_compact,wire_length_um,2.52645e+06
+ferrite_mvt_compact,power_mw,52.9636
+ferrite_mvt_compact,setup_slack_ns,2.34394
+ferrite_mvt_compact,synth_cells,39262
+ferrite_mvt_compact,timed_endpoints,48334
+ferrite_mvt_compact,wire_length_um,2.53449e+06
 ferrite_mvt_eco1,bench_fit_cycles,45.33
 ferrite_mvt_eco1,bench_ready_cycles,4
 ferrite_mvt_eco1,bench_wake_cycles,3

@@ -9,59 +9,57 @@ into energy, crystal and time, and sends 12-byte event records to the serializer
 shift).
 
 This repository builds release 2.0, the compact derivative: the function, clocks, modes, ports and
-budgets of release 1.4 in a die of 3.586 mm2 (1.4: 4.979 mm2), for die cost. Release 1.4 keeps
-the outline that the requirements set and is rebuilt from its commit (below). Release 2.1, the
+budgets of release 1.4 in a die of 3.586 mm2 (1.4: 4.979 mm2), for die cost. This is its second
+layout (run 031), with runs of lost events of any length in the event builder and gaps of any
+length in the combiner. The first layout, tagged `v2.0` (run 028), and release 1.4, which keeps the
+outline that the requirements set, are rebuilt from their commits (below). Release 2.1, the
 100 MHz core speed grade of the compact derivative, is in progress (below, "Release 2.1"):
 `make GRADE=2.1` builds its trial, and `make` with no grade stays release 2.0.
 
 ![Routed layout of release 2.0 with its spare groups](doc/layout.png)
 
-The picture is the finished layout of release 2.0 (`make spare-picture`, `flow/spare_picture.py`):
-macros in dark grey, standard cells in light grey, the channel blockages hatched and the 58 spare
-groups ringed in red. The north gap between the lane tables holds the acquisition logic and the
-hit ports, and the south gap holds the APB and the south pins.
+The picture is the finished second layout of release 2.0 (`make spare-picture`,
+`flow/spare_picture.py`): macros in dark grey, standard cells in light grey, the channel blockages
+hatched and the 60 spare groups ringed in red. The north gap between the lane tables holds the
+acquisition logic and the hit ports, and the south gap holds the APB and the south pins.
 
-**Release 2.0 is signed off.** `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
-4b60fec, with `build/` empty (run 028), gave SIGNOFF PASS on `ferrite_mvt_compact` with 29 checks
-passed, and every own check passed with each failing case failing. The release run of commit
-bae32ac, tagged `v2.0`, gave SIGNOFF PASS with 30 checks passed and its record check within bars on
-all 20 figures. Commits after 4b60fec change comments in the settings (after which a rebuild from
-synthesis gave the same finished DEF, sha256 6e9c0601...), documents, the pending list, the
-record, add a failing case for the floorplan check's utilization window (commit 89cab9d) and
-share one edge test in that check (commit 0e20e35), which no layout input reads. From commit
-696340a the constraints take every period figure from `constraints/periods.sdc` and the flow's
-settings follow the speed grade; `make signoff` on a clean checkout of commit c27617f built release
-2.0 from them with the same finished DEF (sha256 6e9c0601...54e7) and gave SIGNOFF PASS with 30
-checks passed, record 20 of 20, and every own check passed (run 029). The figures below come from
-run 028 for 2.0 and from run 027 for 1.4, unless a row names another.
+**Release 2.0 is not signed off at this commit.** `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout of commit c41c3e4, with `build/` empty (run 031), gave SIGNOFF OPEN on
+`ferrite_mvt_compact`: 25 checks passed, and bench, gatesim, coverage and mutants stand open
+in `tb/pending` because `test=stop_restart` fails. The requirement's stop and restart test is
+missed (below, "Open"). Every own check passed and each failing case failed; the assertion bench
+reports `test=stop_restart` as that listed miss. The figures below come from run 031 and, for the
+first layout, from run 028.
 
 ## Targets
 
 Each figure names the run that made it; `runs/README.rst` has every run, and `runs/signoff.csv`
-holds the sign-off figures of run 028 under `ferrite_mvt_compact` and of run 027 under
-`ferrite_mvt_eco2`.
+holds the sign-off figures of run 031 under `ferrite_mvt_compact`, of the 2.1 trial of run 029
+under `ferrite_mvt_speed` and of run 027 under `ferrite_mvt_eco2`. Release 1.4's figures are in
+run 027.
 
-| Target | Required | Release 1.4 (run 027) | Release 2.0 (run 028) |
+| Target | Required | Release 2.0, first layout (run 028) | Release 2.0, second layout (run 031) |
 |---|---|---|---|
-| Outline | rectangle near 2:1, 48% starting utilization | core 3124.78 x 1561.28 um (2.00:1), die 4.979 mm2, 48.6% | core 2659.72 x 1316.48 um (2.02:1), die 3.586 mm2, 68.8%: the derivative departs from the 48% by design (below) |
-| Die of the derivative | at most 3.60 mm2, width over height 1.9 to 2.1 (2.0's locked goal) | not applicable | 3,586,430 um2, die 2.003 |
-| Cells | about 38,000 | 37,924 and 1,036 spares | 38,038 and 812 spares |
+| Outline | rectangle near 2:1, 48% starting utilization | core 2659.72 x 1316.48 um (2.02:1), die 3.586 mm2, 68.8%: the derivative departs from the 48% by design (below) | the same outline, 69.3% finished |
+| Die of the derivative | at most 3.60 mm2, width over height 1.9 to 2.1 (2.0's locked goal) | 3,586,430 um2, die 2.003 | the same |
+| Cells | about 38,000 | 38,038 and 812 spares | 39,262 and 840 spares |
 | Layers | signals on met1 to met4, grid on met4 and met5 | as required | as required |
-| Setup and hold, ss and ff with OCV, both modes | no negative slack | 48 of 48: setup 2.735 ns, hold 0.144 ns | 48 of 48: setup 2.702 ns, hold 0.145 ns |
-| Recovery and removal, both corners and modes | no negative slack | removal 0.116 ns at ff | removal 0.120 ns at ff, recovery 4.80 ns at ss |
-| Clock skew at ss | at most 0.6 ns a domain | core 0.399, acq 0.258, link 0.092, apb 0.129 ns | core 0.305, acq 0.304, link 0.101, apb 0.145 ns |
-| Insertion delay at ss | core at most 3.5 ns, acq at most 3.0 ns | core 2.946 to 3.345 ns, acq 2.381 to 2.639 ns | core 2.988 to 3.293 ns, acq 2.356 to 2.660 ns |
+| Setup and hold, ss and ff with OCV, both modes | no negative slack | 48 of 48: setup 2.702 ns, hold 0.145 ns | 48 of 48: setup 2.344 ns, hold 0.146 ns |
+| Recovery and removal, both corners and modes | no negative slack | removal 0.120 ns at ff, recovery 4.80 ns at ss | removal 0.110 ns at ff, recovery 5.35 ns at ss |
+| Clock skew at ss | at most 0.6 ns a domain | core 0.305, acq 0.304, link 0.101, apb 0.145 ns | core 0.342, acq 0.239, link 0.089, apb 0.158 ns |
+| Insertion delay at ss | core at most 3.5 ns, acq at most 3.0 ns | core 2.988 to 3.293 ns, acq 2.356 to 2.660 ns | core 2.981 to 3.323 ns, acq 2.395 to 2.634 ns |
 | Ready after a clock restart or reset | within 8 own cycles | at most 7 | at most 7 |
 | Core clock after a record arrives | within 4 core cycles | at most 4 | at most 4 |
 | Throughput | 1.7 M fits/s, 46 core cycles a fit | 45.33 cycles a fit | 45.33 cycles a fit |
-| Stop and restart test | 30 stops of each clock at random phases in 40,000 cycles, every event once or flagged | pass | pass |
-| Static IR drop | within 3% per rail, SRAMs at 4 mW | 0.148% (2.67 mV) | 0.146% (2.62 mV) |
-| Power on the sustained workload | at most 72 mW (release 1.1 goal) | 51.78 mW | 52.26 mW |
-| SRAM input slew | within the views' 0.5 ns default | 0.355 ns | 0.349 ns |
-| Pins | 1.4's edge and order on every edge | not applicable | equal to 1.4's, clock and reset pins five tracks from their neighbours |
-| Spare cells | every logic cell within 150 um of a spare of each kind | missed: 215.8 um in 1.3, 282.2 um after ECO 2 | 147.9 um (`buf`), 58 groups |
+| Stop and restart test | 30 stops of each clock at random phases in 40,000 cycles; every event arrives once or is flagged as cut by a stop | passed, but an event lost to overflow with bit 6 alone was let through | missed: events lost to overflow after `core_clk` stops leave with bit 6 alone, 2 at seed 1 and 14 over seeds 1 to 8 |
+| Lost events in a row (interface, "Delivery rule") | every number once and in order, inside overflow markers | missed past 65,535: reported as a reset gap, and past 98,302 lost | 100,000 and 197,000 lost in a row, and 65,600 and 131,070 destroyed by a core reset, each number once and in order |
+| Static IR drop | within 3% per rail, SRAMs at 4 mW | 0.146% (2.62 mV) | 0.153% (2.75 mV) |
+| Power on the sustained workload | at most 72 mW (release 1.1 goal) | 52.26 mW | 52.96 mW |
+| SRAM input slew | within the views' 0.5 ns default | 0.349 ns | 0.292 ns |
+| Pins | 1.4's edge and order on every edge | equal to 1.4's, clock and reset pins five tracks from their neighbours | the same |
+| Spare cells | every logic cell within 150 um of a spare of each kind | 147.9 um (`buf`), 58 groups | 135.7 um (`dfr`), 60 groups (limit 60), 7,882.6 um2 (limit 7,884) |
 | DRC with density, LVS, routing, antenna | clean | clean | clean |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: bench, gatesim, coverage and mutants open on the stop and restart miss |
 
 Every figure on a path into or out of an SRAM rests on the SRAMs' typical view, read at every
 corner with a 10% derate, and is an estimate (`doc/integration.rst`, "Estimates"), as are power
@@ -70,7 +68,29 @@ derate, as in every release.
 
 ## Closed and open
 
-Closed in release 2.0:
+Closed in the second layout of release 2.0 (run 031):
+
+- Lost events in a row of any length leave in order, every number once, as overflow markers of
+  65,535 and a last one with the rest; the pending marker's count used to stop at 65,535, after
+  which the numbers were reported as a reset gap or vanished. An event's records follow only the
+  run's last marker, and bit 7 marks the markers that hold cut events and those between them
+  (interface, "Events"). The cycle model checks the order with markers of one event
+  (`builder_cycle_runs`, and a wrong copy that fails), and crossing case 9 is its bench case.
+- A core reset that destroys markers of a long run in the combiner or the dispatcher reports
+  every destroyed number in gap markers of at most 65,535; the combiner took a gap of 2^15 or
+  more as none (review row H1, found on this round's text).
+- The bench: `test=overflow` loses 100,000 and 197,000 events in a row, `test=domain_reset` has a
+  core reset destroy 65,600 and 131,070 numbers, each failing on the RTL before its mend; and
+  `test=stop_restart` holds every event to arriving once or being flagged with bit 7.
+- The spare stage places a group that it adds where it serves the most cells out of reach (60
+  groups, where the old rule gave 61 on this round's first layout), and the core tree takes
+  upper clusters of 48 within 170 um, which kept core insertion at 3.323 ns where 32 within
+  120 um gave 3.706 ns with an eighth level.
+- Documents: the fit lane's convergence from the model (run 030, `make fit-lead-range`), the
+  procedure for writing `WINDOW`, `LEVEL_*`, `SHAPE_SELECT` and `FIT_LEAD`, and eleven smaller
+  statements of the interface and specification made true of the design; review rows H1 to H5.
+
+Closed in the first layout of release 2.0 (run 028):
 
 - ECO 2 folded in: `rtl/`, the model and the bench are those of release 1.4, locked, and the stop
   interrupt synchronizer's bound and crossing entry are in the block's own constraints and
@@ -93,6 +113,18 @@ Closed in release 2.0:
 
 Open:
 
+- The requirements' stop and restart test is missed. In 40,000 core cycles of the sustained
+  workload with 30 stops of each clock (`acq_clk` 100 to 2,000 ns through the handshake,
+  `core_clk` 50 to 1,000 ns, `link_clk` 100 to 2,000 ns), a `core_clk` stop that keeps a burst's
+  first event in the record FIFO until the second is decided loses the second to overflow with
+  bit 6 alone: 2 events at seed 1, 14 over seeds 1 to 8 at 12.5 ns and 22 at 10 ns, after stops
+  of 39 to 78 cycles (run 031). Flagging them needs the acquisition side to see `core_clk` stop,
+  which needs ports and logic outside the files open to change this round (`clk_rst_ctrl`, the
+  top), and keeping them needs more record storage than the eight entries that the requirements
+  set (review row H2). Because that run fails, the sign-off's gate-level runs of it fail too, and
+  its coverage and mutant checks, which need every run to pass, were not measured in run 031.
+- The cut flags of a run are exact only while fewer than 65,536 of its markers are unwritten at
+  once; the case needs over 4 x 10^9 lost events and was not simulated (H4).
 - The requirements size the outline for 48% starting utilization, and 2.0 starts at 67% and
   finishes at 68.8% by its plan, which sets the derivative's outline by its die for die cost (review
   rows F1 and V1). Release 1.4 keeps the requirements' outline. The locked goal of 3.6 mm2 is the
@@ -100,9 +132,9 @@ Open:
 - The hit ports moved into the north gap, so the top routes up to about 1 mm more to `hit0`
   within the same 3.5 ns input delay (V2). The block's hit paths keep about 3.7 ns of setup slack.
 - Insertion is judged without the 5% derate (V4), as in every release.
-- Three mutants survive, listed in `tb/pending`: an SRAM gate's test enable stuck at 1 (caught by
-  `make assert-bench`), a hold-cycle update of lane 2 that the core reset always follows, and
-  lane 0's buffer flag, which `make mutant-108-proof` proves equivalent.
+- Three mutants survived run 028, listed in `tb/pending`: an SRAM gate's test enable stuck at 1
+  (caught by `make assert-bench`), a hold-cycle update of lane 2 that the core reset always
+  follows, and lane 0's buffer flag, which `make mutant-108-proof` proves equivalent.
 - Review rows not taken: V6 in part (the spare report does not list lattice points one by one)
   and V7 (judged by routing and DRC); from release 1.4, D1, D6, D8 and D10; from release 1.3, C4,
   C9, C10 and C11.
@@ -120,8 +152,10 @@ Open:
 `make signoff` on a clean checkout builds release 2.0 from synthesis to GDS, writes its views under
 `build/views/`, signs it off with `signoff/ferrite_mvt_compact.toml` (the locked
 `signoff/ferrite_mvt_compact.limits.toml`, the feed points and the block settings) and runs every
-own check. The run record is run 028 (`runs/028_compact.rst`), with every layout that failed on the
-way. Version 2.0 is commit bae32ac, tagged `v2.0`. The views name release 2.0 on their first line, and the GDS in its library name:
+own check. The run records are run 028 (`runs/028_compact.rst`) for the first layout, with every
+layout that failed on the way, and run 031 (`runs/031_lost_event_runs.rst`) for the second. The
+first layout is commit bae32ac, tagged `v2.0`. The views name release 2.0 on their first line, and
+the GDS in its library name:
 
 | View | Files |
 |---|---|
@@ -170,9 +204,11 @@ and settings from the periods, with 2.0 rebuilt byte for byte; `ferrite_mvt_spee
 design and bench; the study of run 029, whose verdict is that no path class needs anything for
 100 MHz; review rows 2.1-S1 to 2.1-S5 and W1 to W8 (`doc/design_review.rst`).
 
-Open for 2.1: the spare lattice is to be derived again for the 2.1 placement, where the spare
-stage adds 13 groups and the group count and area miss their limits; the bench is to be locked
-again for 2.1; views, port timing against 2.0's and the release follow. The trial's figures in
+Open for 2.1: the bench is to be locked again for 2.1; views, port timing against 2.0's and the
+release follow. The spare limits are no longer missed: with the spare stage's rule for added
+groups of this round, `make GRADE=2.1` at commit b6549dd, with the second layout's event builder,
+places 58 groups (7,619.8 um2) and the spare report passes; the 2.1 trial was not signed off
+again. The trial's figures in
 `runs/signoff.csv` (`ferrite_mvt_speed`) come from a clean checkout of commit c27617f, which
 rebuilt the trial byte for byte and gave SIGNOFF PASS with 29 checks (run 029). At 10.03 ns every withdrawn stop
 request of `test=stop_irq` leaves `IRQ_STATUS` bit 3 set, so the outcome where it stays clear is
@@ -180,7 +216,7 @@ reached only at 12.5 ns (`tb/README.rst`). Review rows not taken: W6 (the port b
 the mean arrival, as in every release), W8 (other runs stay at the constraints' period) and the
 goal on delivered events/s of W3.
 
-## Rebuilding 1.4, 1.3, 1.2, 1.1 and 1.0
+## Rebuilding earlier layouts
 
 Each release stays buildable from its commit, in a separate checkout with its own empty `build/`
 link. The tags name the same commits, but a clone made without tags has only the commits, so the
@@ -192,6 +228,7 @@ commands below name commits:
 
 | Release | Commit | What `make signoff` there does | Record |
 |---|---|---|---|
+| 2.0, first layout | bae32ac | builds and signs off release 2.0 as tagged `v2.0` | run 028 |
 | 1.4 | 5d5168e | builds 1.3, makes ECO 2 in metal on it and signs off `ferrite_mvt_eco2` in the requirements' outline | run 027 |
 | 1.3 | 7f6b3f3 | builds and signs off the 1.3 layout with its spare cells | run 026 |
 | 1.2 | 6a2b2de | builds 1.1, applies ECO 1 (channel mask) to its routed layout and signs off the ECO's configuration | run 025 |
@@ -230,7 +267,8 @@ Other targets:
 | `make handoff-checks`, `make view-differences` | the views against the block; the views' port timing against another release's (`BASE_TIMING`) |
 | `make power-sources` | the sign-off's feed points, written again from the grid |
 | `make pin-positions` | `flow/pins_1.4.tcl`, written again from 1.4's LEF (`RELEASE_LEF`) |
-| `make model` | the Murphi models of the crossing protocol (needs the `rumur` package) |
+| `make model`, `make model-bad` | the Murphi models of the crossing protocol, and the copies that are wrong on purpose and must fail (needs the `rumur` package) |
+| `make fit-lead-range` | the model's integer fit against its floating-point fit for each `FIT_LEAD` (run 030) |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`).
 
@@ -245,9 +283,9 @@ Netgen and SymbiYosys do the rest. The sky130A PDK is read from `$PDK_ROOT`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of release 1.4, one module per file |
+| `rtl/` | SystemVerilog, one module per file: release 1.4's, with the event builder and the combiner of release 2.0's second layout |
 | `model/` | reference model and Murphi models |
-| `tb/` | self-checking testbench (release 1.4's, with the core period as a setting for 2.1) and the pending list |
+| `tb/` | self-checking testbench (release 1.4's, with the core period as a setting for 2.1 and the runs of lost events of 2.0's second layout) and the pending list |
 | `constraints/` | `func.sdc` and `shift.sdc`, and the clock periods of each speed grade in `periods.sdc` |
 | `flow/` | one script per layout stage, the spare stage among them, 1.4's pin shapes, the views and the pictures |
 | `tools/` | tool commands, synthesis script, hooks |
