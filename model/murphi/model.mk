@@ -68,14 +68,9 @@ $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
 	@mkdir -p $(@D)
 	rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_$*) --colour off $< -o $@
 
-$(MODEL_BUILD)/%_bad.c: $(MODEL_BUILD)/%_bad.m
-	rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_$*_bad) --colour off $< -o $@
-
-$(MODEL_BUILD)/crossing_two.c: $(MODEL_BUILD)/crossing_two.m
-	rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_crossing_two) --colour off $< -o $@
+# Copies written by the rules above
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_$*) --colour off $< -o $@
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $< -o $@ -lpthread
-
-$(MODEL_BUILD)/builder_cycle_runs.c: $(MODEL_BUILD)/builder_cycle_runs.m
-	rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_builder_cycle_runs) --colour off $< -o $@
