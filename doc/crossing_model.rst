@@ -149,7 +149,8 @@ largest state takes 25 bytes, and the message model peaks at about 1.1 GB.
 * ``builder_cycle_order_bad`` is ``builder_cycle_runs`` with an event's records allowed behind any
   marker of a run. Two lost events leave as two markers, an event closes as the first is issued,
   its record goes behind it, and the read side fails "entry repeats or reorders an event number"
-  within 8,883 states.
+  within a few thousand states (8,883 and 15,123 in two runs on four threads, whose search
+  order varies).
 
 The cycle model also bounds the wake. A closed gate blocks at most two root edges after the
 ``acq_clk`` edge that writes a record, and passes the third, which is within the specified 4.
