@@ -328,8 +328,10 @@ reset completes normally.
      - ``FIT_LEAD``
      - RW
      - 4
-     - Bits 7:0, start of the fit before the first crossing, in codes. 4 and 0 serve pulse shapes
-       rising in 1 ns or more, 0 to 13 shapes rising in 6 ns or more (specification, "Fit lane").
+     - Bits 7:0, start of the fit before the first crossing, in codes. 0, 1, 4 and 5 serve pulse
+       shapes ``exp(-t/td) - exp(-t/tr)`` with a rise time constant ``tr`` of 1 to 8 ns (decay time
+       constant ``td`` 25 to 40 ns); other values miss on some of these shapes (specification, "Fit
+       lane").
    * - 0x01C
      - ``STATUS``
      - RO

@@ -245,13 +245,76 @@ A record always holds at least one crossing. The step is clamped to four codes b
 first step from a start several codes early can pass every rising crossing; the falling crossings
 alone then give ``D <= 0`` and the fit stays there. The step is also 0 whenever ``V' <= 0`` after
 the shift. The floor of step 3 gives that when ``Sdd`` is small against the largest sum, although
-``V`` is positive, so a start far enough from the pulse stays where it is. On pulses that cross all
-four default levels, the reference model's integer fit lands within one code of its floating-point
-fit at ``FIT_LEAD`` 0 and 4 on templates rising in 1 to 8 ns (decay 25 to 40 ns), and at 0 to 13
-on templates rising in 6 ns or more. Faster rises fail at other leads: a rise of 2 ns at leads of 2
-or 3 modulo 4 and from 12, a rise of 1 ns at every lead but 0 and 4 (run 030). On pulses that
-cross only the lower levels the 8 ns template misses by more than a code in 3 to 4% of cases at
-every lead.
+``V`` is positive, so a start far enough from the pulse stays where it is.
+
+A record holds a channel's crossings as its hit port delivers them: one crossing in each ``acq_clk``
+cycle, the first of those that fall in the cycle. On such records the reference model's integer fit
+was compared with the least-squares fit of the same record (the start of smallest residual) for
+bi-exponential templates ``exp(-t/td) - exp(-t/tr)`` with a rise time constant ``tr`` of 1 to 8 ns
+and a decay time constant ``td`` of 25 to 40 ns, the default levels, starts spread over one
+``acq_clk`` cycle and 1,200 pulses per template and lead (run 032). On pulses of 2,800 to 16,000,
+which cross all four levels, the share of pulses more than one code off is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - ``FIT_LEAD``
+     - ``tr`` 1 ns
+     - 2 ns
+     - 4 ns
+     - 6 ns
+     - 8 ns
+   * - 0, 1, 4, 5
+     - 0
+     - 0
+     - 0
+     - 0 to 0.2%
+     - 0
+   * - 2, 6, 10, 14
+     - 68 to 99%
+     - 48 to 50%
+     - 6.8%
+     - 0 to 0.2%
+     - 0
+   * - 3, 7, 11, 15
+     - 90 to 99%
+     - 77 to 79%
+     - 53 to 54%
+     - 34 to 45%
+     - 19 to 30%
+   * - 8, 9
+     - 12 to 17%
+     - 0
+     - 0
+     - 0 to 0.2%
+     - 0
+   * - 12, 13
+     - 99%
+     - 0 to 20%
+     - 0
+     - 0 to 0.2%
+     - 0
+   * - 16, 17
+     - 100%
+     - 94 to 99%
+     - 0.1 to 0.6%
+     - 0.1 to 0.8%
+     - 0 to 0.3%
+   * - 18 to 20
+     - 100%
+     - 100%
+     - 99.9 to 100%
+     - 93 to 100%
+     - 85 to 100%
+
+Ranges span the two decays and the leads of a row. At ``FIT_LEAD`` 0, 1, 4 and 5 two of the 9,600
+pulses miss, by at most 1.5 codes. Leads of 3 modulo 4 miss by 1.2 codes on average on rises of 4
+to 8 ns, at most 1.3 codes up to lead 11 and 1.55 at lead 15. For rises of 2 to 8 ns the shares
+repeat with a period of four codes, one table bin, up to lead 11, as the start's place within a bin
+does. On pulses of 300 to 2,800, which cross fewer levels, leads 0, 1, 4 and 5 miss in up to 3.8% of
+pulses with ``tr`` of 6 or 8 ns, by up to 10.3 codes, and in at most 1 of 1,200 with ``tr`` of 1 to
+4 ns.
 
 The result is ``t0`` after the fourth update and ``amp`` from step 8.
 

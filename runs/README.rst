@@ -506,3 +506,11 @@ noted in the run records. Hold is the worst of ss and ff.
      - 0
      - 0
      - 595,507 (sign-off, no fill or taps)
+   * - 032_fit_lead_ports
+     - reference model only (``make fit-lead-range``, records as the hit ports deliver them), no flow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

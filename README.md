@@ -68,6 +68,14 @@ derate, as in every release.
 
 ## Closed and open
 
+Closed after run 031, in the documents only (the design, the layout and the figures above are
+run 031's):
+
+- The usable `FIT_LEAD` values are stated for records as the hit ports deliver them, one crossing
+  of a channel in each `acq_clk` cycle: 0, 1, 4 and 5 serve templates with a rise time constant of
+  1 to 8 ns, and the specification ("Fit lane") gives the misses of the other leads (run 032,
+  `make fit-lead-range`). The earlier range came from records holding every crossing.
+
 Closed in the second layout of release 2.0 (run 031):
 
 - Lost events in a row of any length leave in order, every number once, as overflow markers of
@@ -86,7 +94,7 @@ Closed in the second layout of release 2.0 (run 031):
   groups, where the old rule gave 61 on this round's first layout), and the core tree takes
   upper clusters of 48 within 170 um, which kept core insertion at 3.323 ns where 32 within
   120 um gave 3.706 ns with an eighth level.
-- Documents: the fit lane's convergence from the model (run 030, `make fit-lead-range`), the
+- Documents: the fit lane's convergence from the model (run 030, measured again in run 032), the
   procedure for writing `WINDOW`, `LEVEL_*`, `SHAPE_SELECT` and `FIT_LEAD`, and eleven smaller
   statements of the interface and specification made true of the design; review rows H1 to H5.
 
@@ -268,7 +276,7 @@ Other targets:
 | `make power-sources` | the sign-off's feed points, written again from the grid |
 | `make pin-positions` | `flow/pins_1.4.tcl`, written again from 1.4's LEF (`RELEASE_LEF`) |
 | `make model`, `make model-bad` | the Murphi models of the crossing protocol, and the copies that are wrong on purpose and must fail (needs the `rumur` package) |
-| `make fit-lead-range` | the model's integer fit against its floating-point fit for each `FIT_LEAD` (run 030) |
+| `make fit-lead-range` | the model's integer fit against the least-squares fit for each `FIT_LEAD`, on records as the hit ports deliver them (run 032) |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`).
 
