@@ -308,9 +308,9 @@ which cross all four levels, the share of pulses more than one code off is:
      - 93 to 100%
      - 85 to 100%
 
-Ranges span the two decays and the leads of a row. At ``FIT_LEAD`` 0, 1, 4 and 5 two of the 9,600
-pulses miss, by at most 1.5 codes. Leads of 3 modulo 4 miss by 1.2 codes on average on rises of 4
-to 8 ns, at most 1.3 codes up to lead 11 and 1.55 at lead 15. For rises of 2 to 8 ns the shares
+Ranges span the two decays and the leads of a row. At each of ``FIT_LEAD`` 0, 1, 4 and 5, two of the
+9,600 pulses miss, by at most 1.5 codes. Leads of 3 modulo 4 miss by 1.2 codes on average on rises
+of 4 to 8 ns, at most 1.3 codes up to lead 11 and 1.55 at lead 15. For rises of 2 to 8 ns the shares
 repeat with a period of four codes, one table bin, up to lead 11, as the start's place within a bin
 does. On pulses of 300 to 2,800, which cross fewer levels, leads 0, 1, 4 and 5 miss in up to 3.8% of
 pulses with ``tr`` of 6 or 8 ns, by up to 10.3 codes, and in at most 1 of 1,200 with ``tr`` of 1 to

@@ -71,10 +71,10 @@ derate, as in every release.
 Closed after run 031, in the documents only (the design, the layout and the figures above are
 run 031's):
 
-- The usable `FIT_LEAD` values are stated for records as the hit ports deliver them, one crossing
-  of a channel in each `acq_clk` cycle: 0, 1, 4 and 5 serve templates with a rise time constant of
-  1 to 8 ns, and the specification ("Fit lane") gives the misses of the other leads (run 032,
-  `make fit-lead-range`). The earlier range came from records holding every crossing.
+- The usable `FIT_LEAD` values are stated for records as the hit ports deliver them, one crossing of
+  a channel in each `acq_clk` cycle: 0, 1, 4 and 5 serve templates with a rise time constant of 1 to
+  8 ns, and the specification ("Fit lane") gives the misses of the other leads (run 032 at commit
+  68dcfd3, `make fit-lead-range`). The earlier range came from records holding every crossing.
 
 Closed in the second layout of release 2.0 (run 031):
 
